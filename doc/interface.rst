@@ -1,0 +1,400 @@
+Slice buffer interface
+======================
+
+The slice buffer ``slb`` sits between the integer issue queue, rename, the load
+unit and the branch unit of one core. This document gives every port and
+programmer-visible register, the timing of each transfer, and the outcome of
+every case in which requests meet on one tag, epoch, bank or checkpoint in one
+cycle. The design behind it is described in the specification.
+
+Conventions
+-----------
+
+All ports except the ring and scan ports belong to ``core_clk``. A transfer
+takes place in the cycle in which its valid bit is high at the pins, sampled at
+the rising edge that ends the cycle. Lane buses are packed vectors with lane
+``i`` at bits ``[i*W +: W]``, where ``W`` is the width of one lane's field. Lane
+0 is the oldest uop of a group. Two sources per uop are numbered 0 and 1, and a
+per-source field of lane ``i`` and source ``s`` is at index ``2*i + s``.
+
+Tags are physical register numbers from 0 to ``PHYS_REGS - 1`` (192 registers,
+8-bit tags). Ages are 12-bit uop sequence numbers of the core. Age ``a`` is
+younger than age ``b`` when ``(a - b) mod 4096`` lies in 1 to 2047, so the core
+must never have more than 2,048 uops between its oldest and youngest uop in
+flight. Epochs are 2-bit miss epochs handed out by the load unit.
+
+Parameters
+----------
+
+============================ ======= ==============================================
+Parameter                    Value   Meaning
+============================ ======= ==============================================
+``PHYS_REGS``                192     physical registers tracked (160 to 224)
+``TAG_WIDTH``                8       physical tag width
+``AGE_WIDTH``                12      uop age width
+``ARCH_REGS``                32      architectural integer registers
+``LANES``                    4       drain and reinsertion width
+``ROWS``                     256     rows of each bank, 1,024 entries in all
+``EPOCHS``                   4       miss epochs
+``CHECKPOINTS``              64      checkpoint rows, indexed by branch tag
+``LOOKUPS``                  8       same-cycle poison lookups
+``FREE_DEPTH``               16      free-tag queue entries, one credit each
+``REINSERT_CREDITS``         16      issue-queue entries reserved for reinsertion
+``PAYLOAD_WIDTH``            36      decoded payload carried for the core
+``SQ_WIDTH``                 6       store-queue index
+``RING_NODE``                0       node number on the register ring
+============================ ======= ==============================================
+
+Ports
+-----
+
+North edge, issue queue
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================== === ======= =====================================================
+Port                        Dir Width   Meaning
+=========================== === ======= =====================================================
+``drain_valid``             in  4       lane holds a uop to drain
+``drain_payload``           in  4x36    decoded payload, not interpreted by the block
+``drain_age``               in  4x12    uop age
+``drain_branch``            in  4       uop is a branch that owns a checkpoint
+``drain_checkpoint``        in  4x6     the branch's checkpoint index (branch tag)
+``drain_sq_kind``           in  4x2     bit 0 store, bit 1 load (store-queue fields)
+``drain_sq_index``          in  4x6     store-queue position or predicted index
+``drain_operand``           in  4x64    value of the ready source
+``drain_dest_valid``        in  4       uop writes a register
+``drain_dest_arch``         in  4x5     architectural destination
+``drain_dest_tag``          in  4x8     physical destination, released by the drain
+``drain_src_poisoned``      in  8       source is poisoned (lane 2i+s)
+``drain_src_arch``          in  8x5     architectural source
+``drain_src_tag``           in  8x8     physical source
+``drain_src_epoch``         in  8x2     epoch of a poisoned source
+``drain_ready``             out 1       a group may drain in this cycle
+``lookup_tag``              in  8x8     tags to look up
+``lookup_poisoned``         out 8       tag is poisoned
+``lookup_epoch``            out 8x2     epoch of a poisoned tag
+=========================== === ======= =====================================================
+
+West edge, rename
+~~~~~~~~~~~~~~~~~
+
+=========================== === ======= =====================================================
+Port                        Dir Width   Meaning
+=========================== === ======= =====================================================
+``reinsert_valid``          out 4       lane carries a reinserted uop
+``reinsert_payload``        out 4x36    payload as drained
+``reinsert_age``            out 4x12    age as drained
+``reinsert_branch``         out 4       as drained
+``reinsert_checkpoint``     out 4x6     as drained
+``reinsert_sq_kind``        out 4x2     store-queue fields (0 in the base revision)
+``reinsert_sq_index``       out 4x6     store-queue index (0 in the base revision)
+``reinsert_operand``        out 4x64    the ready source's value as drained
+``reinsert_src_poisoned``   out 8       source was poisoned at the drain and is named by tag
+``reinsert_src_tag``        out 8x8     source tag after the rewrite
+``reinsert_dest_valid``     out 4       uop writes a register
+``reinsert_dest_arch``      out 4x5     architectural destination
+``reinsert_old_tag``        out 4x8     destination tag at the drain
+``reinsert_new_tag``        out 4x8     new destination tag from the free-tag queue
+``reinsert_credit``         in  3       reinsertion credits returned, 0 to 4 a cycle
+``release_valid``           out 4       destination tag released by a drain
+``release_tag``             out 4x8     released tag
+``allocate_valid``          in  4       rename hands a tag out
+``allocate_tag``            in  4x8     the tag handed out
+``free_valid``              in  4       free tag pushed into the block's queue
+``free_tag``                in  4x8     free tag
+``free_sq_valid``           in  4       store-queue position pushed (unused in the base)
+``free_sq_index``           in  4x6     store-queue position (unused in the base)
+``free_credit``             out 4       one free-tag credit returned for each bit set
+``free_sq_credit``          out 4       store-queue position credits (0 in the base)
+=========================== === ======= =====================================================
+
+East edge, load unit
+~~~~~~~~~~~~~~~~~~~~
+
+=========================== === ======= =====================================================
+Port                        Dir Width   Meaning
+=========================== === ======= =====================================================
+``miss_valid``              in  2       load miss that poisons its destination
+``miss_tag``                in  2x8     the load's destination tag
+``miss_epoch``              in  2x2     the miss's epoch
+``miss_return_valid``       in  1       a miss epoch has returned
+``miss_return_epoch``       in  2       the epoch that returned
+=========================== === ======= =====================================================
+
+South edge
+~~~~~~~~~~
+
+=========================== === ======= =====================================================
+Port                        Dir Width   Meaning
+=========================== === ======= =====================================================
+``mispredict_valid``        in  1       a branch has mispredicted
+``mispredict_age``          in  12      the branch's age
+``mispredict_checkpoint``   in  6       the branch's checkpoint index
+``mispredict_restore``      in  1       the branch owns a checkpoint index
+``core_clk``                in  1       800 MHz
+``core_reset``              in  1       synchronous, active high
+``ring_clk``                in  1       100 MHz, asynchronous to ``core_clk``
+``ring_reset``              in  1       synchronous to ``ring_clk``, active high
+``ring_in_valid``           in  1       ring packet present
+``ring_in_write``           in  1       packet is a write
+``ring_in_node``            in  4       destination node
+``ring_in_address``         in  4       register number
+``ring_in_data``            in  16      write data, or read data of an earlier node
+``ring_out_valid``          out 1       ring packet forwarded
+``ring_out_write``          out 1
+``ring_out_node``           out 4
+``ring_out_address``        out 4
+``ring_out_data``           out 16
+``scan_enable``             in  1       shift mode, also the clock gates' test enable
+``scan_in``                 in  17      chain inputs, chain 16 on ``ring_clk``
+``scan_out``                out 17      chain outputs
+=========================== === ======= =====================================================
+
+Port timing
+-----------
+
+Budgets are input and output delays from the mean clock arrival at the
+registers, in mode ``func``.
+
+========================================== ===================================
+Ports                                      Budget
+========================================== ===================================
+``drain_*`` inputs                         arrive 500 ps after the clock
+``lookup_tag``                             arrives 440 ps after the clock
+``lookup_poisoned``, ``lookup_epoch``      required 375 ps before the next clock
+``reinsert_*`` outputs                     required 560 ps before the next clock
+``release_*``                              required 500 ps before the next clock
+``allocate_*``, ``free_*`` inputs          arrive 440 ps after the clock
+``free_credit``, ``free_sq_credit``        required 500 ps before the next clock
+``miss_*``                                 arrive 625 ps after the clock
+``mispredict_*``                           arrive 560 ps after the clock
+other ``core_clk`` ports                   625 ps
+``ring_*``                                 5 ns on ``ring_clk``
+``scan_*`` in mode ``shift``               5 ns on a 10 ns clock
+========================================== ===================================
+
+The lookup path is combinational from ``lookup_tag`` to ``lookup_poisoned`` and
+``lookup_epoch``. Every other output comes straight from a register.
+
+Drain
+-----
+
+A group drains in a cycle in which ``drain_ready`` is high and at least one
+``drain_valid`` bit is set. ``drain_ready`` comes from a register, so the
+issue queue can use it early in the cycle. The valid lanes may have gaps. The
+block packs them in lane order into consecutive store entries from the tail.
+
+The issue queue must keep these rules, and the block asserts the first three:
+
+- Uops drain in program order. Every drained uop is younger than every uop in
+  the store.
+- A drained uop has at least one poisoned source.
+- At most one branch drains in a cycle.
+- A source is marked poisoned when its lookup in this cycle or earlier read
+  poisoned, or when it names the destination of a poisoned uop that drains or
+  misses in the same cycle (the issue queue makes that compare itself, because
+  a lookup sees the poison state at the start of the cycle).
+- When both sources are poisoned, the operand is not used. Otherwise the
+  operand is the value of the source that is not poisoned.
+
+In the cycle of the drain the block:
+
+- poisons each destination tag with the uop's epoch (source 0's epoch if
+  source 0 is poisoned, else source 1's). The lookups of the next cycle see it;
+- releases each destination tag on ``release_valid`` and ``release_tag`` one
+  cycle later, in lane order, packed from lane 0;
+- writes a branch's checkpoint row one cycle later (see Recovery).
+
+Poison lookup
+-------------
+
+Each of the eight lookups returns the poison bit and the epoch of its tag as
+the array stands at the start of the cycle. Sets and clears made in a cycle are
+seen from the next cycle on. A tag at or above ``PHYS_REGS`` reads clear. The
+epoch output is 0 when the tag is clear.
+
+Changes to one tag in one cycle are applied in this order, the later winning:
+
+1. the clear from a checkpoint restore;
+2. the clear of every tag of a returned epoch;
+3. the clear of an allocated tag (``allocate_``, and a tag that the block takes
+   from its free-tag queue);
+4. the sets from drained destinations and from ``miss_`` (a miss set wins over a
+   drain set of the same tag in the same cycle, which the core never causes).
+
+So a tag that is set and cleared in one cycle ends up poisoned. In particular a
+miss on epoch ``e`` in the cycle in which ``e`` returns is a new outstanding
+miss, which needs a return of its own.
+
+Miss and return
+---------------
+
+``miss_valid`` poisons the load's destination tag with ``miss_epoch`` at the end
+of the cycle, and marks the epoch outstanding. ``miss_return_valid`` clears
+every poison bit of ``miss_return_epoch`` one cycle later (so the lookups two
+cycles after the return read clear) and marks the epoch returned. The load unit
+may reuse an epoch in any cycle after its return.
+
+A return that finds no pass running starts one. A pass reinserts every entry of
+the store in program order, whatever its epoch, four a cycle. A return that
+arrives while a pass runs is served by that pass. A uop that drains while one of
+its poisoned sources' epochs is not outstanding starts the next pass once the
+store is free.
+
+With no pass running and no drain in flight, the first reinserted group of a
+return in cycle 0 is at the west pins in cycle 5. A drain accepted in the cycle
+of the return, or in the cycle before, delays the pass by one cycle, because its
+bank write goes first.
+
+Reinsertion
+-----------
+
+``reinsert_valid`` lanes are packed from lane 0 and come in program order.
+Every field but the sources and the new tag is as drained. For each source that
+was poisoned at the drain:
+
+- if an earlier uop of the same pass wrote the source's architectural register
+  and that uop was the source's producer, the tag is that uop's new tag;
+- otherwise the tag is unchanged.
+
+The producer test is exact: the block records at the drain whether each
+poisoned source names the destination of a uop that is in the store, and only
+such a source is rewritten. A source poisoned by a load miss keeps its tag.
+
+Every uop with a destination takes the next tag of the free-tag queue as its new
+tag, and the block clears that tag's poison. Each reinserted uop takes one
+reinsertion credit. A group waits, and the pass with it, until the queue holds a
+tag for each of its destinations and a credit for each of its uops.
+
+For each reinserted uop with a destination, the issue queue rewrites every
+waiting source that names ``reinsert_old_tag`` to ``reinsert_new_tag``, and
+rename rewrites every map entry, live or in a checkpoint, in the same way (tag
+rewriting as described in *Ginger: Control Independence Using Tag Rewriting*,
+section "Tag Rewriting 2: Actual Tag Rewriting"). A reinserted uop whose other
+source is still poisoned reads poisoned at its lookup and drains again.
+
+Reinsertion credits
+~~~~~~~~~~~~~~~~~~~
+
+The block starts with ``REINSERT_CREDITS`` credits after a core reset. Each
+reinserted uop uses one. The issue queue returns credits on ``reinsert_credit``
+(a count of 0 to 4 a cycle) as the entries that it reserves for reinsertion
+become free. Stores and branches take a credit like any other uop, so none is
+lost.
+
+Free-tag queue
+--------------
+
+Rename pushes free tags on ``free_valid`` and ``free_tag``, packed or not, and
+must hold one credit for each. Rename starts with ``FREE_DEPTH`` credits after a
+core reset. The block returns one credit for each tag that it takes, one cycle
+later on ``free_credit`` (a bit per credit). A tag pushed in cycle ``n`` can be
+taken in cycle ``n + 2``.
+
+Rename's own duties toward the block:
+
+- every tag that it hands out is sent on ``allocate_`` in that cycle;
+- a released destination tag is not handed out again, nor pushed into the
+  block's queue, while a live or saved map entry, a waiting source or a store
+  entry names it. The pairs on ``reinsert_old_tag`` and ``reinsert_new_tag``
+  free the old tag once they are applied.
+
+Recovery
+--------
+
+``mispredict_valid`` gives the branch's age. When ``mispredict_restore`` is
+high, ``mispredict_checkpoint`` is the branch's checkpoint index. Every entry of
+the store that is younger than the branch is killed, and so are those drained
+in the cycle of the mispredict.
+
+- If the branch is still in the store, its checkpoint row was written, and the
+  age saved in the row equals ``mispredict_age``, the row is restored: the tail
+  moves to the entry after the branch, the slice map and the written-register
+  masks take their saved values, and every poison bit that a drain set since
+  the row was written and that is clear in the saved vector is cleared.
+- Otherwise the block starts a pass that drops every entry younger than the
+  branch and reinserts the rest.
+
+A pass that runs when the mispredict arrives also drops every younger entry.
+Younger uops can still be at the west pins in the cycle of the mispredict and
+in the cycle after it, and the core squashes those itself. From the second
+cycle after the mispredict no younger uop is reinserted. Poison bits set by load misses are never
+cleared by a restore, and bits that a restore leaves on a squashed tag are
+cleared when rename allocates that tag again.
+
+``drain_ready`` is low from the cycle after the mispredict until the recovery
+is done, three cycles later.
+
+Ordering of checkpoint accesses: a branch drained in the cycle of a mispredict
+writes its row only if the row read of the restore does not take the
+checkpoint memories in the same cycle. If it does not write, the row stays
+invalid and a later mispredict of that branch takes the pass path.
+
+Register ring
+-------------
+
+The ring node is on ``ring_clk``. A packet takes one ``ring_clk`` cycle through
+the node. A packet whose node equals ``RING_NODE`` is served: a write sets the
+register, and a read returns the register in ``ring_out_data``. Every other
+packet is forwarded unchanged.
+
+========= =============== ==== ======== ============================================
+Address   Register        Type Reset    Fields
+========= =============== ==== ======== ============================================
+0         ``CONTROL``     RW   0x0003   bit 0 drain enable, bit 1 pass enable
+1         ``WATERMARK``   RW   0x0004   free entries needed to accept a group, 4 to
+                                        1,024 (a smaller value acts as 4)
+2         ``SAMPLE``      RW   0x0000   a write requests a snapshot of the counters;
+                                        bit 0 reads 1 until the snapshot is taken
+3         ``DRAINED``     RO   0x0000   uops drained, modulo 65,536
+4         ``REINSERTED``  RO   0x0000   uops reinserted, modulo 65,536
+5         ``PASSES``      RO   0x0000   passes started, modulo 65,536
+6         ``OCCUPANCY``   RO   0x0000   entries in the store
+7         ``STATUS``      RO   0x0000   bit 0 pass running, bits 4 to 1 epochs
+                                        outstanding
+========= =============== ==== ======== ============================================
+
+Registers 3 to 7 read the last snapshot. The counters count in ``core_clk``
+and are reset by ``core_reset``. Writes to ``CONTROL`` and ``WATERMARK`` reach
+``core_clk`` through a synchronized update strobe, two to three ``core_clk``
+cycles after the ``ring_clk`` edge that takes the write. Other addresses read 0
+and ignore writes.
+
+With ``CONTROL`` bit 0 clear, ``drain_ready`` stays low. With bit 1 clear, no
+new pass starts, and a running pass completes.
+
+Resets
+------
+
+``core_reset`` and ``ring_reset`` are synchronous to their own clocks and each
+lasts at least two cycles of its clock.
+
+================ ==================================================================
+Reset            Effect
+================ ==================================================================
+``core_reset``   The store is empty, every poison bit is clear, no epoch is
+                 outstanding, the free-tag queue is empty, the credits are at
+                 their start values and every checkpoint row is invalid. While it
+                 is high, ``drain_ready``, ``reinsert_valid``, ``release_valid``,
+                 ``free_credit`` and ``lookup_poisoned`` are 0, and every input
+                 transfer is ignored. Transfers are accepted from the first cycle
+                 after it falls (``drain_ready`` rises in the second). The ring
+                 node keeps running. A snapshot requested before or during the
+                 reset completes with zero counters, and the core copies of
+                 ``CONTROL`` and ``WATERMARK`` are sent again after the reset.
+``ring_reset``   The ring registers take their reset values and
+                 ``ring_out_valid`` is 0 while it is high. The core side of each
+                 crossing returns to its idle value: the copies of ``CONTROL`` and
+                 ``WATERMARK`` take their reset values and a pending snapshot is
+                 dropped. The core keeps running.
+================ ==================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Scan
+----
+
+In mode ``shift`` (``scan_enable`` high) every flip-flop is on one of 17
+chains: chains 0 to 15 on ``core_clk`` and chain 16 on ``ring_clk``. No chain
+mixes clocks. The scan ports are in the RTL, with ``scan_out`` driven low until
+the chains are stitched in the layout.

@@ -1,0 +1,212 @@
+Slice buffer specification
+==========================
+
+The slice buffer ``slb`` holds the uops of one integer core that depend on an
+L2 miss. Uops whose source is poisoned by a miss leave the issue queue into the
+buffer, so the issue queue and the register file keep flowing while the miss is
+outstanding. When the miss returns, the uops are re-renamed and sent back to
+rename in program order. The block is built in ASAP7 with the kit's fakeram
+macros and closed at 800 MHz at the SS corner (0.63 V, 100 C). The ports,
+registers and the outcome of colliding requests are given in the interface
+document. This document gives the design behind them.
+
+Units
+-----
+
+The block is flat. Each unit is one module.
+
+====================== ==============================================================
+Module                 Function
+====================== ==============================================================
+``slb``                top, wiring only
+``slb_drain``          north input registers, lane packing and rotation into the
+                       banks, destination release, drain-side slice map lookup
+``slb_poison``         poison bit, epoch and set kind for each physical register,
+                       eight lookup trees
+``slb_store``          head, tail and pass pointers, bank row addresses, pass
+                       sequencer, read rotator, kill filter, occupancy
+``slb_bank``           one bank's three macros, write and read staging (four copies)
+``slb_rename``         slice map and written-register masks, pass map, free-tag
+                       queue, reinsertion credits, group rename, reinsertion output
+                       registers
+``slb_checkpoint``     three 64x256 macros, row valid bits, snapshot and restore
+``slb_miss``           east input registers, outstanding epochs, return pulse
+``slb_ring``           ring node, control registers, counters and their crossings
+``slb_sram_256x64``    wrapper of ``fakeram_256x64``
+``slb_sram_256x32``    wrapper of ``fakeram7_256x32``
+``slb_sram_64x256``    wrapper of ``fakeram7_64x256``
+``slb_clock_gate``     wrapper of ``ICGx1_ASAP7_75t_R``
+``slb_sync``           two-stage synchronizer
+====================== ==============================================================
+
+Store organisation
+------------------
+
+The store holds 1,024 entries in program order between a head and a tail
+pointer. The pointers are 11 bits wide, 10 bits of entry number and a wrap bit.
+Entry ``n`` lies in bank ``n mod 4`` at row ``n / 4``, so four consecutive
+entries always lie in four banks. Each bank gets its own row address, which is
+the row of the head or the next row.
+
+Each entry has three words, one in each macro of its bank.
+
+Payload word (``fakeram_256x64``):
+
+======== ========================================================
+Bits     Field
+======== ========================================================
+35:0     payload
+47:36    age
+48       branch
+54:49    checkpoint index
+56:55    store-queue kind (0 in the base revision)
+62:57    store-queue index (0 in the base revision)
+63       0
+======== ========================================================
+
+Tag word (``fakeram7_256x32``). Source A is the first poisoned source: source
+0 if it is poisoned, else source 1.
+
+======== ========================================================
+Bits     Field
+======== ========================================================
+7:0      destination tag
+12:8     destination architectural register
+13       destination valid
+21:14    source A tag
+26:22    source A architectural register
+27       both sources poisoned
+28       source A names a uop in the store
+29       source A is source 1
+31:30    uop epoch (source A's epoch)
+======== ========================================================
+
+Operand word (``fakeram_256x64``): the ready source's value. When both
+sources are poisoned, bits 7:0 hold source 1's tag, bits 12:8 its
+architectural register and bit 13 whether it names a uop in the store. The
+other bits are 0.
+
+Drain pipeline
+--------------
+
+========= ====================================================================
+Cycle     Action
+========= ====================================================================
+0         group at the north pins; accepted when ``drain_ready`` is high.
+          Destination tags poisoned at the end of the cycle. Input registers
+          loaded through a clock gate enabled by the acceptance.
+1         producer test of each poisoned source against the earlier lanes and
+          the slice map; lanes packed and rotated from the tail into the banks;
+          bank writes, slice map and mask update, tail update, branch's
+          checkpoint row write; ``release_`` registers loaded.
+2         ``release_`` at the west pins.
+========= ====================================================================
+
+The producer test marks a poisoned source as naming a uop in the store when an
+earlier lane of the same group writes its architectural register with that tag,
+or when the slice map holds that tag for the register. The slice map holds, for
+each architectural register, the old destination tag of the youngest uop in the
+store that writes it, and the written-register masks say for each epoch which
+entries are valid. The masks are cleared when a pass completes, because the
+store is then empty.
+
+Poison array
+------------
+
+Each physical register has a poison bit, a 2-bit epoch and a kind bit (1 when a
+drain set the bit, 0 when a miss did). The array is in flip-flops. Sets, clears
+and their order are given in the interface document. Each of the eight lookups
+is a 192-to-1 selection of three bits, done as a predecode of the tag into
+two one-hot groups and an AND-OR tree, with the outputs forced to 0 during reset.
+
+Lookup stage budget
+~~~~~~~~~~~~~~~~~~~
+
+The lookup path has 1,250 less 440, 375 and 40 ps, which is 395 ps, or about
+376 ps of cell and wire delay after the 5% derate.
+
+=============================== ========
+Stage                           Budget
+=============================== ========
+input buffer and predecode      90 ps
+word select                     80 ps
+OR tree (192 to 1)              140 ps
+output driver and wire to pin   66 ps
+=============================== ========
+
+These cells are SLVT and placed in a fence of at most 40 x 40 um under the 88
+lookup pins.
+
+Pass pipeline
+-------------
+
+A pass reinserts every entry from the head to the pass end, which is the tail
+when the pass starts. Drains wait while a pass runs, so the store is empty when
+the pass completes.
+
+========= ====================================================================
+Cycle     Action (return at the east pins in cycle 0, no pass running)
+========= ====================================================================
+0         return at the east pins, registered
+1         epoch clear, pass start, bank row addresses to the macros
+2         bank read, data registered beside each bank
+3         read rotator into lane order, kill filter on age
+4         producer rewrite through the pass map and the earlier lanes, new tags
+          from the free-tag queue, pass map update, output registers loaded
+5         output registers drive the west pins
+========= ====================================================================
+
+The pass map holds, for each architectural register, the new tag of the last
+uop of the current pass that writes it, and a valid bit. It is cleared when a
+pass starts. A source marked as naming a uop in the store takes the pass map's
+tag when the entry is valid, or the tag of an earlier lane of the same group
+that writes its register, the youngest one winning. Other sources keep their
+tag.
+
+When the group in cycle 4 lacks tags or credits, it holds, and the rows behind
+it wait in a skid buffer beside the banks, so that no bank read is lost. Reads
+restart once the skid buffer has room.
+
+Recovery
+--------
+
+A checkpoint row is written one cycle after its branch drains, at row
+``drain_checkpoint``. It holds the poison vector, the tail after the branch,
+the branch's age, the slice map and the written-register masks, as they stand
+after the branch's lane.
+
+========== ====== =================================================
+Macro      Bits   Field
+========== ====== =================================================
+row 0      191:0  poison vector (``PHYS_REGS`` bits)
+row 0      234:224 tail after the branch, with its wrap bit
+row 0      246:235 branch age
+row 1      255:0  slice map, register ``r`` at bits ``8r+7:8r``
+row 2      127:0  masks, epoch ``e`` at bits ``32e+31:32e``
+========== ====== =================================================
+
+A row is valid from its write until its branch is reinserted or a pass
+completes. On a mispredict the row is read in cycle 1 and restored at the end
+of cycle 2 when it is valid and its age equals the mispredict's. The restore
+clears a live poison bit only when a drain set it and the saved vector has it
+clear. While the branch is in the store, every drain since its row was written
+is of a younger uop, so such a bit belongs to a squashed uop. Bits that misses
+set are left alone, because the load may be older than the branch.
+
+Without a valid row the block records the branch's age in the kill filter and
+starts a pass. The pass drops every entry younger than the branch, so the store
+is empty afterwards and the slice map needs no repair.
+
+Clocks and resets
+-----------------
+
+========== ========== ================================================
+Clock      Period     Domain
+========== ========== ================================================
+core_clk   1.25 ns    everything but the ring node
+ring_clk   10 ns      ring node and its registers, asynchronous
+========== ========== ================================================
+
+Both resets are active high and synchronous to their clocks. Each reset is
+also synchronized into the other domain, where it returns that domain's side of
+each crossing to its idle value.

@@ -210,3 +210,140 @@ ring_clk   10 ns      ring node and its registers, asynchronous
 Both resets are active high and synchronous to their clocks. Each reset is
 also synchronized into the other domain, where it returns that domain's side of
 each crossing to its idle value.
+
+Sizes and margins
+-----------------
+
+Die
+~~~
+
+The macros take 11,691 um2:
+
+=================== ===== =============== ==========
+Macro               Count Size (um)       Area (um2)
+=================== ===== =============== ==========
+``fakeram_256x64``  8     16.72 x 42.00   5,618
+``fakeram7_256x32`` 4     8.36 x 42.00    1,404
+``fakeram7_64x256`` 3     33.25 x 46.80   4,668
+=================== ===== =============== ==========
+
+The core area is the synthesized cell area plus the macro area, divided by
+the starting utilization of 51%, before scan, clock tree and repair. The die is
+a 1.6:1 rectangle around that core. The outline, pins, macro placement and
+power grid are frozen with the base revision, and the final RTL drop must fit
+the same core at no more than 56% measured the same way.
+
+Free-tag queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tag taken in cycle ``n`` returns its credit at the west pins in cycle
+``n + 1``. Rename registers the credit and pushes a new tag in cycle ``n + 2``,
+and that tag can be taken in cycle ``n + 4``. Four cycles at four tags a cycle
+keep 16 tags in flight, so ``FREE_DEPTH`` is 16, the least depth that keeps a
+pass at full rate with a rename that answers at once.
+
+Reinsertion credits return from the issue queue in the same way. A uop loaded
+into the output registers in cycle ``n`` is at the pins in ``n + 1``. A credit
+returned in ``n + 2`` can be used in ``n + 3``, so 12 credits cover the round
+trip, and ``REINSERT_CREDITS`` is 16 to allow one cycle more in the issue
+queue.
+
+Macro timing
+~~~~~~~~~~~~
+
+The fakeram views give 218 ps from the clock to read data, and 50 ps of setup
+and 50 ps of hold on every input. They are typical views only, so they carry a
+10% derate (240 ps read). Read data is registered beside its bank in the cycle
+after the address, which leaves about 900 ps for the wire and the staging
+register. Every macro input needs about 50 ps of hold at the fast corner, or
+two to three BUFx2 cells. With about 190 inputs a bank that is about 500
+buffers, which fit in the 10 um channel beside each bank column.
+
+Routing over the bank columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M5 and M7 are vertical, so westward buses cross a bank column on M6 (and on M4
+in its routing gap). M6 has a 64 nm pitch, so a 126 um column has 1,968 tracks,
+about 1,700 beside the power straps and about 1,275 after the global router's
+derating. The load that crosses the columns westward is the bank read data on
+its way to rename (4 x 160 bits, 640 tracks in the worst column) and the poison
+vector to the checkpoint macros (192), about 830 tracks. The checkpoint macros
+sit beside rename on the west, so no checkpoint data crosses back.
+
+Floorplan
+---------
+
+::
+
+                north: drain lanes over the bank columns         lookup pins
+        +-----------+-------------------------------------+----------------+
+        |           | drain input registers and rotator   | poison array   |
+  west  | rename,   |-------------------------------------| and 8 trees    | east
+        | output    | bank 0 | bank 1 | bank 2 | bank 3    | (fence, SLVT)  | miss,
+        | registers,| three macros stacked in each column |----------------| return
+        | check-    | pins west into a channel with the   | store control, |
+        | point     | bank's write, read and hold cells   | miss, epochs,  |
+        | macros    |                                     | ring node      |
+        +-----------+-------------------------------------+----------------+
+                south: mispredict, ring, scan, clocks, reset
+
+======== ================================================ =============
+Edge     Ports                                            Layers
+======== ================================================ =============
+north    ``drain_*``, ``drain_ready``, ``lookup_*``       M5, M7
+west     ``reinsert_*``, ``release_*``, ``allocate_*``,   M4, M6
+         ``free_*``
+east     ``miss_*``                                       M4, M6
+south    ``mispredict_*``, ``ring_*``, ``scan_*``,        M5, M7
+         ``core_clk``, ``core_reset``
+======== ================================================ =============
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, sparse M5 and M6 straps, M5 and M6 straps over
+each macro column that reach the macros' M4 supply pins, and a dense M8 and M9
+mesh. The block's supply pins are on M9. Static IR drop is within 3% on each
+rail at the workload's power plus 1.5 mW for each macro. The block is assumed
+to be fed from the chip's bumps through the M9 supply pins over the whole
+block, with the chip level taking its own share of the drop from the 3%.
+
+Clocks
+------
+
+``core_clk`` enters at the centre of the south edge. The tree is built for the
+registers first, and the macros' clock pins are hung on it afterwards, so that
+the macros are not clocked early on a tree of their own. Registers on port
+paths are balanced to the mean clock arrival. ``ring_clk`` has its own small
+tree for the ring node. Flip-flops and clock buffers are LVT.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``slb_clock_gate`` on the
+wide enabled registers (drain input registers, read staging and reinsertion
+outputs). Their test enable is ``scan_enable``.
+
+Threshold voltages
+------------------
+
+Cells are LVT, with the lookup trees' decoders, trees and port buffers in SLVT.
+SLVT is at most 28% of cells.
+
+Scan
+----
+
+Every flip-flop is scanned. There are 16 chains on ``core_clk`` and one on
+``ring_clk``, stitched by placement. No chain mixes clocks, and no chain ends
+on a synchronizer's first stage.
+
+Open limitations
+----------------
+
+A pass reinserts every entry, and drains wait while it runs. A reinserted uop
+that still waits on an outstanding epoch holds a reinsertion credit and a new
+destination tag until it drains again after the pass. When rename's free tags
+or the issue queue's reserved entries run out before the pass ends, the pass
+stalls until the other epoch returns, and no uop drains meanwhile. The
+reinsertion credits keep uops without a destination from being lost, but do not
+remove this stall. It is listed as an open case in the design review (S-2 and
+S-5).

@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed before design work began, against the requirements
+alone, by working concrete cases through it. A second reading of the plan
+added the cases S-1 to S-6. Each row gives the failing case, its severity, the
+change made or the reason for none, and the test or run that covers it. The
+status column says whether that test or run exists and passes on the current
+design.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - With lane ``i`` tied to bank ``i``, single-uop groups fill the store
+       after 256 uops with 768 entries empty.
+     - serious
+     - Entries are packed. Entry ``n`` is in bank ``n mod 4``, each group is
+       rotated from the tail, and each bank has its own row address.
+     - bench ``test=fill``
+     - open
+   * - DR-2
+     - A drain written to the array one cycle late leaves a consumer's lookup
+       in the next cycle reading clear.
+     - serious
+     - Drain and miss sets are written at the end of the cycle in which they
+       are at the pins. The issue queue compares its own same-cycle drains and
+       misses.
+     - bench ``test=dependences`` (lookup in the cycle after a drain and a
+       miss)
+     - open
+   * - DR-3
+     - Renaming by architectural register picks a later writer when drains
+       are out of order, or when a slice spans two passes.
+     - serious
+     - Drains arrive in program order (asserted in the RTL), every pass
+       reinserts the whole store, and the reinsertion bus carries the old and
+       new destination tags for the core's tag rewriting.
+     - protocol models; bench ``test=dependences``
+     - open
+   * - DR-4
+     - A released tag handed out again during the miss still reads poisoned.
+     - serious
+     - ``allocate_`` clears the tag's poison, as does a tag taken from the
+       free-tag queue.
+     - bench ``test=dependences`` (reallocation while the epoch is
+       outstanding)
+     - open
+   * - DR-5
+     - A group accepted in the cycle of a return collides with the pass's
+       first bank read.
+     - serious
+     - The accepted group's bank write goes first and the pass's first read
+       follows one cycle later, which keeps the latency at 6 cycles at most.
+     - bench ``test=returns`` (return one cycle before, in and after a drain)
+     - open
+   * - DR-6
+     - One-epoch passes in series break the 256-cycle and 6-cycle figures.
+     - serious
+     - Each pass reinserts the whole store. A return during a pass is served
+       by it.
+     - bench ``test=workload`` (FIGURE empty_cycles, return_latency_cycles);
+       ``test=returns``
+     - open
+   * - DR-7
+     - Trimming at a sampled slice position kills uops older than the branch.
+     - serious
+     - Every entry holds its age, and the trim kills the younger entries.
+     - bench ``test=recovery``
+     - open
+   * - DR-8
+     - Restoring the saved poison vector by AND clears a bit that an older
+       uop set.
+     - serious
+     - A restore clears only bits that a drain set after the row was written
+       and that the row has clear. While the branch is in the store those
+       drains are all younger. Miss-set bits are never cleared.
+     - protocol models; bench ``test=recovery``
+     - open
+   * - DR-9
+     - A consumer that could not drain before its epoch returned waits on a
+       released tag.
+     - serious
+     - The old and new destination tags on the reinsertion bus are a rewrite
+       command for the issue queue and rename.
+     - bench ``test=returns`` (``drain_ready`` low across a return)
+     - open
+   * - DR-10
+     - The lookup path does not close in LVT.
+     - serious
+     - Decoders, trees and port buffers are SLVT, in a fence of at most
+       40 x 40 um under the lookup pins, with a stage budget.
+     - placed timing at SS, in the first placement's run record
+     - open
+   * - DR-11
+     - The free-tag bus has no room for store-queue positions, and pins
+       freeze at the base.
+     - serious
+     - ``free_`` is 64 bits in and 8 credit bits out, and every store-queue
+       field is at full width in the base, tied off.
+     - the drop revision's frozen pins
+     - open
+   * - DR-12
+     - The westward buses over the bank columns fill M6.
+     - serious
+     - Checkpoint macros sit beside rename, each bank column has a routing
+       gap, and the specification gives the track budget.
+     - zero overflow in the first global route, congestion map in the run
+       record
+     - open
+   * - DR-13
+     - The drop's 56% cannot hold if read as a routed figure.
+     - moderate
+     - 56% is a starting figure, measured like the 51%.
+     - the utilization check on the drop's synthesis
+     - open
+
+Cases of the second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S-1
+     - A released destination tag is handed out again while map entries and
+       waiting sources still name it, so its old and new owners cannot be
+       told apart by tag.
+     - serious
+     - Rename keeps a released tag out of use while a live or saved map
+       entry, a waiting source or a store entry names it. The interface
+       states the duty, and the bench's rename model keeps it.
+     - bench rename model assertion
+     - open
+   * - S-2
+     - Reinserted uops need issue-queue entries that only blocked drains can
+       free, so a pass can hang, and uops without a destination are never
+       held back.
+     - serious
+     - Reinsertion credits on ``reinsert_credit`` count every uop and back
+       each with an issue-queue entry reserved for reinsertion. A pass whose
+       reinserted uops drain again while drains wait is not resolved.
+     - bench ``test=credits``; protocol model case (c)
+     - open
+   * - S-3
+     - Restoring the row of a branch that was already reinserted brings back
+       a stale tail and re-poisons a returned tag.
+     - serious
+     - A row is valid only while its branch is in the store and its saved
+       age matches. Otherwise the trim runs through a pass with the kill
+       filter, and the restore never sets a poison bit.
+     - bench ``test=recovery``
+     - open
+   * - S-4
+     - A source poisoned by a missing load that wrote the register after a
+       drained uop is rewritten to the drained uop's new tag.
+     - serious
+     - At the drain the block records whether each poisoned source names a
+       uop in the store (producer test against the slice map and the earlier
+       lanes). Only those sources are rewritten.
+     - bench ``test=dependences``
+     - open
+   * - S-5
+     - Reinserting every epoch stalls the returned slice behind uops whose
+       miss is still outstanding when rename runs short of tags.
+     - serious
+     - Not fixed. The specification lists it as an open limitation.
+     - ``tests/slb_open_cases_tb.sv``, protocol model case (d)
+     - open
+   * - S-6
+     - A 10-bit age cannot order the uops of a 1,024-entry store.
+     - serious
+     - Ages are 12 bits on ``drain_``, ``mispredict_`` and in each entry, for
+       up to 2,048 uops in flight.
+     - bench ``test=recovery`` (700 entries and a branch of age 700)
+     - open

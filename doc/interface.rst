@@ -184,6 +184,12 @@ A group drains in a cycle in which ``drain_ready`` is high and at least one
 issue queue can use it early in the cycle. The valid lanes may have gaps. The
 block packs them in lane order into consecutive store entries from the tail.
 
+``drain_ready`` is high when the entries left free after the cycle's drain are
+at least ``WATERMARK`` (4 at least), so that a whole group of four always fits.
+Groups of four fill the store to 1,024 entries. Smaller groups fill it to
+between 1,021 and 1,024 entries, because a registered ready cannot know the
+size of the next group.
+
 The issue queue must keep these rules, and the block asserts the first three:
 
 - Uops drain in program order. Every drained uop is younger than every uop in
@@ -211,7 +217,8 @@ Poison lookup
 Each of the eight lookups returns the poison bit and the epoch of its tag as
 the array stands at the start of the cycle. Sets and clears made in a cycle are
 seen from the next cycle on. A tag at or above ``PHYS_REGS`` reads clear. The
-epoch output is 0 when the tag is clear.
+epoch output is 0 when the tag is clear. The core never sends two drain sets
+or two miss sets of one tag in one cycle.
 
 Changes to one tag in one cycle are applied in this order, the later winning:
 
@@ -222,18 +229,22 @@ Changes to one tag in one cycle are applied in this order, the later winning:
 4. the sets from drained destinations and from ``miss_`` (a miss set wins over a
    drain set of the same tag in the same cycle, which the core never causes).
 
-So a tag that is set and cleared in one cycle ends up poisoned. In particular a
-miss on epoch ``e`` in the cycle in which ``e`` returns is a new outstanding
-miss, which needs a return of its own.
+So a tag that is set and cleared in one cycle ends up poisoned. The clear of a
+returned epoch takes place one cycle after the return is at the pins, so a miss
+on epoch ``e`` in the cycle after ``e`` returns is a new outstanding miss, which
+needs a return of its own. The load unit must not send a miss on an epoch in
+the cycle in which that epoch returns, because the clear one cycle later would
+remove it.
 
 Miss and return
 ---------------
 
 ``miss_valid`` poisons the load's destination tag with ``miss_epoch`` at the end
-of the cycle, and marks the epoch outstanding. ``miss_return_valid`` clears
-every poison bit of ``miss_return_epoch`` one cycle later (so the lookups two
-cycles after the return read clear) and marks the epoch returned. The load unit
-may reuse an epoch in any cycle after its return.
+of the cycle, and marks the epoch outstanding. ``miss_return_valid`` marks the
+epoch returned at the end of its cycle and clears every poison bit of
+``miss_return_epoch`` one cycle later, so the lookups two cycles after the
+return read clear. The load unit may reuse an epoch from the cycle after its
+return.
 
 A return that finds no pass running starts one. A pass reinserts every entry of
 the store in program order, whatever its epoch, four a cycle. A return that
@@ -243,8 +254,8 @@ store is free.
 
 With no pass running and no drain in flight, the first reinserted group of a
 return in cycle 0 is at the west pins in cycle 5. A drain accepted in the cycle
-of the return, or in the cycle before, delays the pass by one cycle, because its
-bank write goes first.
+of the return delays the pass by one cycle, because its bank write goes
+first.
 
 Reinsertion
 -----------
@@ -304,8 +315,10 @@ Recovery
 
 ``mispredict_valid`` gives the branch's age. When ``mispredict_restore`` is
 high, ``mispredict_checkpoint`` is the branch's checkpoint index. Every entry of
-the store that is younger than the branch is killed, and so are those drained
-in the cycle of the mispredict.
+the store that is younger than the branch is killed. The issue queue drains
+nothing in the cycle of a mispredict. A group that drains in that cycle all the
+same is not written to the store, although its destination tags are released
+and poisoned.
 
 - If the branch is still in the store, its checkpoint row was written, and the
   age saved in the row equals ``mispredict_age``, the row is restored: the tail
@@ -343,7 +356,8 @@ Address   Register        Type Reset    Fields
 ========= =============== ==== ======== ============================================
 0         ``CONTROL``     RW   0x0003   bit 0 drain enable, bit 1 pass enable
 1         ``WATERMARK``   RW   0x0004   free entries needed to accept a group, 4 to
-                                        1,024 (a smaller value acts as 4)
+                                        1,024 (a smaller value acts as 4, a larger
+                                        one as 1,024)
 2         ``SAMPLE``      RW   0x0000   a write requests a snapshot of the counters;
                                         bit 0 reads 1 until the snapshot is taken
 3         ``DRAINED``     RO   0x0000   uops drained, modulo 65,536
@@ -354,7 +368,10 @@ Address   Register        Type Reset    Fields
                                         outstanding
 ========= =============== ==== ======== ============================================
 
-Registers 3 to 7 read the last snapshot. The counters count in ``core_clk``
+Registers 3 to 7 read the last snapshot. They read 0 while a snapshot is
+pending and until the first snapshot after a ring reset, so that the ring never
+samples them while they change. A ``SAMPLE`` write while a snapshot is pending
+joins it. The counters count in ``core_clk``
 and are reset by ``core_reset``. Writes to ``CONTROL`` and ``WATERMARK`` reach
 ``core_clk`` through a synchronized update strobe, two to three ``core_clk``
 cycles after the ``ring_clk`` edge that takes the write. Other addresses read 0
@@ -374,14 +391,15 @@ Reset            Effect
 ================ ==================================================================
 ``core_reset``   The store is empty, every poison bit is clear, no epoch is
                  outstanding, the free-tag queue is empty, the credits are at
-                 their start values and every checkpoint row is invalid. While it
-                 is high, ``drain_ready``, ``reinsert_valid``, ``release_valid``,
-                 ``free_credit`` and ``lookup_poisoned`` are 0, and every input
-                 transfer is ignored. Transfers are accepted from the first cycle
+                 their start values and every checkpoint row is invalid. From
+                 its second cycle on, ``drain_ready``, ``reinsert_valid``,
+                 ``release_valid`` and ``free_credit`` are 0. Every input
+                 transfer is ignored while it is high. Lookups read clear from the second cycle
+                 of the reset on. Transfers are accepted from the first cycle
                  after it falls (``drain_ready`` rises in the second). The ring
-                 node keeps running. A snapshot requested before or during the
-                 reset completes with zero counters, and the core copies of
-                 ``CONTROL`` and ``WATERMARK`` are sent again after the reset.
+                 node keeps running. The core copies of ``CONTROL`` and
+                 ``WATERMARK`` keep their values, and a snapshot requested
+                 before or during the reset completes with zero counters.
 ``ring_reset``   The ring registers take their reset values and
                  ``ring_out_valid`` is 0 while it is high. The core side of each
                  crossing returns to its idle value: the copies of ``CONTROL`` and

@@ -117,7 +117,9 @@ Each physical register has a poison bit, a 2-bit epoch and a kind bit (1 when a
 drain set the bit, 0 when a miss did). The array is in flip-flops. Sets, clears
 and their order are given in the interface document. Each of the eight lookups
 is a 192-to-1 selection of three bits, done as a predecode of the tag into
-two one-hot groups and an AND-OR tree, with the outputs forced to 0 during reset.
+two one-hot groups and an AND-OR tree. The reset clears the array in its first
+cycle, so the trees need no gate on the reset, which would put the reset pin on
+the lookup path.
 
 Lookup stage budget
 ~~~~~~~~~~~~~~~~~~~

@@ -207,8 +207,9 @@ In the cycle of the drain the block:
 
 - poisons each destination tag with the uop's epoch (source 0's epoch if
   source 0 is poisoned, else source 1's). The lookups of the next cycle see it;
-- releases each destination tag on ``release_valid`` and ``release_tag`` one
-  cycle later, in lane order, packed from lane 0;
+- releases each destination tag on ``release_valid`` and ``release_tag`` two
+  cycles later (a drain in cycle 0 releases in cycle 2), in lane order, packed
+  from lane 0;
 - writes a branch's checkpoint row one cycle later (see Recovery).
 
 Poison lookup
@@ -335,8 +336,9 @@ cycle after the mispredict no younger uop is reinserted. Poison bits set by load
 cleared by a restore, and bits that a restore leaves on a squashed tag are
 cleared when rename allocates that tag again.
 
-``drain_ready`` is low from the cycle after the mispredict until the recovery
-is done, three cycles later.
+``drain_ready`` is low in the four cycles after the mispredict, while the row is
+read, compared and restored. When the recovery starts a pass, it stays low
+until that pass completes.
 
 Ordering of checkpoint accesses: a branch drained in the cycle of a mispredict
 writes its row only if the row read of the restore does not take the
@@ -394,7 +396,7 @@ Reset            Effect
                  their start values and every checkpoint row is invalid. From
                  its second cycle on, ``drain_ready``, ``reinsert_valid``,
                  ``release_valid`` and ``free_credit`` are 0. Every input
-                 transfer is ignored while it is high. Lookups read clear from the second cycle
+                 transfer is ignored while it is high. Lookups read clear from the third cycle
                  of the reset on. Transfers are accepted from the first cycle
                  after it falls (``drain_ready`` rises in the second). The ring
                  node keeps running. The core copies of ``CONTROL`` and

@@ -188,8 +188,11 @@ row 2      127:0  masks, epoch ``e`` at bits ``32e+31:32e``
 ========== ====== =================================================
 
 A row is valid from its write until its branch is reinserted or a pass
-completes. On a mispredict the row is read in cycle 1 and restored at the end
-of cycle 2 when it is valid and its age equals the mispredict's. The restore
+completes. On a mispredict the row is read in cycle 1 and compared in cycle 2.
+When it is valid and its age equals the mispredict's, it is registered and
+restored at the end of cycle 3. The register stage is there because the
+checkpoint macros sit on the west edge, while the poison array and the store
+pointers are on the east side. The restore
 clears a live poison bit only when a drain set it and the saved vector has it
 clear. While the branch is in the store, every drain since its row was written
 is of a younger uop, so such a bit belongs to a squashed uop. Bits that misses
@@ -209,9 +212,13 @@ core_clk   1.25 ns    everything but the ring node
 ring_clk   10 ns      ring node and its registers, asynchronous
 ========== ========== ================================================
 
-Both resets are active high and synchronous to their clocks. Each reset is
-also synchronized into the other domain, where it returns that domain's side of
-each crossing to its idle value.
+Both resets are active high and synchronous to their clocks. ``ring_reset``
+is also synchronized into ``core_clk``, where it returns the core side of each
+crossing to its idle value. ``core_reset`` is not synchronized into
+``ring_clk``, because a reset of two ``core_clk`` cycles can fall between two
+``ring_clk`` edges. The core side keeps its copies of the settings through a
+core reset, and a snapshot that is pending across it completes with zero
+counters.
 
 Sizes and margins
 -----------------

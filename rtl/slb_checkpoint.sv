@@ -37,7 +37,7 @@ module slb_checkpoint #(
   output logic [127:0]         restore_masks
 );
 
-  // mispredict pipeline: row read in the first cycle, compare and restore in the second
+  // mispredict pipeline: row read in the first cycle, compare in the second, restore in the third
   logic        read_valid;
   logic        read_restore;
   logic [11:0] read_age;
@@ -67,7 +67,7 @@ module slb_checkpoint #(
   end
 
   assign cancel = read_valid;
-  assign recovery_busy = read_valid | compare_valid;
+  assign recovery_busy = read_valid | compare_valid | saved_valid | saved_pass;
 
   // a group drained with the mispredict is killed, so its branch leaves its row invalid
   logic         write;
@@ -141,19 +141,46 @@ module slb_checkpoint #(
   );
 
   // restore when the row is valid and was saved for this branch
-  logic        row_match;
-  logic [63:0] older_rows;
+  // The row is registered before it is applied, because the macros sit on the west edge and the
+  // poison array and the store pointers are on the east side.
+  logic                 row_match;
+  logic                 saved_valid;
+  logic                 saved_pass;
+  logic [10:0]          saved_tail;
+  logic [11:0]          saved_age;
+  logic [PHYS_REGS-1:0] saved_vector;
+  logic [255:0]         saved_map;
+  logic [127:0]         saved_masks;
+  logic [63:0]          older_rows;
 
   assign row_match = valid[compare_checkpoint] & read_data[0][246:235] == compare_age;
-  assign restore_valid = compare_valid & compare_restore & row_match;
-  assign restore_tail = read_data[0][234:224];
-  assign restore_age = compare_age;
-  assign restore_vector = read_data[0][PHYS_REGS-1:0];
-  assign restore_map = read_data[1];
-  assign restore_masks = read_data[2][127:0];
-  assign older_rows = read_data[2][191:128];
 
-  assign recovery_pass = compare_valid & ~(compare_restore & row_match);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      saved_valid <= 1'b0;
+      saved_pass <= 1'b0;
+    end else begin
+      saved_valid <= compare_valid & compare_restore & row_match;
+      saved_pass <= compare_valid & ~(compare_restore & row_match);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    saved_tail <= read_data[0][234:224];
+    saved_age <= compare_age;
+    saved_vector <= read_data[0][PHYS_REGS-1:0];
+    saved_map <= read_data[1];
+    saved_masks <= read_data[2][127:0];
+    older_rows <= read_data[2][191:128];
+  end
+
+  assign restore_valid = saved_valid;
+  assign restore_tail = saved_tail;
+  assign restore_age = saved_age;
+  assign restore_vector = saved_vector;
+  assign restore_map = saved_map;
+  assign restore_masks = saved_masks;
+  assign recovery_pass = saved_pass;
 
   // row valid bits
   logic [63:0] reinserted_rows;

@@ -73,7 +73,16 @@ module slb_poison #(
     end
   end
 
-  assign clear = restore_clear | return_clear | allocate_clear;
+  // The array is wiped by the registered reset, as the lowest-priority clear. The reset pin
+  // would otherwise reach all 576 flip-flops from a 625 ps input budget, and a set in the
+  // first cycle after the reset still wins.
+  logic wipe;
+
+  always_ff @(posedge clk) begin
+    wipe <= reset;
+  end
+
+  assign clear = restore_clear | return_clear | allocate_clear | {PHYS_REGS{wipe}};
 
   // sets, a miss winning over a drain
   // two sets of one kind on one tag in one cycle merge their epochs. the core never sends them.
@@ -87,7 +96,7 @@ module slb_poison #(
     drain_epoch = '0;
     for (int lane = 0; lane < 4; lane++) begin
       logic [PHYS_REGS-1:0] match;
-      match = decode(drain_set_valid[lane], drain_set_tag[lane*TAG_WIDTH +: TAG_WIDTH]);
+      match = decode(drain_set_valid[lane] & ~reset, drain_set_tag[lane*TAG_WIDTH +: TAG_WIDTH]);
       drain_set = drain_set | match;
       drain_epoch[0] = drain_epoch[0] | (match & {PHYS_REGS{drain_set_epoch[2*lane]}});
       drain_epoch[1] = drain_epoch[1] | (match & {PHYS_REGS{drain_set_epoch[2*lane+1]}});
@@ -99,7 +108,7 @@ module slb_poison #(
     miss_epoch = '0;
     for (int lane = 0; lane < 2; lane++) begin
       logic [PHYS_REGS-1:0] match;
-      match = decode(miss_set_valid[lane], miss_set_tag[lane*TAG_WIDTH +: TAG_WIDTH]);
+      match = decode(miss_set_valid[lane] & ~reset, miss_set_tag[lane*TAG_WIDTH +: TAG_WIDTH]);
       miss_set = miss_set | match;
       miss_epoch[0] = miss_epoch[0] | (match & {PHYS_REGS{miss_set_epoch[2*lane]}});
       miss_epoch[1] = miss_epoch[1] | (match & {PHYS_REGS{miss_set_epoch[2*lane+1]}});
@@ -115,14 +124,9 @@ module slb_poison #(
 
   // array
   always_ff @(posedge clk) begin
-    if (reset) begin
-      poison <= '0;
-      epoch <= '0;
-    end else begin
-      poison <= (poison & ~clear) | set;
-      epoch[0] <= (epoch[0] & ~clear & ~set) | set_epoch[0];
-      epoch[1] <= (epoch[1] & ~clear & ~set) | set_epoch[1];
-    end
+    poison <= (poison & ~clear) | set;
+    epoch[0] <= (epoch[0] & ~clear & ~set) | set_epoch[0];
+    epoch[1] <= (epoch[1] & ~clear & ~set) | set_epoch[1];
   end
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,116 @@
+#!/bin/bash
+# Run from the project's root, as 'make ci' does.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+build=${BUILD:-build/slb}
+mkdir -p "$out"
+threads=${THREADS:-4}
+python=${PYTHON_EXE:-python3}
+passed=0
+failed=0
+
+result() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $1"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $1 (log: $out/$1.log)"
+    tail -n 15 "$out/$1.log" | sed 's/^/    /'
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  "$@" > "$out/$name.log" 2>&1
+  result "$name" $?
+}
+
+# Own-check items listed in signoff/pending (key check_NAME.ITEM) are open, not failed,
+# when the check ran to its end. A listed item that passes is stale and fails the step.
+own_check() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  local item unlisted=0 stale=0
+  local failing=$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' "$out/$name.log")
+  for item in $failing; do
+    if grep -q "^$name\.$item\b" signoff/pending; then
+      echo "    open: $name.$item"
+    else
+      unlisted=$((unlisted + 1))
+    fi
+  done
+  for item in $(sed -n "s/^$name\.\([a-z_]*\)\b.*/\1/p" signoff/pending); do
+    if grep -q "^PASS $item:" "$out/$name.log"; then
+      echo "    stale pending row: $name.$item"
+      stale=$((stale + 1))
+    fi
+  done
+  if [ "$status" -ne 0 ] && [ -n "$failing" ] && [ "$unlisted" -eq 0 ] && grep -q "^$name: [0-9]* failed$" "$out/$name.log"; then
+    status=0
+  fi
+  [ "$stale" -eq 0 ] || status=1
+  result "$name" "$status"
+}
+
+# A check of our own must fail on its bad input, naming each planted fault.
+must_fail() {
+  local name=$1 expected=$2
+  shift 2
+  echo "== $name (must fail on $expected): $*"
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  local item missing=""
+  for item in $expected; do
+    grep -q "^FAIL $item\b" "$out/$name.log" || missing="$missing $item"
+  done
+  if [ "$status" -ne 0 ] && [ -z "$missing" ]; then
+    result "$name" 0
+  else
+    echo "    exit $status, not failed:$missing" >> "$out/$name.log"
+    result "$name" 1
+  fi
+}
+
+# The flow runs beside the bench and mutants, each on its own threads.
+echo "== flow: make ci-flow BUILD=$build THREADS=$threads (in the background)"
+make ci-flow BUILD="$build" THREADS="$threads" > "$out/flow.log" 2>&1 &
+flow=$!
+
+step function signoff run signoff/slb.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-function
+if [ "$failed" -eq 0 ]; then
+  step mutants signoff run signoff/slb.toml --only mutants -j "$threads" --out build/signoff/ci-mutants
+else
+  echo "mutants not run: the bench did not pass" > "$out/mutants.log"
+  result mutants 1
+fi
+
+wait "$flow"
+result flow $?
+
+placed=$build/3_place.odb
+step early signoff run signoff/slb.toml --early "$placed" -j "$threads"
+
+# own checks on the placed design
+own_check check_floorplan env DATABASE="$placed" SYNTH=$build/1_synth.v SETTINGS=flow/settings.tcl \
+  openroad -no_init -exit scripts/check_floorplan.tcl
+printf 'read_db %s\nwrite_verilog %s\n' "$placed" "$out/3_place.v" > "$out/write_netlist.tcl"
+own_check check_vt bash -c "openroad -no_init -exit $out/write_netlist.tcl && $python scripts/check_vt.py $out/3_place.v"
+
+# own checks on bad inputs
+must_fail check_vt_bad "vt" $python scripts/check_vt.py tests/cases/vt_slvt_heavy.txt
+cat $build/1_synth.v $build/1_synth.v > "$out/doubled_synth.v" 2>/dev/null
+must_fail check_floorplan_bad "utilization macro_orientation keepouts pin_edges lookup_fence signal_layers clock_layers scan_flops" \
+  bash -c "env DATABASE=$placed DAMAGED=$out/damaged.odb openroad -no_init -exit tests/cases/floorplan_damage.tcl &&
+    env DATABASE=$out/damaged.odb SYNTH=$out/doubled_synth.v SETTINGS=tests/cases/settings_m8.tcl \
+    openroad -no_init -exit scripts/check_floorplan.tcl"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

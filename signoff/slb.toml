@@ -1,0 +1,65 @@
+include = "signoff/slb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/slb/1_synth.v"
+odb = "build/slb/7_final.odb"
+gds = "build/slb/7_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/macros/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slb_shift.sdc"]
+
+# register ring crossings, all in slb_ring
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.settings_toggle", "u_ring.sample_request"]
+reason = "the settings and snapshot request toggles cross from ring_clk to core_clk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.sample_done"]
+reason = "the snapshot acknowledge toggle crosses from core_clk to ring_clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.control", "u_ring.watermark_setting"]
+reason = "CONTROL and WATERMARK are held in the ring registers while the core copies load them, on the edge after the synchronized settings toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot_drained", "u_ring.snapshot_reinserted", "u_ring.snapshot_passes", "u_ring.snapshot_occupancy", "u_ring.snapshot_status"]
+reason = "the ring reads the core snapshot only after the synchronized acknowledge shows that no sample is pending, and the snapshot changes only on a new request"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_reset"]
+to = ["u_ring.ring_reset_sync.first"]
+modes = ["func"]
+reason = "ring_reset is synchronized into core_clk, where it returns the core copies of the settings and the snapshot acknowledge to their idle values"
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for a scan flip-flop at the floorplan and stitches the 17 chains after placement, so the RTL has the scan ports and ties scan_out low"
+
+[power]
+workload = "test=workload"

@@ -67,7 +67,6 @@ module slb_checkpoint #(
   end
 
   assign cancel = read_valid;
-  assign recovery_busy = read_valid | compare_valid | saved_valid | saved_pass;
 
   // a group drained with the mispredict is killed, so its branch leaves its row invalid
   logic         write;
@@ -181,6 +180,7 @@ module slb_checkpoint #(
   assign restore_map = saved_map;
   assign restore_masks = saved_masks;
   assign recovery_pass = saved_pass;
+  assign recovery_busy = read_valid | compare_valid | saved_valid | saved_pass;
 
   // row valid bits
   logic [63:0] reinserted_rows;

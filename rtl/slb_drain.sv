@@ -82,7 +82,9 @@ module slb_drain (
   logic [7:0] uop_epoch;
   logic [3:0] stale_lane;
 
-  assign accept = drain_ready & ~reset;
+  // A group taken in the first reset cycle is wiped by the second, since a reset lasts two
+  // cycles at least, so the reset pin stays off the path into the poison array.
+  assign accept = drain_ready;
   assign taken = drain_valid & {4{accept}};
   assign taken_any = |taken;
   assign taken_count = 3'(taken[0]) + 3'(taken[1]) + 3'(taken[2]) + 3'(taken[3]);

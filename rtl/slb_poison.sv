@@ -96,7 +96,7 @@ module slb_poison #(
     drain_epoch = '0;
     for (int lane = 0; lane < 4; lane++) begin
       logic [PHYS_REGS-1:0] match;
-      match = decode(drain_set_valid[lane] & ~reset, drain_set_tag[lane*TAG_WIDTH +: TAG_WIDTH]);
+      match = decode(drain_set_valid[lane], drain_set_tag[lane*TAG_WIDTH +: TAG_WIDTH]);
       drain_set = drain_set | match;
       drain_epoch[0] = drain_epoch[0] | (match & {PHYS_REGS{drain_set_epoch[2*lane]}});
       drain_epoch[1] = drain_epoch[1] | (match & {PHYS_REGS{drain_set_epoch[2*lane+1]}});

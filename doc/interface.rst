@@ -250,8 +250,8 @@ return.
 A return that finds no pass running starts one. A pass reinserts every entry of
 the store in program order, whatever its epoch, four a cycle. A return that
 arrives while a pass runs is served by that pass. A uop that drains while one of
-its poisoned sources' epochs is not outstanding starts the next pass once the
-store is free.
+its poisoned sources' epochs is neither outstanding nor missed in the same cycle
+starts the next pass once the store is free.
 
 With no pass running and no drain in flight, the first reinserted group of a
 return in cycle 0 is at the west pins in cycle 5. A drain accepted in the cycle
@@ -316,7 +316,8 @@ Recovery
 
 ``mispredict_valid`` gives the branch's age. When ``mispredict_restore`` is
 high, ``mispredict_checkpoint`` is the branch's checkpoint index. Every entry of
-the store that is younger than the branch is killed. The issue queue drains
+the store that is younger than the branch is killed. The branch unit sends no
+mispredict in the four cycles after another one. The issue queue drains
 nothing in the cycle of a mispredict. A group that drains in that cycle all the
 same is not written to the store, although its destination tags are released
 and poisoned.
@@ -330,6 +331,10 @@ and poisoned.
   branch and reinserts the rest.
 
 A pass that runs when the mispredict arrives also drops every younger entry.
+It still reads the dropped entries, four a cycle, until it reaches its end.
+The pass path makes every checkpoint row invalid, because the pass empties the
+store and a killed branch's row could otherwise match a later branch that takes
+its index and age.
 Younger uops can still be at the west pins in the cycle of the mispredict and
 in the cycle after it, and the core squashes those itself. From the second
 cycle after the mispredict no younger uop is reinserted. Poison bits set by load misses are never
@@ -380,7 +385,9 @@ cycles after the ``ring_clk`` edge that takes the write. Other addresses read 0
 and ignore writes.
 
 With ``CONTROL`` bit 0 clear, ``drain_ready`` stays low. With bit 1 clear, no
-new pass starts, and a running pass completes.
+new pass starts, and a running pass completes. A pass requested while bit 1 is
+clear waits for it, and drains wait with it. ``PASSES`` also counts a pass that
+finds the store empty.
 
 Resets
 ------

@@ -123,6 +123,21 @@ module slb #(
   logic [1:0] return_epoch;
   logic [3:0] outstanding;
 
+  // epochs outstanding at the start of the cycle or missed in it, for the drain's late-uop test
+  logic [3:0] live_epochs;
+  logic [3:0] missed_epochs;
+
+  always_comb begin
+    missed_epochs = '0;
+    for (int i = 0; i < 2; i++) begin
+      if (miss_valid[i]) begin
+        missed_epochs[miss_epoch[2*i +: 2]] = 1'b1;
+      end
+    end
+  end
+
+  assign live_epochs = outstanding | missed_epochs;
+
   // poison sets and clears
   logic [3:0]           drain_set_valid;
   logic [31:0]          drain_set_tag;
@@ -210,7 +225,7 @@ module slb #(
     .release_tag(release_tag),
     .drain_enable(drain_enable),
     .watermark(watermark),
-    .outstanding(outstanding),
+    .outstanding(live_epochs),
     .return_arrival(miss_return_valid),
     .return_valid(return_valid),
     .mispredict_arrival(mispredict_valid),

@@ -195,8 +195,10 @@ module slb_checkpoint #(
   end
 
   // a restore also drops the rows of branches younger than the restored one
+  // The pass path drops every row: the pass empties the store, and a row of a killed branch
+  // could otherwise match a later branch that takes its index and age.
   always_ff @(posedge clk) begin
-    if (reset | pass_done) begin
+    if (reset | pass_done | saved_pass) begin
       valid <= '0;
     end else if (restore_valid) begin
       valid <= valid & ~reinserted_rows & older_rows;

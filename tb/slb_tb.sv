@@ -1,0 +1,1741 @@
+`define WAIT_UNTIL(condition, limit, what) \
+  begin \
+    int waited_cycles; \
+    waited_cycles = 0; \
+    while (!(condition) && waited_cycles < (limit)) begin \
+      @(cycle_done); \
+      waited_cycles++; \
+    end \
+    if (!(condition)) begin \
+      fail($sformatf("timed out after %0d cycles waiting for %s", waited_cycles, what)); \
+      core.dump(12); \
+    end \
+  end
+
+module slb_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import slb_model_pkg::*;
+  import slb_bench_pkg::*;
+
+  real    period_ns = 1.25;
+  real    ring_period_ns = 10.0;
+  string  test_name = "workload";
+  int     seed = 1;
+  longint cycle_limit = 60000;
+  longint trace_from = -1;
+  int     watch_tag = -1;
+  int     watch_age = -1;
+  bit     trace_ring = 0;
+  longint trace_to = -1;
+
+  logic         core_clk = 0;
+  logic         ring_clk = 0;
+  logic         core_reset = 1;
+  logic         ring_reset = 1;
+  logic [3:0]   drain_valid;
+  logic [143:0] drain_payload;
+  logic [47:0]  drain_age;
+  logic [3:0]   drain_branch;
+  logic [23:0]  drain_checkpoint;
+  logic [7:0]   drain_sq_kind;
+  logic [23:0]  drain_sq_index;
+  logic [255:0] drain_operand;
+  logic [3:0]   drain_dest_valid;
+  logic [19:0]  drain_dest_arch;
+  logic [31:0]  drain_dest_tag;
+  logic [7:0]   drain_src_poisoned;
+  logic [39:0]  drain_src_arch;
+  logic [63:0]  drain_src_tag;
+  logic [15:0]  drain_src_epoch;
+  logic         drain_ready;
+  logic [63:0]  lookup_tag;
+  logic [7:0]   lookup_poisoned;
+  logic [15:0]  lookup_epoch;
+  logic [3:0]   reinsert_valid;
+  logic [143:0] reinsert_payload;
+  logic [47:0]  reinsert_age;
+  logic [3:0]   reinsert_branch;
+  logic [23:0]  reinsert_checkpoint;
+  logic [7:0]   reinsert_sq_kind;
+  logic [23:0]  reinsert_sq_index;
+  logic [255:0] reinsert_operand;
+  logic [7:0]   reinsert_src_poisoned;
+  logic [63:0]  reinsert_src_tag;
+  logic [3:0]   reinsert_dest_valid;
+  logic [19:0]  reinsert_dest_arch;
+  logic [31:0]  reinsert_old_tag;
+  logic [31:0]  reinsert_new_tag;
+  logic [2:0]   reinsert_credit;
+  logic [3:0]   release_valid;
+  logic [31:0]  release_tag;
+  logic [3:0]   allocate_valid;
+  logic [31:0]  allocate_tag;
+  logic [3:0]   free_valid;
+  logic [31:0]  free_tag;
+  logic [3:0]   free_sq_valid;
+  logic [23:0]  free_sq_index;
+  logic [3:0]   free_credit;
+  logic [3:0]   free_sq_credit;
+  logic [1:0]   miss_valid;
+  logic [15:0]  miss_tag;
+  logic [3:0]   miss_epoch;
+  logic         miss_return_valid;
+  logic [1:0]   miss_return_epoch;
+  logic         mispredict_valid;
+  logic [11:0]  mispredict_age;
+  logic [5:0]   mispredict_checkpoint;
+  logic         mispredict_restore;
+  logic         ring_in_valid;
+  logic         ring_in_write;
+  logic [3:0]   ring_in_node;
+  logic [3:0]   ring_in_address;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic         ring_out_write;
+  logic [3:0]   ring_out_node;
+  logic [3:0]   ring_out_address;
+  logic [15:0]  ring_out_data;
+  logic         scan_enable = 0;
+  logic [16:0]  scan_in = 0;
+  logic [16:0]  scan_out;
+
+  slb dut (.*);
+
+  slb_model      model;
+  slb_core       core;
+  slb_ring_model ring_registers;
+  slb_random     random;
+
+  int     errors = 0;
+  string  case_name = "reset";
+  longint cycle = 0;
+  event   cycle_done;
+  int     reset_cycles_left = 4;
+  bit     reset_junk = 1;
+  bit [7:0] probe_tags [$];
+  bit [7:0] probe_slot_tag [8];
+  bit       probe_slot [8];
+  bit [7:0] probe_result_tag [$];
+  bit       probe_result_poisoned [$];
+  bit [1:0] probe_result_epoch [$];
+  bit [7:0] injected_miss_tag = 0;
+  int       injected_miss_epoch = -1;
+  bit       first_cycle_access = 0;
+  bit       first_cycle_wanted = 0;
+  int       first_cycle_checks = 0;
+
+  function void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d case %s: %s", model.now, case_name, message);
+  endfunction
+
+  function void check(bit condition, string message);
+    if (!condition) fail(message);
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // each core_clk cycle drives all but the drains, then the drains once the lookups settle, then samples
+  function core_view_t view_outputs();
+    core_view_t view;
+    view.drain_ready = drain_ready;
+    view.reinsert_valid = reinsert_valid;
+    view.reinsert_payload = reinsert_payload;
+    view.reinsert_age = reinsert_age;
+    view.reinsert_branch = reinsert_branch;
+    view.reinsert_checkpoint = reinsert_checkpoint;
+    view.reinsert_src_poisoned = reinsert_src_poisoned;
+    view.reinsert_src_tag = reinsert_src_tag;
+    view.reinsert_dest_valid = reinsert_dest_valid;
+    view.reinsert_old_tag = reinsert_old_tag;
+    view.reinsert_new_tag = reinsert_new_tag;
+    view.release_valid = release_valid;
+    view.release_tag = release_tag;
+    view.free_credit = free_credit;
+    return view;
+  endfunction
+
+  function slb_sample_t sample_ports();
+    slb_sample_t s;
+    s.core_reset = core_reset;
+    s.drain_valid = drain_valid;
+    s.drain_payload = drain_payload;
+    s.drain_age = drain_age;
+    s.drain_branch = drain_branch;
+    s.drain_checkpoint = drain_checkpoint;
+    s.drain_sq_kind = drain_sq_kind;
+    s.drain_sq_index = drain_sq_index;
+    s.drain_operand = drain_operand;
+    s.drain_dest_valid = drain_dest_valid;
+    s.drain_dest_arch = drain_dest_arch;
+    s.drain_dest_tag = drain_dest_tag;
+    s.drain_src_poisoned = drain_src_poisoned;
+    s.drain_src_arch = drain_src_arch;
+    s.drain_src_tag = drain_src_tag;
+    s.drain_src_epoch = drain_src_epoch;
+    s.drain_ready = drain_ready;
+    s.lookup_tag = lookup_tag;
+    s.lookup_poisoned = lookup_poisoned;
+    s.lookup_epoch = lookup_epoch;
+    s.reinsert_valid = reinsert_valid;
+    s.reinsert_payload = reinsert_payload;
+    s.reinsert_age = reinsert_age;
+    s.reinsert_branch = reinsert_branch;
+    s.reinsert_checkpoint = reinsert_checkpoint;
+    s.reinsert_sq_kind = reinsert_sq_kind;
+    s.reinsert_sq_index = reinsert_sq_index;
+    s.reinsert_operand = reinsert_operand;
+    s.reinsert_src_poisoned = reinsert_src_poisoned;
+    s.reinsert_src_tag = reinsert_src_tag;
+    s.reinsert_dest_valid = reinsert_dest_valid;
+    s.reinsert_dest_arch = reinsert_dest_arch;
+    s.reinsert_old_tag = reinsert_old_tag;
+    s.reinsert_new_tag = reinsert_new_tag;
+    s.reinsert_credit = reinsert_credit;
+    s.release_valid = release_valid;
+    s.release_tag = release_tag;
+    s.allocate_valid = allocate_valid;
+    s.allocate_tag = allocate_tag;
+    s.free_valid = free_valid;
+    s.free_tag = free_tag;
+    s.free_credit = free_credit;
+    s.free_sq_credit = free_sq_credit;
+    s.miss_valid = miss_valid;
+    s.miss_tag = miss_tag;
+    s.miss_epoch = miss_epoch;
+    s.miss_return_valid = miss_return_valid;
+    s.miss_return_epoch = miss_return_epoch;
+    s.mispredict_valid = mispredict_valid;
+    s.mispredict_age = mispredict_age;
+    s.mispredict_checkpoint = mispredict_checkpoint;
+    s.mispredict_restore = mispredict_restore;
+    return s;
+  endfunction
+
+  task automatic drive_inputs(core_inputs_t in);
+    drain_valid = in.drain_valid;
+    drain_payload = in.drain_payload;
+    drain_age = in.drain_age;
+    drain_branch = in.drain_branch;
+    drain_checkpoint = in.drain_checkpoint;
+    drain_sq_kind = in.drain_sq_kind;
+    drain_sq_index = in.drain_sq_index;
+    drain_operand = in.drain_operand;
+    drain_dest_valid = in.drain_dest_valid;
+    drain_dest_arch = in.drain_dest_arch;
+    drain_dest_tag = in.drain_dest_tag;
+    drain_src_poisoned = in.drain_src_poisoned;
+    drain_src_arch = in.drain_src_arch;
+    drain_src_tag = in.drain_src_tag;
+    drain_src_epoch = in.drain_src_epoch;
+    lookup_tag = in.lookup_tag;
+    reinsert_credit = in.reinsert_credit;
+    allocate_valid = in.allocate_valid;
+    allocate_tag = in.allocate_tag;
+    free_valid = in.free_valid;
+    free_tag = in.free_tag;
+    free_sq_valid = in.free_sq_valid;
+    free_sq_index = in.free_sq_index;
+    miss_valid = in.miss_valid;
+    miss_tag = in.miss_tag;
+    miss_epoch = in.miss_epoch;
+    miss_return_valid = in.miss_return_valid;
+    miss_return_epoch = in.miss_return_epoch;
+    mispredict_valid = in.mispredict_valid;
+    mispredict_age = in.mispredict_age;
+    mispredict_checkpoint = in.mispredict_checkpoint;
+    mispredict_restore = in.mispredict_restore;
+  endtask
+
+  // transfers offered while core_reset is high, all of which must be ignored
+  function core_inputs_t reset_junk_inputs();
+    core_inputs_t in;
+    in = '{default: 0};
+    if (!reset_junk) return in;
+    in.drain_valid = 4'(random.below(16));
+    in.drain_dest_valid = 4'hf;
+    in.drain_dest_tag = 32'(random.next());
+    in.drain_src_poisoned = 8'hff;
+    in.lookup_tag = random.next();
+    in.reinsert_credit = 3'(random.below(5));
+    in.allocate_valid = 4'(random.below(16));
+    in.allocate_tag = 32'(random.next());
+    in.free_valid = 4'(random.below(16));
+    in.free_tag = 32'(random.next());
+    in.miss_valid = 2'(random.below(4));
+    in.miss_tag = 16'(random.next());
+    in.miss_epoch = 4'(random.below(16));
+    in.miss_return_valid = random.chance(50);
+    in.miss_return_epoch = 2'(random.below(4));
+    in.mispredict_valid = random.chance(30);
+    in.mispredict_age = 12'(random.next());
+    in.mispredict_restore = 1;
+    return in;
+  endfunction
+
+  initial begin : engine
+    core_inputs_t in;
+    core_view_t view;
+    slb_sample_t s;
+    cycle = 0;
+    wait (model != null);
+    forever begin
+      @(posedge core_clk);
+      #(period_ns * 0.05);
+      core_reset = reset_cycles_left > 0;
+      if (reset_cycles_left > 0) reset_cycles_left--;
+      core.now = cycle;
+      core.case_name = case_name;
+      model.case_name = case_name;
+      view = view_outputs();
+      if (core_reset) begin
+        core.reset_state();
+        in = reset_junk_inputs();
+        first_cycle_access = first_cycle_wanted;
+      end else begin
+        core.phase_a(view, in);
+        hooks_a(in);
+      end
+      drive_inputs(in);
+      #(period_ns * 0.30);
+      if (!core_reset) begin
+        core.phase_b(drain_ready, lookup_poisoned, lookup_epoch, in);
+        drive_inputs(in);
+      end
+      #(period_ns * 0.45);
+      s = sample_ports();
+      if (cycle >= trace_from && cycle <= trace_to)
+        $display("trace %0d rst %b dr %b dv %b ages %0d,%0d,%0d,%0d miss %b ret %b%0d mis %b rv %b ra %0d,%0d,%0d,%0d rel %b fc %b cr %0d look %h %b",
+                 cycle, s.core_reset, s.drain_ready, s.drain_valid, s.drain_age[11:0], s.drain_age[23:12], s.drain_age[35:24], s.drain_age[47:36],
+                 s.miss_valid, s.miss_return_valid, s.miss_return_epoch, s.mispredict_valid, s.reinsert_valid,
+                 s.reinsert_age[11:0], s.reinsert_age[23:12], s.reinsert_age[35:24], s.reinsert_age[47:36],
+                 s.release_valid, s.free_credit, s.reinsert_credit, s.lookup_tag, s.lookup_poisoned);
+      if (watch_tag >= 0) watch(s);
+      model.cycle(s);
+      hooks_c(s);
+      if (!core_reset) begin
+        if (core.chosen.size() > 0 && !model.drain_accepted_now) fail("a drain offered with drain_ready high was not taken");
+        core.phase_c(model.drain_accepted_now);
+      end
+      cycle++;
+      if (cycle > cycle_limit) begin
+        fail($sformatf("watchdog: %0d core cycles", cycle));
+        finish_run();
+      end
+      -> cycle_done;
+    end
+  end
+
+  function void watch(slb_sample_t s);
+    bit [7:0] t;
+    t = watch_tag[7:0];
+    for (int i = 0; i < 4; i++) begin
+      if (s.allocate_valid[i] && s.allocate_tag[i*8 +: 8] == t) $display("watch %0d: allocated", cycle);
+      if (s.free_valid[i] && s.free_tag[i*8 +: 8] == t) $display("watch %0d: pushed", cycle);
+      if (s.release_valid[i] && s.release_tag[i*8 +: 8] == t) $display("watch %0d: released", cycle);
+      if (s.drain_valid[i] && s.drain_ready && s.drain_dest_valid[i] && s.drain_dest_tag[i*8 +: 8] == t)
+        $display("watch %0d: drained as destination of age %0d", cycle, s.drain_age[i*12 +: 12]);
+      for (int k = 0; k < 2; k++)
+        if (s.drain_valid[i] && s.drain_ready && s.drain_src_poisoned[2*i + k] && s.drain_src_tag[(2*i + k)*8 +: 8] == t)
+          $display("watch %0d: drained as source %0d of age %0d", cycle, k, s.drain_age[i*12 +: 12]);
+      if (s.reinsert_valid[i] && s.reinsert_dest_valid[i] && s.reinsert_old_tag[i*8 +: 8] == t)
+        $display("watch %0d: old tag of reinserted age %0d", cycle, s.reinsert_age[i*12 +: 12]);
+      if (s.reinsert_valid[i] && s.reinsert_dest_valid[i] && s.reinsert_new_tag[i*8 +: 8] == t)
+        $display("watch %0d: new tag of reinserted age %0d", cycle, s.reinsert_age[i*12 +: 12]);
+      for (int k = 0; k < 2; k++)
+        if (s.reinsert_valid[i] && s.reinsert_src_poisoned[2*i + k] && s.reinsert_src_tag[(2*i + k)*8 +: 8] == t)
+          $display("watch %0d: source %0d of reinserted age %0d", cycle, k, s.reinsert_age[i*12 +: 12]);
+    end
+    for (int i = 0; i < 2; i++)
+      if (s.miss_valid[i] && s.miss_tag[i*8 +: 8] == t) $display("watch %0d: missed", cycle);
+    for (int i = 0; i < 4; i++)
+      if (s.reinsert_valid[i] && s.reinsert_age[i*12 +: 12] == watch_age)
+        $display("watch %0d: age %0d reinserted, old %0d new %0d sources %b %0d %0d", cycle, watch_age, s.reinsert_old_tag[i*8 +: 8],
+                 s.reinsert_new_tag[i*8 +: 8], s.reinsert_src_poisoned[2*i +: 2], s.reinsert_src_tag[2*i*8 +: 8], s.reinsert_src_tag[(2*i+1)*8 +: 8]);
+    for (int i = 0; i < 4; i++)
+      if (s.drain_valid[i] && s.drain_ready && s.drain_age[i*12 +: 12] == watch_age)
+        $display("watch %0d: age %0d drained, dest %0d sources %b %0d %0d", cycle, watch_age, s.drain_dest_tag[i*8 +: 8],
+                 s.drain_src_poisoned[2*i +: 2], s.drain_src_tag[2*i*8 +: 8], s.drain_src_tag[(2*i+1)*8 +: 8]);
+    if (s.mispredict_valid) $display("watch %0d: mispredict of age %0d restore %b", cycle, s.mispredict_age, s.mispredict_restore);
+    if (s.miss_return_valid) $display("watch %0d: return of epoch %0d", cycle, s.miss_return_epoch);
+  endfunction
+
+  // directed lookups and the access in the first cycle after a core reset
+  function void hooks_a(ref core_inputs_t in);
+    for (int i = 0; i < 8; i++) probe_slot[i] = 0;
+    for (int slot = 7; slot >= 0 && probe_tags.size() > 0; slot--) begin
+      probe_slot[slot] = 1;
+      probe_slot_tag[slot] = probe_tags.pop_front();
+      core.lookup_mine[slot] = 0;
+      in.lookup_tag[slot*8 +: 8] = probe_slot_tag[slot];
+    end
+    if (injected_miss_epoch >= 0) begin
+      core.inject_miss(injected_miss_tag, injected_miss_epoch, in);
+      injected_miss_epoch = -1;
+    end
+    if (first_cycle_access) begin
+      bit [7:0] tag;
+      first_cycle_access = 0;
+      // a miss and lookups in the first cycle after the reset, while rename pushes and allocates as usual
+      tag = core.pool[core.pool.size() - 1];
+      core.inject_miss(tag, 3, in);
+      probe_tags.push_back(tag);
+      for (int i = 0; i < 4; i++) in.lookup_tag[i*8 +: 8] = tag;
+      first_cycle_checks++;
+    end
+  endfunction
+
+  function void hooks_c(slb_sample_t s);
+    for (int slot = 0; slot < 8; slot++)
+      if (probe_slot[slot]) begin
+        probe_result_tag.push_back(probe_slot_tag[slot]);
+        probe_result_poisoned.push_back(s.lookup_poisoned[slot]);
+        probe_result_epoch.push_back(s.lookup_epoch[slot*2 +: 2]);
+      end
+  endfunction
+
+  // look a tag up in the next cycle and compare with the given state
+  task automatic probe(bit [7:0] tag, bit poisoned, bit [1:0] epoch, string what);
+    probe_result_tag.delete();
+    probe_result_poisoned.delete();
+    probe_result_epoch.delete();
+    probe_tags.push_back(tag);
+    @(cycle_done);
+    if (probe_result_tag.size() != 1 || probe_result_tag[0] != tag) fail($sformatf("probe of tag %0d was not made", tag));
+    else if (probe_result_poisoned[0] != poisoned || (poisoned && probe_result_epoch[0] != epoch))
+      fail($sformatf("%s: tag %0d reads %b/e%0d, expected %b/e%0d", what, tag, probe_result_poisoned[0], probe_result_epoch[0], poisoned, epoch));
+  endtask
+
+  // register ring on ring_clk
+  typedef struct {
+    bit        valid;
+    bit        write;
+    bit [3:0]  node;
+    bit [3:0]  address;
+    bit [15:0] data;
+    int        id;
+  } ring_packet_t;
+
+  ring_packet_t ring_requests [$];
+  bit [15:0]    ring_replies [int];
+  int           ring_next_id = 1;
+  int           ring_reset_cycles_left = 3;
+  int           ring_foreign_percent = 30;
+  bit           snapshot_pending = 0;
+  bit           snapshot_taken = 0;
+  realtime      snapshot_request_time = 0;
+  realtime      snapshot_done_time = 0;
+  bit           snapshot_zero = 0;
+  longint       ring_cycle = 0;
+  longint       ring_reset_end = 0;
+  int           ring_checks = 0;
+
+  initial begin : ring_agent
+    ring_packet_t sent;
+    bit           sent_reset;
+    sent = '{default: 0};
+    sent_reset = 1;
+    ring_in_valid = 0;
+    ring_in_write = 0;
+    ring_in_node = 0;
+    ring_in_address = 0;
+    ring_in_data = 0;
+    wait (model != null);
+    forever begin
+      @(posedge ring_clk);
+      ring_cycle++;
+      ring_edge(sent, sent_reset);
+      #1;
+      ring_check(sent, sent_reset);
+      if (ring_reset && ring_reset_cycles_left == 0) ring_reset_end = ring_cycle;
+      ring_reset = ring_reset_cycles_left > 0;
+      if (ring_reset_cycles_left > 0) ring_reset_cycles_left--;
+      sent = next_packet();
+      sent_reset = ring_reset;
+      ring_in_valid = sent.valid;
+      ring_in_write = sent.write;
+      ring_in_node = sent.node;
+      ring_in_address = sent.address;
+      ring_in_data = sent.data;
+    end
+  end
+
+  function ring_packet_t next_packet();
+    ring_packet_t packet;
+    packet = '{default: 0};
+    if (ring_reset) return packet;
+    if (ring_requests.size() > 0) return ring_requests.pop_front();
+    if (random.chance(ring_foreign_percent)) begin
+      packet.valid = 1;
+      packet.write = random.chance(50);
+      packet.node = 4'(random.range(1, 15));
+      packet.address = 4'(random.below(16));
+      packet.data = 16'(random.next());
+    end else if (random.chance(20)) begin
+      // fields of an empty slot are not looked at
+      packet.node = 4'(random.below(16));
+      packet.data = 16'(random.next());
+    end
+    return packet;
+  endfunction
+
+  // effects of the packet that the edge just took
+  function void ring_edge(ring_packet_t packet, bit in_reset);
+    if (in_reset) begin
+      ring_registers.reset_state();
+      snapshot_pending = 0;
+      snapshot_taken = 0;
+      return;
+    end
+    if (!packet.valid || packet.node != 4'd0 || !packet.write) return;
+    case (packet.address)
+      4'd0: begin
+        ring_registers.write(0, packet.data);
+        model.set_control(packet.data[1:0], 6);
+      end
+      4'd1: begin
+        ring_registers.write(1, packet.data);
+        model.set_watermark(int'(packet.data), 6);
+      end
+      4'd2: begin
+        if (trace_ring) $display("ring %0t: SAMPLE written, core cycle %0d", $realtime, cycle);
+        snapshot_pending = 1;
+        snapshot_request_time = $realtime;
+        snapshot_zero = core_reset;
+      end
+      default: ;
+    endcase
+    if (packet.id != 0) ring_replies[packet.id] = 0;
+  endfunction
+
+  function void ring_check(ring_packet_t packet, bit in_reset);
+    ring_checks++;
+    if (in_reset) begin
+      check(ring_out_valid === 1'b0, "ring_out_valid is not 0 while ring_reset is high");
+      return;
+    end
+    if (!packet.valid) begin
+      check(ring_out_valid === 1'b0, "ring_out_valid without a packet");
+      return;
+    end
+    check(ring_out_valid === 1'b1, $sformatf("ring packet for node %0d was not forwarded", packet.node));
+    if (packet.node != 4'd0) begin
+      check(ring_out_write === packet.write && ring_out_node === packet.node && ring_out_address === packet.address
+            && ring_out_data === packet.data, $sformatf("ring packet for node %0d changed on its way", packet.node));
+      return;
+    end
+    // a served write passes through the node like any other packet
+    if (packet.write) begin
+      check(ring_out_write === 1'b1 && ring_out_node === 4'd0 && ring_out_address === packet.address && ring_out_data === packet.data,
+            $sformatf("served write to register %0d does not leave the node as it came in", packet.address));
+      return;
+    end
+    check(ring_out_write === 1'b0 && ring_out_node === 4'd0 && ring_out_address === packet.address,
+          "ring read reply fields differ from the request");
+    case (packet.address)
+      4'd0, 4'd1: check(ring_out_data === ring_registers.read(packet.address),
+                        $sformatf("ring register %0d reads 0x%0h, expected 0x%0h", packet.address, ring_out_data, ring_registers.read(packet.address)));
+      4'd2: begin
+        if (trace_ring) $display("ring %0t: SAMPLE reads %0d pending %0d core cycle %0d", $realtime, ring_out_data, snapshot_pending, cycle);
+        check(ring_out_data[15:1] === 15'd0, "SAMPLE reads bits beyond bit 0");
+        if (!snapshot_pending) check(ring_out_data[0] === 1'b0, "SAMPLE reads 1 with no snapshot requested");
+        else if (ring_out_data[0] === 1'b0) begin
+          snapshot_pending = 0;
+          snapshot_taken = 1;
+          snapshot_done_time = $realtime;
+        end
+      end
+      4'd3, 4'd4, 4'd5, 4'd6, 4'd7: begin
+        if (trace_ring) $display("ring %0t: register %0d reads %0d core cycle %0d", $realtime, packet.address, ring_out_data, cycle);
+        if (!snapshot_pending) check_snapshot(packet.address, ring_out_data);
+      end
+      default: check(ring_out_data === 16'd0, $sformatf("ring address %0d reads 0x%0h", packet.address, ring_out_data));
+    endcase
+    if (packet.id != 0) ring_replies[packet.id] = ring_out_data;
+  endfunction
+
+  // a snapshot holds the counters of one core cycle between its request and its completion
+  function void check_snapshot(bit [3:0] address, bit [15:0] value);
+    bit matched;
+    bit pass_matched;
+    if (!snapshot_taken) begin
+      check(value === 16'd0, $sformatf("counter register %0d reads 0x%0h before any snapshot", address, value));
+      return;
+    end
+    if (snapshot_zero) begin
+      check(value === 16'd0, $sformatf("counter register %0d reads 0x%0h after a snapshot requested in core_reset", address, value));
+      return;
+    end
+    matched = 0;
+    pass_matched = 0;
+    foreach (model.history[i]) begin
+      slb_counts_t h;
+      h = model.history[i];
+      if (h.time_stamp < snapshot_request_time - 3 * period_ns || h.time_stamp > snapshot_done_time) continue;
+      case (address)
+        4'd3: if (value == h.drained[15:0]) matched = 1;
+        4'd4: if (value == h.reinserted[15:0]) matched = 1;
+        4'd5: if (int'(value) >= h.passes_min && int'(value) <= h.passes_max) matched = 1;
+        4'd6: if (!h.occupancy_known || int'(value) == h.occupancy) matched = 1;
+        4'd7: begin
+          if (value[15:5] == 0 && value[4:1] == h.outstanding) matched = 1;
+          if (!h.pass_known || value[0] == h.pass_running) pass_matched = 1;
+        end
+        default: ;
+      endcase
+    end
+    if (address == 4'd7 && !pass_matched) matched = 0;
+    if (!matched) begin
+      fail($sformatf("counter register %0d reads %0d, which the core never had between the request and the completion", address, value));
+      foreach (model.history[i]) begin
+        slb_counts_t h;
+        h = model.history[i];
+        if (h.time_stamp < snapshot_request_time - 3 * period_ns || h.time_stamp > snapshot_done_time) continue;
+        $display("  cycle %0d occupancy %0d known %0d outstanding %b pass %0d known %0d", h.cycle, h.occupancy, h.occupancy_known, h.outstanding, h.pass_running, h.pass_known);
+      end
+    end
+  endfunction
+
+  task automatic ring_access(bit write, bit [3:0] node, bit [3:0] address, bit [15:0] data, output bit [15:0] reply);
+    ring_packet_t packet;
+    int id;
+    id = ring_next_id++;
+    packet.valid = 1;
+    packet.write = write;
+    packet.node = node;
+    packet.address = address;
+    packet.data = data;
+    packet.id = id;
+    ring_requests.push_back(packet);
+    wait (ring_replies.exists(id));
+    reply = ring_replies[id];
+    ring_replies.delete(id);
+  endtask
+
+  task automatic ring_write(bit [3:0] address, bit [15:0] data);
+    bit [15:0] reply;
+    ring_access(1, 0, address, data, reply);
+  endtask
+
+  task automatic ring_read(bit [3:0] address, output bit [15:0] data);
+    ring_access(0, 0, address, data, data);
+  endtask
+
+  // request a snapshot and read every counter back
+  task automatic snapshot(output bit [15:0] counters [3:7]);
+    bit [15:0] value;
+    int polls;
+    ring_write(2, 16'h0001);
+    polls = 0;
+    do begin
+      ring_read(2, value);
+      polls++;
+    end while (value[0] && polls < 50);
+    check(!value[0], "snapshot never completed");
+    for (int address = 3; address <= 7; address++) ring_read(address[3:0], counters[address]);
+  endtask
+
+  // counters at a quiet point must equal the model's
+  task automatic check_counters_quiet();
+    bit [15:0] counters [3:7];
+    snapshot(counters);
+    check(counters[3] == model.drained[15:0], $sformatf("DRAINED %0d, expected %0d", counters[3], model.drained[15:0]));
+    check(counters[4] == model.reinserted[15:0], $sformatf("REINSERTED %0d, expected %0d", counters[4], model.reinserted[15:0]));
+    check(int'(counters[5]) >= model.passes_min && int'(counters[5]) <= model.passes_max,
+          $sformatf("PASSES %0d, expected %0d to %0d", counters[5], model.passes_min, model.passes_max));
+    check(int'(counters[6]) == model.occupancy(), $sformatf("OCCUPANCY %0d, expected %0d", counters[6], model.occupancy()));
+    check(counters[7][0] == 1'b0 && counters[7][4:1] == {model.outstanding[3], model.outstanding[2], model.outstanding[1], model.outstanding[0]},
+          $sformatf("STATUS 0x%0h, epochs outstanding %b", counters[7], {model.outstanding[3], model.outstanding[2], model.outstanding[1], model.outstanding[0]}));
+  endtask
+
+  // case control
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic reset_core(int cycles);
+    reset_cycles_left = cycles;
+    repeat (cycles + 1) @(cycle_done);
+  endtask
+
+  function void directed_knobs();
+    core.random_program = 0;
+    core.rename_enable = 1;
+    core.rename_width = 4;
+    core.drain_enable = 1;
+    core.drain_lanes = 4;
+    core.drain_gap_percent = 0;
+    core.drain_hold_percent = 0;
+    core.drain_squashed = 1;
+    core.exec_enable = 1;
+    core.exec_latency_max = 3;
+    core.auto_return = 0;
+    core.return_min = 5;
+    core.return_max = 20;
+    core.wake_delay = 0;
+    core.credit_delay = 1;
+    core.credit_hold = 0;
+    core.credit_max_per_cycle = 4;
+    core.push_enable = 1;
+    core.push_budget = -1;
+    core.pool_reserve = 6;
+    core.pool_lifo = 0;
+    core.restore_mispredict_per_mille = 0;
+    core.mispredict_percent = 0;
+    core.lookup_after_drain = 1;
+    core.lookup_sweep = 1;
+    core.compare_new_epoch = 0;
+  endfunction
+
+  int misses_at_start = 0;
+
+  // drains start once every miss of the case is seen, so that no older consumer is left behind
+  task automatic drains_after_misses(int count);
+    core.drain_enable = 0;
+    wait_renamed();
+    `WAIT_UNTIL(core.misses - misses_at_start >= count, 400, "the misses of the case")
+    wait_cycles(2);
+    core.drain_enable = 1;
+  endtask
+
+  task automatic start_case(string name, bit reset_first = 1);
+    case_name = name;
+    $display("case %s from cycle %0d", name, cycle);
+    directed_knobs();
+    if (reset_first) reset_core(3);
+    misses_at_start = core.misses;
+  endtask
+
+  task automatic add(uop_template t);
+    core.plan.push_back(t);
+  endtask
+
+  task automatic return_epoch(int epoch);
+    core.forced_return = epoch;
+    @(cycle_done);
+  endtask
+
+  task automatic mispredict(string label, bit restore);
+    core.forced_branch = core.find(label);
+    core.forced_restore = restore;
+    @(cycle_done);
+  endtask
+
+  // every epoch returns, every uop completes and the store is empty
+  task automatic settle(int limit);
+    core.auto_return = 1;
+    core.return_min = 5;
+    core.return_max = 30;
+    core.rename_enable = 1;
+    core.random_program = 0;
+    core.drain_enable = 1;
+    core.exec_enable = 1;
+    core.credit_hold = 0;
+    core.push_enable = 1;
+    core.push_budget = -1;
+    foreach (core.iq[i]) core.iq[i].hold = 0;
+    `WAIT_UNTIL(core.idle() && model.occupancy() == 0 && !model.pass_active(), limit, "the core and the store to empty")
+    wait_cycles(8);
+    directed_knobs();
+  endtask
+
+  task automatic wait_renamed();
+    `WAIT_UNTIL(core.plan.size() == 0, 4000, "the plan to be renamed")
+  endtask
+
+  function int marked_count();
+    int count;
+    count = 0;
+    foreach (core.iq[i]) if (core.iq[i].src_mark[0] || core.iq[i].src_mark[1]) count++;
+    return count;
+  endfunction
+
+  // workload with a full-rate fill and pass, the return latency and sustained traffic
+
+  task automatic slice_program(int count, int epoch_shift);
+    for (int i = 0; i < count; i++) begin
+      int epoch_register;
+      epoch_register = 1 + ((i + epoch_shift) % 4);
+      if (i % 10 == 5) add(alu(5 + (i / 10) % 20, epoch_register));
+      else if (i % 23 == 7) add(branch(epoch_register));
+      else if (i % 10 == 8) add(store(5 + ((i - 3) / 10) % 20, epoch_register));
+      else add(store(epoch_register, 0));
+    end
+  endtask
+
+  task automatic test_workload();
+    longint first_drain;
+    longint last_drain;
+    int accepted;
+    longint return_cycle;
+    int fill_cycles;
+    int empty_cycles;
+    int latency;
+
+    start_case("workload");
+    core.drain_enable = 0;
+    for (int e = 0; e < 4; e++) add(load(1 + e, 0, e));
+    slice_program(1040, 0);
+    wait_renamed();
+    `WAIT_UNTIL(core.misses - misses_at_start == 4 && marked_count() >= 1000, 2000, "the slice to be poisoned")
+
+    // fill from empty in groups of four
+    core.drain_enable = 1;
+    accepted = 0;
+    first_drain = -1;
+    last_drain = -1;
+    while (accepted < 1024) begin
+      @(cycle_done);
+      if (model.drain_accepted_now) begin
+        if (first_drain < 0) first_drain = cycle - 1;
+        last_drain = cycle - 1;
+        accepted += model.drained_now;
+        check(model.drained_now == 4, $sformatf("fill group of %0d uops", model.drained_now));
+      end
+      if (first_drain >= 0 && cycle - first_drain > 400) begin
+        fail("fill stalled");
+        break;
+      end
+    end
+    fill_cycles = int'(last_drain - first_drain + 1);
+    check(model.occupancy() == 1024, $sformatf("store holds %0d entries after the fill", model.occupancy()));
+    wait_cycles(3);
+    check(drain_ready === 1'b0, "drain_ready is high with 1,024 entries");
+
+    // return with no pass running and no drain in flight
+    model.first_reinsert_cycle = -1;
+    return_cycle = cycle;
+    return_epoch(0);
+    `WAIT_UNTIL(model.first_reinsert_cycle >= 0, 50, "the first reinserted group")
+    latency = int'(model.first_reinsert_cycle - return_cycle);
+    `WAIT_UNTIL(model.pass_count == 0, 2000, "the pass to complete")
+    empty_cycles = int'(model.last_reinsert_cycle - model.first_reinsert_cycle + 1);
+    check(model.reinserted == 1024, $sformatf("%0d uops reinserted by the pass", model.reinserted));
+
+    $display("FIGURE fill_cycles %0d", fill_cycles);
+    $display("FIGURE empty_cycles %0d", empty_cycles);
+    $display("FIGURE return_latency_cycles %0d", latency);
+    check(fill_cycles <= 256, $sformatf("fill took %0d cycles, limit 256", fill_cycles));
+    check(empty_cycles <= 256, $sformatf("pass took %0d cycles, limit 256", empty_cycles));
+    check(latency <= 6, $sformatf("return latency %0d cycles, limit 6", latency));
+
+    // sustained traffic: the other epochs return while their slices drain again
+    for (int e = 1; e < 4; e++) begin
+      `WAIT_UNTIL(!model.pass_active() && model.occupancy() > 0 && core.iq.size() < 40, 3000, "the slice to drain again")
+      wait_cycles(4);
+      return_epoch(e);
+      `WAIT_UNTIL(model.pass_count == 0, 3000, "the pass to complete")
+    end
+    settle(4000);
+
+    // a second round with the epochs in another order, lookups and ring traffic alongside
+    case_name = "workload.second";
+    misses_at_start = core.misses;
+    core.drain_gap_percent = 20;
+    for (int e = 0; e < 4; e++) add(load(1 + e, 0, 3 - e));
+    slice_program(1040, 2);
+    drains_after_misses(4);
+    core.drain_gap_percent = 20;
+    for (int e = 3; e >= 0; e--) begin
+      `WAIT_UNTIL(!model.pass_active() && model.occupancy() > 200 && (marked_count() < 8 || model.occupancy() >= 1021), 4000, "the store to fill")
+      return_epoch(e);
+      `WAIT_UNTIL(model.pass_count == 0, 3000, "the pass to complete")
+    end
+    settle(4000);
+    check_counters_quiet();
+  endtask
+
+  // DR-1 with single-uop groups, and mixed groups with gaps from off a row boundary
+  task automatic test_fill();
+    int groups;
+    start_case("fill.single");
+    core.drain_enable = 0;
+    core.drain_lanes = 1;
+    core.drain_gap_percent = 60;
+    add(load(1, 0, 0));
+    for (int i = 0; i < 1040; i++) begin
+      if (i % 12 == 3) add(alu(2 + (i / 12) % 8, 1));
+      else if (i % 12 == 4) add(store(2 + (i / 12) % 8, 1));
+      else if (i % 37 == 9) add(branch(1));
+      else add(store(1, 0));
+    end
+    wait_renamed();
+    `WAIT_UNTIL(core.misses - misses_at_start == 1 && marked_count() >= 900, 2000, "the slice to be poisoned")
+    core.drain_enable = 1;
+    groups = 0;
+    while (model.occupancy() < 1020) begin
+      @(cycle_done);
+      if (model.drain_accepted_now) begin
+        groups++;
+        check(model.drained_now == 1, "a single-uop group drained more than one uop");
+      end
+      if (groups > 1100) break;
+    end
+    check(model.occupancy() == 1020, $sformatf("%0d entries after single-uop groups", model.occupancy()));
+    core.drain_lanes = 4;
+    `WAIT_UNTIL(model.occupancy() == 1024, 20, "the last group of four")
+    wait_cycles(5);
+    check(drain_ready === 1'b0, "drain_ready is high with a full store");
+    return_epoch(0);
+    `WAIT_UNTIL(model.reinserted >= 1024, 1500, "the full store to be reinserted")
+    settle(3000);
+
+    case_name = "fill.offset";
+    misses_at_start = core.misses;
+    core.drain_enable = 0;
+    add(load(1, 0, 1));
+    add(store(1, 0));
+    add(alu(3, 1));
+    add(store(3, 0));
+    wait_renamed();
+    `WAIT_UNTIL(core.misses - misses_at_start >= 1 && marked_count() >= 1, 200, "three poisoned uops")
+    core.drain_enable = 1;
+    `WAIT_UNTIL(model.occupancy() == 3, 50, "three entries")
+    return_epoch(1);
+    settle(500);
+
+    case_name = "fill.mixed";
+    misses_at_start = core.misses;
+    core.drain_enable = 0;
+    core.drain_gap_percent = 60;
+    core.drain_hold_percent = 35;
+    add(load(1, 0, 2));
+    add(load(2, 0, 3));
+    for (int i = 0; i < 1100; i++) begin
+      if (i % 18 == 2) add(alu(3 + (i / 18) % 10, 1 + i % 2, 3 + (i / 18 + 5) % 10));
+      else if (i % 18 == 11) add(alu(3 + (i / 18 + 3) % 10, 3 + (i / 18) % 10));
+      else if (i % 31 == 4) add(branch(1 + i % 2));
+      else add(store(1 + i % 2, 3 + i % 10));
+    end
+    wait_renamed();
+    `WAIT_UNTIL(core.misses - misses_at_start >= 2 && marked_count() >= 500, 3000, "the slice to be poisoned")
+    core.drain_enable = 1;
+    `WAIT_UNTIL(model.occupancy() >= 1021, 3000, "the store to fill with mixed groups")
+    wait_cycles(10);
+    check(drain_ready === 1'b0, "drain_ready is high above 1,020 entries");
+    return_epoch(2);
+    `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending, 2000, "the pass to complete")
+    return_epoch(3);
+    settle(4000);
+    check_counters_quiet();
+  endtask
+
+  // DR-2, DR-3, DR-4 and the producer test against a load that missed without draining
+  task automatic test_dependences();
+    core_uop a, b, c, d, e, f, s1, l, s3, z;
+    bit [7:0] old_tag;
+    bit [7:0] released;
+
+    start_case("dependences.group");
+    core.drain_enable = 0;
+    add(load(1, 0, 0, "l0"));
+    add(load(2, 0, 1, "l1"));
+    add(alu(3, 1, -1, "a"));
+    add(alu(4, 3, -1, "b"));
+    add(alu(3, 4, 2, "c"));
+    add(store(3, 1, "d"));
+    add(alu(5, 3, -1, "e"));
+    add(store(5, 0, "f"));
+    wait_renamed();
+    a = core.find("a");
+    c = core.find("c");
+    `WAIT_UNTIL(core.misses - misses_at_start == 2 && a.src_mark[0] && c.src_mark[1], 200, "the misses to be seen")
+    core.drain_lanes = 4;
+    core.drain_enable = 1;
+    `WAIT_UNTIL(model.occupancy() == 6, 50, "six drained uops")
+    b = core.find("b");
+    d = core.find("d");
+    e = core.find("e");
+    f = core.find("f");
+    check(a.last_drain_cycle == d.last_drain_cycle, "the dependent group did not drain in one cycle");
+    probe(a.dest_tag, 1, 0, "drained destination");
+    probe(c.dest_tag, 1, 0, "destination poisoned by a source of epoch 0");
+    return_epoch(0);
+    `WAIT_UNTIL(d.reinsertions == 1 && f.reinsertions == 1, 100, "the pass")
+    check(b.src_tag[0] == a.dest_tag, "b was not rewritten to a's new tag");
+    check(d.src_tag[0] == c.dest_tag, "d was not rewritten to c's new tag");
+    check(f.src_tag[0] == e.dest_tag, "f was not rewritten to e's new tag");
+    `WAIT_UNTIL(c.drains == 2, 200, "c to drain again on epoch 1")
+    return_epoch(1);
+    `WAIT_UNTIL(c.reinsertions == 2, 200, "the second pass")
+    settle(1000);
+
+    start_case("dependences.miss_producer");
+    core.drain_enable = 1;
+    add(load(1, 0, 0, "l0"));
+    add(alu(10, 1, -1, "s1"));
+    add(held(load(10, 0, 2, "l")));
+    add(store(10, 0, "s3"));
+    wait_renamed();
+    s1 = core.find("s1");
+    l = core.find("l");
+    s3 = core.find("s3");
+    `WAIT_UNTIL(s1.drains == 1, 200, "s1 to drain")
+    old_tag = s1.dest_tag;
+    l.hold = 0;
+    `WAIT_UNTIL(s3.drains == 1, 200, "s3 to drain on the miss of l")
+    check(l.drains == 0, "l drained");
+    return_epoch(0);
+    `WAIT_UNTIL(s3.reinsertions == 1, 200, "the pass")
+    check(s3.src_tag[0] == l.dest_tag, $sformatf("s3 reinserted with source %0d, expected the load's tag %0d", s3.src_tag[0], l.dest_tag));
+    check(s1.dest_tag != old_tag, "s1 kept its tag");
+    return_epoch(2);
+    settle(1000);
+
+    // DR-4: a tag released while its epoch is outstanding is handed out again and reads clear
+    start_case("dependences.reallocate");
+    core.drain_enable = 1;
+    add(load(1, 0, 0, "l0"));
+    add(load(2, 0, 1, "l1"));
+    add(alu(6, 2, -1, "p"));
+    add(store(1, 0, "q"));
+    drains_after_misses(2);
+    `WAIT_UNTIL(core.find("p").drains == 1 && core.find("q").drains == 1, 200, "p and q to drain")
+    released = core.find("p").dest_tag;
+    return_epoch(0);
+    `WAIT_UNTIL(core.find("p").reinsertions == 1, 200, "the pass")
+    check(model.poison[released] && model.outstanding[1], "released tag is not poisoned with epoch 1 outstanding");
+    `WAIT_UNTIL(core.tag_state[released] == TAG_FREE, 50, "the released tag to be free")
+    foreach (core.pool[i]) if (core.pool[i] == released) begin
+      core.pool.delete(i);
+      break;
+    end
+    core.pool.push_front(released);
+    add(alu(7, 0, -1, "z"));
+    `WAIT_UNTIL(core.plan.size() == 0, 20, "z to be renamed")
+    z = core.find("z");
+    check(z.dest_tag == released, "z did not take the released tag");
+    probe(released, 0, 0, "reallocated tag");
+
+    // a poisoned tag pushed into the block's queue is clear once the block takes it
+    add(alu(8, 2, -1, "p2"));
+    add(alu(9, 8, -1, "p3"));
+    wait_renamed();
+    `WAIT_UNTIL(core.find("p3").drains == 1, 200, "p2 and p3 to drain")
+    released = core.find("p2").dest_tag;
+    core.push_enable = 0;
+    injected_miss_tag = core.pool[0];
+    injected_miss_epoch = 2;
+    wait_cycles(2);
+    return_epoch(2);
+    `WAIT_UNTIL(core.find("p2").reinsertions == 1, 100, "p2 to be reinserted")
+    check(model.poison[released] && model.outstanding[1], "p2's old tag is not poisoned with epoch 1 outstanding");
+    `WAIT_UNTIL(core.tag_state[released] == TAG_FREE, 50, "p2's old tag to be free")
+    foreach (core.pool[i]) if (core.pool[i] == released) begin
+      core.pool.delete(i);
+      break;
+    end
+    core.pool.push_front(released);
+    core.push_enable = 1;
+    `WAIT_UNTIL(core.tag_state[released] == TAG_QUEUED, 20, "the poisoned tag to be pushed")
+    check(model.poison[released], "the pushed tag is not poisoned");
+    add(load(11, 0, 3));
+    for (int i = 0; i < 20; i++) add(alu(12 + i % 8, 11));
+    wait_renamed();
+    `WAIT_UNTIL(model.occupancy() >= 20, 100, "twenty uops with destinations to drain")
+    return_epoch(3);
+    `WAIT_UNTIL(core.tag_state[released] == TAG_USED, 400, "the block to take the pushed tag")
+    probe(released, 0, 0, "poisoned tag taken from the free-tag queue");
+    settle(1000);
+  endtask
+
+  // DR-5, DR-6 and DR-9
+  task automatic returns_offset(int offset);
+    longint return_cycle;
+    longint drain_cycle;
+    int expected;
+    start_case($sformatf("returns.offset%0d", offset));
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    add(load(2, 0, 1));
+    for (int i = 0; i < 8; i++) add(store(1, 0));
+    wait_renamed();
+    `WAIT_UNTIL(model.occupancy() == 8, 200, "eight entries")
+    core.drain_enable = 0;
+    core.wake_delay = offset < 0 ? 12 : 0;
+    for (int i = 0; i < 4; i++) add(alu(10 + i, 1, i == 3 ? 2 : -1, $sformatf("g%0d", i)));
+    wait_renamed();
+    `WAIT_UNTIL(marked_count() == 4, 100, "the group to be poisoned")
+    wait_cycles(6);
+    model.first_reinsert_cycle = -1;
+    if (offset < 0) begin
+      core.forced_return = 0;
+      @(cycle_done);
+      return_cycle = cycle - 1;
+      core.drain_enable = 1;
+      @(cycle_done);
+      check(!model.drain_accepted_now, "a drain was taken in the cycle after a return");
+      expected = 5;
+    end else if (offset == 0) begin
+      core.forced_return = 0;
+      core.drain_enable = 1;
+      @(cycle_done);
+      return_cycle = cycle - 1;
+      check(model.drain_accepted_now, "the drain in the cycle of the return was not taken");
+      core.drain_enable = 0;
+      expected = 6;
+    end else begin
+      core.drain_enable = 1;
+      @(cycle_done);
+      check(model.drain_accepted_now, "the drain before the return was not taken");
+      core.drain_enable = 0;
+      core.forced_return = 0;
+      @(cycle_done);
+      return_cycle = cycle - 1;
+      expected = 6;
+    end
+    `WAIT_UNTIL(model.first_reinsert_cycle >= 0, 30, "the first reinserted group")
+    check(model.first_reinsert_cycle - return_cycle == expected,
+          $sformatf("first group %0d cycles after the return, expected %0d", model.first_reinsert_cycle - return_cycle, expected));
+    core.drain_enable = 1;
+    settle(1500);
+  endtask
+
+  task automatic test_returns();
+    core_uop producer;
+    core_uop consumer;
+    bit [7:0] old_tag;
+    int marked_before;
+
+    returns_offset(-1);
+    returns_offset(0);
+    returns_offset(1);
+
+    // DR-6 with marks that outlive the pass, so that the uops of epoch 1 drain late
+    start_case("returns.during_pass");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    add(load(2, 0, 1));
+    for (int i = 0; i < 400; i++) begin
+      if (i % 8 == 3) add(alu(3 + i % 5, 1 + i % 2));
+      else add(store(1 + i % 2, 3 + i % 5));
+    end
+    drains_after_misses(2);
+    `WAIT_UNTIL(model.occupancy() == 400, 1000, "400 entries")
+    core.wake_delay = 150;
+    return_epoch(0);
+    `WAIT_UNTIL(model.reinserted >= 60, 100, "the pass to be under way")
+    check(model.pass_count > 0, "the pass ended early");
+    return_epoch(1);
+    `WAIT_UNTIL(model.pass_count == 0, 500, "the pass to complete")
+    check(model.reinserted == 400, $sformatf("%0d uops reinserted", model.reinserted));
+    core.wake_delay = 0;
+    settle(2000);
+
+    // DR-9 with a consumer held behind a full store across its producer's return
+    start_case("returns.held_consumer");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    add(alu(5, 1, -1, "producer"));
+    for (int i = 0; i < 1030; i++) add(store(1, 0));
+    add(alu(6, 5, -1, "consumer"));
+    add(store(6, 0, "user"));
+    wait_renamed();
+    `WAIT_UNTIL(model.occupancy() >= 1021 && drain_ready === 1'b0, 2000, "a full store")
+    producer = core.find("producer");
+    consumer = core.find("consumer");
+    wait_cycles(10);
+    check(consumer.state == STATE_IQ && consumer.src_mark[0], "the consumer is not held in the issue queue");
+    old_tag = producer.dest_tag;
+    check(consumer.src_tag[0] == old_tag, "the consumer does not wait on the producer's tag");
+    return_epoch(0);
+    `WAIT_UNTIL(producer.reinsertions == 1, 100, "the producer to be reinserted")
+    check(consumer.src_tag[0] == producer.dest_tag && producer.dest_tag != old_tag, "the consumer was not rewritten to the new tag");
+    check(!consumer.src_mark[0], "the rewritten source stays poisoned");
+    `WAIT_UNTIL(consumer.state == STATE_DONE, 2000, "the consumer to complete")
+    settle(3000);
+
+    // every epoch outstanding, an epoch reused in the cycle after its return
+    start_case("returns.epochs");
+    core.drain_enable = 1;
+    core.exec_latency_max = 1;
+    for (int e = 0; e < 4; e++) add(load(1 + e, 0, e));
+    for (int i = 0; i < 120; i++) begin
+      if (i % 6 == 1) add(alu(5 + i % 7, 1 + i % 4, 1 + (i + 1) % 4));
+      else add(store(1 + i % 4, 5 + i % 7));
+    end
+    add(held(load(12, 0, 2, "reuse")));
+    add(store(12, 0, "reuse_user"));
+    drains_after_misses(4);
+    `WAIT_UNTIL(model.occupancy() == 120, 500, "120 entries on four epochs")
+    check(model.outstanding[0] && model.outstanding[1] && model.outstanding[2] && model.outstanding[3], "not every epoch is outstanding");
+    core.forced_return = 2;
+    core.find("reuse").hold = 0;
+    @(cycle_done);
+    `WAIT_UNTIL(core.find("reuse").state == STATE_DONE, 10, "the reused epoch's miss")
+    check(model.outstanding[2], "epoch 2 is not outstanding after its reuse");
+    probe(core.find("reuse").dest_tag, 1, 2, "miss on a reused epoch");
+    `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending, 500, "the pass of epoch 2")
+    return_epoch(0);
+    `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending, 500, "the pass of epoch 0")
+    return_epoch(3);
+    `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending, 500, "the pass of epoch 3")
+    return_epoch(2);
+    settle(2000);
+    check_counters_quiet();
+  endtask
+
+  // DR-7, DR-8 and the recovery cases of the second review
+  task automatic test_recovery();
+    core_uop b;
+    core_uop u;
+    core_uop x;
+    bit [7:0] kept_tag;
+    bit [7:0] miss_tag;
+    bit [7:0] younger_tags [$];
+    int occupancy_before;
+
+    // restore path with no pass running
+    start_case("recovery.restore");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    add(load(2, 0, 1));
+    add(held(load(12, 0, 1, "older_load")));
+    for (int i = 0; i < 8; i++) add(alu(10 + i % 4, 1, -1, $sformatf("x%0d", i)));
+    add(branch(1, -1, "b"));
+    for (int i = 0; i < 6; i++) add(alu(20 + i % 4, 1 + i % 2, -1, $sformatf("y%0d", i)));
+    drains_after_misses(2);
+    `WAIT_UNTIL(core.find("y5").drains == 1, 300, "the younger uops to drain")
+    core.drain_enable = 0;
+    for (int i = 0; i < 4; i++) add(store(1 + i % 2, 0, $sformatf("late%0d", i)));
+    wait_renamed();
+    core.find("older_load").hold = 0;
+    `WAIT_UNTIL(core.find("older_load").state == STATE_DONE && marked_count() == 4, 100, "the older load's miss")
+    miss_tag = core.find("older_load").dest_tag;
+    x = core.find("x0");
+    kept_tag = x.dest_tag;
+    for (int i = 0; i < 6; i++) younger_tags.push_back(core.find($sformatf("y%0d", i)).dest_tag);
+    occupancy_before = model.occupancy();
+    core.drain_enable = 1;
+    mispredict("b", 1);
+    check(model.drained_now == 4 || core.find("late0").drains == 1, "no younger drain in the cycle of the mispredict");
+    wait_cycles(2);
+    // the restore is applied at the end of the second cycle after the mispredict
+    foreach (younger_tags[i]) probe(younger_tags[i], 0, 0, "younger destination after the restore");
+    probe(kept_tag, 1, 0, "older destination after the restore");
+    probe(miss_tag, 1, 1, "older load's miss after the restore");
+    check(model.occupancy() == 9, $sformatf("%0d entries after the restore, expected 9", model.occupancy()));
+    add(store(1, 0, "after0"));
+    add(alu(25, 1, -1, "after1"));
+    wait_renamed();
+    `WAIT_UNTIL(core.find("after1").drains == 1, 100, "drains after the recovery")
+    return_epoch(0);
+    settle(2000);
+
+    // pass path of a branch that never drained, with an older uop drained after its checkpoint
+    start_case("recovery.pass_path");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    for (int i = 0; i < 10; i++) add(store(1, 0));
+    wait_renamed();
+    `WAIT_UNTIL(model.occupancy() == 10, 200, "ten entries")
+    core.drain_enable = 0;
+    add(alu(14, 1, -1, "u"));
+    add(alu(15, 1, -1, "u2"));
+    add(held(branch(0, -1, "b")));
+    add(alu(16, 1, -1, "v0"));
+    add(store(16, 1, "v1"));
+    wait_renamed();
+    `WAIT_UNTIL(core.find("v0").src_mark[0], 50, "the younger uop to be poisoned")
+    core.drain_lanes = 1;
+    core.drain_enable = 1;
+    `WAIT_UNTIL(core.find("u").drains == 1, 20, "u to drain")
+    core.drain_lanes = 4;
+    core.drain_enable = 0;
+    u = core.find("u");
+    wait_cycles(2);
+    core.drain_enable = 1;
+    mispredict("b", 1);
+    check(core.find("u2").drains == 0 && core.find("v0").drains == 1, "the younger drain in the cycle of the mispredict was not offered");
+    `WAIT_UNTIL(u.reinsertions == 1, 200, "the pass of the older entries")
+    check(core.find("v0").reinsertions == 0, "a killed uop was reinserted");
+    `WAIT_UNTIL(core.find("u2").drains == 1, 200, "the older uop to drain after the recovery")
+    for (int i = 0; i < 6; i++) add(store(1, 0, $sformatf("new%0d", i)));
+    wait_renamed();
+    `WAIT_UNTIL(core.find("new5").drains == 1, 200, "uops with reused ages to drain")
+    return_epoch(0);
+    `WAIT_UNTIL(core.find("new5").reinsertions == 1 && core.find("u2").reinsertions == 1, 200, "uops with reused ages to be reinserted")
+    settle(2000);
+
+    // restore path and pass path while a pass runs
+    for (int restore = 1; restore >= 0; restore--) begin
+      start_case(restore ? "recovery.restore_in_pass" : "recovery.pass_path_in_pass");
+      core.drain_enable = 1;
+      add(load(1, 0, 0));
+      add(load(2, 0, 1));
+      for (int i = 0; i < 200; i++) add(i % 7 == 2 ? alu(3 + i % 6, 1 + i % 2) : store(1 + i % 2, 0));
+      add(restore ? branch(1, -1, "b") : held(branch(0, -1, "b")));
+      for (int i = 0; i < 100; i++) add(i % 7 == 2 ? alu(3 + i % 6, 1 + i % 2) : store(1 + i % 2, 0));
+      drains_after_misses(2);
+      `WAIT_UNTIL(model.occupancy() == 300 + restore, 1000, "the store to hold both halves")
+      core.credit_hold = 1;
+      return_epoch(0);
+      `WAIT_UNTIL(model.reinserted >= 16, 60, "the pass to stall on credits")
+      wait_cycles(20);
+      mispredict("b", 1);
+      wait_cycles(10);
+      core.credit_hold = 0;
+      `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending, 1000, "the trimmed pass to complete")
+      check(model.reinserted == 200 + restore, $sformatf("%0d uops reinserted, expected %0d", model.reinserted, 200 + restore));
+      settle(2000);
+    end
+
+    // a branch already reinserted: no stale tail, no poison brought back
+    for (int late = 0; late < 2; late++) begin
+      start_case(late ? "recovery.reinserted_after_pass" : "recovery.reinserted_in_pass");
+      core.drain_enable = 1;
+      add(load(1, 0, 0));
+      add(load(2, 0, 1));
+      add(alu(5, 1, -1, "x"));
+      add(branch(1, -1, "b"));
+      for (int i = 0; i < 40; i++) add(i % 3 == 0 ? alu(6 + i % 4, 2) : store(1, 2));
+      drains_after_misses(2);
+      `WAIT_UNTIL(model.occupancy() == 42, 300, "42 entries")
+      kept_tag = core.find("x").dest_tag;
+      core.exec_enable = 0;
+      return_epoch(0);
+      `WAIT_UNTIL(core.find("b").reinsertions == 1, 100, "the branch to be reinserted")
+      if (late) `WAIT_UNTIL(model.pass_count == 0, 100, "the pass to complete")
+      mispredict("b", 1);
+      core.exec_enable = 1;
+      wait_cycles(4);
+      probe(kept_tag, 0, 0, "tag cleared by the return after a mispredict of a reinserted branch");
+      add(store(2, 0, "after"));
+      wait_renamed();
+      return_epoch(1);
+      settle(2000);
+    end
+
+    // 700 entries of ages 0 to 699 and a mispredict of a branch of age 700 that never drained
+    start_case("recovery.ages700");
+    core.drain_enable = 1;
+    injected_miss_tag = core.map[1];
+    injected_miss_epoch = 0;
+    wait_cycles(2);
+    for (int i = 0; i < 700; i++) add(i % 20 == 7 ? alu(4 + i % 5, 1) : store(1, 0));
+    add(held(branch(0, -1, "b")));
+    wait_renamed();
+    `WAIT_UNTIL(model.occupancy() == 700, 1000, "700 entries")
+    check(model.store[0].age == 0 && model.store[699].age == 699, "the store does not hold ages 0 to 699");
+    check(core.find("b").age == 700, "the branch is not of age 700");
+    mispredict("b", 0);
+    `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending && model.reinserted == 700, 1000, "all 700 entries to be reinserted")
+    settle(2000);
+
+    // 64 checkpoints in use, restores of two of them
+    start_case("recovery.checkpoints");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    for (int i = 0; i < 64; i++) begin
+      add(branch(1, -1, $sformatf("b%0d", i)));
+      add(store(1, 0));
+      if (i % 4 == 0) add(alu(3 + i % 8, 1));
+    end
+    wait_renamed();
+    `WAIT_UNTIL(core.find("b63").drains == 1, 1000, "64 branches to drain")
+    check(core.branch_tags.size() == 0, "not every checkpoint is in use");
+    wait_cycles(2);
+    mispredict("b40", 1);
+    wait_cycles(5);
+    check(model.occupancy() == 40 * 2 + 10 + 1, $sformatf("%0d entries after the first restore", model.occupancy()));
+    mispredict("b10", 1);
+    wait_cycles(5);
+    check(model.occupancy() == 10 * 2 + 3 + 1, $sformatf("%0d entries after the second restore", model.occupancy()));
+    return_epoch(0);
+    settle(2000);
+
+    // a killed branch's row with its index and age given again to a branch that never drained
+    start_case("recovery.stale_row");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    add(branch(1, -1, "b0"));
+    add(branch(1, -1, "b1"));
+    add(store(1, 0));
+    wait_renamed();
+    `WAIT_UNTIL(core.find("b1").drains == 1 && model.occupancy() == 3, 200, "two branches to drain")
+    wait_cycles(2);
+    begin
+      int index;
+      index = core.find("b1").checkpoint;
+      mispredict("b0", 1);
+      wait_cycles(4);
+      foreach (core.branch_tags[i]) if (core.branch_tags[i] == index) begin
+        core.branch_tags.delete(i);
+        break;
+      end
+      core.branch_tags.push_front(index);
+      add(held(branch(0, -1, "b2")));
+      wait_renamed();
+      check(core.find("b2").age == core.find("b1").age && core.find("b2").checkpoint == index,
+            "the new branch does not repeat the killed branch's age and index");
+      mispredict("b2", 1);
+      wait_cycles(4);
+      check(model.occupancy() == 1 || model.pass_active(), "the stale row changed the store");
+    end
+    return_epoch(0);
+    settle(2000);
+    check_counters_quiet();
+  endtask
+
+  // free tags running dry and reinsertion credits withheld in mid-pass
+  task automatic test_credits();
+    int stalled_at;
+    start_case("credits.tags_dry");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    for (int i = 0; i < 240; i++) add(i % 4 == 1 ? alu(3 + i % 9, 1) : (i % 17 == 5 ? branch(1) : store(1, 0)));
+    wait_renamed();
+    `WAIT_UNTIL(model.occupancy() == 240, 1000, "240 entries")
+    core.push_budget = 0;
+    wait_cycles(40);
+    check(model.free_queue.size() == 16, $sformatf("free-tag queue holds %0d tags", model.free_queue.size()));
+    return_epoch(0);
+    `WAIT_UNTIL(model.free_queue.size() == 0, 200, "the free-tag queue to run dry")
+    wait_cycles(30);
+    stalled_at = model.reinserted;
+    wait_cycles(60);
+    check(model.reinserted == stalled_at && model.pass_count > 0, "the pass moved on without free tags");
+    core.push_budget = 1;
+    wait_cycles(30);
+    check(model.reinserted > stalled_at, "one pushed tag did not release the pass");
+    core.push_budget = -1;
+    `WAIT_UNTIL(model.pass_count == 0, 500, "the pass to complete")
+    check(model.reinserted == 240, $sformatf("%0d uops reinserted", model.reinserted));
+    settle(2000);
+
+    start_case("credits.withheld");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    for (int i = 0; i < 300; i++) add(i % 5 == 1 ? alu(3 + i % 9, 1) : (i % 11 == 5 ? branch(1) : store(1, 0)));
+    wait_renamed();
+    `WAIT_UNTIL(model.occupancy() == 300, 1000, "300 entries")
+    return_epoch(0);
+    `WAIT_UNTIL(model.reinserted >= 50, 100, "the pass to be under way")
+    core.credit_hold = 1;
+    wait_cycles(30);
+    stalled_at = model.reinserted;
+    wait_cycles(60);
+    check(model.reinserted == stalled_at, "uops reinserted without credits");
+    check(model.credits >= 0 && model.credits < 4, $sformatf("%0d credits left at the stall", model.credits));
+    core.credit_max_per_cycle = 1;
+    core.credit_hold = 0;
+    wait_cycles(40);
+    core.credit_max_per_cycle = 4;
+    core.credit_delay = 6;
+    `WAIT_UNTIL(model.pass_count == 0, 1000, "the pass to complete")
+    check(model.reinserted == 300, $sformatf("%0d uops reinserted", model.reinserted));
+    settle(2000);
+    check_counters_quiet();
+  endtask
+
+  // random traffic with every transfer mixed in
+  task automatic random_traffic(int cycles, int flavour);
+    core.random_program = 1;
+    core.auto_return = 1;
+    core.return_min = 30;
+    core.return_max = flavour == 1 ? 600 : 250;
+    core.miss_percent = flavour == 1 ? 30 : 15;
+    core.mispredict_percent = flavour == 2 ? 8 : 3;
+    core.restore_mispredict_per_mille = flavour == 2 ? 12 : 4;
+    core.drain_gap_percent = 30;
+    core.drain_hold_percent = 10;
+    core.dest_percent = 80;
+    for (int t = 0; t < cycles; t += 100) begin
+      int roll;
+      roll = random.below(100);
+      core.credit_hold = roll < 8;
+      core.push_budget = roll >= 8 && roll < 14 ? 0 : -1;
+      core.wake_delay = roll >= 14 && roll < 24 ? random.range(1, 8) : 0;
+      core.drain_lanes = roll >= 24 && roll < 34 ? random.range(1, 3) : 4;
+      core.credit_delay = random.range(1, 4);
+      core.pool_lifo = random.chance(30);
+      core.exec_latency_max = random.range(1, 4);
+      wait_cycles(100);
+    end
+    core.credit_hold = 0;
+    core.push_budget = -1;
+    core.wake_delay = 0;
+    core.drain_lanes = 4;
+  endtask
+
+  task automatic ring_random(int count);
+    for (int i = 0; i < count; i++) begin
+      int roll;
+      bit [15:0] value;
+      roll = random.below(100);
+      if (roll < 30) ring_write(1, 16'(random.chance(50) ? random.range(0, 12) : random.range(4, 1024)));
+      else if (roll < 40) begin
+        ring_write(0, 16'h0001);
+        wait_cycles(random.range(20, 120));
+        ring_write(0, 16'h0003);
+      end else if (roll < 47) begin
+        ring_write(0, 16'h0002);
+        wait_cycles(random.range(20, 120));
+        ring_write(0, 16'h0003);
+      end else begin
+        bit [15:0] counters [3:7];
+        snapshot(counters);
+      end
+      wait_cycles(random.range(20, 200));
+    end
+    ring_write(1, 16'h0004);
+    ring_write(0, 16'h0003);
+  endtask
+
+  task automatic test_random();
+    int flavour;
+    flavour = seed % 3;
+    start_case($sformatf("random.seed%0d", seed));
+    fork
+      random_traffic(flavour == 0 ? 6000 : 5000, flavour);
+      ring_random(12);
+    join
+    if (flavour == 2) begin
+      case_name = $sformatf("random.seed%0d.resets", seed);
+      fork
+        random_traffic(600, flavour);
+        begin
+          wait_cycles(random.range(100, 300));
+          reset_core(3);
+          wait_cycles(random.range(50, 150));
+          @(posedge ring_clk);
+          ring_reset_cycles_left = 2;
+          model.forget_control();
+          wait (ring_reset === 1'b1);
+          wait (ring_reset === 1'b0);
+          wait_cycles(4);
+          model.set_control(2'b11, 8);
+          model.set_watermark(4, 8);
+        end
+      join
+    end
+    case_name = $sformatf("random.seed%0d.settle", seed);
+    core.random_program = 0;
+    settle(6000);
+    check_counters_quiet();
+  endtask
+
+  // each reset alone in mid-traffic, and an access in the first cycle after it
+  task automatic test_resets();
+    bit [15:0] value;
+    bit [15:0] counters [3:7];
+    start_case("resets.core");
+    core.random_program = 1;
+    core.auto_return = 1;
+    core.return_min = 30;
+    core.return_max = 200;
+    core.miss_percent = 20;
+    core.mispredict_percent = 3;
+    `WAIT_UNTIL(model.pass_count > 8, 3000, "a pass in mid-traffic")
+    first_cycle_checks = 0;
+    first_cycle_wanted = 1;
+    reset_core(3);
+    first_cycle_wanted = 0;
+    check(first_cycle_checks == 1, "no access in the first cycle after core_reset");
+    check(drain_ready === 1'b0, "drain_ready is high in the first cycle after core_reset");
+    @(cycle_done);
+    check(drain_ready === 1'b1, "drain_ready did not rise in the second cycle after core_reset");
+    wait_cycles(400);
+
+    // a snapshot requested while core_reset is high completes with zero counters
+    case_name = "resets.core_snapshot";
+    reset_cycles_left = 60;
+    wait_cycles(2);
+    snapshot(counters);
+    for (int address = 3; address <= 7; address++)
+      check(counters[address] == 0, $sformatf("counter %0d reads %0d after a snapshot requested in core_reset", address, counters[address]));
+    `WAIT_UNTIL(reset_cycles_left == 0, 200, "the end of core_reset")
+    wait_cycles(300);
+
+    // ring reset in mid-traffic
+    case_name = "resets.ring";
+    ring_write(1, 16'd700);
+    wait_cycles(20);
+    ring_write(2, 16'h0001);
+    @(posedge ring_clk);
+    ring_reset_cycles_left = 3;
+    model.forget_control();
+    wait (ring_reset === 1'b1);
+    // queued while ring_reset is high, so the read goes out in the first ring cycle after it
+    ring_read(0, value);
+    check(ring_cycle == ring_reset_end + 1, "the read did not go out in the first ring cycle after ring_reset");
+    check(value == 16'h0003, $sformatf("CONTROL reads 0x%0h in the first cycle after ring_reset", value));
+    ring_read(2, value);
+    check(value == 16'h0000, "a snapshot survived ring_reset");
+    ring_read(1, value);
+    check(value == 16'h0004, $sformatf("WATERMARK reads %0d after ring_reset", value));
+    model.set_control(2'b11, 4);
+    model.set_watermark(4, 4);
+    for (int address = 3; address <= 7; address++) begin
+      ring_read(address[3:0], value);
+      check(value == 0, $sformatf("register %0d reads %0d after ring_reset", address, value));
+    end
+    wait_cycles(400);
+    core.random_program = 0;
+    settle(4000);
+    check_counters_quiet();
+  endtask
+
+  // ring registers, the snapshot handshake, CONTROL and WATERMARK
+  task automatic test_ring();
+    bit [15:0] value;
+    bit [15:0] counters [3:7];
+    start_case("ring.registers");
+    for (int address = 0; address < 16; address++) begin
+      ring_read(address[3:0], value);
+      check(value == (address == 0 ? 16'h0003 : address == 1 ? 16'h0004 : 16'h0000),
+            $sformatf("register %0d reads 0x%0h after reset", address, value));
+    end
+    ring_write(1, 16'd517);
+    ring_read(1, value);
+    check(value == 16'd517, "WATERMARK does not read back");
+    ring_write(0, 16'h0002);
+    ring_read(0, value);
+    check(value == 16'h0002, "CONTROL does not read back");
+    ring_write(0, 16'h0003);
+    for (int address = 3; address < 16; address++) ring_write(address[3:0], 16'hffff);
+    for (int address = 8; address < 16; address++) begin
+      ring_read(address[3:0], value);
+      check(value == 0, $sformatf("register %0d keeps a write", address));
+    end
+    for (int address = 3; address < 8; address++) begin
+      ring_read(address[3:0], value);
+      check(value == 0, $sformatf("read-only register %0d keeps a write", address));
+    end
+    ring_write(1, 16'h0004);
+
+    // drain enable
+    case_name = "ring.drain_enable";
+    core.drain_enable = 1;
+    ring_write(0, 16'h0002);
+    wait_cycles(8);
+    add(load(1, 0, 0));
+    for (int i = 0; i < 40; i++) add(store(1, 0));
+    wait_renamed();
+    `WAIT_UNTIL(core.misses == 1, 100, "the miss")
+    wait_cycles(30);
+    check(model.occupancy() == 0, "uops drained with drain enable clear");
+    ring_write(0, 16'h0003);
+    `WAIT_UNTIL(model.occupancy() == 40, 100, "drains after drain enable is set")
+
+    // pass enable: no new pass while clear, a running pass completes
+    case_name = "ring.pass_enable";
+    ring_write(0, 16'h0001);
+    wait_cycles(8);
+    return_epoch(0);
+    wait_cycles(60);
+    check(model.reinserted == 0, "a pass started with pass enable clear");
+    ring_write(0, 16'h0003);
+    wait_cycles(40);
+    if (model.occupancy() > 0) begin
+      injected_miss_tag = core.pool[0];
+      injected_miss_epoch = 1;
+      wait_cycles(3);
+      return_epoch(1);
+    end
+    `WAIT_UNTIL(model.occupancy() == 0 && model.pass_count == 0, 300, "the store to empty once passes are enabled")
+    settle(1000);
+
+    case_name = "ring.pass_enable_in_pass";
+    add(load(1, 0, 0));
+    for (int i = 0; i < 400; i++) add(store(1, 0));
+    wait_renamed();
+    `WAIT_UNTIL(model.occupancy() == 400, 1000, "400 entries")
+    return_epoch(0);
+    `WAIT_UNTIL(model.reinserted >= 420, 100, "the pass to be under way")
+    ring_write(0, 16'h0001);
+    `WAIT_UNTIL(model.pass_count == 0, 300, "the running pass to complete")
+    ring_write(0, 16'h0003);
+    settle(1000);
+
+    // watermark
+    case_name = "ring.watermark";
+    for (int round = 0; round < 4; round++) begin
+      int mark;
+      mark = round == 0 ? 100 : round == 1 ? 1024 : round == 2 ? 2 : 0;
+      ring_write(1, 16'(mark));
+      wait_cycles(8);
+      add(load(1, 0, round));
+      for (int i = 0; i < 1030; i++) add(store(1, 0));
+      wait_renamed();
+      `WAIT_UNTIL(model.occupancy() > 0 && drain_ready === 1'b0 && !model.pass_active(), 3000, "drain_ready to fall")
+      wait_cycles(20);
+      check(ENTRIES - model.occupancy() < (mark < 4 ? 4 : mark), $sformatf("drain_ready low with %0d free entries against %0d", ENTRIES - model.occupancy(), mark));
+      return_epoch(round);
+      settle(4000);
+    end
+    ring_write(1, 16'h0004);
+
+    // snapshot during traffic and at rest
+    case_name = "ring.snapshot";
+    add(load(1, 0, 0));
+    for (int i = 0; i < 600; i++) add(store(1, 0));
+    fork
+      begin
+        wait_renamed();
+        `WAIT_UNTIL(model.occupancy() >= 300, 1000, "drains")
+        return_epoch(0);
+      end
+      begin
+        wait_cycles(100);
+        for (int i = 0; i < 6; i++) snapshot(counters);
+      end
+    join
+    settle(2000);
+    check_counters_quiet();
+  endtask
+
+  task automatic finish_run();
+    model.report_counts();
+    $display("core: %0d renamed, %0d drained, %0d reinserted, %0d misses, %0d returns, %0d mispredicts (%0d forced), %0d lookups after drains, %0d ring checks",
+             core.renamed, core.drained, core.reinserted, core.misses, core.returns, core.mispredicts, core.restore_mispredicts,
+             core.lookups_after_drain, ring_checks);
+    if (errors + model.errors + core.errors == 0 && model.checks > 0) $display("BENCH PASS");
+    else begin
+      $display("%0d bench errors, %0d model errors, %0d core errors", errors, model.errors, core.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("watch_tag=%d", watch_tag));
+    void'($value$plusargs("watch_age=%d", watch_age));
+    trace_ring = $test$plusargs("trace_ring");
+    void'($value$plusargs("trace_to=%d", trace_to));
+    random = new(64'(seed) + 64'd77);
+    ring_registers = new();
+    model = new();
+    core = new(model, 64'(seed));
+    core.watch_tag = watch_tag;
+    wait (ring_reset === 1'b0);
+    wait_cycles(2);
+    case (test_name)
+      "workload": test_workload();
+      "fill": test_fill();
+      "dependences": test_dependences();
+      "returns": test_returns();
+      "recovery": test_recovery();
+      "credits": test_credits();
+      "resets": test_resets();
+      "ring": test_ring();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -17,7 +17,7 @@ the rising edge that ends the cycle. Lane buses are packed vectors with lane
 0 is the oldest uop of a group. Two sources per uop are numbered 0 and 1, and a
 per-source field of lane ``i`` and source ``s`` is at index ``2*i + s``.
 
-Tags are physical register numbers from 0 to ``PHYS_REGS - 1`` (192 registers,
+Tags are physical register numbers from 0 to ``PHYS_REGS - 1`` (160 registers,
 8-bit tags). Ages are 12-bit uop sequence numbers of the core. Age ``a`` is
 younger than age ``b`` when ``(a - b) mod 4096`` lies in 1 to 2047, so the core
 must never have more than 2,048 uops between its oldest and youngest uop in
@@ -29,7 +29,7 @@ Parameters
 ============================ ======= ==============================================
 Parameter                    Value   Meaning
 ============================ ======= ==============================================
-``PHYS_REGS``                192     physical registers tracked (160 to 224)
+``PHYS_REGS``                160     physical registers tracked (160 to 224)
 ``TAG_WIDTH``                8       physical tag width
 ``AGE_WIDTH``                12      uop age width
 ``ARCH_REGS``                32      architectural integer registers

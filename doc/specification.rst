@@ -110,13 +110,23 @@ store that writes it, and the written-register masks say for each epoch which
 entries are valid. The masks are cleared when a pass completes, because the
 store is then empty.
 
+Size
+----
+
+``PHYS_REGS`` moves the size most, and the requirements accept 160 to 224.
+The first synthesis (Yosys, LVT at SS, before scan, tree and repair) gave
+53,401 cells at 192 registers and 50,351 at 160, of which about 7,400 are the
+mapper's buffers in each case. 160 comes nearest the planned 47,000 cells, and
+it also shortens the lookup trees, whose placed timing at 192 registers missed
+by 68 to 78 ps. The block tracks 160 physical registers.
+
 Poison array
 ------------
 
 Each physical register has a poison bit, a 2-bit epoch and a kind bit (1 when a
 drain set the bit, 0 when a miss did). The array is in flip-flops. Sets, clears
 and their order are given in the interface document. Each of the eight lookups
-is a 192-to-1 selection of three bits, done as a predecode of the tag into
+is a 160-to-1 selection of three bits, done as a predecode of the tag into
 two one-hot groups and an AND-OR tree. The reset clears the array in its first
 cycle, so the trees need no gate on the reset, which would put the reset pin on
 the lookup path.
@@ -132,7 +142,7 @@ Stage                           Budget
 =============================== ========
 input buffer and predecode      90 ps
 word select                     80 ps
-OR tree (192 to 1)              140 ps
+OR tree (160 to 1)              140 ps
 output driver and wire to pin   66 ps
 =============================== ========
 
@@ -180,7 +190,7 @@ after the branch's lane.
 ========== ====== =================================================
 Macro      Bits   Field
 ========== ====== =================================================
-row 0      191:0  poison vector (``PHYS_REGS`` bits)
+row 0      159:0  poison vector (``PHYS_REGS`` bits)
 row 0      234:224 tail after the branch, with its wrap bit
 row 0      246:235 branch age
 row 1      255:0  slice map, register ``r`` at bits ``8r+7:8r``
@@ -276,7 +286,7 @@ in its routing gap). M6 has a 64 nm pitch, so a 126 um column has 1,968 tracks,
 about 1,700 beside the power straps and about 1,275 after the global router's
 derating. The load that crosses the columns westward is the bank read data on
 its way to rename (4 x 160 bits, 640 tracks in the worst column) and the poison
-vector to the checkpoint macros (192), about 830 tracks. The checkpoint macros
+vector to the checkpoint macros (160), about 800 tracks. The checkpoint macros
 sit beside rename on the west, so no checkpoint data crosses back.
 
 Floorplan

@@ -1,5 +1,5 @@
 module slb #(
-  parameter int PHYS_REGS = 192,
+  parameter int PHYS_REGS = 160,
   parameter int TAG_WIDTH = 8,
   parameter int AGE_WIDTH = 12,
   parameter int ARCH_REGS = 32,

@@ -1,5 +1,5 @@
 module slb_checkpoint #(
-  parameter int PHYS_REGS = 192
+  parameter int PHYS_REGS = 160
 ) (
   input  logic                 clk,
   input  logic                 reset,

@@ -1,5 +1,5 @@
 module slb_poison #(
-  parameter int PHYS_REGS = 192,
+  parameter int PHYS_REGS = 160,
   parameter int TAG_WIDTH = 8
 ) (
   input  logic                   clk,

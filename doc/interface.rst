@@ -254,7 +254,9 @@ its poisoned sources' epochs is neither outstanding nor missed in the same cycle
 starts the next pass once the store is free.
 
 With no pass running and no drain in flight, the first reinserted group of a
-return in cycle 0 is at the west pins in cycle 5. A drain accepted in the cycle
+return in cycle 0 is at the west pins in cycle 5. A pass ends when its last
+group is at the west pins, and drains are accepted again from the next
+cycle. A drain accepted in the cycle
 of the return delays the pass by one cycle, because its bank write goes
 first.
 
@@ -279,10 +281,13 @@ reinsertion credit. A group waits, and the pass with it, until the queue holds a
 tag for each of its destinations and a credit for each of its uops.
 
 For each reinserted uop with a destination, the issue queue rewrites every
-waiting source that names ``reinsert_old_tag`` to ``reinsert_new_tag``, and
-rename rewrites every map entry, live or in a checkpoint, in the same way (tag
-rewriting as described in *Ginger: Control Independence Using Tag Rewriting*,
-section "Tag Rewriting 2: Actual Tag Rewriting"). A reinserted uop whose other
+waiting source that names architectural register ``reinsert_dest_arch`` with
+``reinsert_old_tag`` to ``reinsert_new_tag``, and rename rewrites the entry of
+``reinsert_dest_arch`` in its map and in its checkpoints in the same way when
+it holds ``reinsert_old_tag`` (tag rewriting as described in *Ginger: Control
+Independence Using Tag Rewriting*, section "Tag Rewriting 2: Actual Tag
+Rewriting"). The rewrite is qualified by the architectural register because
+the old tag may already belong to a younger uop that writes another register. A reinserted uop whose other
 source is still poisoned reads poisoned at its lookup and drains again.
 
 Reinsertion credits
@@ -307,9 +312,16 @@ Rename's own duties toward the block:
 
 - every tag that it hands out is sent on ``allocate_`` in that cycle;
 - a released destination tag is not handed out again, nor pushed into the
-  block's queue, while a live or saved map entry, a waiting source or a store
-  entry names it. The pairs on ``reinsert_old_tag`` and ``reinsert_new_tag``
-  free the old tag once they are applied.
+  block's queue, while a live or saved map entry or a waiting source names it.
+  Store entries do not hold it back, so the store can fill with uops whose
+  destinations were released;
+- rename pushes a free tag into the block's queue whenever it holds a credit,
+  ahead of its own allocations, so that a pass never waits on a tag that rename
+  keeps.
+
+When a tag is handed out again, the block drops the slice map entry that
+still names it, so that a later drain poisoned through that tag is not taken
+for a consumer of the drained uop that held it before.
 
 Recovery
 --------

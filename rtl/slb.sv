@@ -433,6 +433,8 @@ module slb #(
     .free_valid(free_valid),
     .free_tag(free_tag),
     .free_credit(free_credit),
+    .allocate_valid(allocate_valid),
+    .allocate_tag(allocate_tag),
     .map_update_valid(map_update_valid),
     .map_update_arch(map_update_arch),
     .map_update_tag(map_update_tag),

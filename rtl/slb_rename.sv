@@ -23,6 +23,8 @@ module slb_rename #(
   input  logic [3:0]   free_valid,
   input  logic [31:0]  free_tag,
   output logic [3:0]   free_credit,
+  input  logic [3:0]   allocate_valid,
+  input  logic [31:0]  allocate_tag,
 
   // slice map and masks
   input  logic [3:0]   map_update_valid,
@@ -108,6 +110,24 @@ module slb_rename #(
     end
   end
 
+  // A tag handed out again no longer names the drained writer that the map holds for it,
+  // so its entry is dropped unless a drain of this cycle writes the register anew.
+  logic [31:0] reused;
+
+  always_comb begin
+    for (int r = 0; r < 32; r++) begin
+      logic written;
+      written = 1'b0;
+      reused[r] = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        written = written | (map_update_valid[i] && map_update_arch[5*i +: 5] == 5'(r));
+        reused[r] = reused[r] | (allocate_valid[i] && allocate_tag[8*i +: 8] == slice_map[r]);
+        reused[r] = reused[r] | (take_valid[i] && take_tag[8*i +: 8] == slice_map[r]);
+      end
+      reused[r] = reused[r] & ~written;
+    end
+  end
+
   // the store is empty when a pass completes
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
@@ -116,7 +136,7 @@ module slb_rename #(
       end else if (restore_valid) begin
         masks[e] <= restore_masks[32*e +: 32];
       end else begin
-        masks[e] <= masks_after[e];
+        masks[e] <= masks_after[e] & ~reused;
       end
     end
   end

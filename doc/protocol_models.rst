@@ -1,0 +1,344 @@
+Protocol models
+===============
+
+The replay and ordering rules of the slice buffer are checked in two Murphi
+models. They were written from the interface document alongside the RTL, not
+ahead of it, and they model the interface as it stood before rename was allowed
+to reuse a tag that a store entry still names. That change, and the slice map
+entry that the block drops when its tag is handed out again, are not in the
+models yet. The message model (``model/protocol/slb_messages.m``) treats every
+transfer at the ports as one atomic step and checks the rules of the interface
+document. The pipeline model (``model/protocol/slb_pipeline.m``) steps the block
+and the core one ``core_clk`` cycle at a time through the drain and pass
+pipelines of the specification. Both are checked exhaustively with Rumur, with
+tags, epochs and checkpoint indices as symmetric types.
+
+``make -C model/protocol`` builds and runs both models and the replays of their
+counterexamples. Logs, generated C and a summary go to ``$(BUILD)/model``
+(``build/model`` by default). A run fails when its verifier does not give the
+expected outcome within ``TIME_LIMIT`` (300 s). The runs are not part of CI.
+
+Message model
+-------------
+
+The block holds the poison array with its kind bits and setters, the store as
+a ring of entries in program order, the slice map and per-epoch masks, the pass
+pointer and end, the pass map, the kill filter, the free-tag queue, the
+reinsertion credits and the checkpoint rows with valid bits. Around it, the
+model has the core's units with the duties that the interface document gives
+them:
+
+- rename renames a fixed program in order, sends each allocation on
+  ``allocate_``, pushes free tags against its credits, rewrites its maps on the
+  old and new tags of each reinserted uop, and frees a tag when the next writer
+  of its register retires, when the tag's pair is applied, or when its uop is
+  squashed;
+- the issue queue drains in program order, only uops with a poisoned source
+  whose other source is ready, holds reinserted uops in reserved entries,
+  rewrites waiting sources, and returns a credit when a reserved entry frees;
+- the load unit lets a load hit or miss into any epoch, and returns outstanding
+  epochs in any order;
+- the branch unit resolves a branch when it issues, and in the DR-8 case may
+  also report a mispredict of a branch that is still in the store.
+
+Each handler asserts what its state expects, so a message that arrives in the
+wrong state is an error (a drain with ``drain_ready`` low, a return of an epoch
+that is not outstanding, a push without a credit, a credit beyond the limit).
+
+============================== =====
+Size                           Value
+============================== =====
+program                        4 or 5 uops, one fixed program per case
+architectural registers        2
+physical tags                  7 (5 in case (d))
+epochs                         2
+store entries                  3
+checkpoint indices             1
+free-tag queue                 2
+reinsertion credits            2
+issue-queue entries            3, besides the reserved ones
+============================== =====
+
+The model leaves out time and lanes. A drain, a reinsertion and a lookup each
+take one uop at a time, and a lookup is made when the uop drains, so no drain
+carries a stale lookup. The release bus, the register ring, resets and the
+store-queue fields are not modelled. Squashed uops are not fetched again, and
+the uops that rename has not yet reached stand for the correct path.
+
+Pipeline model
+--------------
+
+One rule firing is one cycle. Its parameters are the core's choices for the
+cycle (how many uops drain, which load or branch issues and how it resolves,
+which epoch returns, and whether rename and the issue queue's credit return
+hold), and its body computes every register at the closing edge.
+
+========= ================================================================
+Cycle     Pass pipeline, from a return at the east pins in cycle 0
+========= ================================================================
+0         return registered
+1         epoch clear, pass start and the first bank read, unless a drained
+          group's bank write takes the banks in this cycle
+2         macro output, moved into the bank data registers
+3         rotator and kill filter
+4         producer rewrite from the pass map and the earlier lanes, new tags
+          from the free-tag queue, credits, pass map update, kill filter
+5         output registers at the west pins, where the core applies the pairs
+========= ================================================================
+
+A drained group is at the north pins in cycle 0, where its destinations are
+poisoned, and is written in cycle 1 with its producer test, slice map and mask
+update and its branch's checkpoint row. A mispredict is registered at the end
+of its cycle, the row is read in the next cycle and held, and the restore
+applies at the end of the cycle after. A group that lacks tags or credits holds
+in the rename stage, the rotator and bank data registers hold behind it, and
+the macro output goes to a one-group skid buffer. Reads stop while the skid
+buffer is full. A tag taken in cycle n can be replaced by a tag taken in cycle
+n + 4, and a reinsertion credit returned at the pins can be used in the next
+cycle, as the specification sizes them.
+
+============================== =====
+Size                           Value
+============================== =====
+lanes                          2
+store rows                     4 (8 entries)
+program                        4 uops, 8 in the skid buffer case
+architectural registers        2
+physical tags                  8
+epochs                         2
+checkpoint indices and rows    2
+free-tag queue                 2
+reinsertion credits            2
+issue-queue entries            3 (1 in case (c))
+============================== =====
+
+The core is eager where its timing does not reach the block. Every ready ALU uop
+issues at once, rename renames or pushes a tag whenever it can unless the cycle
+holds, and retirement is immediate. One load or branch issues per cycle and one
+load misses per cycle, against two on ``miss_``. The banks are taken as one
+resource, so any bank write blocks every read of that cycle. Resets, the
+ring, the release bus and the store-queue fields are not modelled.
+
+Properties
+----------
+
+Both models check the properties below. Each is an assertion where it can only
+fail on a transition and an invariant otherwise.
+
+=================== ==============================================================
+Property            Check
+=================== ==============================================================
+data                Every poisoned source of a reinserted uop names the current tag
+                    of its true producer, computed from the program, so it keeps
+                    its tag when the producer is not in the store. The same holds
+                    for every source at issue and for every drained operand.
+order               Drains come in program order, the store stays in program
+                    order, and reinserted uops leave a pass in program order.
+no loss, no copy    Every stored uop is in exactly one place of the block, and a
+                    reinserted uop was in the store.
+tags                A tag that rename frees is named by no map, checkpoint, waiting
+                    source, store entry or pending pass-map entry. Credits of both
+                    kinds are conserved.
+deadlock freedom    From every reachable state, a state in which every uop of the
+                    program has retired or been squashed can be reached, so a
+                    slice always reinserts when returns, tags and credits come.
+                    The load unit may return an outstanding epoch at any time, so
+                    the check assumes that every miss returns.
+restore rule        A restore clears no bit that a miss or an older uop set, and
+                    sets none. A restore is taken only for a branch that is still
+                    in the store. No uop younger than a mispredicted branch is at
+                    the west pins from the second cycle after the mispredict.
+slice map           With no pass running, the masks and the slice map describe
+                    exactly the stored writers, the youngest one for each register.
+waiting             With no pass running or due, every stored uop's epoch is
+                    outstanding and its destination is poisoned with that epoch.
+latency             The first group of a return that finds the pipeline idle is
+                    at the west pins in cycle 5, or in cycle 6 when a group drained
+                    in the cycle of the return (pipeline model).
+=================== ==============================================================
+
+Cases
+-----
+
+Each case is a program of uops on registers R0 and R1 (L a load, A an ALU uop,
+B a branch, S a uop without a destination), run through every timing that the
+model allows. Every model has a cover for the event of each case, and a run
+fails if a cover is never hit.
+
+============ ==================================================== =========
+Case         Program and setting                                  Model
+============ ==================================================== =========
+\(a)         L1 R0; A2 R1 = R0; L3 R1; B4 on R1                   both
+\(b)         L1 R0; B2 on R0; A3 R1 = R0; A4 R0 = R1              message
+\(b), DR-7   L1 R0; A2 R1 = R0; B3 on R0; A4 R0 = R1              pipeline
+\(c)         L1 R0; L2 R1; A3 R0 = R0, R1; A4 R1 = R0;            message
+             A5 R0 = R0; one issue-queue entry, one store entry
+\(c)         L1 R0; A2 R1 = R0; A3 R0 = R1; A4 R1 = R0;           pipeline
+             one issue-queue entry
+\(d)         L1 R0; L2 R1; A3 R0 = R0; A4 R1 = R0, R1;            message
+             A5 R0 = R1; five tags
+\(d), DR-3   L1 R0; L2 R1; A3 R0 = R0, R1; A4 R1 = R0             pipeline
+DR-3         L1 R0; L2 R1; A3 R0 = R0; A4 R1 = R0, R1             message
+DR-5, DR-6   L1 R0; A2 R1 = R0; A3 R0 = R1; A4 R1 = R1            pipeline
+DR-7         L1 R0; A2 R1 = R0; B3 without source; A4 R0 = R0     message
+DR-7         L1 R0; B2 on R0; B3 without source; A4 R1 = R0,      pipeline
+             B2 draining as B3 mispredicts
+DR-8         L1 R0; L2 R1; A3 R0 = R0, R1; B4 on R0; A5 R1 = R0;  message
+             the branch unit may report a stored branch
+DR-8         the same without A5                                  pipeline
+DR-9         L1 R0; A2 R1 = R0; A3 R0 = R0; A4 R0 = R1;           message
+             two store entries
+DR-9         L1 R0; A2 R1 = R0; A3 R0 = R1; B4 on R1              pipeline
+skid buffer  L1 R0; S2 to S8 on R0                                pipeline
+============ ==================================================== =========
+
+DR-3 (a), a group drained ahead of an older uop, cannot arise because the issue
+queue drains in program order, and the block asserts it in every case.
+
+Results
+-------
+
+The runs were made on 4 threads (the replays on one) with Rumur v2025.02.02.
+Compiling the generated C adds about a minute for each pipeline run.
+
+======================= ========== ======== ===== ======================================
+Run                     Verdict    States   Time  Constants changed
+======================= ========== ======== ===== ======================================
+messages                pass       204,273  28 s  none
+pipeline                pass       32,634   86 s  none
+messages_no_reserve     replayed   802      0 s   rename keeps no reserve, case (d)
+pipeline_rotator_kill   replayed   1,839    5 s   kill filter at the rotator only,
+                                                  case (b)
+pipeline_read_end       replayed   214      0 s   pass ends at its last read, case (c)
+pipeline_read_first     replayed   105      0 s   the pass's read wins over the bank
+                                                  write, DR-5
+======================= ========== ======== ===== ======================================
+
+With the decisions below, neither model finds a fault, and every cover is hit.
+Cases (c) and (d) do not deadlock. A pass waits for credits while reinserted
+uops that still wait on another epoch hold them, and goes on when that epoch
+returns. It never waits for ever on tags as long as rename keeps the block's
+queue filled. Each replay runs the specification as written for one decision
+and must fail with the property named below.
+
+Counterexamples
+---------------
+
+Tag starvation (case (d), property deadlock freedom)
+   Rename has five tags, two of them mapped to R0 and R1, and holds both
+   free-tag credits. It hands tags to L1, L2 and A3 without pushing any tag
+   into the block's queue. L2 hits, L1 misses and A3 drains. L1's epoch
+   returns and the pass starts. L1 and L2 retire, which frees the two original
+   tags, and rename hands them to A4 and A5. The pass needs a new tag for A3,
+   the queue is empty and rename has none. A4 waits on A3 and A5 on A4, A3
+   waits for a tag, and retirement waits behind A3.
+
+   Bench test: the bench's rename model withholds ``free_valid`` while it
+   allocates its other tags, the epoch then returns, and the first group with a
+   destination must wait with ``reinsert_valid`` low and nothing lost. The test
+   then pushes one tag and checks that the group is at the west pins three
+   cycles after the push. The rename model asserts the rule in every other test.
+
+Younger uop at the pins (case (b), property restore rule)
+   L1 misses in cycle 4, A2 drains in cycle 5, and B3 and A4 drain together in
+   cycle 6. The epoch returns in cycle 7. The pass reads A2 and B3 in cycle 8
+   and A4 in cycle 9, and A2 and B3 are at the west pins in cycle 12, taking
+   both reinsertion credits. A4 waits in the rename stage for a credit. B3
+   issues and mispredicts in cycle 14. Its row was invalidated when it was
+   reinserted, so the pass path is taken and the kill filter is active from
+   cycle 15. A4 has already passed the rotator, so it leaves the rename stage
+   in cycle 15 when a credit returns and is at the west pins in cycle 16, the
+   second cycle after the mispredict. The interface's recovery rule allows
+   younger uops at the pins in the cycle of the mispredict and the cycle after
+   it, and no later.
+
+   Bench test: drain a branch and a younger uop in one group, withhold
+   ``reinsert_credit`` so that the younger uop waits after the branch is
+   reinserted, mispredict the branch, and return the credits in the next
+   cycle. No lane younger than the branch may be valid on ``reinsert_`` from
+   the second cycle after the mispredict.
+
+Pass ended at its last read (case (c), property tags and data)
+   L1 misses in cycle 3 and A2 drains in cycle 5. The epoch returns in cycle 6,
+   and A3, which reads A2's tag t7, is renamed. A3's lookup in cycle 7 reads t7
+   poisoned. The pass reads A2 in cycle 7 and, having read its last row,
+   completes in cycle 8, clears the masks and raises ``drain_ready`` for
+   cycle 9. A2 is at the west pins in
+   cycle 11 with the pair t7 to t6, and in the same cycle the issue queue
+   drains A3 on its earlier lookup, still naming t7. The producer test finds no
+   stored writer of R1, so A3 keeps t7, which rename frees when it applies the
+   pair.
+
+   Bench test: keep a consumer of a stored uop in the issue queue across the
+   return, after a lookup that read its source poisoned, and let the bench's
+   issue queue drain it at the first cycle that ``drain_ready`` allows.
+   ``drain_ready`` must stay low until the cycle after the pass's last group
+   is at the west pins, and the consumer's reinserted source must name the
+   producer's new tag.
+
+Pass read ahead of a bank write (DR-5, property no loss)
+   L1 misses in cycle 3. In cycle 4, A2 drains and L1's epoch returns. If the
+   pass starts in cycle 5 regardless of A2's bank write, its end is the tail
+   before A2, so the pass is empty and completes, and A2 stays in the store
+   with its epoch returned and its poison cleared. It is never reinserted.
+   When the bank write goes first, the pass starts in cycle 6 and A2 is at the
+   west pins in cycle 10, six cycles after the return.
+
+   Bench test: return an epoch in the cycle in which a group of its consumers
+   drains, and in the cycles before and after. The drained group must be in the
+   pass, at the west pins in cycle 6 after the return when it drained in the
+   return's cycle and in cycle 5 otherwise.
+
+Decisions for the specification
+-------------------------------
+
+The models take these decisions. The specification should state each of them.
+
+1. Rename pushes a free tag whenever it holds a free-tag credit, before it
+   hands a tag to a new uop. Without this rule the pass can wait for ever
+   (tag starvation), with one epoch and no second miss. With it, cases (c)
+   and (d) only stall until the other epoch returns, so the open limitation
+   of the specification can state this bound.
+2. The rename stage drops entries younger than a registered mispredict, as
+   the rotator does. Otherwise the interface's recovery window must be one
+   cycle longer.
+3. A pass completes when its last group has left the west pins. Only then do
+   the masks, the pass map and the checkpoint rows clear and ``drain_ready``
+   rise. With this rule and rule 4, no drain can carry an epoch that has
+   returned, and the late-drain rule of the interface is never used.
+4. ``drain_ready`` is low in the cycle after a return, while a pass runs or is
+   due, from the cycle after a mispredict for three cycles, and when fewer
+   entries than lanes are free.
+5. A group accepted in the cycle of a return is written before the pass's
+   first read, which moves the pass one cycle later. A group accepted in the
+   cycle before is written in the return's cycle and delays nothing, so the
+   interface's "or in the cycle before" should be removed. The first group is
+   at the west pins in cycle 5, or 6 after a drain in the return's cycle.
+6. The restore uses the row as it was read in the cycle after the mispredict,
+   even when the branch reaches the rename stage meanwhile and invalidates it.
+7. A restore while a pass runs leaves the tail, the slice map and the masks,
+   applies the poison rule and sets the kill filter. The pass empties the
+   store anyway.
+8. The kill filter keeps the oldest mispredicted age until its pass completes,
+   and clears at the end of the recovery when no pass runs. A correct-path
+   branch renamed after a mispredict can mispredict during that pass.
+9. A row write and a restore's row read in the same cycle drop the write and
+   invalidate that row index, whichever branch the row held.
+10. The restore path is taken only for a branch that is still in the store,
+    which has not executed. A core that reports only mispredicts of executed
+    branches never takes it, and the models reach it only through a report for
+    a stored branch. The specification should say which report of the core
+    leads there, or drop the restore path.
+11. A tag named only as a store source that names a stored uop may be reused
+    once its producer's pair is applied, because the pass rewrites that source
+    from the pass map. The interface's rule that no store entry may name a
+    reused tag should say so, since it conflicts with "the pairs free the old
+    tag". A squashed uop's tag may be reused at once, although a killed entry
+    still names it. The core discards the pair of a squashed uop that reaches
+    the west pins and frees its new tag.
+12. A slice map entry is valid while any mask bit of its register is set, and
+    the masks clear when a pass completes.
+13. The issue queue drains a uop only when its source that is not poisoned is
+    ready, because the drain carries its value.
+14. Within a group, a named source takes the new tag of the youngest earlier
+    lane that writes its register, ahead of the pass map.

@@ -1,0 +1,85 @@
+BUILD ?= ../../build
+THREADS ?= 4
+TIME_LIMIT ?= 300
+RUMUR ?= rumur
+CC ?= cc
+
+OUT := $(BUILD)/model
+
+# Each run is a model, edits to its constants, rumur options and the outcome it
+# must give. A run that must fail replays a counterexample of the
+# specification as written, and passes only when that exact failure is found.
+RUNS := messages pipeline messages_no_reserve pipeline_rotator_kill pipeline_read_end pipeline_read_first
+
+messages_MODEL := slb_messages
+messages_OPTIONS := --threads $(THREADS) --deadlock-detection off
+messages_EXPECT := No error found
+
+pipeline_MODEL := slb_pipeline
+pipeline_OPTIONS := --threads $(THREADS) --deadlock-detection off
+pipeline_EXPECT := No error found
+
+messages_no_reserve_MODEL := slb_messages
+messages_no_reserve_CASE := 4
+messages_no_reserve_EDITS := -e 's/^  TAG_RESERVE: true;/  TAG_RESERVE: false;/'
+messages_no_reserve_EXPECT := deadlock
+
+pipeline_rotator_kill_MODEL := slb_pipeline
+pipeline_rotator_kill_CASE := 3
+pipeline_rotator_kill_EDITS := -e 's/^  KILL_AT_RENAME: true;/  KILL_AT_RENAME: false;/'
+pipeline_rotator_kill_EXPECT := no younger uop at the pins from the second cycle after a mispredict
+
+pipeline_read_end_MODEL := slb_pipeline
+pipeline_read_end_CASE := 4
+pipeline_read_end_EDITS := -e 's/^  PASS_ENDS_AT_PINS: true;/  PASS_ENDS_AT_PINS: false;/'
+pipeline_read_end_EXPECT := freed tag is named by nothing
+
+pipeline_read_first_MODEL := slb_pipeline
+pipeline_read_first_CASE := 1
+pipeline_read_first_EDITS := -e 's/^  DRAIN_WRITE_FIRST: true;/  DRAIN_WRITE_FIRST: false;/'
+pipeline_read_first_EXPECT := store is empty after a pass
+
+.PHONY: all clean
+
+all: $(foreach name,$(RUNS),$(OUT)/$(name).ok)
+	@printf '%-24s %-8s %12s %8s\n' run verdict states seconds
+	@for name in $(RUNS); do \
+	  printf '%-24s %-8s %12s %8s\n' $$name "$$(cat $(OUT)/$$name.ok)" \
+	    "$$(sed -n 's/^[[:space:]]*\([0-9]*\) states,.*/\1/p' $(OUT)/$$name.log)" \
+	    "$$(cat $(OUT)/$$name.seconds)"; \
+	done | tee $(OUT)/summary.txt
+
+$(OUT):
+	mkdir -p $@
+
+# A failing run is pinned to one case and one thread, so that it always prints
+# the same trace.
+define run
+$(OUT)/$(1).m: $($(1)_MODEL).m Makefile | $(OUT)
+	sed -e '' $($(1)_EDITS) \
+	  $(if $($(1)_CASE),-e 's/^  FIRST_CASE: 1;/  FIRST_CASE: $($(1)_CASE);/' -e 's/^  LAST_CASE: CASES;/  LAST_CASE: $($(1)_CASE);/') \
+	  $$< > $$@
+
+$(OUT)/$(1): $(OUT)/$(1).m
+	$(RUMUR) --quiet $(or $($(1)_OPTIONS),--threads 1 --deadlock-detection stuck) --output $$@.c $$<
+	$(CC) -O2 -mcx16 -o $$@ $$@.c -lpthread
+
+$(OUT)/$(1).ok: $(OUT)/$(1)
+	@rm -f $$@
+	@echo "$(1): $($(1)_EXPECT)"
+	@start=$$$$(date +%s); \
+	timeout $(TIME_LIMIT) $$< > $(OUT)/$(1).log 2>&1; status=$$$$?; \
+	echo $$$$(( $$$$(date +%s) - start )) > $(OUT)/$(1).seconds; \
+	if [ $$$$status -eq 124 ]; then echo "$(1): no result within $(TIME_LIMIT) s"; exit 1; fi; \
+	if ! grep -qF '$($(1)_EXPECT)' $(OUT)/$(1).log; then tail -n 20 $(OUT)/$(1).log; echo "$(1): '$($(1)_EXPECT)' not found"; exit 1; fi; \
+	if [ '$($(1)_EXPECT)' = 'No error found' ]; then \
+	  test $$$$status -eq 0 || { echo "$(1): exit $$$$status"; exit 1; }; echo pass > $$@; \
+	else \
+	  test $$$$status -ne 0 || { echo "$(1): exit 0"; exit 1; }; echo replayed > $$@; \
+	fi
+endef
+
+$(foreach name,$(RUNS),$(eval $(call run,$(name))))
+
+clean:
+	rm -rf $(OUT)

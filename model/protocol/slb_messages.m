@@ -1,0 +1,1227 @@
+-- Each transfer between the slice buffer and the issue queue, rename, the load
+-- unit and the branch unit is one atomic step. Tags, epochs and checkpoint
+-- indices are scalarsets, and a uop's number is its age.
+
+const
+  UOPS: 5;
+  ARCH_REGS: 2;
+  PHYS_REGS: 7;
+  EPOCHS: 2;
+  STORE_ENTRIES: 3;
+  CHECKPOINTS: 1;
+  FREE_DEPTH: 2;
+  REINSERT_CREDITS: 2;
+  QUEUE_ENTRIES: 3;
+
+  -- Rename fills the block's free-tag queue before it hands a tag to a new uop.
+  -- Set to false for the open case, in which the pass can wait for ever.
+  TAG_RESERVE: true;
+
+  CASES: 8;
+  FIRST_CASE: 1;
+  LAST_CASE: CASES;
+
+type
+  case_t: FIRST_CASE..LAST_CASE;
+  uop_t: 1..UOPS;
+  age_t: 0..UOPS;
+  arch_t: 0..ARCH_REGS-1;
+  tag_t: scalarset(PHYS_REGS);
+  epoch_t: scalarset(EPOCHS);
+  checkpoint_t: scalarset(CHECKPOINTS);
+  source_t: 0..1;
+  pointer_t: 0..2*STORE_ENTRIES-1;
+  slot_t: 0..STORE_ENTRIES-1;
+  occupancy_t: 0..STORE_ENTRIES;
+  depth_t: 0..FREE_DEPTH;
+  credit_t: 0..REINSERT_CREDITS;
+  queue_slot_t: 0..FREE_DEPTH-1;
+
+  kind_t: enum {ALU, LOAD, BRANCH};
+  place_t: enum {FETCH, QUEUE, STORE, MISSING, DONE, RETIRED, SQUASHED};
+
+  instruction_t: record
+    kind: kind_t;
+    writes: boolean;
+    dest: arch_t;
+    reads: array[source_t] of boolean;
+    source: array[source_t] of arch_t;
+  end;
+
+  operand_t: record
+    producer: age_t;
+    tag: tag_t;
+    held: boolean;
+  end;
+
+  uop_state_t: record
+    place: place_t;
+    reserved: boolean;
+    tag: tag_t;
+    source: array[source_t] of operand_t;
+    epoch: epoch_t;
+    checkpoint: checkpoint_t;
+    resolved: boolean;
+  end;
+
+  poison_t: record
+    set: boolean;
+    epoch: epoch_t;
+    drained: boolean;
+    setter: age_t;
+  end;
+
+  entry_source_t: record
+    poisoned: boolean;
+    arch: arch_t;
+    tag: tag_t;
+    named: boolean;
+  end;
+
+  entry_t: record
+    uop: uop_t;
+    branch: boolean;
+    checkpoint: checkpoint_t;
+    writes: boolean;
+    dest: arch_t;
+    tag: tag_t;
+    epoch: epoch_t;
+    source: array[source_t] of entry_source_t;
+  end;
+
+  masks_t: array[epoch_t] of array[arch_t] of boolean;
+  map_t: array[arch_t] of tag_t;
+
+  row_t: record
+    valid: boolean;
+    age: uop_t;
+    poison: array[tag_t] of boolean;
+    tail: pointer_t;
+    slice_map: map_t;
+    masks: masks_t;
+  end;
+
+  pass_map_entry_t: record
+    valid: boolean;
+    tag: tag_t;
+  end;
+
+var
+  -- program and its uops
+  program: array[uop_t] of instruction_t;
+  length: age_t;
+  uops: array[uop_t] of uop_state_t;
+  initial_tag: map_t;
+
+  -- core side
+  written: array[tag_t] of boolean;
+  free: array[tag_t] of boolean;
+  queue_limit: 0..QUEUE_ENTRIES;
+  store_limit: occupancy_t;
+  stored_branch_flush: boolean;
+  rename_credits: depth_t;
+  free_credits_in_flight: depth_t;
+  reinsert_credits_in_flight: credit_t;
+  load_outstanding: array[epoch_t] of boolean;
+
+  -- slice buffer
+  poison: array[tag_t] of poison_t;
+  outstanding: array[epoch_t] of boolean;
+  store: array[slot_t] of entry_t;
+  head: pointer_t;
+  tail: pointer_t;
+  slice_map: map_t;
+  masks: masks_t;
+  running: boolean;
+  finish: pointer_t;
+  kill: boolean;
+  kill_age: age_t;
+  last_age: age_t;
+  pass_map: array[arch_t] of pass_map_entry_t;
+  free_queue: array[queue_slot_t] of tag_t;
+  free_count: depth_t;
+  credits: credit_t;
+  rows: array[checkpoint_t] of row_t;
+  restored: boolean;
+
+-- store pointers
+
+function advance(p: pointer_t): pointer_t;
+begin
+  return (p + 1) % (2 * STORE_ENTRIES);
+end;
+
+function occupancy(): occupancy_t;
+begin
+  return (tail + 2 * STORE_ENTRIES - head) % (2 * STORE_ENTRIES);
+end;
+
+function position(p: pointer_t): slot_t;
+begin
+  return p % STORE_ENTRIES;
+end;
+
+function held_entry(p: pointer_t): boolean;
+begin
+  return (p + 2 * STORE_ENTRIES - head) % (2 * STORE_ENTRIES) < occupancy();
+end;
+
+-- core side views
+
+function renamed(u: uop_t): boolean;
+begin
+  return u <= length & uops[u].place != FETCH & uops[u].place != SQUASHED;
+end;
+
+function live_branch(u: uop_t): boolean;
+begin
+  return renamed(u) & program[u].kind = BRANCH & !uops[u].resolved;
+end;
+
+function producer_of(u: uop_t; r: arch_t): age_t;
+var p: age_t;
+begin
+  p := 0;
+  for v: uop_t do
+    if v < u & renamed(v) & program[v].writes & program[v].dest = r then
+      p := v;
+    end;
+  end;
+  return p;
+end;
+
+function producer_tag(p: age_t; r: arch_t): tag_t;
+begin
+  if p = 0 then
+    return initial_tag[r];
+  end;
+  return uops[p].tag;
+end;
+
+-- rename's map as it stands before uop u (u = UOPS + 1 gives the live map)
+function map_tag(u: 1..UOPS+1; r: arch_t): tag_t;
+var p: age_t;
+begin
+  p := 0;
+  for v: uop_t do
+    if v < u & renamed(v) & program[v].writes & program[v].dest = r then
+      p := v;
+    end;
+  end;
+  return producer_tag(p, r);
+end;
+
+function in_free_queue(t: tag_t): boolean;
+begin
+  for q: queue_slot_t do
+    if q < free_count & free_queue[q] = t then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function killed(u: uop_t): boolean;
+begin
+  return kill & u > kill_age;
+end;
+
+-- A tag that rename frees must be named by no map, checkpoint, waiting source,
+-- live destination, store entry or pending pass-map entry. Store sources that
+-- name a stored uop are left out, because the pass rewrites them from the pass
+-- map, and so are entries of squashed uops, which the kill drops without a
+-- pair.
+function named_tag(t: tag_t): boolean;
+var p: pointer_t;
+begin
+  for r: arch_t do
+    if map_tag(UOPS + 1, r) = t then
+      return true;
+    end;
+  end;
+  for u: uop_t do
+    if live_branch(u) then
+      for r: arch_t do
+        if map_tag(u, r) = t then
+          return true;
+        end;
+      end;
+    end;
+    if renamed(u) & program[u].writes & uops[u].place != RETIRED & uops[u].tag = t then
+      return true;
+    end;
+    if renamed(u) & uops[u].place = QUEUE then
+      for s: source_t do
+        if program[u].reads[s] & !uops[u].source[s].held & uops[u].source[s].tag = t then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  p := head;
+  while held_entry(p) do
+    alias e: store[position(p)] do
+      if uops[e.uop].place != SQUASHED then
+        if e.writes & e.tag = t then
+          return true;
+        end;
+        for s: source_t do
+          if e.source[s].poisoned & !e.source[s].named & e.source[s].tag = t then
+            return true;
+          end;
+          if running & e.source[s].poisoned & e.source[s].named
+             & pass_map[e.source[s].arch].valid & pass_map[e.source[s].arch].tag = t then
+            return true;
+          end;
+        end;
+      end;
+    end;
+    p := advance(p);
+  end;
+  return false;
+end;
+
+procedure free_tag(t: tag_t);
+begin
+  assert "freed tag is named by nothing" !named_tag(t);
+  assert "tag is freed once" !free[t] & !in_free_queue(t);
+  free[t] := true;
+end;
+
+function queue_used(): 0..UOPS;
+var n: 0..UOPS;
+begin
+  n := 0;
+  for u: uop_t do
+    if renamed(u) & uops[u].place = QUEUE & !uops[u].reserved then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function reserved_entries(): 0..UOPS;
+var n: 0..UOPS;
+begin
+  n := 0;
+  for u: uop_t do
+    if renamed(u) & uops[u].reserved then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function next_fetch(): age_t;
+begin
+  for u: uop_t do
+    if u <= length & uops[u].place = FETCH then
+      return u;
+    end;
+  end;
+  return 0;
+end;
+
+function checkpoint_free(c: checkpoint_t): boolean;
+begin
+  for u: uop_t do
+    if live_branch(u) & uops[u].checkpoint = c then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function ready(u: uop_t; s: source_t): boolean;
+begin
+  return !program[u].reads[s] | uops[u].source[s].held | written[uops[u].source[s].tag];
+end;
+
+function poisoned_source(u: uop_t; s: source_t): boolean;
+begin
+  return program[u].reads[s] & !uops[u].source[s].held & poison[uops[u].source[s].tag].set;
+end;
+
+function youngest_stored(): age_t;
+begin
+  if occupancy() = 0 then
+    return 0;
+  end;
+  return store[position((tail + 2 * STORE_ENTRIES - 1) % (2 * STORE_ENTRIES))].uop;
+end;
+
+function drain_ready(): boolean;
+begin
+  return !running & occupancy() < store_limit;
+end;
+
+function slice_valid(r: arch_t): boolean;
+begin
+  return exists e: epoch_t do masks[e][r] end;
+end;
+
+-- data check: a source names its true producer's current tag
+procedure check_source(u: uop_t; s: source_t; t: tag_t);
+var p: age_t;
+begin
+  p := uops[u].source[s].producer;
+  assert "source names its true producer" t = producer_tag(p, program[u].source[s]);
+  if p != 0 then
+    assert "producer is not squashed" uops[p].place != SQUASHED;
+  end;
+end;
+
+function next_retire(): age_t;
+begin
+  for u: uop_t do
+    if u <= length & uops[u].place != RETIRED & uops[u].place != SQUASHED then
+      return u;
+    end;
+  end;
+  return 0;
+end;
+
+procedure return_reinsert_credit(u: uop_t);
+begin
+  if uops[u].reserved then
+    uops[u].reserved := false;
+    reinsert_credits_in_flight := reinsert_credits_in_flight + 1;
+  end;
+end;
+
+procedure clear_uop(u: uop_t);
+begin
+  undefine uops[u].tag;
+  undefine uops[u].source;
+  undefine uops[u].epoch;
+  undefine uops[u].checkpoint;
+  uops[u].reserved := false;
+  uops[u].resolved := false;
+end;
+
+procedure clear_poison(t: tag_t);
+begin
+  poison[t].set := false;
+  undefine poison[t].epoch;
+  poison[t].drained := false;
+  poison[t].setter := 0;
+end;
+
+-- slice buffer
+
+procedure start_pass();
+begin
+  running := true;
+  finish := tail;
+  last_age := 0;
+  for r: arch_t do
+    pass_map[r].valid := false;
+    undefine pass_map[r].tag;
+  end;
+end;
+
+procedure receive_allocate(t: tag_t);
+begin
+  assert "unexpected allocation of a tag in the free queue" !in_free_queue(t);
+  clear_poison(t);
+end;
+
+procedure receive_miss(t: tag_t; e: epoch_t);
+begin
+  poison[t].set := true;
+  poison[t].epoch := e;
+  poison[t].drained := false;
+  poison[t].setter := 0;
+  outstanding[e] := true;
+end;
+
+procedure receive_return(e: epoch_t);
+begin
+  assert "unexpected return of an epoch that is not outstanding" outstanding[e];
+  cover "a return during a pass" running;
+  cover "a return with the store full and a poisoned consumer waiting"
+    occupancy() = store_limit
+    & exists u: uop_t do renamed(u) & uops[u].place = QUEUE & exists s: source_t do poisoned_source(u, s) end end;
+  for t: tag_t do
+    if poison[t].set & poison[t].epoch = e then
+      clear_poison(t);
+    end;
+  end;
+  outstanding[e] := false;
+  if !running then
+    start_pass();
+  end;
+end;
+
+procedure receive_drain(u: uop_t);
+var first: source_t;
+  found: boolean;
+  k: slot_t;
+begin
+  assert "unexpected drain while drain_ready is low" drain_ready();
+  cover "an older uop drains after a younger branch that has not drained"
+    exists v: uop_t do v > u & renamed(v) & program[v].kind = BRANCH & uops[v].place != STORE end;
+  assert "drain out of program order" youngest_stored() < u;
+  k := position(tail);
+  alias e: store[k]; x: uops[u]; i: program[u] do
+    found := false;
+    first := 0;
+    for s: source_t do
+      e.source[s].poisoned := poisoned_source(u, s);
+      if e.source[s].poisoned then
+        e.source[s].arch := i.source[s];
+        e.source[s].tag := x.source[s].tag;
+        e.source[s].named := slice_valid(i.source[s]) & slice_map[i.source[s]] = x.source[s].tag;
+        if !found then
+          first := s;
+          found := true;
+        end;
+      else
+        undefine e.source[s].arch;
+        undefine e.source[s].tag;
+        e.source[s].named := false;
+        if i.reads[s] & !x.source[s].held then
+          assert "operand of a drain is ready" written[x.source[s].tag];
+          check_source(u, s, x.source[s].tag);
+        end;
+      end;
+    end;
+    assert "drained uop has a poisoned source" found;
+
+    e.uop := u;
+    e.branch := i.kind = BRANCH;
+    if e.branch then
+      e.checkpoint := x.checkpoint;
+    else
+      undefine e.checkpoint;
+    end;
+    e.writes := i.writes;
+    e.epoch := poison[x.source[first].tag].epoch;
+    if i.writes then
+      e.dest := i.dest;
+      e.tag := x.tag;
+    else
+      undefine e.dest;
+      undefine e.tag;
+    end;
+    tail := advance(tail);
+
+    if i.writes then
+      poison[x.tag].set := true;
+      poison[x.tag].epoch := e.epoch;
+      poison[x.tag].drained := true;
+      poison[x.tag].setter := u;
+      slice_map[i.dest] := x.tag;
+      masks[e.epoch][i.dest] := true;
+    end;
+
+    if e.branch then
+      alias row: rows[x.checkpoint] do
+        row.valid := true;
+        row.age := u;
+        for t: tag_t do
+          row.poison[t] := poison[t].set;
+        end;
+        row.tail := tail;
+        row.slice_map := slice_map;
+        row.masks := masks;
+      end;
+    end;
+
+    -- a drain whose epoch has already returned needs a pass of its own
+    if !outstanding[e.epoch] then
+      start_pass();
+    end;
+
+    return_reinsert_credit(u);
+    x.place := STORE;
+    undefine x.epoch;
+  end;
+end;
+
+procedure clear_row(c: checkpoint_t);
+begin
+  rows[c].valid := false;
+  undefine rows[c].age;
+  undefine rows[c].poison;
+  undefine rows[c].tail;
+  undefine rows[c].slice_map;
+  undefine rows[c].masks;
+end;
+
+procedure clear_entry(p: pointer_t);
+begin
+  undefine store[position(p)];
+end;
+
+procedure receive_mispredict(b: uop_t; c: checkpoint_t);
+var p: pointer_t;
+  before: array[tag_t] of boolean;
+begin
+  if rows[c].valid & rows[c].age = b then
+    for t: tag_t do
+      before[t] := poison[t].set;
+    end;
+    for t: tag_t do
+      if poison[t].set & poison[t].drained & !rows[c].poison[t] then
+        assert "restore clears no bit of a miss or an older uop" poison[t].setter > b;
+        clear_poison(t);
+      end;
+    end;
+    for t: tag_t do
+      assert "restore sets no poison bit" before[t] | !poison[t].set;
+    end;
+    cover "a restore keeps the bit of an older uop"
+      exists t: tag_t do poison[t].set & poison[t].drained & poison[t].setter < b end;
+    restored := true;
+
+    assert "restore only for a branch that is still in the store" uops[b].place = STORE;
+
+    -- During a pass the tail stays and the kill filter drops the younger
+    -- entries, because the pass empties the store anyway.
+    if running then
+      if !kill | b < kill_age then
+        kill_age := b;
+      end;
+      kill := true;
+    else
+      p := rows[c].tail;
+      while held_entry(p) do
+        clear_entry(p);
+        p := advance(p);
+      end;
+      tail := rows[c].tail;
+      slice_map := rows[c].slice_map;
+      masks := rows[c].masks;
+    end;
+  else
+    cover "a mispredict during a pass" running;
+
+    -- the filter keeps the oldest age until its pass completes
+    if !kill | b < kill_age then
+      kill_age := b;
+    end;
+    kill := true;
+    if !running then
+      start_pass();
+    end;
+  end;
+end;
+
+procedure squash_younger(b: uop_t);
+var squashed: array[uop_t] of boolean;
+begin
+  for v: uop_t do
+    squashed[v] := v > b & renamed(v);
+    if squashed[v] then
+      return_reinsert_credit(v);
+      uops[v].place := SQUASHED;
+    end;
+  end;
+  for v: uop_t do
+    if squashed[v] then
+      if program[v].writes then
+        free_tag(uops[v].tag);
+      end;
+      clear_uop(v);
+    end;
+  end;
+end;
+
+-- startstates
+
+procedure set_alu(u: uop_t; d: arch_t; a: arch_t; two: boolean; b: arch_t);
+begin
+  program[u].kind := ALU;
+  program[u].writes := true;
+  program[u].dest := d;
+  program[u].reads[0] := true;
+  program[u].source[0] := a;
+  program[u].reads[1] := two;
+  if two then
+    program[u].source[1] := b;
+  else
+    undefine program[u].source[1];
+  end;
+end;
+
+procedure set_load(u: uop_t; d: arch_t);
+begin
+  program[u].kind := LOAD;
+  program[u].writes := true;
+  program[u].dest := d;
+  program[u].reads[0] := false;
+  program[u].reads[1] := false;
+  undefine program[u].source;
+end;
+
+procedure set_branch(u: uop_t; reads: boolean; a: arch_t);
+begin
+  program[u].kind := BRANCH;
+  program[u].writes := false;
+  undefine program[u].dest;
+  program[u].reads[0] := reads;
+  if reads then
+    program[u].source[0] := a;
+  else
+    undefine program[u].source[0];
+  end;
+  program[u].reads[1] := false;
+  undefine program[u].source[1];
+end;
+
+procedure reset();
+var n: 0..ARCH_REGS;
+begin
+  undefine program;
+  length := 0;
+  for u: uop_t do
+    uops[u].place := FETCH;
+    clear_uop(u);
+  end;
+  n := 0;
+  for t: tag_t do
+    free[t] := true;
+    written[t] := false;
+    clear_poison(t);
+    if n < ARCH_REGS then
+      initial_tag[n] := t;
+      written[t] := true;
+      free[t] := false;
+      n := n + 1;
+    end;
+  end;
+  queue_limit := QUEUE_ENTRIES;
+  store_limit := STORE_ENTRIES;
+  stored_branch_flush := false;
+  rename_credits := FREE_DEPTH;
+  free_credits_in_flight := 0;
+  reinsert_credits_in_flight := 0;
+  for e: epoch_t do
+    load_outstanding[e] := false;
+    outstanding[e] := false;
+    for r: arch_t do
+      masks[e][r] := false;
+    end;
+  end;
+  undefine store;
+  head := 0;
+  tail := 0;
+  undefine slice_map;
+  running := false;
+  undefine finish;
+  kill := false;
+  kill_age := 0;
+  last_age := 0;
+  for r: arch_t do
+    pass_map[r].valid := false;
+    undefine pass_map[r].tag;
+  end;
+  undefine free_queue;
+  free_count := 0;
+  credits := REINSERT_CREDITS;
+  for c: checkpoint_t do
+    clear_row(c);
+  end;
+  restored := false;
+end;
+
+-- take away tags so that only n are left for this case
+procedure keep_tags(n: 0..PHYS_REGS);
+var k: 0..PHYS_REGS;
+begin
+  k := 0;
+  for t: tag_t do
+    if k >= n then
+      free[t] := false;
+    end;
+    k := k + 1;
+  end;
+end;
+
+procedure load_case(k: case_t);
+begin
+  switch k
+
+  -- (a) S1 writes R1 and drains, L writes R1 and misses, S3 reads R1. S3 is a
+  -- branch so that the case fits in the tags.
+  case 1:
+    set_load(1, 0);
+    set_alu(2, 1, 0, false, 0);
+    set_load(3, 1);
+    set_branch(4, true, 1);
+    length := 4;
+
+  -- (b) a drained branch is reinserted and then mispredicts
+  case 2:
+    set_load(1, 0);
+    set_branch(2, true, 0);
+    set_alu(3, 1, 0, false, 0);
+    set_alu(4, 0, 1, false, 0);
+    length := 4;
+
+  -- (c) consumers of stored uops fill the queue while the pass needs credits
+  case 3:
+    set_load(1, 0);
+    set_load(2, 1);
+    set_alu(3, 0, 0, true, 1);
+    set_alu(4, 1, 0, false, 0);
+    set_alu(5, 0, 0, false, 0);
+    length := 5;
+    queue_limit := 1;
+    store_limit := 1;
+
+  -- (d) the pass meets uops of another epoch with few free tags
+  case 4:
+    set_load(1, 0);
+    set_load(2, 1);
+    set_alu(3, 0, 0, false, 0);
+    set_alu(4, 1, 0, true, 1);
+    set_alu(5, 0, 1, false, 0);
+    length := 5;
+    keep_tags(ARCH_REGS + FREE_DEPTH + 1);
+
+  -- DR-3 a consumer with sources in two epochs
+  case 5:
+    set_load(1, 0);
+    set_load(2, 1);
+    set_alu(3, 0, 0, false, 0);
+    set_alu(4, 1, 0, true, 1);
+    length := 4;
+
+  -- DR-7 an older uop drains after a younger branch that never drains
+  case 6:
+    set_load(1, 0);
+    set_alu(2, 1, 0, false, 0);
+    set_branch(3, false, 0);
+    set_alu(4, 0, 0, false, 0);
+    length := 4;
+
+  -- DR-8 an older uop drains again after the branch's row was written
+  case 7:
+    set_load(1, 0);
+    set_load(2, 1);
+    set_alu(3, 0, 0, true, 1);
+    set_branch(4, true, 0);
+    set_alu(5, 1, 0, false, 0);
+    length := 5;
+    stored_branch_flush := true;
+
+  -- DR-9 a consumer stays in the queue across the pass of its producer
+  case 8:
+    set_load(1, 0);
+    set_alu(2, 1, 0, false, 0);
+    set_alu(3, 0, 0, false, 0);
+    set_alu(4, 0, 1, false, 0);
+    length := 4;
+    store_limit := 2;
+  end;
+end;
+
+ruleset k: case_t do
+  startstate "case"
+    reset();
+    load_case(k);
+  end;
+end;
+
+-- rename
+
+ruleset t: tag_t; c: checkpoint_t do
+  rule "rename"
+    next_fetch() != 0
+    & queue_used() < queue_limit
+    & (!program[next_fetch()].writes | free[t])
+    & (program[next_fetch()].kind != BRANCH | checkpoint_free(c))
+    & (!TAG_RESERVE | !program[next_fetch()].writes | rename_credits = 0)
+  ==>
+  var u: uop_t;
+  begin
+    u := next_fetch();
+    alias x: uops[u]; i: program[u] do
+      for s: source_t do
+        if i.reads[s] then
+          x.source[s].producer := producer_of(u, i.source[s]);
+          x.source[s].tag := map_tag(u, i.source[s]);
+          x.source[s].held := false;
+        else
+          undefine x.source[s];
+        end;
+      end;
+      if i.writes then
+        free[t] := false;
+        x.tag := t;
+        written[t] := false;
+        receive_allocate(t);
+      end;
+      if i.kind = BRANCH then
+        x.checkpoint := c;
+      end;
+      x.place := QUEUE;
+    end;
+  end;
+end;
+
+ruleset t: tag_t do
+  rule "push free tag"
+    rename_credits > 0 & free[t]
+  ==>
+  begin
+    free[t] := false;
+    assert "unexpected push into a full free-tag queue" free_count < FREE_DEPTH;
+    cover "a pass waits for a free tag"
+      running & head != finish & free_count = 0 & store[position(head)].writes & !killed(store[position(head)].uop);
+    free_queue[free_count] := t;
+    free_count := free_count + 1;
+    rename_credits := rename_credits - 1;
+  end;
+end;
+
+rule "free-tag credit"
+  free_credits_in_flight > 0
+==>
+begin
+  assert "unexpected free-tag credit" rename_credits < FREE_DEPTH;
+  free_credits_in_flight := free_credits_in_flight - 1;
+  rename_credits := rename_credits + 1;
+end;
+
+rule "retire"
+  next_retire() != 0 & uops[next_retire()].place = DONE
+==>
+var u: uop_t;
+  r: arch_t;
+begin
+  u := next_retire();
+  uops[u].place := RETIRED;
+  if program[u].writes then
+    r := program[u].dest;
+    free_tag(producer_tag(producer_of(u, r), r));
+  end;
+end;
+
+-- issue queue
+
+ruleset u: uop_t do
+  rule "issue"
+    renamed(u) & uops[u].place = QUEUE & program[u].kind != LOAD
+    & forall s: source_t do ready(u, s) end
+  ==>
+  begin
+    for s: source_t do
+      if program[u].reads[s] & !uops[u].source[s].held then
+        check_source(u, s, uops[u].source[s].tag);
+        assert "issued source is written by its producer"
+          uops[u].source[s].producer = 0
+          | uops[uops[u].source[s].producer].place = DONE
+          | uops[uops[u].source[s].producer].place = RETIRED;
+      end;
+    end;
+    return_reinsert_credit(u);
+    uops[u].place := DONE;
+    undefine uops[u].source;
+    if program[u].writes then
+      written[uops[u].tag] := true;
+    end;
+    if program[u].kind = BRANCH then
+      uops[u].resolved := true;
+      undefine uops[u].checkpoint;
+    end;
+  end;
+
+  rule "mispredict"
+    renamed(u) & uops[u].place = QUEUE & program[u].kind = BRANCH & !uops[u].resolved
+    & forall s: source_t do ready(u, s) end
+  ==>
+  var c: checkpoint_t;
+  begin
+    cover "a reinserted branch mispredicts" uops[u].reserved;
+    for s: source_t do
+      if program[u].reads[s] & !uops[u].source[s].held then
+        check_source(u, s, uops[u].source[s].tag);
+      end;
+    end;
+    return_reinsert_credit(u);
+    c := uops[u].checkpoint;
+    uops[u].place := DONE;
+    undefine uops[u].source;
+    uops[u].resolved := true;
+    undefine uops[u].checkpoint;
+    squash_younger(u);
+    receive_mispredict(u, c);
+  end;
+
+  rule "flush at a stored branch"
+    stored_branch_flush & renamed(u) & uops[u].place = STORE
+    & program[u].kind = BRANCH & !uops[u].resolved
+  ==>
+  begin
+    uops[u].resolved := true;
+    squash_younger(u);
+    receive_mispredict(u, uops[u].checkpoint);
+  end;
+
+  rule "drain"
+    renamed(u) & uops[u].place = QUEUE & drain_ready()
+    & youngest_stored() < u
+    & (exists s: source_t do poisoned_source(u, s) end)
+    & forall s: source_t do poisoned_source(u, s) | ready(u, s) end
+  ==>
+  begin
+    receive_drain(u);
+  end;
+end;
+
+rule "reinsertion credit"
+  reinsert_credits_in_flight > 0
+==>
+begin
+  assert "unexpected reinsertion credit" credits < REINSERT_CREDITS;
+  cover "a pass waits for a reinsertion credit" running & head != finish & credits = 0;
+  reinsert_credits_in_flight := reinsert_credits_in_flight - 1;
+  credits := credits + 1;
+end;
+
+-- load unit
+
+ruleset u: uop_t do
+  rule "load hit"
+    renamed(u) & uops[u].place = QUEUE & program[u].kind = LOAD
+  ==>
+  begin
+    return_reinsert_credit(u);
+    uops[u].place := DONE;
+    undefine uops[u].source;
+    written[uops[u].tag] := true;
+  end;
+end;
+
+ruleset u: uop_t; e: epoch_t do
+  rule "load miss"
+    renamed(u) & uops[u].place = QUEUE & program[u].kind = LOAD
+  ==>
+  begin
+    return_reinsert_credit(u);
+    uops[u].place := MISSING;
+    undefine uops[u].source;
+    uops[u].epoch := e;
+    load_outstanding[e] := true;
+    receive_miss(uops[u].tag, e);
+  end;
+end;
+
+ruleset e: epoch_t do
+  rule "miss return"
+    load_outstanding[e]
+  ==>
+  begin
+    for u: uop_t do
+      if u <= length & uops[u].place = MISSING & uops[u].epoch = e then
+        uops[u].place := DONE;
+        undefine uops[u].epoch;
+        written[uops[u].tag] := true;
+      end;
+    end;
+    load_outstanding[e] := false;
+    receive_return(e);
+  end;
+end;
+
+-- reinsertion pass
+
+rule "reinsert"
+  running & head != finish
+  & (kill & store[position(head)].uop > kill_age
+     | credits > 0 & (!store[position(head)].writes | free_count > 0))
+==>
+var t: tag_t;
+  u: uop_t;
+  k: slot_t;
+  old: tag_t;
+  paired: boolean;
+begin
+  k := position(head);
+  alias e: store[k] do
+    u := e.uop;
+    paired := !killed(u) & e.writes;
+    if paired then
+      old := e.tag;
+    else
+      undefine old;
+    end;
+    if kill & u > kill_age then
+      assert "killed entry belongs to a squashed uop" uops[u].place = SQUASHED;
+    else
+      assert "reinserted uop is in the store once" uops[u].place = STORE;
+      assert "reinsertion in program order" last_age < u;
+      last_age := u;
+
+      for s: source_t do
+        if e.source[s].poisoned then
+          cover "a source takes the pass map's tag" e.source[s].named;
+          cover "a missing load's consumer keeps its tag past a stored writer"
+            !e.source[s].named & pass_map[e.source[s].arch].valid;
+          if e.source[s].named & pass_map[e.source[s].arch].valid then
+            uops[u].source[s].tag := pass_map[e.source[s].arch].tag;
+          else
+            uops[u].source[s].tag := e.source[s].tag;
+          end;
+          check_source(u, s, uops[u].source[s].tag);
+        elsif program[u].reads[s] then
+          uops[u].source[s].held := true;
+          undefine uops[u].source[s].tag;
+        end;
+      end;
+
+      if e.writes then
+        t := free_queue[0];
+        for q: queue_slot_t do
+          if q + 1 < free_count then
+            free_queue[q] := free_queue[q + 1];
+          end;
+        end;
+        free_count := free_count - 1;
+        undefine free_queue[free_count];
+        free_credits_in_flight := free_credits_in_flight + 1;
+        clear_poison(t);
+        written[t] := false;
+        pass_map[e.dest].valid := true;
+        pass_map[e.dest].tag := t;
+
+        -- tag rewriting in the issue queue; rename's maps follow the ghost tag
+        for v: uop_t do
+          if renamed(v) & uops[v].place = QUEUE then
+            for s: source_t do
+              if program[v].reads[s] & !uops[v].source[s].held & uops[v].source[s].tag = e.tag then
+                cover "a waiting consumer is rewritten" true;
+                uops[v].source[s].tag := t;
+              end;
+            end;
+          end;
+        end;
+        uops[u].tag := t;
+      end;
+
+      if e.branch & rows[e.checkpoint].valid & rows[e.checkpoint].age = u then
+        clear_row(e.checkpoint);
+      end;
+
+      cover "a reinserted uop still waits on an outstanding epoch"
+        exists s: source_t do e.source[s].poisoned & poison[uops[u].source[s].tag].set end;
+      assert "reinsertion finds a reserved queue entry" credits > 0;
+      credits := credits - 1;
+      uops[u].reserved := true;
+      uops[u].place := QUEUE;
+    end;
+    clear_entry(head);
+    head := advance(head);
+
+    -- rename frees the old tag once the pair is applied
+    if paired then
+      free_tag(old);
+    end;
+  end;
+end;
+
+rule "pass complete"
+  running & head = finish
+==>
+begin
+  assert "store is empty after a pass" head = tail;
+  running := false;
+  kill := false;
+  kill_age := 0;
+  last_age := 0;
+  for e: epoch_t do
+    for r: arch_t do
+      masks[e][r] := false;
+    end;
+  end;
+  undefine slice_map;
+  for r: arch_t do
+    pass_map[r].valid := false;
+    undefine pass_map[r].tag;
+  end;
+  for c: checkpoint_t do
+    clear_row(c);
+  end;
+  head := 0;
+  tail := 0;
+  undefine finish;
+end;
+
+-- a finished program idles, so that a stuck state is a deadlock
+rule "idle"
+  forall u: uop_t do u > length | uops[u].place = RETIRED | uops[u].place = SQUASHED end
+==>
+begin
+end;
+
+-- properties
+
+invariant "store holds each stored uop exactly once, in order"
+  forall u: uop_t do
+    (renamed(u) & uops[u].place = STORE)
+    ->
+    exists p: pointer_t do
+      held_entry(p) & store[position(p)].uop = u
+    end
+  end
+  &
+  forall p: pointer_t do
+    held_entry(p)
+    ->
+    ((uops[store[position(p)].uop].place = STORE
+      | uops[store[position(p)].uop].place = SQUASHED & kill & store[position(p)].uop > kill_age)
+     & (advance(p) = tail | !held_entry(advance(p)) | store[position(p)].uop < store[position(advance(p))].uop))
+  end;
+
+invariant "slice map names the youngest stored writer"
+  running
+  |
+  forall r: arch_t do
+    forall e: epoch_t do
+      masks[e][r] = exists p: pointer_t do
+        held_entry(p) & store[position(p)].writes & store[position(p)].dest = r & store[position(p)].epoch = e
+      end
+    end
+    &
+    forall p: pointer_t do
+      (held_entry(p) & store[position(p)].writes & store[position(p)].dest = r
+       & !exists q: pointer_t do
+           held_entry(q) & store[position(q)].uop > store[position(p)].uop
+           & store[position(q)].writes & store[position(q)].dest = r
+         end)
+      -> slice_map[r] = store[position(p)].tag
+    end
+  end;
+
+invariant "stored uop waits on an outstanding epoch or a pass"
+  running
+  |
+  forall p: pointer_t do
+    held_entry(p)
+    ->
+    (outstanding[store[position(p)].epoch]
+     & (!store[position(p)].writes
+        | poison[store[position(p)].tag].set & poison[store[position(p)].tag].epoch = store[position(p)].epoch))
+  end;
+
+invariant "reinsertion credits are conserved"
+  credits + reinsert_credits_in_flight + reserved_entries() = REINSERT_CREDITS;
+
+invariant "free-tag credits are conserved"
+  rename_credits + free_credits_in_flight + free_count = FREE_DEPTH;
+
+invariant "unretired uops own distinct tags"
+  forall u: uop_t do forall v: uop_t do
+    u = v | !renamed(u) | !renamed(v) | !program[u].writes | !program[v].writes
+    | uops[u].place = RETIRED | uops[v].place = RETIRED | uops[u].tag != uops[v].tag
+  end end;
+
+liveness "every uop retires or is squashed"
+  forall u: uop_t do
+    u > length | uops[u].place = RETIRED | uops[u].place = SQUASHED
+  end;
+
+cover "restore path taken" restored;

@@ -225,8 +225,8 @@ Changes to one tag in one cycle are applied in this order, the later winning:
 
 1. the clear from a checkpoint restore;
 2. the clear of every tag of a returned epoch;
-3. the clear of an allocated tag (``allocate_``, and a tag that the block takes
-   from its free-tag queue);
+3. the clear of an allocated tag (``allocate_``), and of a tag pushed into the
+   free-tag queue one cycle after the push;
 4. the sets from drained destinations and from ``miss_`` (a miss set wins over a
    drain set of the same tag in the same cycle, which the core never causes).
 
@@ -276,7 +276,7 @@ poisoned source names the destination of a uop that is in the store, and only
 such a source is rewritten. A source poisoned by a load miss keeps its tag.
 
 Every uop with a destination takes the next tag of the free-tag queue as its new
-tag, and the block clears that tag's poison. Each reinserted uop takes one
+tag. Its poison was cleared one cycle after rename pushed it. Each reinserted uop takes one
 reinsertion credit. A group waits, and the pass with it, until the queue holds a
 tag for each of its destinations and a credit for each of its uops.
 

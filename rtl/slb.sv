@@ -142,8 +142,6 @@ module slb #(
   logic [3:0]           drain_set_valid;
   logic [31:0]          drain_set_tag;
   logic [7:0]           drain_set_epoch;
-  logic [3:0]           take_valid;
-  logic [31:0]          take_tag;
   logic [PHYS_REGS-1:0] poison_vector;
   logic [PHYS_REGS-1:0] restore_vector;
 
@@ -277,8 +275,8 @@ module slb #(
     .return_epoch(return_epoch),
     .allocate_valid(allocate_valid),
     .allocate_tag(allocate_tag),
-    .take_valid(take_valid),
-    .take_tag(take_tag),
+    .push_valid(free_valid),
+    .push_tag(free_tag),
     .restore_valid(restore_valid),
     .restore_vector(restore_vector),
     .lookup_tag(lookup_tag),
@@ -460,8 +458,6 @@ module slb #(
     .kill_age(kill_age),
     .retire_valid(retire_valid),
     .retire_count(retire_count),
-    .take_valid(take_valid),
-    .take_tag(take_tag),
     .reinserted_count(reinserted_count)
   );
 

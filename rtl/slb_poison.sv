@@ -14,8 +14,8 @@ module slb_poison #(
   input  logic [1:0]             return_epoch,
   input  logic [3:0]             allocate_valid,
   input  logic [4*TAG_WIDTH-1:0] allocate_tag,
-  input  logic [3:0]             take_valid,
-  input  logic [4*TAG_WIDTH-1:0] take_tag,
+  input  logic [3:0]             push_valid,
+  input  logic [4*TAG_WIDTH-1:0] push_tag,
   input  logic                   restore_valid,
   input  logic [PHYS_REGS-1:0]   restore_vector,
   input  logic [8*TAG_WIDTH-1:0] lookup_tag,
@@ -65,11 +65,21 @@ module slb_poison #(
     end
   end
 
+  // Tags pushed into the free-tag queue are cleared one cycle after the push. They have no
+  // owner until they are taken, and the register keeps rename's west-edge pins off the array.
+  logic [3:0]             pushed_valid;
+  logic [4*TAG_WIDTH-1:0] pushed_tag;
+
+  always_ff @(posedge clk) begin
+    pushed_valid <= push_valid & ~{4{reset}};
+    pushed_tag <= push_tag;
+  end
+
   always_comb begin
     allocate_clear = '0;
     for (int lane = 0; lane < 4; lane++) begin
       allocate_clear = allocate_clear | decode(allocate_valid[lane], allocate_tag[lane*TAG_WIDTH +: TAG_WIDTH]);
-      allocate_clear = allocate_clear | decode(take_valid[lane], take_tag[lane*TAG_WIDTH +: TAG_WIDTH]);
+      allocate_clear = allocate_clear | decode(pushed_valid[lane], pushed_tag[lane*TAG_WIDTH +: TAG_WIDTH]);
     end
   end
 

@@ -55,9 +55,7 @@ module slb_rename #(
   output logic         retire_valid,
   output logic [2:0]   retire_count,
 
-  // poison clears and counters
-  output logic [3:0]   take_valid,
-  output logic [31:0]  take_tag,
+  // counters
   output logic [2:0]   reinserted_count
 );
 
@@ -70,6 +68,10 @@ module slb_rename #(
   localparam int INDEX_BITS = $clog2(FREE_DEPTH);
   localparam int COUNT_BITS = $clog2(FREE_DEPTH + 1);
   localparam int CREDIT_BITS = $clog2(REINSERT_CREDITS + 1);
+
+  // tags taken from the free-tag queue this cycle
+  logic [3:0]  take_valid;
+  logic [31:0] take_tag;
 
   // slice map and written-register masks
   logic [7:0]  slice_map [32];

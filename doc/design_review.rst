@@ -190,3 +190,72 @@ Cases of the second reading
        up to 2,048 uops in flight.
      - bench ``test=recovery`` (700 entries and a branch of age 700)
      - open
+
+Findings of the protocol models and of the first runs
+-----------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M-1
+     - Rename hands its last free tags to new uops while the block's free-tag
+       queue is empty, and the pass waits for a tag forever.
+     - serious
+     - Rename pushes a free tag whenever it holds a credit, ahead of its own
+       allocations (interface, Free-tag queue).
+     - message model replay ``messages_no_reserve``
+     - fixed in the interface
+   * - M-2
+     - With the kill filter only at the read rotator, a younger uop already in
+       the rename stage reaches the west pins two cycles after a mispredict.
+     - serious
+     - The rename stage also drops younger uops.
+     - pipeline model replay ``pipeline_rotator_kill``; bench
+       ``test=recovery``
+     - open
+   * - M-3
+     - A pass that ends at its last read lets drains in while groups are in
+       flight, so a consumer drains in the cycle of its producer's old and new
+       tags and keeps a tag that rename then frees.
+     - serious
+     - A pass ends when its last group is at the west pins (interface, Miss
+       and return).
+     - pipeline model replay ``pipeline_read_end``
+     - fixed in the interface
+   * - M-4
+     - A branch in the store cannot mispredict, since its condition is
+       poisoned, so the restore path is reached only when the branch unit
+       reports a branch that is still in the store. A normal core takes the
+       pass path every time.
+     - moderate
+     - None in this revision. The requirements ask for the checkpoints and
+       their restore, so both are kept, and the bench's branch unit reports
+       such branches to test the restore.
+     - message model, DR-8 case
+     - open
+   * - M-5
+     - Each stored uop kept its released tag out of use until its
+       reinsertion, so with 160 tags a store of uops with destinations could
+       never fill.
+     - serious
+     - Store entries no longer hold a released tag back. Tag rewriting is
+       qualified by the architectural register, and the block drops a slice
+       map entry whose tag is handed out again.
+     - bench rename model
+     - fixed in the RTL, bench to follow
+   * - F-1
+     - The take of a free tag cleared its poison from the rename stage on the
+       west edge through the array's decoders on the east side in one cycle
+       (WNS -1,393 ps at global route in run r03).
+     - serious
+     - A pushed tag's poison is cleared one cycle after the push, from a
+       register beside the array.
+     - next placement
+     - fixed in the RTL

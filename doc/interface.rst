@@ -251,7 +251,9 @@ A return that finds no pass running starts one. A pass reinserts every entry of
 the store in program order, whatever its epoch, four a cycle. A return that
 arrives while a pass runs is served by that pass. A uop that drains while one of
 its poisoned sources' epochs is neither outstanding nor missed in the same cycle
-starts the next pass once the store is free.
+starts the next pass once the store is free. Such a late drain lowers
+``drain_ready`` from the second cycle after it, so one more group may drain,
+and the pass takes that group too.
 
 With no pass running and no drain in flight, the first reinserted group of a
 return in cycle 0 is at the west pins in cycle 5. A pass ends when its last

@@ -103,10 +103,24 @@ module slb_drain (
     assign stale_lane[i] = taken[i] & (stale0 | stale1);
   end
 
+  // The late-uop test is registered before it requests a pass. The epochs come from the
+  // miss pins on the east edge, and the request also drops drain_ready, so the test would
+  // otherwise cross the block from a 625 ps input. One more group may drain meanwhile,
+  // and the pass takes it too.
+  logic stale_group;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stale_group <= 1'b0;
+    end else begin
+      stale_group <= |stale_lane;
+    end
+  end
+
   assign drain_set_valid = taken & drain_dest_valid;
   assign drain_set_tag = drain_dest_tag;
   assign drain_set_epoch = uop_epoch;
-  assign stale_drain = |stale_lane;
+  assign stale_drain = stale_group;
 
   // input registers
   logic         group_valid;

@@ -1,0 +1,69 @@
+# Stages after placement. The main Makefile includes this file after its own
+# variables and macros (BUILD, STAMPS, LIB_DIR, LIBS, digest, run_stage).
+
+ROUTE_THREADS ?= 8
+export ROUTE_THREADS
+
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+
+# fast and typical liberty, beside the slow files that synthesis unpacks
+CORNER_LIB_NAMES := $(foreach corner,FF TT,$(foreach vt,LVT RVT SLVT, \
+	asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
+	asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib \
+	asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+CORNER_LIBS := $(addprefix $(LIB_DIR)/,$(CORNER_LIB_NAMES))
+
+.PHONY: scan cts route final views gds
+
+scan: $(BUILD)/3b_scan.odb
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+final: $(BUILD)/7_final.odb
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/slb_$(corner).lib) $(VIEWS)/slb_shift.sdc
+gds: $(BUILD)/7_final.gds
+
+$(STAMPS)/scan: FORCE
+	$(call digest,flow/settings.tcl flow/scan.tcl $(CONSTRAINTS),$(SDC))
+
+$(STAMPS)/cts: FORCE
+	$(call digest,flow/settings.tcl flow/corners.tcl flow/cts.tcl $(CONSTRAINTS),$(SDC))
+
+$(STAMPS)/route: FORCE
+	$(call digest,flow/settings.tcl flow/corners.tcl flow/route.tcl $(CONSTRAINTS),$(SDC) $(ROUTE_THREADS))
+
+$(STAMPS)/final: FORCE
+	$(call digest,flow/settings.tcl flow/corners.tcl flow/final.tcl $(CONSTRAINTS),$(SDC))
+
+$(STAMPS)/views: FORCE
+	$(call digest,flow/settings.tcl flow/corners.tcl flow/views.tcl $(CONSTRAINTS),$(SDC))
+
+$(STAMPS)/gds: FORCE
+	$(call digest,flow/gds.py,$(PYTHON_EXE))
+
+$(BUILD)/3b_scan.odb: $(BUILD)/3_place.odb $(STAMPS)/scan
+	$(call run_stage,scan,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/scan.tcl)
+
+$(BUILD)/5_cts.odb: $(BUILD)/3b_scan.odb $(STAMPS)/cts $(LIBS) $(CORNER_LIBS)
+	$(call run_stage,cts,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/cts.tcl)
+
+# Only detailed routing runs on ROUTE_THREADS.
+$(BUILD)/6_route.odb: $(BUILD)/5_cts.odb $(STAMPS)/route
+	$(call run_stage,route,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/route.tcl)
+
+$(BUILD)/7_final.odb: $(BUILD)/6_route.odb $(STAMPS)/final
+	$(call run_stage,final,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/final.tcl)
+
+$(BUILD)/7_final.def $(BUILD)/7_final.v $(BUILD)/7_final.spef $(VIEWS)/slb_func_model.sdc: $(BUILD)/7_final.odb ;
+
+$(VIEWS)/slb_%.lib: $(BUILD)/7_final.spef $(VIEWS)/slb_func_model.sdc $(STAMPS)/views
+	$(call run_stage,views_$*,env VIEW=$* $(OPENROAD) -no_init -threads $(THREADS) -exit flow/views.tcl)
+
+$(VIEWS)/slb.lef $(VIEWS)/slb.v: $(VIEWS)/slb_SS.lib ;
+
+$(VIEWS)/slb_shift.sdc: $(BUILD)/7_final.spef $(STAMPS)/views
+	$(call run_stage,views_shift,env VIEW=shift $(OPENROAD) -no_init -threads $(THREADS) -exit flow/views.tcl)
+
+$(BUILD)/7_final.gds: $(BUILD)/7_final.def $(STAMPS)/gds
+	$(call run_stage,gds,$(PYTHON_EXE) flow/gds.py $(BUILD)/7_final.def $@)

@@ -35,9 +35,3 @@ set core_snapshot [get_cells {u_ring.snapshot_drained* u_ring.snapshot_reinserte
 # with time to spare. It is stable while it is read, so hold is not checked.
 set_max_delay 1250 -ignore_clock_latency -from $core_snapshot -to [get_clocks ring_clk]
 set_false_path -hold -from $core_snapshot -to [get_clocks ring_clk]
-
-# scan_enable also reaches the ring_clk scan flip-flops. It is low in functional operation
-# and changes only while both clocks are stopped, so that path is bounded to one core_clk
-# period and has no hold check against ring_clk.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_enable] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_ports scan_enable] -to [get_clocks ring_clk]

@@ -39,6 +39,26 @@ give the cause and the fix of each run that decided something.
      - not run
      - 19,092 (with macros)
      - 60,816
+   * - r03
+     - 3883a7a
+     - global route
+     - -1,393.4
+     - -393,423.6
+     - not run
+     - 5,657
+     - not run
+     - 19,068 (with macros)
+     - 60,800
+   * - r04
+     - b384683
+     - global route
+     - -170.0
+     - -93,124.5
+     - not run
+     - 0
+     - not run
+     - 19,255 (with macros)
+     - 58,312
 
 r01: first placement at 192 registers
 -------------------------------------
@@ -98,4 +118,70 @@ size nearer the planned 47,000 cells (50,351 synthesized) and shortens every
 lookup tree.
 
 .. image:: r02_place.png
+   :width: 600
+
+r03: global route of the checkpoint column
+------------------------------------------
+
+The flow of that time placed the three checkpoint macros in one column
+between rename and the banks, at 192 registers. Global routing ran its 50
+extra rounds for 75 minutes and ended with overflow:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M4              646375        241118           37.30%            22 /  3 / 1204
+  M6              621469        285108           45.88%            13 /  2 / 1766
+  Total          4107924       1676548           40.81%            51 / 50 / 5657
+
+The overflow sat over the checkpoint column, whose macros block M2 to M4, so
+every bus between rename and the banks crossed on M6, and inside the lookup
+fence. The worst path after global route ran from the rename stage's free-tag
+queue into the poison decoders on the east side (-1,393 ps), since the take of
+a free tag cleared its poison in the same cycle. The back-end scripts, run on
+this placement, stopped at an overflow of 24,392.
+
+Fixes: the poison of a free tag is cleared one cycle after rename pushes it,
+from a register beside the array; the checkpoint rows are placed where their
+fields are used (row 0 with the poison vector and tail in the south-east
+corner, rows 1 and 2 with the slice map and masks at the bottom and top of the
+west column), which leaves the middle band of the west side free for the
+buses between rename and the banks.
+
+.. image:: r03_grt.png
+   :width: 600
+
+r04: checkpoint rows split, 160 registers
+-----------------------------------------
+
+The RTL of commit 2100b18 (54,220 synthesized cells, 51.0% starting
+utilization in a 240.2 x 150.4 um die) with the floorplan of b384683. Global
+routing finished in 1 minute 43 seconds with no overflow:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              642858        223946           34.84%             0 /  0 /  0
+  M6              626591        160723           25.65%             0 /  0 /  0
+  Total          4143760       1126558           27.19%             0 /  0 /  0
+
+The lookup path reads -39.1 ps after placement and -42.4 ps after global
+route. What fails now is timing that the congestion had hidden:
+
+::
+
+  Startpoint: miss_epoch[1] (input port clocked by core_clk)
+  Endpoint: u_drain.drain_ready$_SDFF_PP0_
+                               -170.0   slack (VIOLATED)
+  Startpoint: scan_enable (input port clocked by core_clk)
+  Endpoint: u_rename.reinsert_operand[163]$_DFF_P_
+                               -124.8   slack (VIOLATED)
+
+The late-drain test took the miss pins on the east edge across the block into
+``drain_ready``. It is now registered before it requests a pass. The scan
+enable reached 5,646 scan muxes from a 625 ps input, although it is held low
+in functional operation; the functional constraints now hold it there by case
+analysis, and shift mode times it at 10 ns.
+
+.. image:: r04_place.png
    :width: 600

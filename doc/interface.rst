@@ -322,7 +322,7 @@ Rename's own duties toward the block:
   keeps.
 
 When a tag is handed out again, the block drops the slice map entry that
-still names it, so that a later drain poisoned through that tag is not taken
+still names it (one cycle after the allocation on ``allocate_``), so that a later drain poisoned through that tag is not taken
 for a consumer of the drained uop that held it before.
 
 Recovery

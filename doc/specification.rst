@@ -116,9 +116,12 @@ Size
 ``PHYS_REGS`` moves the size most, and the requirements accept 160 to 224.
 The first synthesis (Yosys, LVT at SS, before scan, tree and repair) gave
 53,401 cells at 192 registers and 50,351 at 160, of which about 7,400 are the
-mapper's buffers in each case. 160 comes nearest the planned 47,000 cells, and
-it also shortens the lookup trees, whose placed timing at 192 registers missed
-by 68 to 78 ps. The block tracks 160 physical registers.
+mapper's buffers in each case (runs r02 and a synthesis of the same RTL at 160).
+160 comes nearest the planned 47,000 cells, and it also shortens the lookup
+trees, whose placed timing at 192 registers missed by 68 to 78 ps. The block
+tracks 160 physical registers. Later fixes (registered checkpoint restore,
+slice map upkeep on tag reuse) brought the synthesis to 54,210 cells and the
+placement to 58,633 (run r05).
 
 Poison array
 ------------

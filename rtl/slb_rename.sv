@@ -113,8 +113,24 @@ module slb_rename #(
   end
 
   // A tag handed out again no longer names the drained writer that the map holds for it,
-  // so its entry is dropped unless a drain of this cycle writes the register anew.
+  // so its entry is dropped unless a drain of this cycle writes the register anew. Rename's
+  // allocations are registered first, since they arrive late on the west pins. A consumer
+  // of the tag's new owner drains many cycles after the allocation, so the cycle is harmless.
+  logic [3:0]  allocated_valid;
+  logic [31:0] allocated_tag;
   logic [31:0] reused;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      allocated_valid <= '0;
+    end else begin
+      allocated_valid <= allocate_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    allocated_tag <= allocate_tag;
+  end
 
   always_comb begin
     for (int r = 0; r < 32; r++) begin
@@ -123,7 +139,7 @@ module slb_rename #(
       reused[r] = 1'b0;
       for (int i = 0; i < 4; i++) begin
         written = written | (map_update_valid[i] && map_update_arch[5*i +: 5] == 5'(r));
-        reused[r] = reused[r] | (allocate_valid[i] && allocate_tag[8*i +: 8] == slice_map[r]);
+        reused[r] = reused[r] | (allocated_valid[i] && allocated_tag[8*i +: 8] == slice_map[r]);
         reused[r] = reused[r] | (take_valid[i] && take_tag[8*i +: 8] == slice_map[r]);
       end
       reused[r] = reused[r] & ~written;

@@ -59,6 +59,26 @@ give the cause and the fix of each run that decided something.
      - not run
      - 19,255 (with macros)
      - 58,312
+   * - r05
+     - 2e020b5
+     - placement
+     - +1.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 19,252 (with macros)
+     - 58,633
+   * - r05
+     - 2e020b5
+     - global route
+     - -77.8
+     - -4,867.0
+     - not run
+     - 0
+     - not run
+     - 19,252 (with macros)
+     - 58,633
 
 r01: first placement at 192 registers
 -------------------------------------
@@ -184,4 +204,35 @@ in functional operation; the functional constraints now hold it there by case
 analysis, and shift mode times it at 10 ns.
 
 .. image:: r04_place.png
+   :width: 600
+
+r05: late-drain test registered, scan enable held in func
+---------------------------------------------------------
+
+54,210 synthesized cells in a 240.6 x 150.1 um die at 51.0% starting
+utilization. After placement every path meets 1.25 ns at SS with estimated
+parasitics (WNS +1.0 ps, TNS 0), and the lookup path has +4.8 ps. SLVT is
+3.0% of 58,633 placed cells. Global routing has no overflow, and with its
+parasitics the worst paths are:
+
+::
+
+  Startpoint: u_checkpoint.restore_valid$_SDFF_PP0_
+  Endpoint: u_store.head[9]$_SDFFE_PP0P_
+                               -77.8   slack (VIOLATED)
+  Startpoint: allocate_tag[..] (input port clocked by core_clk)
+  Endpoint: u_rename.masks[..]
+                               -63.8   slack (VIOLATED)
+  Startpoint: lookup_tag[..] (input port clocked by core_clk)
+  Endpoint: lookup_poisoned[..] (output port clocked by core_clk)
+                               -9.9    slack (VIOLATED)
+
+The restore strobe drives about 700 loads across the block, from the
+checkpoint's west rows to the store pointers on the east side, through a
+slew of 414 ps. The allocation tags were compared against the whole slice map
+straight from the west pins; they are now registered first (the entry of a
+reallocated tag is dropped one cycle later). The restore strobe's fan-out and
+the last 10 ps of the lookup are open for the next run.
+
+.. image:: r05_place.png
    :width: 600

@@ -1,12 +1,17 @@
 package slb_model_pkg;
 
-  localparam int PHYS_REGS = 192;
+  localparam int PHYS_REGS = 160;
   localparam int TAG_SPACE = 256;
   localparam int ENTRIES = 1024;
   localparam int CHECKPOINTS = 64;
   localparam int FREE_DEPTH = 16;
   localparam int REINSERT_CREDITS = 16;
   localparam int HISTORY_DEPTH = 4096;
+
+  // why a requested pass has not started
+  localparam int PENDING_UNKNOWN = 1;
+  localparam int PENDING_RECOVERY = 2;
+  localparam int PENDING_DISABLED = 3;
 
   // age a is younger than age b
   function automatic bit age_younger(logic [11:0] a, logic [11:0] b);
@@ -100,6 +105,10 @@ package slb_model_pkg;
     bit        reinserted = 0;
     bit        killed = 0;
     longint    drain_cycle = 0;
+    longint    reinsert_cycle = -1;
+    slb_uop    consumers [$];
+    bit        held [2];
+    bit [7:0]  held_tag [2];
 
     function string image();
       return $sformatf("age %0d dest %0d:%0d/%0d src %0d:%0d/%0d/e%0d %0d:%0d/%0d/e%0d br %0d cp %0d",
@@ -139,16 +148,26 @@ package slb_model_pkg;
 
     // slice store in program order, with the running pass at its head
     slb_uop   store [$];
-    slb_uop   tag_owner [TAG_SPACE];
+    slb_uop   slice_map [32];
     int       store_refs [TAG_SPACE];
+    int       store_dests [bit [12:0]];
     int       pass_count = 0;
     bit       pass_pending = 0;
+    int       pending_kind = 0;
+    longint   pending_cycle = -100;
+    int       pass_dropped = 0;
+    int       last_killed = 0;
+    longint   pass_tail_until = -100;
+    longint   pass_end_cycle = -100;
+    longint   served_return_cycle = -100;
+    bit       pass_started_this_cycle = 0;
     slb_uop   kill_window [$];
     longint   kill_window_cycle = -100;
 
     // free-tag queue and reinsertion credits
     bit [7:0] free_queue [$];
     longint   free_queue_cycle [$];
+    bit [7:0] pushed_last [$];
     int       credits = 0;
     int       credit_returned_last = 0;
 
@@ -158,6 +177,7 @@ package slb_model_pkg;
     slb_uop     row_branch [CHECKPOINTS];
     longint     row_write_cycle [CHECKPOINTS];
     bit [255:0] row_saved [CHECKPOINTS];
+    slb_uop     row_slice [CHECKPOINTS][32];
 
     // scheduled poison changes
     longint     restore_cycle = -100;
@@ -167,7 +187,7 @@ package slb_model_pkg;
     bit [1:0]   return_clear_epoch = 0;
 
     // releases of earlier drains, by the cycle of their release
-    int       release_delay = 1;
+    int       release_delay = 2;
     bit [7:0] release_slot [4][$];
     int       reset_cycles = 0;
 
@@ -181,16 +201,18 @@ package slb_model_pkg;
     longint   mispredict_cycle = -100;
     longint   return_start_cycle = -100;
     longint   ready_unknown_until = -1;
-    bit       ready_unknown_until_high = 0;
+    longint   settings_unknown_until = -1;
+    longint   control_unknown_until = -1;
     longint   last_drain_cycle = -100;
 
-    // a drain in the cycle of the return, or in the cycle before, delays the pass by one cycle
+    // only a drain in the cycle of the return delays the pass, by one cycle
     longint   expect_first_cycle = -1;
-    int       delay_for_prior_drain = 1;
 
     // counters and their history
     int       drained = 0;
     int       reinserted = 0;
+    int       rewrites_in_group = 0;
+    int       rewrites_from_map = 0;
     int       passes_min = 0;
     int       passes_max = 0;
     slb_counts_t history [$];
@@ -225,16 +247,22 @@ package slb_model_pkg;
         poison_epoch[t] = 0;
         poison_drain[t] = 0;
         poison_unknown[t] = 0;
-        tag_owner[t] = null;
         store_refs[t] = 0;
       end
       for (int e = 0; e < 4; e++) outstanding[e] = 0;
+      for (int r = 0; r < 32; r++) slice_map[r] = null;
+      store_dests.delete();
       store.delete();
       pass_count = 0;
       pass_pending = 0;
+      pending_kind = 0;
+      pending_cycle = -100;
+      pass_dropped = 0;
+      pass_tail_until = -100;
       kill_window.delete();
       free_queue.delete();
       free_queue_cycle.delete();
+      pushed_last.delete();
       credits = REINSERT_CREDITS;
       credit_returned_last = 0;
       for (int c = 0; c < CHECKPOINTS; c++) begin
@@ -247,8 +275,6 @@ package slb_model_pkg;
       for (int i = 0; i < 4; i++) release_slot[i].delete();
       mispredict_cycle = -100;
       return_start_cycle = -100;
-      ready_unknown_until = -1;
-      ready_unknown_until_high = 0;
       last_drain_cycle = -100;
       expect_first_cycle = -1;
       drained = 0;
@@ -271,10 +297,37 @@ package slb_model_pkg;
       return store_refs[tag] > 0;
     endfunction
 
+    // A source that keeps its tag at the reinsertion needs the tag to keep its meaning until then, and one
+    // rewritten to its producer's new tag needs that tag from the producer's reinsertion on.
     function void count_refs(slb_uop entry, int step);
-      if (entry.dest_valid) store_refs[entry.dest_tag] += step;
-      for (int s = 0; s < 2; s++)
-        if (entry.src_poisoned[s]) store_refs[entry.src_tag[s]] += step;
+      for (int s = 0; s < 2; s++) begin
+        if (entry.src_poisoned[s] && entry.producer[s] == null) store_refs[entry.src_tag[s]] += step;
+        if (step > 0 && entry.producer[s] != null) entry.producer[s].consumers.push_back(entry);
+        if (step < 0 && entry.held[s]) begin
+          store_refs[entry.held_tag[s]]--;
+          entry.held[s] = 0;
+        end
+      end
+      if (entry.dest_valid) begin
+        if (!store_dests.exists({entry.dest_arch, entry.dest_tag})) store_dests[{entry.dest_arch, entry.dest_tag}] = 0;
+        store_dests[{entry.dest_arch, entry.dest_tag}] += step;
+      end
+    endfunction
+
+    // a store entry still writes this register with this tag
+    function bit store_writes(bit [4:0] arch, bit [7:0] tag);
+      return store_dests.exists({arch, tag}) && store_dests[{arch, tag}] > 0;
+    endfunction
+
+    function bit store_writes_tag(bit [7:0] tag);
+      for (int r = 0; r < 32; r++) if (store_writes(5'(r), tag)) return 1;
+      return 0;
+    endfunction
+
+    // a tag handed out again leaves the slice map
+    function void drop_from_slice_map(bit [7:0] tag);
+      for (int r = 0; r < 32; r++)
+        if (slice_map[r] != null && slice_map[r].dest_tag == tag) slice_map[r] = null;
     endfunction
 
     function bit youngest_age(output bit [11:0] age);
@@ -296,20 +349,20 @@ package slb_model_pkg;
 
     // the ring's copies reach core_clk a few cycles after the ring edge
     function void set_control(bit [1:0] value, int window);
-      if (value[1] && !control[1] && store.size() > 0 && pass_count == 0) begin
-        pass_pending = 1;
-        ready_unknown_until_high = 1;
-      end
+      // a recovery's pass may have started before the clear reached the core
+      if (pass_pending && pending_kind == PENDING_RECOVERY && !value[1]) pending_kind = PENDING_UNKNOWN;
       control_previous = control_known ? control : ~value;
       control = value;
       control_known = 1;
       if (now + window > ready_unknown_until) ready_unknown_until = now + window;
+      if (now + window > settings_unknown_until) settings_unknown_until = now + window;
+      if (now + window > control_unknown_until) control_unknown_until = now + window;
     endfunction
 
     function bit pass_enable_known(output bit value);
       value = control[1];
       if (!control_known) return 0;
-      if (now <= ready_unknown_until && control_previous[1] != control[1]) return 0;
+      if (now <= control_unknown_until && control_previous[1] != control[1]) return 0;
       return 1;
     endfunction
 
@@ -317,6 +370,7 @@ package slb_model_pkg;
       watermark = value;
       watermark_known = 1;
       if (now + window > ready_unknown_until) ready_unknown_until = now + window;
+      if (now + window > settings_unknown_until) settings_unknown_until = now + window;
     endfunction
 
     function void forget_control();
@@ -325,7 +379,48 @@ package slb_model_pkg;
     endfunction
 
     function int watermark_effective();
-      return watermark < 4 ? 4 : watermark;
+      if (watermark < 4) return 4;
+      if (watermark > ENTRIES) return ENTRIES;
+      return watermark;
+    endfunction
+
+    // a pass is asked for by a return, a late drain or a recovery without a row
+    function void request_pass(int kind);
+      bit enable;
+      if (pass_count > 0 || pass_started_this_cycle) begin
+        // served by the running pass, or a pass of its own that finds the store empty
+        passes_max++;
+        return;
+      end
+      // a killed pass may still read its dropped entries, or may have ended
+      if (now <= pass_tail_until) kind = PENDING_UNKNOWN;
+      if (kind == PENDING_UNKNOWN && pass_enable_known(enable) && !enable) kind = PENDING_DISABLED;
+      if (kind != PENDING_UNKNOWN && !pass_enable_known(enable)) kind = PENDING_UNKNOWN;
+      if (!pass_pending) begin
+        passes_max++;
+        pass_pending = 1;
+        pending_kind = kind;
+        pending_cycle = now;
+      end else begin
+        // the waiting pass may already have started, so this request may start one of its own
+        passes_max++;
+        if (pending_kind != PENDING_UNKNOWN && kind > pending_kind) pending_kind = kind;
+      end
+    endfunction
+
+    // a pending pass on an empty store shows no reinsertion, so it counts as started once nothing holds it
+    function void resolve_pending();
+      bit enable;
+      if (!pass_pending || store.size() > 0 || pass_count > 0) return;
+      if (!pass_enable_known(enable) || !enable) return;
+      if (now < mispredict_cycle + 4 || now < pending_cycle + 4) return;
+      if (pending_kind != PENDING_UNKNOWN) passes_min++;
+      pass_pending = 0;
+      pending_kind = 0;
+      if (ready_unknown_until < now + 8) ready_unknown_until = now + 8;
+      // the empty pass may still run for a few cycles, and a return then is served by it
+      if (pass_tail_until < now + 4) pass_tail_until = now + 4;
+      if (pass_dropped > 0) end_killed_pass();
     endfunction
 
     function void note_history();
@@ -335,12 +430,14 @@ package slb_model_pkg;
       entry.drained = drained;
       entry.reinserted = reinserted;
       entry.occupancy = store.size();
-      entry.occupancy_known = pass_count == 0 && !pass_pending && kill_window.size() == 0 && !ready_unknown_until_high;
+      entry.occupancy_known = pass_count == 0 && !pass_pending && kill_window.size() == 0 && now > mispredict_cycle + 4
+                              && now > pass_tail_until;
       entry.passes_min = passes_min;
       entry.passes_max = passes_max;
       for (int e = 0; e < 4; e++) entry.outstanding[e] = outstanding[e];
       entry.pass_running = pass_count > 0;
-      entry.pass_known = !pass_pending && !ready_unknown_until_high && now > ready_unknown_until;
+      entry.pass_known = !pass_pending && now > ready_unknown_until && now > pass_tail_until
+                         && (pass_count == 0 || pass_count > 24) && now > return_start_cycle + 2;
       history.push_back(entry);
       if (history.size() > HISTORY_DEPTH) void'(history.pop_front());
     endfunction
@@ -353,8 +450,9 @@ package slb_model_pkg;
       reinserted_now = 0;
       drain_accepted_now = 0;
       pass_started_now = 0;
+      pass_started_this_cycle = 0;
       if (s.core_reset === 1'b1) begin
-        // registered outputs show the reset from the second cycle of it, the lookup from the first
+        // registered outputs show the reset from its second cycle, lookups from its third
         reset_cycles++;
         checks++;
         if (reset_cycles >= 2) begin
@@ -363,8 +461,10 @@ package slb_model_pkg;
           if (s.release_valid !== 4'b0) fail("release_valid is not 0 during core_reset");
           if (s.free_credit !== 4'b0) fail("free_credit is not 0 during core_reset");
         end
-        if (s.lookup_poisoned !== 8'b0) fail("lookup_poisoned is not 0 during core_reset");
-        if (s.lookup_epoch !== 16'b0) fail("lookup_epoch is not 0 during core_reset");
+        if (reset_cycles >= 3) begin
+          if (s.lookup_poisoned !== 8'b0) fail("lookup_poisoned is not 0 from the third cycle of core_reset");
+          if (s.lookup_epoch !== 16'b0) fail("lookup_epoch is not 0 from the third cycle of core_reset");
+        end
         if (s.free_sq_credit !== 4'b0) fail("free_sq_credit is not 0 during core_reset");
         reset_state();
         reset_low_cycles = 0;
@@ -373,26 +473,14 @@ package slb_model_pkg;
       end
       reset_cycles = 0;
       reset_low_cycles++;
-      apply_take_clears(s);
       check_lookups(s);
       check_release(s);
       check_reinsert(s);
       check_drain_ready(s);
       if (s.free_sq_credit !== 4'b0) fail($sformatf("free_sq_credit %b is not 0 in the base revision", s.free_sq_credit));
       apply_inputs(s);
+      resolve_pending();
       note_history();
-    endfunction
-
-    // a tag taken from the free-tag queue in cycle n goes out in cycle n+1 and is clear from then on
-    function void apply_take_clears(slb_sample_t s);
-      for (int lane = 0; lane < 4; lane++)
-        if (s.reinsert_valid[lane] === 1'b1 && s.reinsert_dest_valid[lane] === 1'b1) begin
-          bit [7:0] tag;
-          tag = s.reinsert_new_tag[lane*8 +: 8];
-          poison[tag] = 0;
-          poison_epoch[tag] = 0;
-          poison_unknown[tag] = 0;
-        end
     endfunction
 
     function void check_lookups(slb_sample_t s);
@@ -480,16 +568,20 @@ package slb_model_pkg;
         end else begin
           if (pass_count == 0) begin
             bit enable;
-            if (pass_enable_known(enable) && !enable)
+            if (pass_pending && pending_kind == PENDING_DISABLED && pass_enable_known(enable) && !enable)
               fail($sformatf("a pass starts with uop of age %0d while pass enable is clear", s.reinsert_age[lane*12 +: 12]));
             if (store.size() == 0) begin
               fail($sformatf("uop of age %0d reinserted while the store is empty", s.reinsert_age[lane*12 +: 12]));
               continue;
             end
+            if (!pass_pending) begin
+              fail($sformatf("a pass starts with uop of age %0d with no return, late drain or recovery to start it", s.reinsert_age[lane*12 +: 12]));
+              passes_max++;
+            end
             pass_count = store.size();
             pass_pending = 0;
+            pending_kind = 0;
             passes_min++;
-            passes_max++;
             pass_started_now = 1;
           end
           entry = store.pop_front();
@@ -510,10 +602,22 @@ package slb_model_pkg;
         fail($sformatf("free_credit %b returns %0d credits, %0d tags were taken", s.free_credit, count_ones({4'b0, s.free_credit}), dests));
 
       if (count > 0 && pass_count == 0) begin
-        // a completed pass leaves every checkpoint row invalid
+        // a pass ends with its last group at the west pins and drains are accepted from the next cycle,
+        // unless a mispredict left it dropped entries to read
         for (int c = 0; c < CHECKPOINTS; c++) row_valid[c] = 0;
-        if (ready_unknown_until < now + 4) ready_unknown_until = now + 4;
+        for (int r = 0; r < 32; r++) slice_map[r] = null;
+        pass_end_cycle = now;
+        // a return served in the last cycles of the pass may hold the drains for one cycle more
+        if (now - served_return_cycle <= 4 && ready_unknown_until < now + 2) ready_unknown_until = now + 2;
+        if (pass_dropped > 0) end_killed_pass();
       end
+    endfunction
+
+    // a killed pass reads its dropped entries, four a cycle, after the last kept one
+    function void end_killed_pass();
+      pass_tail_until = now + (pass_dropped + 3) / 4 + 6;
+      if (ready_unknown_until < pass_tail_until + 4) ready_unknown_until = pass_tail_until + 4;
+      pass_dropped = 0;
     endfunction
 
     function bit first_group_ready();
@@ -543,8 +647,11 @@ package slb_model_pkg;
         if (entry.src_poisoned[src]) begin
           expected_tag = entry.src_tag[src];
           if (entry.producer[src] != null) begin
-            if (entry.producer[src].reinserted)
+            if (entry.producer[src].reinserted) begin
               expected_tag = entry.producer[src].new_tag;
+              if (entry.producer[src].reinsert_cycle == now) rewrites_in_group++;
+              else rewrites_from_map++;
+            end
             else
               fail($sformatf("model: producer of source %0d of age %0d was not reinserted before it (producer age %0d killed %0d drained %0d, consumer drained %0d, position %0d)",
                              src, entry.age, entry.producer[src].age, entry.producer[src].killed, entry.producer[src].drain_cycle,
@@ -566,6 +673,7 @@ package slb_model_pkg;
           tag = free_queue.pop_front();
           pushed = free_queue_cycle.pop_front();
           check_field("new_tag", lane, s.reinsert_new_tag[lane*8 +: 8], tag, entry);
+          drop_from_slice_map(tag);
           checks++;
           if (pushed > now - 3)
             fail($sformatf("tag %0d pushed in cycle %0d is at the west pins in cycle %0d, taken before cycle n+2", tag, pushed, now));
@@ -577,8 +685,21 @@ package slb_model_pkg;
       if (credits < 0) fail($sformatf("uop of age %0d reinserted without a reinsertion credit", entry.age));
 
       entry.reinserted = 1;
+      entry.reinsert_cycle = now;
       if (!from_kill_window) count_refs(entry, -1);
-      if (tag_owner[entry.dest_tag] == entry) tag_owner[entry.dest_tag] = null;
+      if (entry.dest_valid)
+        foreach (entry.consumers[i]) begin
+          slb_uop consumer;
+          consumer = entry.consumers[i];
+          if (consumer.reinserted || consumer.killed) continue;
+          for (int k = 0; k < 2; k++)
+            if (consumer.producer[k] == entry && !consumer.held[k]) begin
+              consumer.held[k] = 1;
+              consumer.held_tag[k] = entry.new_tag;
+              store_refs[entry.new_tag]++;
+            end
+        end
+      entry.consumers.delete();
       if (entry.branch && row_branch[entry.checkpoint] == entry) row_valid[entry.checkpoint] = 0;
       reinserted++;
       reinserted_now++;
@@ -587,22 +708,32 @@ package slb_model_pkg;
     function void check_drain_ready(slb_sample_t s);
       bit must_low;
       bit known;
+      bit enable;
       int free_entries;
       string reason;
       must_low = 0;
       reason = "";
       free_entries = ENTRIES - store.size();
       if (reset_low_cycles <= 1) begin must_low = 1; reason = "first cycle after core_reset"; end
-      else if (now >= mispredict_cycle + 1 && now <= mispredict_cycle + 3) begin must_low = 1; reason = "recovery after a mispredict"; end
+      else if (now >= mispredict_cycle + 1 && now <= mispredict_cycle + 4) begin must_low = 1; reason = "recovery after a mispredict"; end
       else if (now == return_start_cycle + 1) begin must_low = 1; reason = "cycle after a return that starts a pass"; end
       else if (pass_count > 0) begin must_low = 1; reason = $sformatf("a pass runs with %0d entries left", pass_count); end
-      else if (control_known && !control[0] && now > ready_unknown_until) begin must_low = 1; reason = "drain enable is clear"; end
-      else if (control_known && watermark_known && now > ready_unknown_until && free_entries < watermark_effective()) begin
+      else if (now == pass_end_cycle) begin must_low = 1; reason = "the pass's last group is at the west pins"; end
+      else if (pass_pending && pending_kind == PENDING_RECOVERY && pass_enable_known(enable)) begin
+        must_low = 1;
+        reason = "the recovery's pass has not completed";
+      end
+      else if (pass_pending && pending_kind == PENDING_DISABLED && pass_enable_known(enable) && !enable) begin
+        must_low = 1;
+        reason = "a requested pass waits for pass enable";
+      end
+      else if (control_known && !control[0] && now > settings_unknown_until) begin must_low = 1; reason = "drain enable is clear"; end
+      else if (control_known && watermark_known && now > settings_unknown_until && free_entries < watermark_effective()) begin
         must_low = 1;
         reason = $sformatf("%0d free entries against a watermark of %0d", free_entries, watermark_effective());
       end
-      known = !ready_unknown_until_high && !pass_pending && now > ready_unknown_until && control_known && watermark_known;
-      if (s.drain_ready === 1'b1 && ready_unknown_until_high && !must_low) ready_unknown_until_high = 0;
+      known = !pass_pending && now > ready_unknown_until && now > pass_tail_until
+              && control_known && watermark_known;
       checks++;
       if (must_low) begin
         if (s.drain_ready !== 1'b0) fail($sformatf("drain_ready is high: %s", reason), "drain_ready high");
@@ -630,7 +761,12 @@ package slb_model_pkg;
         if (s.miss_valid[i] === 1'b1) begin
           miss_tags.push_back(s.miss_tag[i*8 +: 8]);
           miss_epochs.push_back(s.miss_epoch[i*2 +: 2]);
+          if (s.miss_return_valid === 1'b1 && s.miss_return_epoch == s.miss_epoch[i*2 +: 2])
+            fail($sformatf("bench: miss of tag %0d on epoch %0d in the cycle of that epoch's return", s.miss_tag[i*8 +: 8], s.miss_epoch[i*2 +: 2]));
         end
+      if (miss_tags.size() == 2 && miss_tags[0] == miss_tags[1]) fail($sformatf("bench: two misses of tag %0d in one cycle", miss_tags[0]));
+      if (s.mispredict_valid === 1'b1 && now > mispredict_cycle && now <= mispredict_cycle + 4)
+        fail($sformatf("bench: mispredict %0d cycles after the last one", now - mispredict_cycle));
 
       // drains
       accepted = s.drain_ready === 1'b1 && s.drain_valid != 4'b0;
@@ -682,14 +818,24 @@ package slb_model_pkg;
                 entry.producer[src] = lanes[j];
                 break;
               end
-            if (entry.producer[src] == null && tag_owner[entry.src_tag[src]] != null)
-              entry.producer[src] = tag_owner[entry.src_tag[src]];
+            // the slice map holds the youngest writer of each register in the store, as it stood before the group
+            if (entry.producer[src] == null && slice_map[entry.src_arch[src]] != null
+                && slice_map[entry.src_arch[src]].dest_tag == entry.src_tag[src])
+              entry.producer[src] = slice_map[entry.src_arch[src]];
             if (entry.producer[src] != null && entry.producer[src].dest_arch != entry.src_arch[src])
               fail($sformatf("bench: source %0d of age %0d names tag %0d with register %0d, its producer writes %0d",
                              src, entry.age, entry.src_tag[src], entry.src_arch[src], entry.producer[src].dest_arch));
-            // a source whose epoch is not outstanding makes a late drain
-            if (!outstanding[entry.src_epoch[src]]) late = 1;
+            // a source whose epoch is neither outstanding nor missed in this cycle makes a late drain
+            if (!outstanding[entry.src_epoch[src]]) begin
+              bit missed_now;
+              missed_now = 0;
+              foreach (miss_epochs[k]) if (miss_epochs[k] == entry.src_epoch[src]) missed_now = 1;
+              if (!missed_now) late = 1;
+            end
           end
+          foreach (lanes[j])
+            if (entry.dest_valid && lanes[j].dest_valid && lanes[j].dest_tag == entry.dest_tag)
+              fail($sformatf("bench: two drained destinations of tag %0d in one cycle", entry.dest_tag));
           lanes.push_back(entry);
         end
         if (branches > 1) fail("bench: more than one branch drained in one cycle");
@@ -698,6 +844,16 @@ package slb_model_pkg;
         drain_accepted_now = 1;
         last_drain_cycle = now;
         if (pass_count > 0) fail("drain accepted while a pass runs");
+        // drains wait for a running or requested pass, so one that is accepted shows that the pass is over
+        if (pass_tail_until >= now) pass_tail_until = now - 1;
+        if (pass_pending && pending_kind != PENDING_UNKNOWN) begin
+          if (store.size() > 0) fail("drain accepted while a requested pass waits");
+          else begin
+            passes_min++;
+            pass_pending = 0;
+            pending_kind = 0;
+          end
+        end
       end
 
       // restore path or pass path
@@ -747,7 +903,15 @@ package slb_model_pkg;
           poison[tag] = 0;
           poison_epoch[tag] = 0;
           poison_unknown[tag] = 0;
+          drop_from_slice_map(tag);
         end
+      // a tag pushed into the free-tag queue is cleared one cycle after the push
+      foreach (pushed_last[i]) begin
+        poison[pushed_last[i]] = 0;
+        poison_epoch[pushed_last[i]] = 0;
+        poison_unknown[pushed_last[i]] = 0;
+      end
+      pushed_last.delete();
       foreach (lanes[j])
         if (lanes[j].dest_valid) begin
           poison[lanes[j].dest_tag] = 1;
@@ -781,6 +945,9 @@ package slb_model_pkg;
           row_branch[lanes[j].checkpoint] = lanes[j];
           row_write_cycle[lanes[j].checkpoint] = now + 1;
           row_saved[lanes[j].checkpoint] = saved;
+          for (int r = 0; r < 32; r++) row_slice[lanes[j].checkpoint][r] = slice_map[r];
+          for (int k = 0; k <= j; k++)
+            if (lanes[k].dest_valid) row_slice[lanes[j].checkpoint][lanes[k].dest_arch] = lanes[k];
         end
 
       // release in the next cycle, every drained destination in lane order
@@ -800,22 +967,41 @@ package slb_model_pkg;
           kill_window.delete();
           for (int i = 0; i < killed.size() && kept + i < pass_count; i++) kill_window.push_back(killed[i]);
           kill_window_cycle = now;
-          if (pass_count > kept) pass_count = kept;
-          ready_unknown_until_high = 1;
+          if (pass_count > kept) begin
+            pass_dropped += pass_count - kept;
+            pass_count = kept;
+          end
+          if (pass_count == 0) begin
+            for (int c = 0; c < CHECKPOINTS; c++) row_valid[c] = 0;
+            for (int r = 0; r < 32; r++) slice_map[r] = null;
+            end_killed_pass();
+          end
         end
+        // a pass that the model has not seen start yet may already read the killed entries
+        if (pass_count == 0 && pass_pending) pass_dropped += killed.size();
+        last_killed = killed.size();
         foreach (killed[i]) begin
           killed[i].killed = 1;
           count_refs(killed[i], -1);
-          if (tag_owner[killed[i].dest_tag] == killed[i]) tag_owner[killed[i].dest_tag] = null;
         end
         if (restore) begin
-          restore_cycle = now + 2;
+          // row read in the first cycle after the mispredict, compared in the second, restored at the end of the third
+          restore_cycle = now + 3;
           restore_saved = row_saved[mispredict_checkpoint];
-          restore_unknown = pass_count > 0 && position_of(branch_entry) < 48;
-        end else if (pass_count == 0) begin
-          pass_pending = 1;
-          ready_unknown_until_high = 1;
-          passes_max++;
+          for (int r = 0; r < 32; r++) slice_map[r] = row_slice[mispredict_checkpoint][r];
+          restore_unknown = (pass_count > 0 || pass_pending) && position_of(branch_entry) < 48;
+          // the branch may be reinserted before the compare, which then takes the pass path and clears every row
+          if (restore_unknown) for (int c = 0; c < CHECKPOINTS; c++) row_unknown[c] = 1;
+        end else begin
+          // the pass path leaves no row valid, so a killed branch's row can never match a later branch, and its
+          // pass empties the store before the next drain
+          for (int c = 0; c < CHECKPOINTS; c++) row_valid[c] = 0;
+          for (int r = 0; r < 32; r++) slice_map[r] = null;
+          // its pass ends at the old tail, so it also reads the killed entries
+          if (pass_count == 0 && !pass_pending && now > pass_tail_until) pass_dropped += killed.size();
+          // a pass that ends before the compare leaves the recovery to start one of its own on the empty store
+          if ((pass_count > 0 || pass_pending) && ready_unknown_until < now + 8) ready_unknown_until = now + 8;
+          request_pass(PENDING_RECOVERY);
         end
       end
       // every uop drained in the cycle of a mispredict is killed, older or younger
@@ -826,47 +1012,44 @@ package slb_model_pkg;
         end
         store.push_back(lanes[j]);
         count_refs(lanes[j], 1);
-        if (lanes[j].dest_valid) tag_owner[lanes[j].dest_tag] = lanes[j];
+        if (lanes[j].dest_valid) slice_map[lanes[j].dest_arch] = lanes[j];
       end
       if (store.size() > ENTRIES) fail($sformatf("store holds %0d entries", store.size()));
-      if (late && pass_count == 0) begin
-        pass_pending = 1;
-        ready_unknown_until_high = 1;
-      end
-      if (pass_pending && store.size() == 0 && pass_count == 0) pass_pending = 0;
 
       // return
       if (s.miss_return_valid === 1'b1) begin
         bit [1:0] epoch;
+        bit enable;
         epoch = s.miss_return_epoch;
         outstanding[epoch] = 0;
         return_clear_cycle = now + 1;
         return_clear_epoch = epoch;
-        if (pass_count == 0) begin
-          bit enable;
-          // with passes disabled the return may be kept for later, and drains may wait for it
-          if (!pass_enable_known(enable) || !enable) begin
-            if (store.size() > 0) pass_pending = 1;
-            ready_unknown_until_high = 1;
+        if (pass_count > 0) begin
+          // served by the running pass
+          served_return_cycle = now;
+        end else if (pass_pending || now <= pass_tail_until || now <= mispredict_cycle + 4 || !pass_enable_known(enable)) begin
+          // a pass that starts before the restore moves the tail also reads the entries that the recovery kills
+          if (now <= mispredict_cycle + 4) pass_dropped += last_killed;
+          request_pass(PENDING_UNKNOWN);
+        end else if (!enable) begin
+          request_pass(PENDING_DISABLED);
+        end else begin
+          // a pass starts, and counts, even when it finds the store empty
+          passes_min++;
+          passes_max++;
+          if (store.size() > 0) begin
+            expect_first_cycle = now + (last_drain_cycle == now ? 6 : 5);
+            if (kill_window.size() > 0 || restore_cycle >= now - 3 && restore_cycle <= now + 3) expect_first_cycle = -1;
+            pass_count = store.size();
+            return_start_cycle = now;
+            pass_started_now = 1;
+            pass_started_this_cycle = 1;
           end else begin
-            if (store.size() > 0) begin
-              if (!pass_pending && now > mispredict_cycle + 3) begin
-                expect_first_cycle = now + 5 + (last_drain_cycle == now ? 1 : last_drain_cycle == now - 1 ? delay_for_prior_drain : 0);
-                if (kill_window.size() > 0 || restore_cycle >= now - 2 && restore_cycle <= now + 2) expect_first_cycle = -1;
-              end
-              pass_count = store.size();
-              pass_pending = 0;
-              passes_min++;
-              passes_max++;
-              return_start_cycle = now;
-              pass_started_now = 1;
-            end else begin
-              passes_max++;
-              if (ready_unknown_until < now + 8) ready_unknown_until = now + 8;
-            end
+            if (ready_unknown_until < now + 8) ready_unknown_until = now + 8;
           end
         end
       end
+      if (late) request_pass(PENDING_UNKNOWN);
       foreach (miss_epochs[i]) outstanding[miss_epochs[i]] = 1;
 
       // free-tag pushes and reinsertion credits
@@ -874,6 +1057,7 @@ package slb_model_pkg;
         if (s.free_valid[i] === 1'b1) begin
           free_queue.push_back(s.free_tag[i*8 +: 8]);
           free_queue_cycle.push_back(now);
+          pushed_last.push_back(s.free_tag[i*8 +: 8]);
         end
       if (free_queue.size() > FREE_DEPTH) fail($sformatf("bench: %0d tags pushed into a %0d-entry queue", free_queue.size(), FREE_DEPTH));
       credits += int'(s.reinsert_credit);
@@ -883,7 +1067,8 @@ package slb_model_pkg;
     endfunction
 
     function void report_counts();
-      $display("model: %0d checks, %0d drained, %0d reinserted, passes %0d to %0d", checks, drained, reinserted, passes_min, passes_max);
+      $display("model: %0d checks, %0d drained, %0d reinserted, passes %0d to %0d, sources rewritten %0d within a group and %0d across groups",
+               checks, drained, reinserted, passes_min, passes_max, rewrites_in_group, rewrites_from_map);
       foreach (printed[kind]) $display("model: %0d errors of the kind \"%s\"", printed[kind], kind);
     endfunction
   endclass

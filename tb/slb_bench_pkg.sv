@@ -59,6 +59,8 @@ package slb_bench_pkg;
     int    miss_epoch = 0;
     bit    mispredict = 0;
     bit    hold = 0;
+    bit    plain = 0;
+    int    checkpoint = 0;
     string label;
 
     function new(int kind = KIND_ALU, int dest_arch = -1, int src0 = -1, int src1 = -1,
@@ -95,6 +97,7 @@ package slb_bench_pkg;
     bit [1:0]  drain_epoch [2];
     bit [63:0] value [2];
     bit [5:0]  checkpoint = 0;
+    bit        owns_checkpoint = 0;
     bit [7:0]  saved_map [32];
     int        state = 0;
     longint    ready_cycle = 0;
@@ -134,6 +137,15 @@ package slb_bench_pkg;
     return t;
   endfunction
 
+  // a branch that owns no checkpoint, whose mispredict names the given index all the same
+  function automatic uop_template plain_branch(int src0, int checkpoint, string label = "");
+    uop_template t;
+    t = new(KIND_BRANCH, -1, src0, -1, HIT, label);
+    t.plain = 1;
+    t.checkpoint = checkpoint;
+    return t;
+  endfunction
+
   function automatic uop_template held(uop_template t);
     t.hold = 1;
     return t;
@@ -150,6 +162,7 @@ package slb_bench_pkg;
     bit [7:0]   reinsert_src_poisoned;
     bit [63:0]  reinsert_src_tag;
     bit [3:0]   reinsert_dest_valid;
+    bit [19:0]  reinsert_dest_arch;
     bit [31:0]  reinsert_old_tag;
     bit [31:0]  reinsert_new_tag;
     bit [3:0]   release_valid;
@@ -222,6 +235,7 @@ package slb_bench_pkg;
     int  mispredict_percent = 3;
     int  restore_mispredict_per_mille = 0;
     int  no_restore_percent = 10;
+    int  plain_branch_percent = 0;
     bit  auto_return = 1;
     int  return_min = 40;
     int  return_max = 300;
@@ -305,8 +319,9 @@ package slb_bench_pkg;
     bit        wakes_any = 0;
     bit [7:0]  successor [256];
     bit        successor_valid [256];
-    bit [7:0]  rewrite_to [256];
-    bit        rewrite_pending [256];
+    bit [7:0]  rewrite_to [bit [12:0]];
+    bit        release_wait [256];
+    longint    allocated_cycle [256];
     bit        rewrites_any = 0;
     longint    last_lookup [256];
     int        lookup_cursor = 0;
@@ -364,10 +379,12 @@ package slb_bench_pkg;
       for (int t = 0; t < 256; t++) begin
         mark_pending[t] = 0;
         wake_pending[t] = 0;
-        rewrite_pending[t] = 0;
         successor_valid[t] = 0;
         last_lookup[t] = -100;
+        release_wait[t] = 0;
+        allocated_cycle[t] = -100;
       end
+      rewrite_to.delete();
       marks_any = 0;
       wakes_any = 0;
       rewrites_any = 0;
@@ -408,7 +425,7 @@ package slb_bench_pkg;
       for (int r = 0; r < 32; r++) named[map[r]] = 1;
       foreach (iq[i]) name_uop(iq[i], named);
       foreach (executing[i]) name_uop(executing[i], named);
-      foreach (in_store[age]) name_uop(in_store[age], named);
+      // uops in the block's store hold no tag of their own, the model counts the sources that keep their tags
       prune_branches();
       foreach (live_branches[i]) begin
         core_uop b;
@@ -453,7 +470,7 @@ package slb_bench_pkg;
       bit named [256];
       named_tags(named);
       for (int t = 0; t < PHYS_REGS; t++)
-        if (tag_state[t] == TAG_USED && !named[t]) begin
+        if (tag_state[t] == TAG_USED && !named[t] && !release_wait[t]) begin
           if (t == watch_tag) $display("watch %0d: core frees the tag", now);
           successor_valid[t] = 0;
           tag_state[t] = TAG_FREE;
@@ -470,6 +487,23 @@ package slb_bench_pkg;
       if (tag >= PHYS_REGS) fail($sformatf("%s tag %0d beyond the tracked registers", where, tag));
     endfunction
 
+    // A tag that a store entry still writes for the same register is not given to that register again,
+    // because the entry's reinsertion would rewrite the new owner's consumers.
+    function int pool_index(int arch);
+      // tags that store entries still write go to rename's own writers first, which keeps them out of the queue
+      foreach (pool[i]) if (model.store_writes_tag(pool[i]) && !model.store_writes(5'(arch), pool[i])) return i;
+      foreach (pool[i]) if (!model.store_writes(5'(arch), pool[i])) return i;
+      return -1;
+    endfunction
+
+    // A pushed tag may go to a reinserted uop of any register, so rename pushes one that a store entry still
+    // writes only when it has no other and the queue runs low, because a pass must never wait on its tags.
+    function int push_index();
+      foreach (pool[i]) if (!model.store_writes_tag(pool[i])) return i;
+      if (pool.size() > 0 && model.free_queue.size() < 4) return 0;
+      return -1;
+    endfunction
+
     function void insert_iq(core_uop u);
       int position;
       position = iq.size();
@@ -481,10 +515,10 @@ package slb_bench_pkg;
       iq.insert(position, u);
     endfunction
 
-    // reinserted pairs rewrite waiting sources, the live map and every saved map
-    function void rewrite(bit [7:0] old_tag, bit [7:0] new_tag);
-      rewrite_to[old_tag] = new_tag;
-      rewrite_pending[old_tag] = 1;
+    // reinserted pairs rewrite waiting sources, the live map and every saved map, each for its own register,
+    // because the old tag may already belong to a younger writer of another register
+    function void rewrite(bit [4:0] arch, bit [7:0] old_tag, bit [7:0] new_tag);
+      rewrite_to[{arch, old_tag}] = new_tag;
       rewrites_any = 1;
     endfunction
 
@@ -492,21 +526,22 @@ package slb_bench_pkg;
       if (!rewrites_any) return;
       foreach (iq[i]) rewrite_uop(iq[i]);
       foreach (executing[i]) rewrite_uop(executing[i]);
-      for (int r = 0; r < 32; r++) if (rewrite_pending[map[r]]) map[r] = rewrite_to[map[r]];
+      for (int r = 0; r < 32; r++) if (rewrite_to.exists({5'(r), map[r]})) map[r] = rewrite_to[{5'(r), map[r]}];
       prune_branches();
       foreach (live_branches[i]) begin
         core_uop b;
         b = live_branches[i];
-        for (int r = 0; r < 32; r++) if (rewrite_pending[b.saved_map[r]]) b.saved_map[r] = rewrite_to[b.saved_map[r]];
+        for (int r = 0; r < 32; r++)
+          if (rewrite_to.exists({5'(r), b.saved_map[r]})) b.saved_map[r] = rewrite_to[{5'(r), b.saved_map[r]}];
       end
-      for (int t = 0; t < 256; t++) rewrite_pending[t] = 0;
+      rewrite_to.delete();
       rewrites_any = 0;
     endfunction
 
     function void rewrite_uop(core_uop u);
       for (int s = 0; s < 2; s++)
-        if (u.src_valid[s] && !u.src_value[s] && rewrite_pending[u.src_tag[s]]) begin
-          u.src_tag[s] = rewrite_to[u.src_tag[s]];
+        if (u.src_valid[s] && !u.src_value[s] && rewrite_to.exists({u.src_arch[s], u.src_tag[s]})) begin
+          u.src_tag[s] = rewrite_to[{u.src_arch[s], u.src_tag[s]}];
           u.src_mark[s] = 0;
         end
     endfunction
@@ -580,14 +615,18 @@ package slb_bench_pkg;
       mispredict_forced(in);
       issue();
       if ((now & 7) == 0) collect_free_tags();
-      rename(in);
+      // rename pushes free tags ahead of its own allocations
       push_tags(in);
+      rename(in);
       return_credits(in);
       choose_lookups(in);
     endfunction
 
     function void receive(core_view_t view);
       core_uop arrived [$];
+      // a drained destination becomes free to rename only once the block has released it
+      for (int lane = 0; lane < 4; lane++)
+        if (view.release_valid[lane]) release_wait[view.release_tag[lane*8 +: 8]] = 0;
       for (int lane = 0; lane < 4; lane++) begin
         core_uop u;
         bit [11:0] age;
@@ -616,7 +655,7 @@ package slb_bench_pkg;
         u.reinsertions++;
         u.credit_held = credit_on_leave;
         if (view.reinsert_dest_valid[lane]) begin
-          rewrite(old_tag, new_tag);
+          rewrite(view.reinsert_dest_arch[lane*5 +: 5], old_tag, new_tag);
           successor[old_tag] = new_tag;
           successor_valid[old_tag] = 1;
           u.dest_tag = new_tag;
@@ -732,10 +771,10 @@ package slb_bench_pkg;
         if (b.mispredict && !b.no_mispredict && forced_branch == null && now > last_mispredict + 4
             && (mispredicted == null || now > last_mispredict + 4)) begin
           bit restore;
-          restore = !random.chance(no_restore_percent);
+          restore = b.owns_checkpoint && !random.chance(no_restore_percent);
           start_mispredict(b, restore, in);
         end
-        if (b.state != STATE_SQUASHED) branch_tags.push_back(b.checkpoint);
+        if (b.state != STATE_SQUASHED && b.owns_checkpoint) branch_tags.push_back(b.checkpoint);
       end
     endfunction
 
@@ -767,7 +806,7 @@ package slb_bench_pkg;
 
     function void squash(core_uop u);
       if (u.state == STATE_SQUASHED) return;
-      if (u.kind == KIND_BRANCH) branch_tags.push_back(u.checkpoint);
+      if (u.kind == KIND_BRANCH && u.owns_checkpoint) branch_tags.push_back(u.checkpoint);
       u.state = STATE_SQUASHED;
       u.squash_pending = 0;
     endfunction
@@ -782,7 +821,7 @@ package slb_bench_pkg;
         start_mispredict(b, forced_restore, in);
         if (b.state == STATE_IQ) begin
           b.state = STATE_DONE;
-          branch_tags.push_back(b.checkpoint);
+          if (b.owns_checkpoint) branch_tags.push_back(b.checkpoint);
         end
         restore_mispredicts++;
         return;
@@ -793,7 +832,7 @@ package slb_bench_pkg;
           core_uop u;
           int position;
           u = in_store[age];
-          if (u.kind != KIND_BRANCH || u.no_mispredict) continue;
+          if (u.kind != KIND_BRANCH || !u.owns_checkpoint || u.no_mispredict) continue;
           if (u.last_drain_cycle >= now - 1) continue;
           if (model.row_unknown[u.checkpoint]) continue;
           position = model.position_of(model.find_age(u.age));
@@ -841,6 +880,8 @@ package slb_bench_pkg;
       else if (roll < load_percent + store_percent + branch_percent) begin
         t = new(KIND_BRANCH, -1, pick_source(), random.chance(50) ? pick_source() : -1);
         t.mispredict = random.chance(mispredict_percent);
+        t.plain = random.chance(plain_branch_percent);
+        t.checkpoint = random.below(64);
       end else begin
         t = new(KIND_ALU, random.chance(dest_percent) ? random.below(hot_registers * 2) + 1 : -1,
                 pick_source(), random.chance(70) ? pick_source() : -1);
@@ -867,8 +908,11 @@ package slb_bench_pkg;
         else if (random_program) t = random_template();
         else break;
         if (t.dest_arch >= 0 && pool.size() <= (plan.size() > 0 ? 0 : pool_reserve)) break;
+        // a withheld push stands for a rename that has no free tag at all
+        if (t.dest_arch >= 0 && (!push_enable || push_budget == 0)) break;
         if (t.dest_arch >= 0 && random_program && pool.size() <= pool_reserve + FREE_DEPTH) break;
-        if (t.kind == KIND_BRANCH && branch_tags.size() == 0) break;
+        if (t.kind == KIND_BRANCH && !t.plain && branch_tags.size() == 0) break;
+        if (t.dest_arch >= 0 && pool_index(t.dest_arch) < 0) break;
         if (plan.size() > 0) void'(plan.pop_front());
         u = new();
         u.id = next_id++;
@@ -888,13 +932,18 @@ package slb_bench_pkg;
           u.value[s] = random.next();
         end
         u.dest_valid = t.dest_arch >= 0;
-        u.dest_arch = u.dest_valid ? t.dest_arch[4:0] : 5'(random.below(32));
+        // a uop without a destination often carries a live register in its unused field
+        u.dest_arch = u.dest_valid ? t.dest_arch[4:0] : random.chance(50) ? u.src_arch[0] : 5'(random.below(32));
         if (u.dest_valid) begin
-          u.dest_tag = pool.pop_front();
+          int index;
+          index = pool_index(u.dest_arch);
+          u.dest_tag = pool[index];
+          pool.delete(index);
           if (u.dest_tag == watch_tag) $display("watch %0d: core renames age %0d kind %0d arch %0d onto the tag", now, u.age, u.kind, t.dest_arch);
           check_reuse(u.dest_tag, "rename hands out");
           tag_state[u.dest_tag] = TAG_USED;
           tag_ready[u.dest_tag] = 0;
+          allocated_cycle[u.dest_tag] = now;
           map[u.dest_arch] = u.dest_tag;
           in.allocate_valid[lanes] = 1;
           in.allocate_tag[lanes*8 +: 8] = u.dest_tag;
@@ -904,7 +953,8 @@ package slb_bench_pkg;
           u.dest_tag = 8'(random.below(256));
         end
         if (u.kind == KIND_BRANCH) begin
-          u.checkpoint = 6'(branch_tags.pop_front());
+          u.owns_checkpoint = !t.plain;
+          u.checkpoint = t.plain ? 6'(t.checkpoint) : 6'(branch_tags.pop_front());
           for (int r = 0; r < 32; r++) u.saved_map[r] = map[r];
           live_branches.push_back(u);
         end else begin
@@ -935,7 +985,11 @@ package slb_bench_pkg;
       while (lanes.size() > count) lanes.delete(random.below(lanes.size()));
       foreach (lanes[i]) begin
         bit [7:0] tag;
-        tag = pool.pop_front();
+        int index;
+        index = push_index();
+        if (index < 0) break;
+        tag = pool[index];
+        pool.delete(index);
         check_reuse(tag, "rename pushes");
         tag_state[tag] = TAG_QUEUED;
         in.free_valid[lanes[i]] = 1;
@@ -981,7 +1035,8 @@ package slb_bench_pkg;
           bit taken;
           if (!u.src_valid[s] || u.src_value[s] || u.src_mark[s]) continue;
           tag = u.src_tag[s];
-          if (tag_ready[tag] || now - last_lookup[tag] < 6) continue;
+          // a tag handed out in this cycle is cleared at its end, so its lookup would read the last owner's poison
+          if (tag_ready[tag] || now - last_lookup[tag] < 6 || allocated_cycle[tag] == now) continue;
           taken = 0;
           for (int k = 0; k < used; k++) if (lookup_tags[k] == tag) taken = 1;
           if (taken) continue;
@@ -1022,7 +1077,7 @@ package slb_bench_pkg;
           bit blocked;
           u = iq[i];
           if (chosen.size() >= drain_lanes) break;
-          if (u.state != STATE_IQ) continue;
+          if (u.state != STATE_IQ || u.ready_cycle > now) continue;
           if (u.squash_pending && !drain_squashed) continue;
           if (mispredict_now && !u.squash_pending) continue;
           any = 0;
@@ -1055,9 +1110,9 @@ package slb_bench_pkg;
             if (u.src_valid[s] && !u.drain_poisoned[s] && !source_ready(u, s)) blocked = 1;
           if (blocked) continue;
           if (have_tail && !age_younger(u.age, tail_age)) continue;
-          if (u.kind == KIND_BRANCH && branches > 0) break;
+          if (u.kind == KIND_BRANCH && u.owns_checkpoint && branches > 0) break;
           if (drain_hold_percent > 0 && random.chance(drain_hold_percent)) break;
-          if (u.kind == KIND_BRANCH) branches++;
+          if (u.kind == KIND_BRANCH && u.owns_checkpoint) branches++;
           chosen.push_back(u);
           tail_age = u.age;
           have_tail = 1;
@@ -1089,7 +1144,7 @@ package slb_bench_pkg;
       in.drain_valid[lane] = 1;
       in.drain_payload[lane*36 +: 36] = u.payload;
       in.drain_age[lane*12 +: 12] = u.age;
-      in.drain_branch[lane] = u.kind == KIND_BRANCH;
+      in.drain_branch[lane] = u.kind == KIND_BRANCH && u.owns_checkpoint;
       in.drain_checkpoint[lane*6 +: 6] = u.checkpoint;
       in.drain_sq_kind[lane*2 +: 2] = u.sq_kind;
       in.drain_sq_index[lane*6 +: 6] = u.sq_index;
@@ -1111,6 +1166,7 @@ package slb_bench_pkg;
       core_uop kept [$];
       if (accepted)
         foreach (chosen[j]) begin
+          if (chosen[j].dest_valid) release_wait[chosen[j].dest_tag] = 1;
           chosen[j].drains++;
           chosen[j].last_drain_cycle = now;
           drained++;

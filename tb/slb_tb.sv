@@ -157,6 +157,7 @@ module slb_tb;
     view.reinsert_src_poisoned = reinsert_src_poisoned;
     view.reinsert_src_tag = reinsert_src_tag;
     view.reinsert_dest_valid = reinsert_dest_valid;
+    view.reinsert_dest_arch = reinsert_dest_arch;
     view.reinsert_old_tag = reinsert_old_tag;
     view.reinsert_new_tag = reinsert_new_tag;
     view.release_valid = release_valid;
@@ -416,6 +417,18 @@ module slb_tb;
       fail($sformatf("%s: tag %0d reads %b/e%0d, expected %b/e%0d", what, tag, probe_result_poisoned[0], probe_result_epoch[0], poisoned, epoch));
   endtask
 
+  // look up to eight tags in the next cycle, all expected in the same state
+  task automatic probe_group(bit [7:0] tags [$], bit poisoned, string what);
+    probe_result_tag.delete();
+    probe_result_poisoned.delete();
+    foreach (tags[i]) probe_tags.push_back(tags[i]);
+    @(cycle_done);
+    if (probe_result_tag.size() != tags.size()) fail($sformatf("%0d of %0d probes were made", probe_result_tag.size(), tags.size()));
+    foreach (probe_result_tag[i])
+      if (probe_result_poisoned[i] != poisoned)
+        fail($sformatf("%s: tag %0d reads %b, expected %b", what, probe_result_tag[i], probe_result_poisoned[i], poisoned));
+  endtask
+
   // register ring on ring_clk
   typedef struct {
     bit        valid;
@@ -434,6 +447,7 @@ module slb_tb;
   bit           snapshot_pending = 0;
   bit           snapshot_taken = 0;
   realtime      snapshot_request_time = 0;
+  longint       snapshot_request_ring = -10;
   realtime      snapshot_done_time = 0;
   bit           snapshot_zero = 0;
   longint       ring_cycle = 0;
@@ -498,6 +512,7 @@ module slb_tb;
       return;
     end
     if (!packet.valid || packet.node != 4'd0 || !packet.write) return;
+    if (trace_ring) $display("ring %0t: register %0d written with %0d, core cycle %0d", $realtime, packet.address, packet.data, cycle);
     case (packet.address)
       4'd0: begin
         ring_registers.write(0, packet.data);
@@ -509,9 +524,15 @@ module slb_tb;
       end
       4'd2: begin
         if (trace_ring) $display("ring %0t: SAMPLE written, core cycle %0d", $realtime, cycle);
+        // a request while one is pending joins it, so the window starts at the first
+        if (!snapshot_pending) begin
+          snapshot_request_time = $realtime;
+          snapshot_zero = core_reset;
+        end else begin
+          snapshot_zero |= core_reset;
+        end
         snapshot_pending = 1;
-        snapshot_request_time = $realtime;
-        snapshot_zero = core_reset;
+        snapshot_request_ring = ring_cycle;
       end
       default: ;
     endcase
@@ -549,6 +570,7 @@ module slb_tb;
         if (trace_ring) $display("ring %0t: SAMPLE reads %0d pending %0d core cycle %0d", $realtime, ring_out_data, snapshot_pending, cycle);
         check(ring_out_data[15:1] === 15'd0, "SAMPLE reads bits beyond bit 0");
         if (!snapshot_pending) check(ring_out_data[0] === 1'b0, "SAMPLE reads 1 with no snapshot requested");
+        else if (ring_cycle <= snapshot_request_ring + 1) check(ring_out_data[0] === 1'b1, "SAMPLE reads 0 in the ring cycle after its write");
         else if (ring_out_data[0] === 1'b0) begin
           snapshot_pending = 0;
           snapshot_taken = 1;
@@ -557,7 +579,10 @@ module slb_tb;
       end
       4'd3, 4'd4, 4'd5, 4'd6, 4'd7: begin
         if (trace_ring) $display("ring %0t: register %0d reads %0d core cycle %0d", $realtime, packet.address, ring_out_data, cycle);
-        if (!snapshot_pending) check_snapshot(packet.address, ring_out_data);
+        if (!snapshot_pending) check_snapshot(packet.address, ring_out_data, snapshot_done_time);
+        else if (ring_cycle <= snapshot_request_ring + 1)
+          check(ring_out_data === 16'd0, $sformatf("register %0d reads 0x%0h while a snapshot is pending", packet.address, ring_out_data));
+        else if (ring_out_data !== 16'd0) check_snapshot(packet.address, ring_out_data, $realtime);
       end
       default: check(ring_out_data === 16'd0, $sformatf("ring address %0d reads 0x%0h", packet.address, ring_out_data));
     endcase
@@ -565,7 +590,7 @@ module slb_tb;
   endfunction
 
   // a snapshot holds the counters of one core cycle between its request and its completion
-  function void check_snapshot(bit [3:0] address, bit [15:0] value);
+  function void check_snapshot(bit [3:0] address, bit [15:0] value, realtime window_end);
     bit matched;
     bit pass_matched;
     if (!snapshot_taken) begin
@@ -581,7 +606,7 @@ module slb_tb;
     foreach (model.history[i]) begin
       slb_counts_t h;
       h = model.history[i];
-      if (h.time_stamp < snapshot_request_time - 3 * period_ns || h.time_stamp > snapshot_done_time) continue;
+      if (h.time_stamp < snapshot_request_time - 3 * period_ns || h.time_stamp > window_end) continue;
       case (address)
         4'd3: if (value == h.drained[15:0]) matched = 1;
         4'd4: if (value == h.reinserted[15:0]) matched = 1;
@@ -600,8 +625,9 @@ module slb_tb;
       foreach (model.history[i]) begin
         slb_counts_t h;
         h = model.history[i];
-        if (h.time_stamp < snapshot_request_time - 3 * period_ns || h.time_stamp > snapshot_done_time) continue;
-        $display("  cycle %0d occupancy %0d known %0d outstanding %b pass %0d known %0d", h.cycle, h.occupancy, h.occupancy_known, h.outstanding, h.pass_running, h.pass_known);
+        if (h.time_stamp < snapshot_request_time - 3 * period_ns || h.time_stamp > window_end) continue;
+        $display("  cycle %0d occupancy %0d known %0d outstanding %b pass %0d known %0d passes %0d to %0d", h.cycle, h.occupancy, h.occupancy_known,
+                 h.outstanding, h.pass_running, h.pass_known, h.passes_min, h.passes_max);
       end
     end
   endfunction
@@ -636,6 +662,9 @@ module slb_tb;
     bit [15:0] value;
     int polls;
     ring_write(2, 16'h0001);
+    // the registers read 0 while the snapshot is pending, and a second request joins it
+    ring_read(4'(random.range(3, 7)), value);
+    if (random.chance(30)) ring_write(2, 16'h0001);
     polls = 0;
     do begin
       ring_read(2, value);
@@ -855,40 +884,52 @@ module slb_tb;
     check_counters_quiet();
   endtask
 
-  // DR-1 with single-uop groups, and mixed groups with gaps from off a row boundary
-  task automatic test_fill();
-    int groups;
-    start_case("fill.single");
-    core.drain_enable = 0;
-    core.drain_lanes = 1;
-    core.drain_gap_percent = 60;
-    add(load(1, 0, 0));
+  // DR-1: single-uop groups stop at 1,021 entries, groups of four at 1,024
+  task automatic fill_program();
     for (int i = 0; i < 1040; i++) begin
       if (i % 12 == 3) add(alu(2 + (i / 12) % 8, 1));
       else if (i % 12 == 4) add(store(2 + (i / 12) % 8, 1));
       else if (i % 37 == 9) add(branch(1));
       else add(store(1, 0));
     end
-    wait_renamed();
-    `WAIT_UNTIL(core.misses - misses_at_start == 1 && marked_count() >= 900, 2000, "the slice to be poisoned")
-    core.drain_enable = 1;
-    groups = 0;
-    while (model.occupancy() < 1020) begin
-      @(cycle_done);
-      if (model.drain_accepted_now) begin
-        groups++;
-        check(model.drained_now == 1, "a single-uop group drained more than one uop");
+  endtask
+
+  task automatic test_fill();
+    int groups;
+    int idle;
+    for (int width = 1; width <= 4; width += 3) begin
+      int expected;
+      expected = width == 1 ? 1021 : 1024;
+      start_case(width == 1 ? "fill.single" : "fill.four");
+      misses_at_start = core.misses;
+      core.drain_enable = 0;
+      core.drain_lanes = width;
+      core.drain_gap_percent = width == 1 ? 60 : 0;
+      add(load(1, 0, width == 1 ? 0 : 1));
+      fill_program();
+      wait_renamed();
+      `WAIT_UNTIL(core.misses - misses_at_start == 1 && marked_count() >= 900, 2000, "the slice to be poisoned")
+      core.drain_enable = 1;
+      groups = 0;
+      idle = 0;
+      while (idle < 12 && groups < 1100) begin
+        @(cycle_done);
+        if (model.drain_accepted_now) begin
+          groups++;
+          idle = 0;
+          check(model.drained_now == width, $sformatf("a group of %0d uops drained, expected %0d", model.drained_now, width));
+        end else if (groups > 0) begin
+          idle++;
+        end
       end
-      if (groups > 1100) break;
+      check(model.occupancy() == expected, $sformatf("%0d entries after groups of %0d, expected %0d", model.occupancy(), width, expected));
+      check(groups == expected / width, $sformatf("%0d groups of %0d accepted, expected %0d", groups, width, expected / width));
+      check(drain_ready === 1'b0, $sformatf("drain_ready is high with %0d entries", model.occupancy()));
+      check(marked_count() > 0, "the issue queue ran out of poisoned uops before the store filled");
+      return_epoch(width == 1 ? 0 : 1);
+      `WAIT_UNTIL(model.reinserted >= expected && model.pass_count == 0, 1500, "the full store to be reinserted")
+      settle(3000);
     end
-    check(model.occupancy() == 1020, $sformatf("%0d entries after single-uop groups", model.occupancy()));
-    core.drain_lanes = 4;
-    `WAIT_UNTIL(model.occupancy() == 1024, 20, "the last group of four")
-    wait_cycles(5);
-    check(drain_ready === 1'b0, "drain_ready is high with a full store");
-    return_epoch(0);
-    `WAIT_UNTIL(model.reinserted >= 1024, 1500, "the full store to be reinserted")
-    settle(3000);
 
     case_name = "fill.offset";
     misses_at_start = core.misses;
@@ -913,7 +954,7 @@ module slb_tb;
     add(load(2, 0, 3));
     for (int i = 0; i < 1100; i++) begin
       if (i % 18 == 2) add(alu(3 + (i / 18) % 10, 1 + i % 2, 3 + (i / 18 + 5) % 10));
-      else if (i % 18 == 11) add(alu(3 + (i / 18 + 3) % 10, 3 + (i / 18) % 10));
+      else if (i % 18 == 11) add(store(3 + (i / 18) % 10, 1 + i % 2));
       else if (i % 31 == 4) add(branch(1 + i % 2));
       else add(store(1 + i % 2, 3 + i % 10));
     end
@@ -992,20 +1033,22 @@ module slb_tb;
     return_epoch(2);
     settle(1000);
 
-    // DR-4: a tag released while its epoch is outstanding is handed out again and reads clear
+    // DR-4: a tag released while its epoch is outstanding is handed out again, while its drained uop is
+    // still in the store, and reads clear
     start_case("dependences.reallocate");
     core.drain_enable = 1;
     add(load(1, 0, 0, "l0"));
     add(load(2, 0, 1, "l1"));
     add(alu(6, 2, -1, "p"));
     add(store(1, 0, "q"));
+    add(alu(6, 0, -1, "p_next"));
     drains_after_misses(2);
     `WAIT_UNTIL(core.find("p").drains == 1 && core.find("q").drains == 1, 200, "p and q to drain")
     released = core.find("p").dest_tag;
-    return_epoch(0);
-    `WAIT_UNTIL(core.find("p").reinsertions == 1, 200, "the pass")
-    check(model.poison[released] && model.outstanding[1], "released tag is not poisoned with epoch 1 outstanding");
     `WAIT_UNTIL(core.tag_state[released] == TAG_FREE, 50, "the released tag to be free")
+    check(model.poison[released] && model.outstanding[1], "released tag is not poisoned with epoch 1 outstanding");
+    // rename allocates only when it holds no push credit, so the tag goes to z and not to the queue
+    `WAIT_UNTIL(core.push_credits == 0, 50, "the free-tag queue to fill")
     foreach (core.pool[i]) if (core.pool[i] == released) begin
       core.pool.delete(i);
       break;
@@ -1015,9 +1058,21 @@ module slb_tb;
     `WAIT_UNTIL(core.plan.size() == 0, 20, "z to be renamed")
     z = core.find("z");
     check(z.dest_tag == released, "z did not take the released tag");
+    check(model.occupancy() == 2, "p left the store before its tag was handed out again");
     probe(released, 0, 0, "reallocated tag");
+    add(store(7, 0, "z_user"));
+    return_epoch(0);
+    `WAIT_UNTIL(core.find("p").reinsertions == 1, 200, "the pass")
+    check(core.find("z_user").src_tag[0] == released, "a rewrite of the old tag reached a source of another register");
+    return_epoch(1);
+    settle(1000);
+    start_case("dependences.reallocate_push");
+    core.drain_enable = 1;
+    add(load(2, 0, 1, "l1"));
+    wait_renamed();
+    `WAIT_UNTIL(core.misses - misses_at_start == 1, 50, "the miss")
 
-    // a poisoned tag pushed into the block's queue is clear once the block takes it
+    // a poisoned tag pushed into the block's queue reads clear from the second cycle after the push
     add(alu(8, 2, -1, "p2"));
     add(alu(9, 8, -1, "p3"));
     wait_renamed();
@@ -1038,7 +1093,8 @@ module slb_tb;
     core.pool.push_front(released);
     core.push_enable = 1;
     `WAIT_UNTIL(core.tag_state[released] == TAG_QUEUED, 20, "the poisoned tag to be pushed")
-    check(model.poison[released], "the pushed tag is not poisoned");
+    probe(released, 1, 1, "pushed tag in the cycle after the push");
+    probe(released, 0, 0, "pushed tag two cycles after the push");
     add(load(11, 0, 3));
     for (int i = 0; i < 20; i++) add(alu(12 + i % 8, 11));
     wait_renamed();
@@ -1047,6 +1103,88 @@ module slb_tb;
     `WAIT_UNTIL(core.tag_state[released] == TAG_USED, 400, "the block to take the pushed tag")
     probe(released, 0, 0, "poisoned tag taken from the free-tag queue");
     settle(1000);
+
+    // a consumer drained in the cycle of its load's miss on a new epoch is not late
+    for (int epoch = 0; epoch < 4; epoch++) begin
+      start_case($sformatf("dependences.same_cycle_miss%0d", epoch));
+      core.drain_enable = 1;
+      core.compare_new_epoch = 1;
+      add(held(load(1, 0, epoch, "l")));
+      add(alu(5, 1, -1, "c"));
+      add(store(5, 0, "d"));
+      wait_renamed();
+      wait_cycles(4);
+      l = core.find("l");
+      c = core.find("c");
+      l.hold = 0;
+      `WAIT_UNTIL(l.state == STATE_DONE, 20, "the load's miss")
+      check(c.drains == 1 && c.last_drain_cycle == cycle - 1, "the consumer did not drain in the cycle of the miss");
+      wait_cycles(30);
+      check(model.reinserted == 0 && !model.pass_active(), "a drain on an epoch missed in the same cycle started a pass");
+      return_epoch(epoch);
+      `WAIT_UNTIL(c.reinsertions == 1 && core.find("d").reinsertions == 1, 30, "the pass of the returned epoch")
+      settle(1000);
+    end
+
+    // a producer's old tag is freed, pushed and taken again by a later uop of the same pass, before the
+    // producer's consumer is reinserted
+    start_case("dependences.tag_recycled_in_pass");
+    core.drain_enable = 1;
+    core.pool_lifo = 1;
+    add(load(1, 0, 0, "l0"));
+    add(alu(6, 1, -1, "p"));
+    for (int i = 0; i < 40; i++) add(alu(10 + i % 8, 1));
+    add(store(6, 1, "c"));
+    drains_after_misses(1);
+    `WAIT_UNTIL(core.find("c").drains == 1, 200, "the slice to drain")
+    old_tag = core.find("p").dest_tag;
+    return_epoch(0);
+    `WAIT_UNTIL(core.find("c").reinsertions == 1, 200, "the pass")
+    check(core.find("c").src_tag[0] == core.find("p").dest_tag,
+          $sformatf("c reinserted with source %0d, expected p's new tag %0d (old tag %0d)", core.find("c").src_tag[0], core.find("p").dest_tag, old_tag));
+    core.pool_lifo = 0;
+    settle(1000);
+
+    // a return served by a stalled pass between a producer and its consumer
+    start_case("dependences.return_between");
+    core.drain_enable = 1;
+    add(load(1, 0, 0, "l0"));
+    add(load(2, 0, 1, "l1"));
+    add(alu(6, 1, -1, "p"));
+    for (int i = 0; i < 40; i++) add(store(1, 0));
+    add(store(6, 1, "c"));
+    add(store(2, 0, "e1"));
+    drains_after_misses(2);
+    `WAIT_UNTIL(core.find("e1").drains == 1, 200, "the slice to drain")
+    return_epoch(0);
+    `WAIT_UNTIL(core.find("p").reinsertions == 1, 100, "the producer to be reinserted")
+    core.credit_hold = 1;
+    wait_cycles(12);
+    return_epoch(1);
+    wait_cycles(6);
+    core.credit_hold = 0;
+    `WAIT_UNTIL(core.find("c").reinsertions == 1, 200, "the consumer to be reinserted")
+    check(core.find("c").src_tag[0] == core.find("p").dest_tag,
+          $sformatf("c reinserted with source %0d, expected p's new tag %0d", core.find("c").src_tag[0], core.find("p").dest_tag));
+    settle(1000);
+
+    // a consumer drained after its epoch returned starts a pass of its own
+    start_case("dependences.late");
+    core.drain_enable = 1;
+    add(load(1, 0, 0, "l0"));
+    add(held(alu(6, 1, -1, "late")));
+    add(store(6, 0, "user"));
+    drains_after_misses(1);
+    `WAIT_UNTIL(core.find("late").src_mark[0], 50, "the consumer to be marked")
+    core.wake_delay = 40;
+    return_epoch(0);
+    wait_cycles(4);
+    core.find("late").hold = 0;
+    `WAIT_UNTIL(core.find("late").drains == 1 && core.find("user").drains == 1, 20, "the late drains")
+    `WAIT_UNTIL(core.find("user").reinsertions == 1, 40, "the pass that the late drain starts")
+    core.wake_delay = 0;
+    settle(1000);
+    check_counters_quiet();
   endtask
 
   // DR-5, DR-6 and DR-9
@@ -1092,7 +1230,8 @@ module slb_tb;
       core.forced_return = 0;
       @(cycle_done);
       return_cycle = cycle - 1;
-      expected = 6;
+      // the bank write of a drain in the cycle before the return is over before the pass reads
+      expected = 5;
     end
     `WAIT_UNTIL(model.first_reinsert_cycle >= 0, 30, "the first reinserted group")
     check(model.first_reinsert_cycle - return_cycle == expected,
@@ -1219,8 +1358,9 @@ module slb_tb;
     core.drain_enable = 1;
     mispredict("b", 1);
     check(model.drained_now == 4 || core.find("late0").drains == 1, "no younger drain in the cycle of the mispredict");
+    // the restore is applied at the end of the third cycle after the mispredict
     wait_cycles(2);
-    // the restore is applied at the end of the second cycle after the mispredict
+    probe(younger_tags[0], 1, 0, "younger destination in the third cycle after the mispredict");
     foreach (younger_tags[i]) probe(younger_tags[i], 0, 0, "younger destination after the restore");
     probe(kept_tag, 1, 0, "older destination after the restore");
     probe(miss_tag, 1, 1, "older load's miss after the restore");
@@ -1354,6 +1494,122 @@ module slb_tb;
     return_epoch(0);
     settle(2000);
 
+    // the pass path leaves every row invalid, so a drained branch deep in the store is then recovered by the pass
+    start_case("recovery.pass_path_rows");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    for (int i = 0; i < 100; i++) add(store(1, 0));
+    add(branch(1, -1, "b"));
+    for (int i = 0; i < 8; i++) add(alu(10 + i % 4, 1, -1, $sformatf("y%0d", i)));
+    add(held(branch(0, -1, "x")));
+    wait_renamed();
+    `WAIT_UNTIL(model.occupancy() == 109, 300, "109 entries")
+    younger_tags.delete();
+    for (int i = 0; i < 8; i++) younger_tags.push_back(core.find($sformatf("y%0d", i)).dest_tag);
+    core.credit_hold = 1;
+    mispredict("x", 1);
+    wait_cycles(5);
+    `WAIT_UNTIL(model.pass_count > 0, 20, "the recovery's pass")
+    check(model.pass_count > 80, "the recovery's pass reached the branch");
+    mispredict("b", 1);
+    wait_cycles(6);
+    foreach (younger_tags[i]) probe(younger_tags[i], 1, 0, "younger destination after a mispredict whose row the pass path cleared");
+    core.credit_hold = 0;
+    `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending, 500, "the pass to complete")
+    check(model.reinserted == 101, $sformatf("%0d uops reinserted, expected 101", model.reinserted));
+    return_epoch(0);
+    settle(2000);
+
+    // a return in the cycles around a restore starts a pass that must not bring the killed entries back
+    for (int offset = 0; offset <= 4; offset++) begin
+      start_case($sformatf("recovery.return_at_restore%0d", offset));
+      core.drain_enable = 1;
+      add(load(1, 0, 0));
+      for (int i = 0; i < 40; i++) add(i % 5 == 2 ? alu(3 + i % 6, 1) : store(1, 0));
+      add(branch(1, -1, "b"));
+      for (int i = 0; i < 60; i++) add(i % 5 == 2 ? alu(3 + i % 6, 1) : store(1, 0));
+      wait_renamed();
+      `WAIT_UNTIL(model.occupancy() == 101, 400, "101 entries")
+      wait_cycles(2);
+      core.exec_enable = 0;
+      // offset 0 returns in the cycle of the mispredict, offset n in the nth cycle after it
+      if (offset == 0) core.forced_return = 0;
+      mispredict("b", 1);
+      if (offset > 0) begin
+        wait_cycles(offset - 1);
+        return_epoch(0);
+      end
+      `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending && model.reinserted == 41, 300, "the pass of the older entries")
+      wait_cycles(60);
+      check(model.reinserted == 41, $sformatf("%0d uops reinserted, expected the 41 entries up to the branch", model.reinserted));
+      core.exec_enable = 1;
+      settle(2000);
+    end
+
+    // that pass meets the restore of an older branch whose entry it has already read
+    for (int position = 6; position <= 6; position += 5) begin
+      start_case($sformatf("recovery.restore_behind_pass%0d", position));
+      core.drain_enable = 1;
+      add(load(1, 0, 0));
+      for (int i = 0; i < position; i++) add(store(1, 0));
+      add(branch(1, -1, "a"));
+      for (int i = 0; i < 30; i++) add(store(1, 0));
+      add(branch(1, -1, "b"));
+      for (int i = 0; i < 60; i++) add(store(1, 0));
+      wait_renamed();
+      `WAIT_UNTIL(model.occupancy() == position + 92, 400, "the entries of the case")
+      wait_cycles(2);
+      core.exec_enable = 0;
+      mispredict("b", 1);
+      return_epoch(0);
+      wait_cycles(3);
+      mispredict("a", 1);
+      `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending && model.reinserted >= position + 1, 300, "the pass of the older entries")
+      wait_cycles(60);
+      check(model.reinserted == position + 1, $sformatf("%0d uops reinserted, expected the %0d entries up to the older branch", model.reinserted, position + 1));
+      core.exec_enable = 1;
+      settle(2000);
+    end
+
+    // a pass-path mispredict that drops every entry the running pass has left, the second time with a
+    // stale row of a killed branch at the mispredicted branch's index
+    for (int stale = 0; stale < 2; stale++) begin
+      start_case($sformatf("recovery.pass_path_drops_rest%0d", stale));
+      core.drain_enable = 1;
+      add(load(1, 0, 0));
+      for (int i = 0; i < 20; i++) add(store(1, 0));
+      if (stale) begin
+        int index;
+        add(branch(1, -1, "k0"));
+        add(branch(1, -1, "k1"));
+        wait_renamed();
+        `WAIT_UNTIL(core.find("k1").drains == 1, 200, "two branches to drain")
+        wait_cycles(2);
+        index = core.find("k1").checkpoint;
+        mispredict("k0", 1);
+        wait_cycles(5);
+        foreach (core.branch_tags[i]) if (core.branch_tags[i] == index) begin
+          core.branch_tags.delete(i);
+          break;
+        end
+        core.branch_tags.push_front(index);
+      end
+      add(held(branch(0, -1, "x")));
+      for (int i = 0; i < 100; i++) add(i % 5 == 2 ? alu(3 + i % 6, 1) : store(1, 0));
+      wait_renamed();
+      `WAIT_UNTIL(model.occupancy() == 120 + stale, 400, "the entries of the case")
+      return_epoch(0);
+      `WAIT_UNTIL(model.reinserted >= 24, 60, "the entries older than the branch to be reinserted")
+      mispredict("x", 1);
+      `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending, 200, "the pass to end")
+      wait_cycles(60);
+      check_counters_quiet();
+      settle(2000);
+    end
+
+    restore_sweep("recovery.sweep_low", 0, 0);
+    restore_sweep("recovery.sweep_high", 32, 2);
+
     // a killed branch's row with its index and age given again to a branch that never drained
     start_case("recovery.stale_row");
     core.drain_enable = 1;
@@ -1384,7 +1640,88 @@ module slb_tb;
     end
     return_epoch(0);
     settle(2000);
+
+    // the killed branch's entry and age taken by a branch without a checkpoint, whose mispredict names the stale index
+    start_case("recovery.stale_row_plain");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    add(branch(1, -1, "b0"));
+    add(branch(1, -1, "b1"));
+    add(store(1, 0));
+    wait_renamed();
+    `WAIT_UNTIL(core.find("b1").drains == 1 && model.occupancy() == 3, 200, "two branches to drain")
+    wait_cycles(2);
+    mispredict("b0", 1);
+    wait_cycles(5);
+    add(plain_branch(1, core.find("b1").checkpoint, "n"));
+    add(store(1, 0, "n_user"));
+    wait_renamed();
+    check(core.find("n").age == core.find("b1").age, "the plain branch does not repeat the killed branch's age");
+    `WAIT_UNTIL(core.find("n_user").drains == 1 && model.occupancy() == 3, 100, "the plain branch to drain")
+    wait_cycles(2);
+    mispredict("n", 0);
+    `WAIT_UNTIL(model.reinserted == 2 && model.pass_count == 0 && !model.pass_pending, 100, "the pass path of the plain branch")
+    return_epoch(0);
+    settle(2000);
     check_counters_quiet();
+  endtask
+
+  // one restore for each checkpoint row, with older writers and younger uops beside the branch in its group
+  task automatic restore_sweep(string name, int first_index, int shift);
+    int rounds;
+    int expected;
+    rounds = 32;
+    start_case(name);
+    for (int i = 0; i < first_index; i++) core.branch_tags.push_back(core.branch_tags.pop_front());
+    core.drain_enable = 0;
+    add(load(1, 0, 0));
+    wait_renamed();
+    `WAIT_UNTIL(core.misses - misses_at_start == 1, 100, "the miss")
+    expected = 0;
+    for (int k = 0; k < rounds; k++) begin
+      int writers;
+      int registers [$];
+      bit [7:0] older [$];
+      bit [7:0] younger [$];
+      core_uop group [$];
+      core_uop b;
+      writers = (k + shift) % 4;
+      for (int j = 0; j < writers; j++) begin
+        registers.push_back((7 * (k + shift) + 11 * j) % 32);
+        add(alu(registers[j], 1, -1, $sformatf("w%0d.%0d", k, j)));
+      end
+      add(branch(1, -1, $sformatf("b%0d", k)));
+      for (int j = writers + 1; j < 4; j++) add(alu(2 + (k + 3 * j) % 29, 1, -1, $sformatf("y%0d.%0d", k, j)));
+      wait_renamed();
+      for (int j = 0; j < writers; j++) group.push_back(core.find($sformatf("w%0d.%0d", k, j)));
+      b = core.find($sformatf("b%0d", k));
+      group.push_back(b);
+      for (int j = writers + 1; j < 4; j++) group.push_back(core.find($sformatf("y%0d.%0d", k, j)));
+      check(b.checkpoint == 6'((first_index + k) % 64), $sformatf("branch %0d owns checkpoint %0d", k, b.checkpoint));
+      wait_cycles(3);
+      core.drain_enable = 1;
+      `WAIT_UNTIL(b.drains == 1, 20, "the branch's group to drain")
+      core.drain_enable = 0;
+      foreach (group[i]) begin
+        check(group[i].drains == 1 && group[i].last_drain_cycle == b.last_drain_cycle, "the branch's group did not drain in one cycle");
+        if (group[i].dest_valid && i < writers) older.push_back(group[i].dest_tag);
+        if (group[i].dest_valid && i > writers) younger.push_back(group[i].dest_tag);
+      end
+      mispredict($sformatf("b%0d", k), 1);
+      wait_cycles(3);
+      if (younger.size() > 0) probe_group(younger, 0, "younger destination of the branch's group after its restore");
+      if (older.size() > 0) probe_group(older, 1, "older destination of the branch's group after its restore");
+      // consumers drained after the restore find their producers through the restored slice map
+      foreach (registers[j]) add(store(registers[j], 1, $sformatf("c%0d.%0d", k, j)));
+      wait_renamed();
+      core.drain_enable = 1;
+      if (writers > 0) `WAIT_UNTIL(core.find($sformatf("c%0d.%0d", k, writers - 1)).drains == 1, 30, "the consumers to drain")
+      expected += 1 + 2 * writers;
+    end
+    check(model.occupancy() == expected, $sformatf("%0d entries after the sweep, expected %0d", model.occupancy(), expected));
+    return_epoch(0);
+    `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending && model.reinserted == expected, 600, "the sweep's entries to be reinserted")
+    settle(3000);
   endtask
 
   // free tags running dry and reinsertion credits withheld in mid-pass
@@ -1450,6 +1787,7 @@ module slb_tb;
     core.drain_gap_percent = 30;
     core.drain_hold_percent = 10;
     core.dest_percent = 80;
+    core.plain_branch_percent = 20;
     for (int t = 0; t < cycles; t += 100) begin
       int roll;
       roll = random.below(100);
@@ -1473,7 +1811,7 @@ module slb_tb;
       int roll;
       bit [15:0] value;
       roll = random.below(100);
-      if (roll < 30) ring_write(1, 16'(random.chance(50) ? random.range(0, 12) : random.range(4, 1024)));
+      if (roll < 30) ring_write(1, 16'(random.chance(50) ? random.range(0, 12) : random.chance(85) ? random.range(4, 1024) : random.range(1025, 65535)));
       else if (roll < 40) begin
         ring_write(0, 16'h0001);
         wait_cycles(random.range(20, 120));
@@ -1557,6 +1895,32 @@ module slb_tb;
     `WAIT_UNTIL(reset_cycles_left == 0, 200, "the end of core_reset")
     wait_cycles(300);
 
+    // the core copies of CONTROL and WATERMARK live through a core reset
+    case_name = "resets.core_settings";
+    core.random_program = 0;
+    settle(4000);
+    ring_write(1, 16'd1000);
+    ring_write(0, 16'h0002);
+    wait_cycles(8);
+    reset_core(3);
+    core.drain_enable = 1;
+    misses_at_start = core.misses;
+    add(load(1, 0, 0));
+    for (int i = 0; i < 40; i++) add(store(1, 0));
+    wait_renamed();
+    `WAIT_UNTIL(core.misses - misses_at_start >= 1 && marked_count() >= 40, 200, "the slice to be poisoned")
+    wait_cycles(20);
+    check(model.occupancy() == 0, "uops drained after core_reset with drain enable clear before it");
+    ring_write(0, 16'h0003);
+    `WAIT_UNTIL(model.occupancy() >= 25, 100, "drains once drain enable is set")
+    wait_cycles(20);
+    check(model.occupancy() <= 28 && drain_ready === 1'b0,
+          $sformatf("%0d entries with a watermark of 1,000 written before core_reset", model.occupancy()));
+    ring_write(1, 16'h0004);
+    return_epoch(0);
+    settle(2000);
+    core.random_program = 1;
+
     // ring reset in mid-traffic
     case_name = "resets.ring";
     ring_write(1, 16'd700);
@@ -1632,19 +1996,44 @@ module slb_tb;
     case_name = "ring.pass_enable";
     ring_write(0, 16'h0001);
     wait_cycles(8);
+    core.drain_enable = 0;
+    add(load(2, 0, 1));
+    for (int i = 0; i < 8; i++) add(store(2, 0));
+    wait_renamed();
+    `WAIT_UNTIL(core.misses == 2 && marked_count() >= 8, 100, "the second miss")
     return_epoch(0);
+    core.drain_enable = 1;
     wait_cycles(60);
     check(model.reinserted == 0, "a pass started with pass enable clear");
+    check(model.occupancy() == 40, "uops drained while a requested pass waits for pass enable");
+    check(drain_ready === 1'b0, "drain_ready is high while a requested pass waits for pass enable");
     ring_write(0, 16'h0003);
-    wait_cycles(40);
-    if (model.occupancy() > 0) begin
-      injected_miss_tag = core.pool[0];
-      injected_miss_epoch = 1;
-      wait_cycles(3);
-      return_epoch(1);
-    end
-    `WAIT_UNTIL(model.occupancy() == 0 && model.pass_count == 0, 300, "the store to empty once passes are enabled")
+    `WAIT_UNTIL(model.reinserted == 40 && model.pass_count == 0, 300, "the waiting pass to run once passes are enabled")
+    `WAIT_UNTIL(model.occupancy() == 8, 100, "the drains that waited with the pass")
+    return_epoch(1);
     settle(1000);
+
+    // a return on an empty store still asks for a pass, which waits and is counted
+    case_name = "ring.pass_enable_empty";
+    ring_write(0, 16'h0001);
+    wait_cycles(8);
+    injected_miss_tag = core.pool[0];
+    injected_miss_epoch = 2;
+    wait_cycles(3);
+    core.drain_enable = 0;
+    add(load(3, 0, 3));
+    for (int i = 0; i < 8; i++) add(store(3, 0));
+    wait_renamed();
+    `WAIT_UNTIL(marked_count() >= 8, 100, "the miss of epoch 3")
+    return_epoch(2);
+    core.drain_enable = 1;
+    wait_cycles(40);
+    check(model.occupancy() == 0, "uops drained while a pass on the empty store waits for pass enable");
+    ring_write(0, 16'h0003);
+    `WAIT_UNTIL(model.occupancy() == 8, 100, "the drains that waited with the empty pass")
+    return_epoch(3);
+    settle(1000);
+    check_counters_quiet();
 
     case_name = "ring.pass_enable_in_pass";
     add(load(1, 0, 0));
@@ -1660,9 +2049,9 @@ module slb_tb;
 
     // watermark
     case_name = "ring.watermark";
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 5; round++) begin
       int mark;
-      mark = round == 0 ? 100 : round == 1 ? 1024 : round == 2 ? 2 : 0;
+      mark = round == 0 ? 100 : round == 1 ? 1024 : round == 2 ? 2 : round == 3 ? 0 : round == 4 ? 40000 : 2056;
       ring_write(1, 16'(mark));
       wait_cycles(8);
       add(load(1, 0, round));
@@ -1670,8 +2059,9 @@ module slb_tb;
       wait_renamed();
       `WAIT_UNTIL(model.occupancy() > 0 && drain_ready === 1'b0 && !model.pass_active(), 3000, "drain_ready to fall")
       wait_cycles(20);
-      check(ENTRIES - model.occupancy() < (mark < 4 ? 4 : mark), $sformatf("drain_ready low with %0d free entries against %0d", ENTRIES - model.occupancy(), mark));
-      return_epoch(round);
+      check(ENTRIES - model.occupancy() < (mark < 4 ? 4 : mark > ENTRIES ? ENTRIES : mark),
+            $sformatf("drain_ready low with %0d free entries against %0d", ENTRIES - model.occupancy(), mark));
+      return_epoch(round % 4);
       settle(4000);
     end
     ring_write(1, 16'h0004);

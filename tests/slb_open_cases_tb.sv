@@ -210,6 +210,7 @@ module slb_open_cases_tb;
       view.reinsert_src_poisoned = reinsert_src_poisoned;
       view.reinsert_src_tag = reinsert_src_tag;
       view.reinsert_dest_valid = reinsert_dest_valid;
+      view.reinsert_dest_arch = reinsert_dest_arch;
       view.reinsert_old_tag = reinsert_old_tag;
       view.reinsert_new_tag = reinsert_new_tag;
       view.release_valid = release_valid;
@@ -259,8 +260,8 @@ module slb_open_cases_tb;
     core.drain_enable = 0;
     wait (core_reset === 1'b0);
     repeat (2) @(cycle_done);
-    if (core.pool.size() != 160) begin
-      $display("ERROR: rename holds %0d free tags, not 160", core.pool.size());
+    if (core.pool.size() + model.free_queue.size() != PHYS_REGS - 32) begin
+      $display("ERROR: rename holds %0d free tags, not %0d", core.pool.size() + model.free_queue.size(), PHYS_REGS - 32);
       errors++;
     end
 

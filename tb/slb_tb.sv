@@ -1168,6 +1168,21 @@ module slb_tb;
           $sformatf("c reinserted with source %0d, expected p's new tag %0d", core.find("c").src_tag[0], core.find("p").dest_tag));
     settle(1000);
 
+    // every register written in every lane of a pass group, its consumers in later groups
+    for (int shift = 0; shift < 4; shift++) begin
+      start_case($sformatf("dependences.registers%0d", shift));
+      core.drain_enable = 1;
+      add(load(1, 0, 0));
+      for (int i = 0; i < shift; i++) add(store(1, 0));
+      for (int r = 0; r < 32; r++) add(alu(r, 1, -1, $sformatf("w%0d", r)));
+      for (int r = 0; r < 32; r++) add(store(r, 1, $sformatf("u%0d", r)));
+      wait_renamed();
+      `WAIT_UNTIL(model.occupancy() == 64 + shift, 300, "the writers and their consumers")
+      return_epoch(0);
+      `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending, 200, "the pass")
+      settle(1000);
+    end
+
     // a consumer drained after its epoch returned starts a pass of its own
     start_case("dependences.late");
     core.drain_enable = 1;
@@ -1609,6 +1624,35 @@ module slb_tb;
 
     restore_sweep("recovery.sweep_low", 0, 0);
     restore_sweep("recovery.sweep_high", 32, 2);
+
+    // restores of every row but the first few, youngest first, while a stalled pass holds the store;
+    // the pass reinserted a few entries after the rows were written
+    start_case("recovery.sweep_in_pass");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    for (int k = 0; k < 64; k++) begin
+      add(branch(1, -1, $sformatf("b%0d", k)));
+      add(store(1, 0));
+      add(store(1, 0));
+      add(alu(10 + k % 8, 1, -1, $sformatf("y%0d", k)));
+      for (int i = 0; i < 4; i++) add(store(1, 0));
+    end
+    wait_renamed();
+    `WAIT_UNTIL(model.occupancy() == 512, 1000, "512 entries")
+    return_epoch(0);
+    `WAIT_UNTIL(model.reinserted >= 8, 40, "the pass to start")
+    core.credit_hold = 1;
+    wait_cycles(20);
+    for (int k = 63; k >= 8; k--) begin
+      bit [7:0] younger [$];
+      younger.push_back(core.find($sformatf("y%0d", k)).dest_tag);
+      mispredict($sformatf("b%0d", k), 1);
+      wait_cycles(3);
+      probe_group(younger, 0, "younger destination after a restore in a stalled pass");
+    end
+    core.credit_hold = 0;
+    `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending, 600, "the pass to complete")
+    settle(3000);
 
     // a killed branch's row with its index and age given again to a branch that never drained
     start_case("recovery.stale_row");

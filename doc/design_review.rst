@@ -27,8 +27,10 @@ Findings of the first review
      - serious
      - Entries are packed. Entry ``n`` is in bank ``n mod 4``, each group is
        rotated from the tail, and each bank has its own row address.
-     - bench ``test=fill``
-     - open
+     - bench ``test=fill``: groups of four fill 1,024 entries, single-uop
+       groups 1,021, since the registered ``drain_ready`` keeps room for a
+       group of four
+     - passes
    * - DR-2
      - A drain written to the array one cycle late leaves a consumer's lookup
        in the next cycle reading clear.
@@ -36,9 +38,8 @@ Findings of the first review
      - Drain and miss sets are written at the end of the cycle in which they
        are at the pins. The issue queue compares its own same-cycle drains and
        misses.
-     - bench ``test=dependences`` (lookup in the cycle after a drain and a
-       miss)
-     - open
+     - bench ``test=dependences``
+     - passes
    * - DR-3
      - Renaming by architectural register picks a later writer when drains
        are out of order, or when a slice spans two passes.
@@ -47,37 +48,36 @@ Findings of the first review
        reinserts the whole store, and the reinsertion bus carries the old and
        new destination tags for the core's tag rewriting.
      - protocol models; bench ``test=dependences``
-     - open
+     - passes
    * - DR-4
      - A released tag handed out again during the miss still reads poisoned.
      - serious
      - ``allocate_`` clears the tag's poison, as does a tag taken from the
        free-tag queue.
-     - bench ``test=dependences`` (reallocation while the epoch is
-       outstanding)
-     - open
+     - bench ``test=dependences``
+     - passes
    * - DR-5
      - A group accepted in the cycle of a return collides with the pass's
        first bank read.
      - serious
      - The accepted group's bank write goes first and the pass's first read
        follows one cycle later, which keeps the latency at 6 cycles at most.
-     - bench ``test=returns`` (return one cycle before, in and after a drain)
-     - open
+     - bench ``test=returns``; pipeline model replay ``pipeline_read_first``
+     - passes
    * - DR-6
      - One-epoch passes in series break the 256-cycle and 6-cycle figures.
      - serious
      - Each pass reinserts the whole store. A return during a pass is served
        by it.
-     - bench ``test=workload`` (FIGURE empty_cycles, return_latency_cycles);
-       ``test=returns``
-     - open
+     - bench ``test=workload`` (empty_cycles 256, return_latency_cycles 5)
+       and ``test=returns``
+     - passes
    * - DR-7
      - Trimming at a sampled slice position kills uops older than the branch.
      - serious
      - Every entry holds its age, and the trim kills the younger entries.
      - bench ``test=recovery``
-     - open
+     - passes
    * - DR-8
      - Restoring the saved poison vector by AND clears a bit that an older
        uop set.
@@ -86,21 +86,21 @@ Findings of the first review
        and that the row has clear. While the branch is in the store those
        drains are all younger. Miss-set bits are never cleared.
      - protocol models; bench ``test=recovery``
-     - open
+     - passes
    * - DR-9
      - A consumer that could not drain before its epoch returned waits on a
        released tag.
      - serious
      - The old and new destination tags on the reinsertion bus are a rewrite
        command for the issue queue and rename.
-     - bench ``test=returns`` (``drain_ready`` low across a return)
-     - open
+     - bench ``test=returns``
+     - passes
    * - DR-10
      - The lookup path does not close in LVT.
      - serious
      - Decoders, trees and port buffers are SLVT, in a fence of at most
        40 x 40 um under the lookup pins, with a stage budget.
-     - placed timing at SS, in the first placement's run record
+     - run r05: lookup +4.8 ps placed, -9.9 ps at global route
      - open
    * - DR-11
      - The free-tag bus has no room for store-queue positions, and pins
@@ -108,21 +108,21 @@ Findings of the first review
      - serious
      - ``free_`` is 64 bits in and 8 credit bits out, and every store-queue
        field is at full width in the base, tied off.
-     - the drop revision's frozen pins
+     - full-width store-queue fields in the base's ports; the drop revision
+       is not started
      - open
    * - DR-12
      - The westward buses over the bank columns fill M6.
      - serious
      - Checkpoint macros sit beside rename, each bank column has a routing
        gap, and the specification gives the track budget.
-     - zero overflow in the first global route, congestion map in the run
-       record
-     - open
+     - runs r04 and r05: no overflow at global route
+     - passes
    * - DR-13
      - The drop's 56% cannot hold if read as a routed figure.
      - moderate
      - 56% is a starting figure, measured like the 51%.
-     - the utilization check on the drop's synthesis
+     - the drop's synthesis, not started
      - open
 
 Cases of the second reading
@@ -146,8 +146,8 @@ Cases of the second reading
      - Rename keeps a released tag out of use while a live or saved map
        entry, a waiting source or a store entry names it. The interface
        states the duty, and the bench's rename model keeps it.
-     - bench rename model assertion
-     - open
+     - bench rename model, which asserts the rule at every hand-out and push
+     - passes
    * - S-2
      - Reinserted uops need issue-queue entries that only blocked drains can
        free, so a pass can hang, and uops without a destination are never
@@ -156,8 +156,8 @@ Cases of the second reading
      - Reinsertion credits on ``reinsert_credit`` count every uop and back
        each with an issue-queue entry reserved for reinsertion. A pass whose
        reinserted uops drain again while drains wait is not resolved.
-     - bench ``test=credits``; protocol model case (c)
-     - open
+     - bench ``test=credits``; message model case (c)
+     - credits pass, the stall is open
    * - S-3
      - Restoring the row of a branch that was already reinserted brings back
        a stale tail and re-poisons a returned tag.
@@ -166,7 +166,7 @@ Cases of the second reading
        age matches. Otherwise the trim runs through a pass with the kill
        filter, and the restore never sets a poison bit.
      - bench ``test=recovery``
-     - open
+     - passes
    * - S-4
      - A source poisoned by a missing load that wrote the register after a
        drained uop is rewritten to the drained uop's new tag.
@@ -175,13 +175,14 @@ Cases of the second reading
        uop in the store (producer test against the slice map and the earlier
        lanes). Only those sources are rewritten.
      - bench ``test=dependences``
-     - open
+     - passes
    * - S-5
      - Reinserting every epoch stalls the returned slice behind uops whose
        miss is still outstanding when rename runs short of tags.
      - serious
      - Not fixed. The specification lists it as an open limitation.
-     - ``tests/slb_open_cases_tb.sv``, protocol model case (d)
+     - ``tests/slb_open_cases_tb.sv``, which fails as expected; message model
+       case (d)
      - open
    * - S-6
      - A 10-bit age cannot order the uops of a 1,024-entry store.
@@ -189,7 +190,7 @@ Cases of the second reading
      - Ages are 12 bits on ``drain_``, ``mispredict_`` and in each entry, for
        up to 2,048 uops in flight.
      - bench ``test=recovery`` (700 entries and a branch of age 700)
-     - open
+     - passes
 
 Findings of the protocol models and of the first runs
 -----------------------------------------------------
@@ -217,8 +218,8 @@ Findings of the protocol models and of the first runs
        the rename stage reaches the west pins two cycles after a mispredict.
      - serious
      - The rename stage also drops younger uops.
-     - pipeline model replay ``pipeline_rotator_kill``; bench
-       ``test=recovery``
+     - pipeline model replay ``pipeline_rotator_kill``; the bench does not
+       check that cycle at the pins
      - open
    * - M-3
      - A pass that ends at its last read lets drains in while groups are in
@@ -248,8 +249,8 @@ Findings of the protocol models and of the first runs
      - Store entries no longer hold a released tag back. Tag rewriting is
        qualified by the architectural register, and the block drops a slice
        map entry whose tag is handed out again.
-     - bench rename model
-     - fixed in the RTL, bench to follow
+     - bench rename model, which still keeps store-named tags out of reuse
+     - fixed in the RTL, not exercised by the bench
    * - F-1
      - The take of a free tag cleared its poison from the rename stage on the
        west edge through the array's decoders on the east side in one cycle
@@ -257,5 +258,5 @@ Findings of the protocol models and of the first runs
      - serious
      - A pushed tag's poison is cleared one cycle after the push, from a
        register beside the array.
-     - next placement
-     - fixed in the RTL
+     - run r05, which has no path from the free-tag queue into the array
+     - passes

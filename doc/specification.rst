@@ -188,17 +188,20 @@ Recovery
 A checkpoint row is written one cycle after its branch drains, at row
 ``drain_checkpoint``. It holds the poison vector, the tail after the branch,
 the branch's age, the slice map and the written-register masks, as they stand
-after the branch's lane.
+after the branch's lane, and the valid bits of the other rows. A restore keeps
+only the rows that were valid when its own row was written, so the rows of
+younger branches become invalid.
 
-========== ====== =================================================
-Macro      Bits   Field
-========== ====== =================================================
-row 0      159:0  poison vector (``PHYS_REGS`` bits)
-row 0      234:224 tail after the branch, with its wrap bit
-row 0      246:235 branch age
-row 1      255:0  slice map, register ``r`` at bits ``8r+7:8r``
-row 2      127:0  masks, epoch ``e`` at bits ``32e+31:32e``
-========== ====== =================================================
+========== ======== =================================================
+Macro      Bits     Field
+========== ======== =================================================
+row 0      159:0    poison vector (``PHYS_REGS`` bits)
+row 0      234:224  tail after the branch, with its wrap bit
+row 0      246:235  branch age
+row 1      255:0    slice map, register ``r`` at bits ``8r+7:8r``
+row 2      127:0    masks, epoch ``e`` at bits ``32e+31:32e``
+row 2      191:128  row valid bits when the row was written
+========== ======== =================================================
 
 A row is valid from its write until its branch is reinserted or a pass
 completes. On a mispredict the row is read in cycle 1 and compared in cycle 2.
@@ -369,3 +372,15 @@ stalls until the other epoch returns, and no uop drains meanwhile. The
 reinsertion credits keep uops without a destination from being lost, but do not
 remove this stall. It is listed as an open case in the design review (S-2 and
 S-5).
+
+A branch in the store cannot mispredict, because its condition waits on a
+poisoned source. Its row is dropped when the branch is reinserted, so a normal
+core always takes the pass path of a recovery, and the restore path is reached
+only when the branch unit reports a branch that is still in the store. The
+requirements ask for the checkpoints and their restore, so both are built and
+tested, and the question is open in the design review (M-4).
+
+The protocol models were run against the interface before rename was allowed
+to reuse a tag that a store entry still names, and before the slice map began
+to drop the entry of a tag handed out again. Neither change has been model
+checked.

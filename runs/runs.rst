@@ -79,6 +79,26 @@ give the cause and the fix of each run that decided something.
      - not run
      - 19,252 (with macros)
      - 58,633
+   * - r06
+     - 86abe5a
+     - placement
+     - -2.5
+     - -3.7
+     - not run
+     - not run
+     - not run
+     - 19,296 (with macros)
+     - 58,828
+   * - r06
+     - 86abe5a
+     - global route
+     - -78.6
+     - -4,742.3
+     - not run
+     - 0
+     - not run
+     - 19,296 (with macros)
+     - 58,828
 
 r01: first placement at 192 registers
 -------------------------------------
@@ -235,4 +255,34 @@ reallocated tag is dropped one cycle later). The restore strobe's fan-out and
 the last 10 ps of the lookup are open for the next run.
 
 .. image:: r05_place.png
+   :width: 600
+
+r06: registered allocations
+---------------------------
+
+54,204 synthesized cells. The registered allocations took the slice map
+compare off the list, and the lookup path reads +7.4 ps placed and -0.7 ps
+after global route. Placement results move by about 30 ps from run to run, so
+r05 and r06 agree within that. With global-route parasitics the worst
+endpoints are:
+
+::
+
+  u_checkpoint.restore_valid  -> u_store.head[..]               -78.6
+  u_rename.lanes[..]          -> u_store.bank_enable.offset     -57.1
+  u_rename.lanes[..]          -> u_store.pointer[..]            -54.5
+  drain_valid[..] (input)     -> u_poison.epoch[..]             -53.3
+  core_reset (input)          -> u_poison / u_store             -42.2
+
+Causes, for the next run. The restore decision fans out to about 70 loads
+through a 100 ps wire stage and then runs through about 20 levels of the head
+pointer's carry and compare; both head values can be computed ahead of the
+decision. The rename stage's stall decision feeds the pass pointers' carry
+chain in the same cycle. The drain and allocation pins set and clear the poison
+array in their own cycle, from the north and the west edge, by the interface's
+promise that the next cycle's lookup sees them; the west pins travel about
+200 um. No repair runs after global routing yet, and about 75 ps is lost
+between the placement estimate and global-route parasitics.
+
+.. image:: r06_grt.png
    :width: 600

@@ -23,17 +23,19 @@ been run on this floorplan, so every layout, timing and deck check stands in
 started. RTL freeze has not been declared.
 
 What is closed: the interface and specification, the reference model and
-bench, the protocol models, constraints for both modes, and placed timing at
-1.25 ns at SS. What is open: timing with routed parasitics (-77.8 ps at global
-route), hold, the routed layout, IR drop, DRC and LVS, coverage, and the
+bench (every run and the mutant check pass in CI), the protocol models,
+constraints for both modes, and global routing without overflow. Placed
+timing at 1.25 ns at SS is met in run r05 (+1.0 ps) and missed by 2.5 ps in
+run r06, within the 30 ps by which placements of one netlist differ. What is
+open: timing with routed parasitics (-78.6 ps at global route in r06), hold, the routed layout, IR drop, DRC and LVS, coverage, and the
 open cases of the design review (S-2, S-5, M-2, M-4).
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS, setup | 1.25 ns, WNS >= 0 | +1.0 ps placed, -77.8 ps at global route | r05 (estimated parasitics) |
-| lookup path | 395 ps pin to pin | +4.8 ps placed, -9.9 ps at global route | r05 |
+| core_clk at SS, setup | 1.25 ns, WNS >= 0 | +1.0 ps placed, -77.8 ps at global route (r05); -2.5 ps placed, -78.6 ps at global route (r06) | r05, r06 (estimated parasitics) |
+| lookup path | 395 ps pin to pin | +4.8 ps placed, -9.9 ps at global route (r05); +7.4 ps and -0.7 ps (r06) | r05, r06 |
 | hold at FF | >= 0 | not run on this floorplan | |
 | fill of 1,024 entries | 256 cycles | 256 cycles | bench `test=workload` |
 | empty of 1,024 entries | 256 cycles | 256 cycles | bench `test=workload` |

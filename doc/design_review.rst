@@ -260,3 +260,56 @@ Findings of the protocol models and of the first runs
        register beside the array.
      - run r05, which has no path from the free-tag queue into the array
      - passes
+Findings of the bench
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B-1
+     - A ``WATERMARK`` write above 2,047 acted as its value modulo 2,048, so
+       ``drain_ready`` stayed high with fewer free entries than written.
+     - moderate
+     - Values above 1,024 are stored as 1,024.
+     - bench ``test=ring`` (``ring.watermark``)
+     - passes
+   * - B-2
+     - A restore of a branch that a running pass had already read moved the
+       tail behind the pass pointer, and the pass read past its end.
+     - serious
+     - A restore is taken only when no pass runs or waits in the mispredict's
+       cycle; otherwise the pass path serves the recovery.
+     - bench ``test=recovery`` (``recovery.restore_behind_pass1``)
+     - passes
+   * - B-3
+     - After a pass-path mispredict that dropped all that a running pass had
+       left, ``OCCUPANCY`` and ``STATUS`` bit 0 read 24 and 1 with an empty
+       store (random seed 28, not reproduced in a directed case).
+     - moderate
+     - None yet.
+     - random seed 28, outside the listed runs
+     - open
+   * - B-4
+     - A return in a pass's last two cycles holds ``drain_ready`` low one
+       cycle past the pass's end.
+     - minor
+     - None yet. The model allows the cycle.
+     - bench ``test=returns`` (``returns.offset0``)
+     - open
+   * - B-5
+     - A released tag handed to a writer of the same register while its
+       drained uop was still in the store made that uop's old and new pair
+       rewrite the new owner's consumers.
+     - serious
+     - Rename keeps such a tag from writers of the same register, and out of
+       the block's queue, until the pair has been seen (interface, Free-tag
+       queue).
+     - bench rename model
+     - fixed in the interface

@@ -315,11 +315,15 @@ Rename's own duties toward the block:
 - every tag that it hands out is sent on ``allocate_`` in that cycle;
 - a released destination tag is not handed out again, nor pushed into the
   block's queue, while a live or saved map entry or a waiting source names it.
-  Store entries do not hold it back, so the store can fill with uops whose
-  destinations were released;
-- rename pushes a free tag into the block's queue whenever it holds a credit,
-  ahead of its own allocations, so that a pass never waits on a tag that rename
-  keeps.
+  Until the old and new pair of the drained uop that released it has been seen
+  on the reinsertion bus, it is also not handed to a writer of the same
+  architectural register, nor pushed into the block's queue, because that
+  pair would then rewrite the new owner's consumers. It may go to writers of
+  other registers, so the store can fill with uops whose destinations were
+  released;
+- rename pushes a free tag into the block's queue whenever it holds a credit
+  and a tag that it may push, ahead of its own allocations, so that a pass
+  never waits on a tag that rename keeps.
 
 When a tag is handed out again, the block drops the slice map entry that
 still names it (one cycle after the allocation on ``allocate_``), so that a later drain poisoned through that tag is not taken
@@ -336,8 +340,9 @@ nothing in the cycle of a mispredict. A group that drains in that cycle all the
 same is not written to the store, although its destination tags are released
 and poisoned.
 
-- If the branch is still in the store, its checkpoint row was written, and the
-  age saved in the row equals ``mispredict_age``, the row is restored: the tail
+- If the branch is still in the store, its checkpoint row was written, the
+  age saved in the row equals ``mispredict_age``, and no pass runs or waits in
+  the cycle of the mispredict, the row is restored: the tail
   moves to the entry after the branch, the slice map and the written-register
   masks take their saved values, and every poison bit that a drain set since
   the row was written and that is clear in the saved vector is cleared.
@@ -377,8 +382,8 @@ Address   Register        Type Reset    Fields
 ========= =============== ==== ======== ============================================
 0         ``CONTROL``     RW   0x0003   bit 0 drain enable, bit 1 pass enable
 1         ``WATERMARK``   RW   0x0004   free entries needed to accept a group, 4 to
-                                        1,024 (a smaller value acts as 4, a larger
-                                        one as 1,024)
+                                        1,024 (a smaller value acts as 4; a larger
+                                        one is stored as 1,024)
 2         ``SAMPLE``      RW   0x0000   a write requests a snapshot of the counters;
                                         bit 0 reads 1 until the snapshot is taken
 3         ``DRAINED``     RO   0x0000   uops drained, modulo 65,536

@@ -10,8 +10,9 @@ package slb_model_pkg;
 
   // why a requested pass has not started
   localparam int PENDING_UNKNOWN = 1;
-  localparam int PENDING_RECOVERY = 2;
-  localparam int PENDING_DISABLED = 3;
+  localparam int PENDING_LATE = 2;
+  localparam int PENDING_RECOVERY = 3;
+  localparam int PENDING_DISABLED = 4;
 
   // age a is younger than age b
   function automatic bit age_younger(logic [11:0] a, logic [11:0] b);
@@ -168,6 +169,7 @@ package slb_model_pkg;
     bit [7:0] free_queue [$];
     longint   free_queue_cycle [$];
     bit [7:0] pushed_last [$];
+    bit [7:0] allocated_last [$];
     int       credits = 0;
     int       credit_returned_last = 0;
 
@@ -263,6 +265,7 @@ package slb_model_pkg;
       free_queue.delete();
       free_queue_cycle.delete();
       pushed_last.delete();
+      allocated_last.delete();
       credits = REINSERT_CREDITS;
       credit_returned_last = 0;
       for (int c = 0; c < CHECKPOINTS; c++) begin
@@ -414,7 +417,7 @@ package slb_model_pkg;
       if (!pass_pending || store.size() > 0 || pass_count > 0) return;
       if (!pass_enable_known(enable) || !enable) return;
       if (now < mispredict_cycle + 4 || now < pending_cycle + 4) return;
-      if (pending_kind != PENDING_UNKNOWN) passes_min++;
+      if (pending_kind == PENDING_RECOVERY || pending_kind == PENDING_DISABLED) passes_min++;
       pass_pending = 0;
       pending_kind = 0;
       if (ready_unknown_until < now + 8) ready_unknown_until = now + 8;
@@ -562,7 +565,7 @@ package slb_model_pkg;
         slb_uop entry;
         bit from_kill_window;
         from_kill_window = 0;
-        if (pass_count == 0 && kill_window.size() > 0 && now == kill_window_cycle + 1) begin
+        if (pass_count == 0 && store.size() == 0 && kill_window.size() > 0 && now == kill_window_cycle + 1) begin
           entry = kill_window.pop_front();
           from_kill_window = 1;
         end else begin
@@ -727,6 +730,10 @@ package slb_model_pkg;
         must_low = 1;
         reason = "a requested pass waits for pass enable";
       end
+      else if (pass_pending && pending_kind == PENDING_LATE && now >= pending_cycle + 2 && pass_enable_known(enable) && enable) begin
+        must_low = 1;
+        reason = "a late drain asked for a pass";
+      end
       else if (control_known && !control[0] && now > settings_unknown_until) begin must_low = 1; reason = "drain enable is clear"; end
       else if (control_known && watermark_known && now > settings_unknown_until && free_entries < watermark_effective()) begin
         must_low = 1;
@@ -846,7 +853,7 @@ package slb_model_pkg;
         if (pass_count > 0) fail("drain accepted while a pass runs");
         // drains wait for a running or requested pass, so one that is accepted shows that the pass is over
         if (pass_tail_until >= now) pass_tail_until = now - 1;
-        if (pass_pending && pending_kind != PENDING_UNKNOWN) begin
+        if (pass_pending && (pending_kind == PENDING_RECOVERY || pending_kind == PENDING_DISABLED)) begin
           if (store.size() > 0) fail("drain accepted while a requested pass waits");
           else begin
             passes_min++;
@@ -872,7 +879,8 @@ package slb_model_pkg;
               && row_write_cycle[mispredict_checkpoint] <= now) begin
             if (row_unknown[mispredict_checkpoint])
               fail("bench: mispredict of a branch whose row write met a restore read");
-            restore = 1;
+            // a pass that runs or waits in the mispredict's cycle sends the recovery down the pass path
+            restore = !(pass_count > 0 || pass_pending);
           end
         end
       end
@@ -896,6 +904,9 @@ package slb_model_pkg;
             poison_unknown[t] = 0;
           end
       end
+      // the slice map drops a tag that rename handed out again one cycle after the allocation
+      foreach (allocated_last[i]) drop_from_slice_map(allocated_last[i]);
+      allocated_last.delete();
       for (int i = 0; i < 4; i++)
         if (s.allocate_valid[i] === 1'b1) begin
           bit [7:0] tag;
@@ -903,7 +914,7 @@ package slb_model_pkg;
           poison[tag] = 0;
           poison_epoch[tag] = 0;
           poison_unknown[tag] = 0;
-          drop_from_slice_map(tag);
+          allocated_last.push_back(tag);
         end
       // a tag pushed into the free-tag queue is cleared one cycle after the push
       foreach (pushed_last[i]) begin
@@ -961,6 +972,12 @@ package slb_model_pkg;
         expect_first_cycle = -1;
         while (store.size() > 0 && age_younger(store[store.size() - 1].age, mispredict_age))
           killed.push_front(store.pop_back());
+        // a pass that the model has not seen start yet may have a killed group at the pins in the next cycle
+        if (pass_count == 0 && pass_pending) begin
+          kill_window.delete();
+          for (int i = 0; i < killed.size() && i < 8; i++) kill_window.push_back(killed[i]);
+          kill_window_cycle = now;
+        end
         if (pass_count > 0) begin
           int kept;
           kept = store.size();
@@ -1045,11 +1062,13 @@ package slb_model_pkg;
             pass_started_now = 1;
             pass_started_this_cycle = 1;
           end else begin
+            // the empty pass runs for a cycle or two, and a return then is served by it
             if (ready_unknown_until < now + 8) ready_unknown_until = now + 8;
+            if (pass_tail_until < now + 3) pass_tail_until = now + 3;
           end
         end
       end
-      if (late) request_pass(PENDING_UNKNOWN);
+      if (late) request_pass(PENDING_LATE);
       foreach (miss_epochs[i]) outstanding[miss_epochs[i]] = 1;
 
       // free-tag pushes and reinsertion credits

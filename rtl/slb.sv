@@ -483,6 +483,7 @@ module slb #(
     .reinserted_branch(reinsert_branch),
     .reinserted_checkpoint(reinsert_checkpoint),
     .pass_done(pass_done),
+    .pass_busy(pass_busy),
     .cancel(cancel),
     .recovery_busy(recovery_busy),
     .recovery_pass(recovery_pass),

@@ -24,6 +24,7 @@ module slb_checkpoint #(
   input  logic [3:0]           reinserted_branch,
   input  logic [23:0]          reinserted_checkpoint,
   input  logic                 pass_done,
+  input  logic                 pass_busy,
 
   // recovery
   output logic                 cancel,
@@ -55,6 +56,16 @@ module slb_checkpoint #(
       read_valid <= mispredict_valid;
       compare_valid <= read_valid;
     end
+  end
+
+  // A restore is taken only when no pass runs or waits in the mispredict's cycle. A running
+  // pass may already have read past the branch, and the pass path serves that case exactly.
+  logic read_quiet;
+  logic compare_quiet;
+
+  always_ff @(posedge clk) begin
+    read_quiet <= ~pass_busy;
+    compare_quiet <= read_quiet;
   end
 
   always_ff @(posedge clk) begin
@@ -159,8 +170,8 @@ module slb_checkpoint #(
       saved_valid <= 1'b0;
       saved_pass <= 1'b0;
     end else begin
-      saved_valid <= compare_valid & compare_restore & row_match;
-      saved_pass <= compare_valid & ~(compare_restore & row_match);
+      saved_valid <= compare_valid & compare_restore & compare_quiet & row_match;
+      saved_pass <= compare_valid & ~(compare_restore & compare_quiet & row_match);
     end
   end
 

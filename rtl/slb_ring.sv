@@ -75,7 +75,7 @@ module slb_ring #(
         control <= ring_in_data[1:0];
       end
       if (ring_write && ring_in_address == WATERMARK) begin
-        watermark_setting <= ring_in_data[10:0];
+        watermark_setting <= ring_in_data > 16'(WATERMARK_MAX) ? WATERMARK_MAX : ring_in_data[10:0];
       end
       if (ring_write && (ring_in_address == CONTROL || ring_in_address == WATERMARK)) begin
         settings_toggle <= !settings_toggle;

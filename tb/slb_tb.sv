@@ -1562,7 +1562,7 @@ module slb_tb;
     end
 
     // that pass meets the restore of an older branch whose entry it has already read
-    for (int position = 6; position <= 6; position += 5) begin
+    for (int position = 1; position <= 6; position += 5) begin
       start_case($sformatf("recovery.restore_behind_pass%0d", position));
       core.drain_enable = 1;
       add(load(1, 0, 0));
@@ -2093,7 +2093,7 @@ module slb_tb;
 
     // watermark
     case_name = "ring.watermark";
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 6; round++) begin
       int mark;
       mark = round == 0 ? 100 : round == 1 ? 1024 : round == 2 ? 2 : round == 3 ? 0 : round == 4 ? 40000 : 2056;
       ring_write(1, 16'(mark));

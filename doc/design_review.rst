@@ -260,6 +260,7 @@ Findings of the protocol models and of the first runs
        register beside the array.
      - run r05, which has no path from the free-tag queue into the array
      - passes
+
 Findings of the bench
 ---------------------
 

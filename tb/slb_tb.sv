@@ -1348,6 +1348,7 @@ module slb_tb;
     bit [7:0] miss_tag;
     bit [7:0] younger_tags [$];
     int occupancy_before;
+    int reinserted_before;
 
     // restore path with no pass running
     start_case("recovery.restore");
@@ -1384,6 +1385,54 @@ module slb_tb;
     add(alu(25, 1, -1, "after1"));
     wait_renamed();
     `WAIT_UNTIL(core.find("after1").drains == 1, 100, "drains after the recovery")
+    return_epoch(0);
+    settle(2000);
+
+    // restore of row 26 with the branch in lane 0 and every older lane of the store poisoned; pushes are
+    // withheld after rename, so only the restore can clear the younger destinations
+    start_case("recovery.restore_row26");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    for (int i = 0; i < 27; i++) add(alu(i < 25 ? 2 + i : 5 + i, 1, -1, $sformatf("o%0d", i)));
+    wait_renamed();
+    `WAIT_UNTIL(core.find("o26").drains == 1, 300, "the older uops to drain")
+    core.drain_enable = 0;
+    foreach (core.branch_tags[i]) if (core.branch_tags[i] == 26) begin
+      core.branch_tags.delete(i);
+      break;
+    end
+    core.branch_tags.push_front(26);
+    add(branch(1, -1, "b"));
+    for (int j = 1; j < 4; j++) add(alu(26 + j, 1, -1, $sformatf("y%0d", j)));
+    wait_renamed();
+    core.push_enable = 0;
+    b = core.find("b");
+    check(b.checkpoint == 26, $sformatf("the branch owns checkpoint %0d, expected 26", b.checkpoint));
+    younger_tags.delete();
+    for (int j = 1; j < 4; j++) younger_tags.push_back(core.find($sformatf("y%0d", j)).dest_tag);
+    wait_cycles(3);
+    core.drain_enable = 1;
+    `WAIT_UNTIL(b.drains == 1, 20, "the branch's group to drain")
+    core.drain_enable = 0;
+    check(core.find("y3").last_drain_cycle == b.last_drain_cycle, "the branch's group did not drain in one cycle");
+    wait_cycles(4);
+    check(model.occupancy() == 31, $sformatf("%0d entries before the mispredict, expected 31", model.occupancy()));
+    reinserted_before = model.reinserted;
+    mispredict("b", 1);
+    wait_cycles(3);
+    probe_group(younger_tags, 0, "younger destination of row 26 after its restore");
+    for (int first = 0; first < 27; first += 8) begin
+      bit [7:0] older [$];
+      for (int i = first; i < first + 8 && i < 27; i++) older.push_back(core.find($sformatf("o%0d", i)).dest_tag);
+      probe_group(older, 1, "older destination after the restore of row 26");
+    end
+    check(model.occupancy() == 28, $sformatf("%0d entries after the restore of row 26, expected 28", model.occupancy()));
+    repeat (10) begin
+      @(cycle_done);
+      check(reinsert_valid == 4'd0, "the restore of row 26 took the pass path");
+    end
+    check(model.reinserted == reinserted_before, "uops were reinserted after the restore of row 26");
+    core.push_enable = 1;
     return_epoch(0);
     settle(2000);
 

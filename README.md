@@ -23,7 +23,8 @@ been run on this floorplan, so every layout, timing and deck check stands in
 started. RTL freeze has not been declared.
 
 What is closed: the interface and specification, the reference model and
-bench (every run and the mutant check pass in CI), the protocol models,
+bench (all 10 runs pass; the mutant check catches 26 of 30 over all modules
+and 15 of 20 in control logic), the protocol models,
 constraints for both modes, and global routing without overflow. Placed
 timing at 1.25 ns at SS is met in run r05 (+1.0 ps) and missed by 2.5 ps in
 run r06, within the 30 ps by which placements of one netlist differ. What is
@@ -49,6 +50,7 @@ open cases of the design review (S-2, S-5, M-2, M-4).
 | global route overflow | 0 | 0 | r05 |
 | static IR drop | within 3% a rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off's mutant check at 1fbc62a |
 | sign-off | SIGNOFF PASS | not run in whole | |
 
 
@@ -86,3 +88,11 @@ the project's sign-off. `make model` also needs Rumur (Debian package
 
 `build/` may be a link to a folder of its own. A stage is rebuilt when the
 content of its inputs changes.
+
+Items that are not met stand in `signoff/pending`, one row each with its
+figure and cause. The project's own checks are `scripts/check_floorplan.tcl`
+(utilization, fence, keep-outs, pin sides, macro orientation, layers and scan
+flops on the placed database) and `scripts/check_vt.py` (SLVT share); CI
+shows each of them failing on a bad input from `tests/cases/`. The scan shift
+simulation through every chain and the four-state reset simulation are not
+written yet.

@@ -119,6 +119,32 @@ ci:
 model:
 	$(MAKE) -C model/protocol BUILD=$(abspath build)
 
-# whole sign-off: every stage to GDS, then the command
-signoff: $(BUILD)/7_final.gds
-	signoff run signoff/slb.toml
+# scan flush through every chain of the final netlist, and again on a copy
+# with two links broken, where it must fail
+.PHONY: scan-flush reset-x
+scan-flush: $(BUILD)/7_final.v
+	$(PYTHON_EXE) scripts/scan_flush.py $(BUILD)/7_final.v $(REPORTS)/scan_chains.txt --work $(BUILD)/scan_flush
+	$(PYTHON_EXE) tests/cases/scan_damage.py $(BUILD)/7_final.v $(REPORTS)/scan_order.txt $(BUILD)/scan_flush_bad/7_final.v
+	! $(PYTHON_EXE) scripts/scan_flush.py $(BUILD)/scan_flush_bad/7_final.v $(REPORTS)/scan_chains.txt \
+		--work $(BUILD)/scan_flush_bad > $(BUILD)/scan_flush_bad/result.txt
+	grep -q '^FAIL chain_3:' $(BUILD)/scan_flush_bad/result.txt
+	grep -q '^FAIL chain_16:' $(BUILD)/scan_flush_bad/result.txt
+
+# four-state reset simulation of the RTL, and of a copy with one reset taken
+# out, where it must fail
+reset-x:
+	$(PYTHON_EXE) scripts/reset_x.py --work $(BUILD)/reset_x
+	tests/cases/reset_x_unreset.sh $(BUILD)/reset_x_bad/rtl
+	! $(PYTHON_EXE) scripts/reset_x.py --rtl $(BUILD)/reset_x_bad/rtl --work $(BUILD)/reset_x_bad \
+		> $(BUILD)/reset_x_bad/result.txt
+	grep -q '^FAIL free_credit:' $(BUILD)/reset_x_bad/result.txt
+
+# whole sign-off: every stage to GDS and the hand-off views, then the command
+# and the own checks, each run even when an earlier one fails
+signoff: $(BUILD)/7_final.gds views
+	status=0; \
+	signoff run signoff/slb.toml || status=1; \
+	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(PYTHON_EXE) scripts/check_vt.py $(BUILD)/7_final.v || status=1; \
+	exit $$status

@@ -39,7 +39,7 @@ own_check() {
   "$@" > "$out/$name.log" 2>&1
   local status=$?
   local item unlisted=0 stale=0
-  local failing=$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' "$out/$name.log")
+  local failing=$(sed -n 's/^FAIL \([a-z0-9_]*\):.*/\1/p' "$out/$name.log")
   for item in $failing; do
     if grep -q "^$name\.$item\b" signoff/pending; then
       echo "    open: $name.$item"
@@ -47,7 +47,7 @@ own_check() {
       unlisted=$((unlisted + 1))
     fi
   done
-  for item in $(sed -n "s/^$name\.\([a-z_]*\)\b.*/\1/p" signoff/pending); do
+  for item in $(sed -n "s/^$name\.\([a-z0-9_]*\)\b.*/\1/p" signoff/pending); do
     if grep -q "^PASS $item:" "$out/$name.log"; then
       echo "    stale pending row: $name.$item"
       stale=$((stale + 1))
@@ -104,8 +104,12 @@ own_check check_floorplan env DATABASE="$placed" SYNTH=$build/1_synth.v SETTINGS
 printf 'read_db %s\nwrite_verilog %s\n' "$placed" "$out/3_place.v" > "$out/write_netlist.tcl"
 own_check check_vt bash -c "openroad -no_init -exit $out/write_netlist.tcl && $python scripts/check_vt.py $out/3_place.v"
 
+own_check reset_x $python scripts/reset_x.py --work "$out/reset_x"
+
 # own checks on bad inputs
 must_fail check_vt_bad "vt" $python scripts/check_vt.py tests/cases/vt_slvt_heavy.txt
+must_fail reset_x_bad "free_credit" bash -c "tests/cases/reset_x_unreset.sh $out/reset_x_rtl &&
+  $python scripts/reset_x.py --rtl $out/reset_x_rtl --work $out/reset_x_bad"
 cat $build/1_synth.v $build/1_synth.v > "$out/doubled_synth.v" 2>/dev/null
 must_fail check_floorplan_bad "utilization macro_orientation keepouts pin_edges lookup_fence signal_layers clock_layers scan_flops" \
   bash -c "env DATABASE=$placed DAMAGED=$out/damaged.odb openroad -no_init -exit tests/cases/floorplan_damage.tcl &&

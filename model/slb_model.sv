@@ -1105,7 +1105,7 @@ package slb_model_pkg;
     function void write(bit [3:0] address, bit [15:0] data);
       case (address)
         4'd0: control = data;
-        4'd1: watermark = data;
+        4'd1: watermark = data > 16'd1024 ? 16'd1024 : data;
         default: ;
       endcase
     endfunction

@@ -63,3 +63,8 @@ reason = "the flow swaps every flip-flop for a scan flip-flop at the floorplan a
 
 [power]
 workload = "test=workload"
+
+[[coverage.exclude]]
+module = "slb_ring"
+text = ["watermark_core > WATERMARK_MAX"]
+reason = "the WATERMARK register stores a write above 1,024 as 1,024 and the core copy loads only from it or from the reset value 4, so the core copy never exceeds 1,024 and this clamp is never taken"

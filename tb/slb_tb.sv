@@ -121,6 +121,8 @@ module slb_tb;
   bit [1:0] probe_result_epoch [$];
   bit [7:0] injected_miss_tag = 0;
   int       injected_miss_epoch = -1;
+  bit [7:0] swept_miss_tags [$];
+  int       swept_miss_epochs [$];
   bit       first_cycle_access = 0;
   bit       first_cycle_wanted = 0;
   int       first_cycle_checks = 0;
@@ -384,6 +386,9 @@ module slb_tb;
       core.inject_miss(injected_miss_tag, injected_miss_epoch, in);
       injected_miss_epoch = -1;
     end
+    // queued misses go out two a cycle, the first of each pair on miss lane 0
+    while (swept_miss_tags.size() > 0 && core.miss_tags_now.size() < 2)
+      core.inject_miss(swept_miss_tags.pop_front(), swept_miss_epochs.pop_front(), in);
     if (first_cycle_access) begin
       bit [7:0] tag;
       first_cycle_access = 0;
@@ -1199,6 +1204,56 @@ module slb_tb;
     `WAIT_UNTIL(core.find("user").reinsertions == 1, 40, "the pass that the late drain starts")
     core.wake_delay = 0;
     settle(1000);
+
+    // uops without a destination carry a register in their unused destination field, in every lane of the
+    // group between that register's producer and its consumer, for every register
+    start_case("dependences.unused_destination");
+    core.drain_enable = 0;
+    add(load(1, 0, 0));
+    for (int r = 0; r < 32; r++) begin
+      add(alu(r, 1, -1, $sformatf("w%0d", r)));
+      for (int i = 0; i < 3; i++) add(store(1, 0));
+      for (int i = 0; i < 4; i++) add(store(1, 0, $sformatf("s%0d.%0d", r, i)));
+      add(store(r, 1, $sformatf("c%0d", r)));
+      for (int i = 0; i < 3; i++) add(store(1, 0));
+    end
+    wait_renamed();
+    for (int r = 0; r < 32; r++)
+      for (int i = 0; i < 4; i++) core.find($sformatf("s%0d.%0d", r, i)).dest_arch = 5'(r);
+    `WAIT_UNTIL(core.misses - misses_at_start >= 1, 100, "the miss")
+    wait_cycles(8);
+    core.drain_enable = 1;
+    `WAIT_UNTIL(model.occupancy() == 384, 400, "384 entries")
+    return_epoch(0);
+    `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending && model.reinserted == 384, 400, "the pass")
+    for (int r = 0; r < 32; r++)
+      check(core.find($sformatf("c%0d", r)).src_tag[0] == core.find($sformatf("w%0d", r)).dest_tag,
+            $sformatf("c%0d reinserted with source %0d, expected the new tag %0d of its producer", r,
+                      core.find($sformatf("c%0d", r)).src_tag[0], core.find($sformatf("w%0d", r)).dest_tag));
+    settle(1000);
+
+    // every tag missed with every epoch on each miss lane, first on a clear tag and then on a poisoned one,
+    // and cleared by the returns
+    start_case("dependences.miss_sweep");
+    for (int half = 0; half < 2; half++) begin
+      for (int step = 0; step < 4; step++)
+        for (int t = 0; t < PHYS_REGS / 2; t++) begin
+          swept_miss_tags.push_back(8'(half == 0 ? t : t + PHYS_REGS / 2));
+          swept_miss_epochs.push_back((step + 1) % 4);
+          swept_miss_tags.push_back(8'(half == 0 ? t + PHYS_REGS / 2 : t));
+          swept_miss_epochs.push_back((step + 1) % 4);
+        end
+      `WAIT_UNTIL(swept_miss_tags.size() == 0, 800, "the swept misses")
+      wait_cycles(2);
+      for (int e = 0; e < 4; e++) return_epoch(e);
+      wait_cycles(3);
+      for (int t = 0; t < PHYS_REGS; t += 8) begin
+        bit [7:0] tags [$];
+        for (int k = t; k < t + 8; k++) tags.push_back(8'(k));
+        probe_group(tags, 0, "swept tag after every epoch returned");
+      end
+    end
+    settle(1000);
     check_counters_quiet();
   endtask
 
@@ -1673,6 +1728,158 @@ module slb_tb;
 
     restore_sweep("recovery.sweep_low", 0, 0);
     restore_sweep("recovery.sweep_high", 32, 2);
+    restore_lanes("recovery.lanes_high", 0);
+    restore_lanes("recovery.lanes_low", 1);
+
+    // a branch that owns a checkpoint, mispredicted without a restore, takes the pass path although its row is valid
+    start_case("recovery.no_restore");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    for (int i = 0; i < 10; i++) add(store(1, 0));
+    add(branch(1, -1, "b"));
+    for (int i = 0; i < 8; i++) add(alu(10 + i % 4, 1, -1, $sformatf("y%0d", i)));
+    wait_renamed();
+    `WAIT_UNTIL(core.find("y7").drains == 1 && model.occupancy() == 19, 300, "19 entries")
+    younger_tags.delete();
+    for (int i = 0; i < 8; i++) younger_tags.push_back(core.find($sformatf("y%0d", i)).dest_tag);
+    wait_cycles(2);
+    core.exec_enable = 0;
+    mispredict("b", 0);
+    `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending && model.reinserted == 11, 300, "the pass path of a mispredict without a restore")
+    probe_group(younger_tags, 1, "younger destination after a mispredict without a restore");
+    core.exec_enable = 1;
+    return_epoch(0);
+    settle(2000);
+
+    // a branch mispredicted without a restore while a younger branch drained in the same cycle writes the row
+    // of an earlier branch that was killed and had the same age; the old row read by that write is not restored
+    start_case("recovery.no_restore_row_write");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    add(store(1, 0));
+    add(branch(1, -1, "p"));
+    add(store(1, 0));
+    wait_renamed();
+    take_checkpoint(7);
+    add(branch(1, -1, "q"));
+    add(store(1, 0));
+    wait_renamed();
+    `WAIT_UNTIL(core.find("q").drains == 1 && model.occupancy() == 5, 100, "five entries")
+    wait_cycles(2);
+    mispredict("p", 1);
+    wait_cycles(5);
+    check(model.occupancy() == 2, $sformatf("%0d entries after the restore, expected 2", model.occupancy()));
+    add(store(1, 0));
+    wait_renamed();
+    take_checkpoint(12);
+    add(branch(1, -1, "b"));
+    wait_renamed();
+    b = core.find("b");
+    check(b.age == core.find("q").age && b.checkpoint == 12, "the new branch does not repeat the killed branch's age");
+    `WAIT_UNTIL(b.drains == 1, 50, "the branch to drain")
+    core.drain_enable = 0;
+    take_checkpoint(7);
+    add(branch(1, -1, "k"));
+    add(alu(20, 1, -1, "k_user"));
+    wait_renamed();
+    `WAIT_UNTIL(core.find("k").src_mark[0] && core.find("k_user").src_mark[0], 50, "the younger branch to be poisoned")
+    wait_cycles(2);
+    core.drain_enable = 1;
+    mispredict("b", 0);
+    check(core.find("k").drains == 1 && core.find("k").last_drain_cycle == cycle - 1, "the younger branch did not drain in the cycle of the mispredict");
+    `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending && model.reinserted == 4, 100, "the pass path of the mispredict without a restore")
+    return_epoch(0);
+    settle(2000);
+
+    // the restored slice map names the older writer of a register that a younger uop in the branch's own group
+    // also writes, and a consumer drained after the restore must still find the older writer
+    start_case("recovery.restore_map_younger_writer");
+    core.drain_enable = 0;
+    add(load(1, 0, 0));
+    add(alu(5, 1, -1, "x"));
+    for (int i = 0; i < 3; i++) add(store(1, 0));
+    add(branch(1, -1, "b"));
+    add(alu(5, 1, -1, "y"));
+    add(alu(6, 1, -1, "z"));
+    add(store(1, 0));
+    wait_renamed();
+    `WAIT_UNTIL(core.misses - misses_at_start >= 1, 100, "the miss")
+    wait_cycles(8);
+    core.drain_enable = 1;
+    `WAIT_UNTIL(core.find("y").drains == 1 && model.occupancy() == 8, 50, "eight entries")
+    check(core.find("y").last_drain_cycle == core.find("b").last_drain_cycle, "the younger writer did not drain with the branch");
+    core.drain_enable = 0;
+    wait_cycles(2);
+    mispredict("b", 1);
+    wait_cycles(8);
+    add(store(5, 1, "c"));
+    wait_renamed();
+    core.drain_enable = 1;
+    `WAIT_UNTIL(core.find("c").drains == 1, 50, "the consumer to drain after the restore")
+    return_epoch(0);
+    `WAIT_UNTIL(core.find("c").reinsertions == 1, 100, "the pass")
+    check(core.find("c").src_tag[0] == core.find("x").dest_tag,
+          $sformatf("c reinserted with source %0d, expected x's new tag %0d", core.find("c").src_tag[0], core.find("x").dest_tag));
+    settle(2000);
+
+    // row 26 written by a branch that drains in the first cycle after a pass whose last group holds a branch
+    start_case("recovery.row26_after_pass");
+    core.drain_enable = 1;
+    add(load(1, 0, 0));
+    add(load(2, 0, 1));
+    for (int i = 0; i < 6; i++) add(store(1, 0));
+    add(branch(1, -1, "e"));
+    wait_renamed();
+    `WAIT_UNTIL(core.find("e").drains == 1 && model.occupancy() == 7, 100, "the slice of epoch 0")
+    core.drain_enable = 0;
+    take_checkpoint(26);
+    add(branch(2, -1, "b"));
+    for (int i = 0; i < 3; i++) add(alu(10 + i, 2, -1, $sformatf("y%0d", i)));
+    wait_renamed();
+    b = core.find("b");
+    `WAIT_UNTIL(b.src_mark[0] && core.find("y2").src_mark[0], 50, "the branch of epoch 1 to be poisoned")
+    younger_tags.delete();
+    for (int i = 0; i < 3; i++) younger_tags.push_back(core.find($sformatf("y%0d", i)).dest_tag);
+    return_epoch(0);
+    core.drain_enable = 1;
+    `WAIT_UNTIL(b.drains == 1, 60, "the branch to drain after the pass")
+    check(model.pass_end_cycle == b.last_drain_cycle - 1, "the branch did not drain in the first cycle after the pass");
+    core.drain_enable = 0;
+    reinserted_before = model.reinserted;
+    wait_cycles(2);
+    mispredict("b", 1);
+    wait_cycles(3);
+    probe_group(younger_tags, 0, "younger destination after the restore of row 26");
+    check(model.reinserted == reinserted_before, "the restore of row 26 took the pass path");
+    core.drain_enable = 1;
+    return_epoch(1);
+    settle(2000);
+
+    // a return in the cycle of a restore of a branch near the head, or in one of the cycles after it, so that the
+    // pass has read past the restored tail before the restore
+    for (int offset = 0; offset <= 3; offset++) begin
+      start_case($sformatf("recovery.return_after_restore_near_head%0d", offset));
+      core.drain_enable = 1;
+      add(load(1, 0, 0));
+      add(store(1, 0));
+      add(branch(1, -1, "b"));
+      for (int i = 0; i < 40; i++) add(i % 5 == 2 ? alu(3 + i % 6, 1) : store(1, 0));
+      wait_renamed();
+      `WAIT_UNTIL(model.occupancy() == 42, 400, "42 entries")
+      wait_cycles(2);
+      core.exec_enable = 0;
+      if (offset == 0) core.forced_return = 0;
+      mispredict("b", 1);
+      if (offset > 0) begin
+        wait_cycles(offset - 1);
+        return_epoch(0);
+      end
+      `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending && model.reinserted == 2, 300, "the pass of the two older entries")
+      wait_cycles(60);
+      check(model.reinserted == 2, $sformatf("%0d uops reinserted, expected the 2 entries up to the branch", model.reinserted));
+      core.exec_enable = 1;
+      settle(2000);
+    end
 
     // restores of every row but the first few, youngest first, while a stalled pass holds the store;
     // the pass reinserted a few entries after the rows were written
@@ -1815,6 +2022,93 @@ module slb_tb;
     return_epoch(0);
     `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending && model.reinserted == expected, 600, "the sweep's entries to be reinserted")
     settle(3000);
+  endtask
+
+  // the next branch that rename sees takes this checkpoint index
+  function void take_checkpoint(int index);
+    foreach (core.branch_tags[i]) if (core.branch_tags[i] == index) begin
+      core.branch_tags.delete(i);
+      break;
+    end
+    core.branch_tags.push_front(index);
+  endfunction
+
+  function bit pool_holds(bit [7:0] tag);
+    foreach (core.pool[i]) if (core.pool[i] == tag) return 1;
+    return 0;
+  endfunction
+
+  // every tag in each younger lane of a restored branch's group; the tags that stay mapped or queued in one
+  // half of the tag space are free in the other
+  task automatic restore_lanes(string name, bit low);
+    bit [7:0] tags [$];
+    int chunk;
+    case_name = name;
+    $display("case %s from cycle %0d", name, cycle);
+    directed_knobs();
+    core.push_enable = 0;
+    reset_core(3);
+    misses_at_start = core.misses;
+    if (low) begin
+      // the queue takes 144 to 159 and the registers move to 112 to 143, which frees 0 to 31
+      core.pool.delete();
+      for (int t = 144; t < PHYS_REGS; t++) core.pool.push_back(8'(t));
+      for (int t = 112; t < 144; t++) core.pool.push_back(8'(t));
+      for (int t = 32; t < 112; t++) core.pool.push_back(8'(t));
+      core.push_enable = 1;
+      wait_cycles(6);
+      for (int r = 0; r < 32; r++) add(alu(r, 0));
+      wait_renamed();
+      `WAIT_UNTIL(core.idle() && pool_holds(8'd31), 200, "the registers to move")
+      for (int t = 0; t < 112; t++) tags.push_back(8'(t));
+    end else begin
+      core.push_enable = 1;
+      wait_cycles(6);
+      for (int t = 48; t < PHYS_REGS; t++) tags.push_back(8'(t));
+    end
+    chunk = tags.size() / 2;
+
+    for (int k = 0; k < tags.size(); k++) begin
+      bit [7:0] younger [$];
+      core_uop group [$];
+      core_uop b;
+      if (k % chunk == 0) begin
+        injected_miss_tag = core.map[1];
+        injected_miss_epoch = k / chunk;
+        wait_cycles(2);
+      end
+      // the three tags go to the younger uops in lane order
+      for (int j = 0; j < 3; j++) younger.push_back(tags[(3 * k + j) % tags.size()]);
+      for (int j = 2; j >= 0; j--) begin
+        `WAIT_UNTIL(pool_holds(younger[j]), 20, "a swept tag to be free")
+        foreach (core.pool[i]) if (core.pool[i] == younger[j]) begin
+          core.pool.delete(i);
+          break;
+        end
+        core.pool.push_front(younger[j]);
+      end
+      add(branch(1, -1, $sformatf("b%0d", k)));
+      for (int j = 1; j < 4; j++) add(alu(2 + (k + j) % 28, 1, -1, $sformatf("y%0d.%0d", k, j)));
+      wait_renamed();
+      b = core.find($sformatf("b%0d", k));
+      group.push_back(b);
+      for (int j = 1; j < 4; j++) group.push_back(core.find($sformatf("y%0d.%0d", k, j)));
+      for (int j = 1; j < 4; j++)
+        check(group[j].dest_tag == younger[j - 1], $sformatf("lane %0d took tag %0d, expected %0d", j, group[j].dest_tag, younger[j - 1]));
+      wait_cycles(3);
+      core.drain_enable = 1;
+      `WAIT_UNTIL(b.drains == 1, 20, "the branch's group to drain")
+      core.drain_enable = 0;
+      foreach (group[i]) check(group[i].drains == 1 && group[i].last_drain_cycle == b.last_drain_cycle, "the branch's group did not drain in one cycle");
+      mispredict($sformatf("b%0d", k), 1);
+      wait_cycles(3);
+      probe_group(younger, 0, "younger destination of a restored group");
+      if (k % chunk == chunk - 1) begin
+        return_epoch(k / chunk);
+        `WAIT_UNTIL(model.pass_count == 0 && !model.pass_pending && model.occupancy() == 0, 300, "the branches to be reinserted")
+        settle(1000);
+      end
+    end
   endtask
 
   // free tags running dry and reinsertion credits withheld in mid-pass
@@ -2146,6 +2440,7 @@ module slb_tb;
       int mark;
       mark = round == 0 ? 100 : round == 1 ? 1024 : round == 2 ? 2 : round == 3 ? 0 : round == 4 ? 40000 : 2056;
       ring_write(1, 16'(mark));
+      ring_read(1, value);
       wait_cycles(8);
       add(load(1, 0, round));
       for (int i = 0; i < 1030; i++) add(store(1, 0));

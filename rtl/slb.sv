@@ -122,28 +122,18 @@ module slb #(
   logic       return_valid;
   logic [1:0] return_epoch;
   logic [3:0] outstanding;
-
-  // epochs outstanding at the start of the cycle or missed in it, for the drain's late-uop test
   logic [3:0] live_epochs;
-  logic [3:0] missed_epochs;
 
-  always_comb begin
-    missed_epochs = '0;
-    for (int i = 0; i < 2; i++) begin
-      if (miss_valid[i]) begin
-        missed_epochs[miss_epoch[2*i +: 2]] = 1'b1;
-      end
-    end
-  end
+  // poison sets in predecoded halves, and clears
+  localparam int TAG_GROUPS = (PHYS_REGS + 15) / 16;
 
-  assign live_epochs = outstanding | missed_epochs;
-
-  // poison sets and clears
-  logic [3:0]           drain_set_valid;
-  logic [31:0]          drain_set_tag;
-  logic [7:0]           drain_set_epoch;
-  logic [PHYS_REGS-1:0] poison_vector;
-  logic [PHYS_REGS-1:0] restore_vector;
+  logic [12*TAG_GROUPS-1:0] drain_set_high;
+  logic [63:0]              drain_set_low;
+  logic [6*TAG_GROUPS-1:0]  miss_set_high;
+  logic [31:0]              miss_set_low;
+  logic [PHYS_REGS-1:0]     poison_vector;
+  logic [PHYS_REGS-1:0]     restore_vector;
+  logic [TAG_GROUPS-1:0]    restore_groups;
 
   // drain to store, banks, rename and checkpoints
   logic         stale_drain;
@@ -192,7 +182,6 @@ module slb #(
   logic [11:0]  kill_age;
 
   // recovery
-  logic         cancel;
   logic         recovery_busy;
   logic         recovery_pass;
   logic         restore_valid;
@@ -201,7 +190,9 @@ module slb #(
   logic [255:0] restore_map;
   logic [127:0] restore_masks;
 
-  slb_drain u_drain (
+  slb_drain #(
+    .PHYS_REGS(PHYS_REGS)
+  ) u_drain (
     .clk(core_clk),
     .reset(core_reset),
     .scan_enable(scan_enable),
@@ -229,14 +220,12 @@ module slb #(
     .mispredict_arrival(mispredict_valid),
     .pass_busy(pass_busy),
     .recovery_busy(recovery_busy),
-    .cancel(cancel),
     .occupancy(occupancy),
     .tail(tail),
     .restore_valid(restore_valid),
     .restore_age(restore_age),
-    .drain_set_valid(drain_set_valid),
-    .drain_set_tag(drain_set_tag),
-    .drain_set_epoch(drain_set_epoch),
+    .set_high(drain_set_high),
+    .set_low(drain_set_low),
     .stale_drain(stale_drain),
     .drained_count(drained_count),
     .write_valid(write_valid),
@@ -265,19 +254,17 @@ module slb #(
   ) u_poison (
     .clk(core_clk),
     .reset(core_reset),
-    .drain_set_valid(drain_set_valid),
-    .drain_set_tag(drain_set_tag),
-    .drain_set_epoch(drain_set_epoch),
-    .miss_set_valid(miss_valid),
-    .miss_set_tag(miss_tag),
-    .miss_set_epoch(miss_epoch),
+    .drain_set_high(drain_set_high),
+    .drain_set_low(drain_set_low),
+    .miss_set_high(miss_set_high),
+    .miss_set_low(miss_set_low),
     .return_valid(return_valid),
     .return_epoch(return_epoch),
     .allocate_valid(allocate_valid),
     .allocate_tag(allocate_tag),
     .push_valid(free_valid),
     .push_tag(free_tag),
-    .restore_valid(restore_valid),
+    .restore_groups(restore_groups),
     .restore_vector(restore_vector),
     .lookup_tag(lookup_tag),
     .lookup_poisoned(lookup_poisoned),
@@ -285,16 +272,23 @@ module slb #(
     .poison_vector(poison_vector)
   );
 
-  slb_miss u_miss (
+  slb_miss #(
+    .PHYS_REGS(PHYS_REGS),
+    .TAG_WIDTH(TAG_WIDTH)
+  ) u_miss (
     .clk(core_clk),
     .reset(core_reset),
     .miss_valid(miss_valid),
+    .miss_tag(miss_tag),
     .miss_epoch(miss_epoch),
     .miss_return_valid(miss_return_valid),
     .miss_return_epoch(miss_return_epoch),
     .return_valid(return_valid),
     .return_epoch(return_epoch),
-    .outstanding(outstanding)
+    .outstanding(outstanding),
+    .live_epochs(live_epochs),
+    .set_high(miss_set_high),
+    .set_low(miss_set_low)
   );
 
   slb_store #(
@@ -484,12 +478,12 @@ module slb #(
     .reinserted_checkpoint(reinsert_checkpoint),
     .pass_done(pass_done),
     .pass_busy(pass_busy),
-    .cancel(cancel),
     .recovery_busy(recovery_busy),
     .recovery_pass(recovery_pass),
     .restore_valid(restore_valid),
     .restore_tail(restore_tail),
     .restore_age(restore_age),
+    .restore_groups(restore_groups),
     .restore_vector(restore_vector),
     .restore_map(restore_map),
     .restore_masks(restore_masks)

@@ -27,13 +27,13 @@ module slb_checkpoint #(
   input  logic                 pass_busy,
 
   // recovery
-  output logic                 cancel,
   output logic                 recovery_busy,
   output logic                 recovery_pass,
   output logic                 restore_valid,
   output logic [10:0]          restore_tail,
   output logic [11:0]          restore_age,
   output logic [PHYS_REGS-1:0] restore_vector,
+  output logic [(PHYS_REGS+15)/16-1:0] restore_groups,
   output logic [255:0]         restore_map,
   output logic [127:0]         restore_masks
 );
@@ -76,8 +76,6 @@ module slb_checkpoint #(
     compare_age <= read_age;
     compare_checkpoint <= read_checkpoint;
   end
-
-  assign cancel = read_valid;
 
   // a group drained with the mispredict is killed, so its branch leaves its row invalid
   logic         write;
@@ -154,6 +152,7 @@ module slb_checkpoint #(
   // The row is registered before it is applied, because the macros sit on the west edge and the
   // poison array and the store pointers are on the east side.
   logic                 row_match;
+  logic                 restore_match;
   logic                 saved_valid;
   logic                 saved_pass;
   logic [10:0]          saved_tail;
@@ -164,24 +163,37 @@ module slb_checkpoint #(
   logic [63:0]          older_rows;
 
   assign row_match = valid[compare_checkpoint] & read_data[0][246:235] == compare_age;
+  assign restore_match = compare_valid & compare_restore & compare_quiet & row_match;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       saved_valid <= 1'b0;
       saved_pass <= 1'b0;
     end else begin
-      saved_valid <= compare_valid & compare_restore & compare_quiet & row_match;
-      saved_pass <= compare_valid & ~(compare_restore & compare_quiet & row_match);
+      saved_valid <= restore_match;
+      saved_pass <= compare_valid & ~restore_match;
     end
   end
 
   always_ff @(posedge clk) begin
     saved_tail <= read_data[0][234:224];
     saved_age <= compare_age;
-    saved_vector <= read_data[0][PHYS_REGS-1:0];
     saved_map <= read_data[1];
     saved_masks <= read_data[2][127:0];
+    saved_vector <= read_data[0][PHYS_REGS-1:0];
     older_rows <= read_data[2][191:128];
+  end
+
+  // The restore strobe reaches the poison array as one register for each group of 16 tags,
+  // set when the group has a bit to clear. Each drives 16 entries, where one strobe would
+  // drive every entry from the west edge, and their inputs differ, so they are not merged.
+  // compare_valid is low in the last cycle of a reset, so no group is set when it ends.
+  for (genvar g = 0; g < (PHYS_REGS+15)/16; g++) begin : restore_group
+    localparam int LAST = g*16 + 15 < PHYS_REGS ? g*16 + 15 : PHYS_REGS - 1;
+
+    always_ff @(posedge clk) begin
+      restore_groups[g] <= restore_match & ~&read_data[0][LAST:g*16];
+    end
   end
 
   assign restore_valid = saved_valid;

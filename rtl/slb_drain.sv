@@ -1,4 +1,8 @@
-module slb_drain (
+module slb_drain #(
+  parameter int PHYS_REGS = 160,
+  localparam int LOW_WORDS = 16,
+  localparam int HIGH_WORDS = (PHYS_REGS + LOW_WORDS - 1) / LOW_WORDS
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_enable,
@@ -30,16 +34,14 @@ module slb_drain (
   input  logic         mispredict_arrival,
   input  logic         pass_busy,
   input  logic         recovery_busy,
-  input  logic         cancel,
   input  logic [10:0]  occupancy,
   input  logic [10:0]  tail,
   input  logic         restore_valid,
   input  logic [11:0]  restore_age,
 
   // poison sets and pass request
-  output logic [3:0]   drain_set_valid,
-  output logic [31:0]  drain_set_tag,
-  output logic [7:0]   drain_set_epoch,
+  output logic [12*HIGH_WORDS-1:0] set_high,
+  output logic [4*LOW_WORDS-1:0]   set_low,
   output logic         stale_drain,
   output logic [2:0]   drained_count,
 
@@ -80,7 +82,7 @@ module slb_drain (
   logic       taken_any;
   logic [2:0] taken_count;
   logic [7:0] uop_epoch;
-  logic [3:0] stale_lane;
+  logic [3:0] used_epochs;
 
   // A group taken in the first reset cycle is wiped by the second, since a reset lasts two
   // cycles at least, so the reset pin stays off the path into the poison array.
@@ -90,37 +92,56 @@ module slb_drain (
   assign taken_count = 3'(taken[0]) + 3'(taken[1]) + 3'(taken[2]) + 3'(taken[3]);
 
   for (genvar i = 0; i < 4; i++) begin : lane_pins
-    logic [1:0] epoch0;
-    logic [1:0] epoch1;
-    logic       stale0;
-    logic       stale1;
+    assign uop_epoch[2*i +: 2] = drain_src_poisoned[2*i] ? drain_src_epoch[4*i +: 2] : drain_src_epoch[4*i+2 +: 2];
+  end
 
-    assign epoch0 = drain_src_epoch[4*i +: 2];
-    assign epoch1 = drain_src_epoch[4*i+2 +: 2];
-    assign uop_epoch[2*i +: 2] = drain_src_poisoned[2*i] ? epoch0 : epoch1;
-    assign stale0 = drain_src_poisoned[2*i] & ~outstanding[epoch0];
-    assign stale1 = drain_src_poisoned[2*i+1] & ~outstanding[epoch1];
-    assign stale_lane[i] = taken[i] & (stale0 | stale1);
+  // epochs named by the poisoned sources of the group
+  always_comb begin
+    used_epochs = '0;
+    for (int s = 0; s < 8; s++) begin
+      if (taken[s/2] && drain_src_poisoned[s]) begin
+        used_epochs[drain_src_epoch[2*s +: 2]] = 1'b1;
+      end
+    end
   end
 
   // The late-uop test is registered before it requests a pass. The epochs come from the
   // miss pins on the east edge, and the request also drops drain_ready, so the test would
-  // otherwise cross the block from a 625 ps input. One more group may drain meanwhile,
-  // and the pass takes it too.
+  // otherwise cross the block from a 625 ps input. The live epochs enter last for the same
+  // reason. One more group may drain meanwhile, and the pass takes it too.
   logic stale_group;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stale_group <= 1'b0;
     end else begin
-      stale_group <= |stale_lane;
+      stale_group <= |(used_epochs & ~outstanding);
     end
   end
 
-  assign drain_set_valid = taken & drain_dest_valid;
-  assign drain_set_tag = drain_dest_tag;
-  assign drain_set_epoch = uop_epoch;
   assign stale_drain = stale_group;
+
+  // Poison set predecode of the destination tags, in halves as the poison array takes them. The
+  // pins enter the high halves and the registered acceptance the low half.
+  for (genvar i = 0; i < 4; i++) begin : set_decode
+    logic [7:0] tag;
+    logic [2:0] enable;
+
+    assign tag = drain_dest_tag[8*i +: 8];
+    assign enable[0] = drain_valid[i] & drain_dest_valid[i];
+    assign enable[1] = enable[0] & uop_epoch[2*i];
+    assign enable[2] = enable[0] & uop_epoch[2*i+1];
+
+    for (genvar k = 0; k < 3; k++) begin : kind
+      for (genvar h = 0; h < HIGH_WORDS; h++) begin : high
+        assign set_high[(i*3 + k)*HIGH_WORDS + h] = enable[k] && tag[7:4] == 4'(h);
+      end
+    end
+
+    for (genvar l = 0; l < LOW_WORDS; l++) begin : low
+      assign set_low[i*LOW_WORDS + l] = accept && tag[3:0] == 4'(l);
+    end
+  end
 
   // input registers
   logic         group_valid;
@@ -137,7 +158,31 @@ module slb_drain (
   logic [7:0]   src_poisoned;
   logic [39:0]  src_arch;
   logic [63:0]  src_tag;
+  logic [255:0] src_select;
   logic [7:0]   epoch;
+
+  // The sources are registered as source A (the first poisoned source) and source 1, each
+  // with its architectural register decoded one-hot. The slice map lookup in the next cycle
+  // is then an AND-OR under registered selects, with no wide decode on the path to the banks.
+  logic [39:0]  pin_arch;
+  logic [63:0]  pin_tag;
+  logic [255:0] pin_select;
+
+  for (genvar i = 0; i < 4; i++) begin : source_pins
+    logic first;
+
+    assign first = drain_src_poisoned[2*i];
+    assign pin_arch[10*i +: 5] = first ? drain_src_arch[10*i +: 5] : drain_src_arch[10*i+5 +: 5];
+    assign pin_arch[10*i+5 +: 5] = drain_src_arch[10*i+5 +: 5];
+    assign pin_tag[16*i +: 8] = first ? drain_src_tag[16*i +: 8] : drain_src_tag[16*i+8 +: 8];
+    assign pin_tag[16*i+8 +: 8] = drain_src_tag[16*i+8 +: 8];
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : source_decode
+    for (genvar r = 0; r < 32; r++) begin : register
+      assign pin_select[32*s + r] = pin_arch[5*s +: 5] == 5'(r);
+    end
+  end
 
   slb_clock_gate u_input_gate (
     .clk(clk),
@@ -147,7 +192,6 @@ module slb_drain (
   );
 
   always_ff @(posedge input_clk) begin
-    lanes <= drain_valid;
     payload <= drain_payload;
     age <= drain_age;
     branch <= drain_branch;
@@ -157,16 +201,19 @@ module slb_drain (
     dest_arch <= drain_dest_arch;
     dest_tag <= drain_dest_tag;
     src_poisoned <= drain_src_poisoned;
-    src_arch <= drain_src_arch;
-    src_tag <= drain_src_tag;
+    src_arch <= pin_arch;
+    src_tag <= pin_tag;
+    src_select <= pin_select;
     epoch <= uop_epoch;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       group_valid <= 1'b0;
+      lanes <= '0;
     end else begin
       group_valid <= taken_any;
+      lanes <= taken;
     end
   end
 
@@ -175,12 +222,26 @@ module slb_drain (
   logic [2:0] position [4];
   logic [2:0] count;
 
-  assign valid = lanes & {4{group_valid}};
+  // each lane has its own valid register, which keeps group_valid off the wide lane logic
+  assign valid = lanes;
   assign position[0] = 3'd0;
   assign position[1] = 3'(valid[0]);
   assign position[2] = position[1] + 3'(valid[1]);
   assign position[3] = position[2] + 3'(valid[2]);
   assign count = position[3] + 3'(valid[3]);
+
+  // A group drained with a mispredict is not written. The drain keeps its own copy of the
+  // registered mispredict, because the recovery's copy is on the west edge and this one gates
+  // every bank write and the tail and head updates.
+  logic cancel;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cancel <= 1'b0;
+    end else begin
+      cancel <= mispredict_arrival;
+    end
+  end
 
   assign write_valid = group_valid & ~cancel;
   assign write_count = count;
@@ -194,38 +255,41 @@ module slb_drain (
 
   for (genvar i = 0; i < 4; i++) begin : lane_words
     for (genvar s = 0; s < 2; s++) begin : source
-      logic [4:0] arch;
-      logic [7:0] tag;
-      logic [3:0] earlier;
+      logic [7:0]  tag;
+      logic [31:0] select;
+      logic [3:0]  earlier;
+      logic        written;
+      logic [7:0]  mapped;
 
-      assign arch = src_arch[5*(2*i+s) +: 5];
       assign tag = src_tag[8*(2*i+s) +: 8];
+      assign select = src_select[32*(2*i+s) +: 32];
 
       for (genvar j = 0; j < 4; j++) begin : producer
         if (j < i) begin : older
-          assign earlier[j] = valid[j] & dest_valid[j] & dest_arch[5*j +: 5] == arch & dest_tag[8*j +: 8] == tag;
+          assign earlier[j] = valid[j] & dest_valid[j] & dest_arch[5*j +: 5] == src_arch[5*(2*i+s) +: 5] & dest_tag[8*j +: 8] == tag;
         end else begin : younger_lane
           assign earlier[j] = 1'b0;
         end
       end
 
-      assign in_store[2*i+s] = |earlier | map_written[arch] & map_tag[8*arch +: 8] == tag;
+      always_comb begin
+        mapped = '0;
+        for (int r = 0; r < 32; r++) begin
+          mapped |= map_tag[8*r +: 8] & {8{select[r]}};
+        end
+      end
+
+      assign written = |(map_written & select);
+      assign in_store[2*i+s] = |earlier | written & mapped == tag;
     end
 
-    logic       first;
-    logic       both;
-    logic [7:0] source_tag;
-    logic [4:0] source_arch;
-    logic       source_in_store;
+    logic first;
+    logic both;
 
-    // source A is the first poisoned source
     assign first = src_poisoned[2*i];
     assign both = src_poisoned[2*i] & src_poisoned[2*i+1];
-    assign source_tag = first ? src_tag[16*i +: 8] : src_tag[16*i+8 +: 8];
-    assign source_arch = first ? src_arch[10*i +: 5] : src_arch[10*i+5 +: 5];
-    assign source_in_store = first ? in_store[2*i] : in_store[2*i+1];
 
-    assign tag_word[i] = {epoch[2*i +: 2], ~first, source_in_store, both, source_arch, source_tag, dest_valid[i], dest_arch[5*i +: 5], dest_tag[8*i +: 8]};
+    assign tag_word[i] = {epoch[2*i +: 2], ~first, in_store[2*i], both, src_arch[10*i +: 5], src_tag[16*i +: 8], dest_valid[i], dest_arch[5*i +: 5], dest_tag[8*i +: 8]};
     assign payload_word[i] = {9'd0, checkpoint[6*i +: 6], branch[i], age[12*i +: 12], payload[36*i +: 36]};
     assign operand_word[i] = both ? {50'd0, in_store[2*i+1], src_arch[10*i+5 +: 5], src_tag[16*i+8 +: 8]} : operand[64*i +: 64];
   end

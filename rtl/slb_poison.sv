@@ -1,33 +1,31 @@
 module slb_poison #(
   parameter int PHYS_REGS = 160,
-  parameter int TAG_WIDTH = 8
+  parameter int TAG_WIDTH = 8,
+  localparam int LOW_WIDTH = 4,
+  localparam int LOW_WORDS = 1 << LOW_WIDTH,
+  localparam int HIGH_WORDS = (PHYS_REGS + LOW_WORDS - 1) / LOW_WORDS
 ) (
-  input  logic                   clk,
-  input  logic                   reset,
-  input  logic [3:0]             drain_set_valid,
-  input  logic [4*TAG_WIDTH-1:0] drain_set_tag,
-  input  logic [7:0]             drain_set_epoch,
-  input  logic [1:0]             miss_set_valid,
-  input  logic [2*TAG_WIDTH-1:0] miss_set_tag,
-  input  logic [3:0]             miss_set_epoch,
-  input  logic                   return_valid,
-  input  logic [1:0]             return_epoch,
-  input  logic [3:0]             allocate_valid,
-  input  logic [4*TAG_WIDTH-1:0] allocate_tag,
-  input  logic [3:0]             push_valid,
-  input  logic [4*TAG_WIDTH-1:0] push_tag,
-  input  logic                   restore_valid,
-  input  logic [PHYS_REGS-1:0]   restore_vector,
-  input  logic [8*TAG_WIDTH-1:0] lookup_tag,
-  output logic [7:0]             lookup_poisoned,
-  output logic [15:0]            lookup_epoch,
-  output logic [PHYS_REGS-1:0]   poison_vector
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic [12*HIGH_WORDS-1:0] drain_set_high,
+  input  logic [4*LOW_WORDS-1:0]  drain_set_low,
+  input  logic [6*HIGH_WORDS-1:0] miss_set_high,
+  input  logic [2*LOW_WORDS-1:0]  miss_set_low,
+  input  logic                    return_valid,
+  input  logic [1:0]              return_epoch,
+  input  logic [3:0]              allocate_valid,
+  input  logic [4*TAG_WIDTH-1:0]  allocate_tag,
+  input  logic [3:0]              push_valid,
+  input  logic [4*TAG_WIDTH-1:0]  push_tag,
+  input  logic [HIGH_WORDS-1:0]   restore_groups,
+  input  logic [PHYS_REGS-1:0]    restore_vector,
+  input  logic [8*TAG_WIDTH-1:0]  lookup_tag,
+  output logic [7:0]              lookup_poisoned,
+  output logic [15:0]             lookup_epoch,
+  output logic [PHYS_REGS-1:0]    poison_vector
 );
 
-  localparam int LOW_WIDTH = 4;
-  localparam int LOW_WORDS = 1 << LOW_WIDTH;
   localparam int HIGH_WIDTH = TAG_WIDTH - LOW_WIDTH;
-  localparam int HIGH_WORDS = (PHYS_REGS + LOW_WORDS - 1) / LOW_WORDS;
 
   // two one-hot groups, ANDed into one select per register
   function automatic logic [PHYS_REGS-1:0] decode(input logic valid, input logic [TAG_WIDTH-1:0] tag);
@@ -51,13 +49,17 @@ module slb_poison #(
 
   assign poison_vector = poison;
 
-  // clears
-  logic [PHYS_REGS-1:0] restore_clear;
+  // clears from registers
+  logic [PHYS_REGS-1:0] restore_drop;
   logic [PHYS_REGS-1:0] return_clear;
-  logic [PHYS_REGS-1:0] allocate_clear;
-  logic [PHYS_REGS-1:0] clear;
+  logic [PHYS_REGS-1:0] pushed_clear;
+  logic [PHYS_REGS-1:0] early_clear;
 
-  assign restore_clear = {PHYS_REGS{restore_valid}} & kind & ~restore_vector;
+  always_comb begin
+    for (int r = 0; r < PHYS_REGS; r++) begin
+      restore_drop[r] = restore_groups[r / LOW_WORDS] & kind[r] & ~restore_vector[r];
+    end
+  end
 
   always_comb begin
     for (int r = 0; r < PHYS_REGS; r++) begin
@@ -76,15 +78,14 @@ module slb_poison #(
   end
 
   always_comb begin
-    allocate_clear = '0;
+    pushed_clear = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      allocate_clear = allocate_clear | decode(allocate_valid[lane], allocate_tag[lane*TAG_WIDTH +: TAG_WIDTH]);
-      allocate_clear = allocate_clear | decode(pushed_valid[lane], pushed_tag[lane*TAG_WIDTH +: TAG_WIDTH]);
+      pushed_clear = pushed_clear | decode(pushed_valid[lane], pushed_tag[lane*TAG_WIDTH +: TAG_WIDTH]);
     end
   end
 
   // The array is wiped by the registered reset, as the lowest-priority clear. The reset pin
-  // would otherwise reach all 576 flip-flops from a 625 ps input budget, and a set in the
+  // would otherwise reach the whole array from a 625 ps input budget, and a set in the
   // first cycle after the reset still wins.
   logic wipe;
 
@@ -92,55 +93,80 @@ module slb_poison #(
     wipe <= reset;
   end
 
-  assign clear = restore_clear | return_clear | allocate_clear | {PHYS_REGS{wipe}};
+  assign early_clear = restore_drop | return_clear | pushed_clear | {PHYS_REGS{wipe}};
 
-  // sets, a miss winning over a drain
+  // Sets and allocation clears arrive late from three edges. The drain and miss units send each
+  // set tag as one-hot halves, a high half for the poison bit and one for each epoch bit, and a
+  // shared low half. Their unit boundary keeps synthesis from folding a late epoch pin into every
+  // register, which gave that pin about a hundred loads.
+  localparam int KINDS = 3;
+
+  logic [4*HIGH_WORDS-1:0] allocate_high;
+  logic [4*LOW_WORDS-1:0]  allocate_low;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : allocate_decode
+    for (genvar h = 0; h < HIGH_WORDS; h++) begin : high
+      assign allocate_high[lane*HIGH_WORDS + h] = allocate_valid[lane] && allocate_tag[lane*TAG_WIDTH + LOW_WIDTH +: HIGH_WIDTH] == HIGH_WIDTH'(h);
+    end
+    for (genvar l = 0; l < LOW_WORDS; l++) begin : low
+      assign allocate_low[lane*LOW_WORDS + l] = allocate_tag[lane*TAG_WIDTH +: LOW_WIDTH] == LOW_WIDTH'(l);
+    end
+  end
+
   // two sets of one kind on one tag in one cycle merge their epochs. the core never sends them.
-  logic [PHYS_REGS-1:0] drain_set;
+  logic [PHYS_REGS-1:0]      drain_set;
   logic [1:0][PHYS_REGS-1:0] drain_epoch;
-  logic [PHYS_REGS-1:0] miss_set;
+  logic [PHYS_REGS-1:0]      miss_set;
   logic [1:0][PHYS_REGS-1:0] miss_epoch;
+  logic [PHYS_REGS-1:0]      allocate_clear;
 
-  always_comb begin
-    drain_set = '0;
-    drain_epoch = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [PHYS_REGS-1:0] match;
-      match = decode(drain_set_valid[lane], drain_set_tag[lane*TAG_WIDTH +: TAG_WIDTH]);
-      drain_set = drain_set | match;
-      drain_epoch[0] = drain_epoch[0] | (match & {PHYS_REGS{drain_set_epoch[2*lane]}});
-      drain_epoch[1] = drain_epoch[1] | (match & {PHYS_REGS{drain_set_epoch[2*lane+1]}});
+  for (genvar r = 0; r < PHYS_REGS; r++) begin : entry
+    localparam int HIGH = r / LOW_WORDS;
+    localparam int LOW = r % LOW_WORDS;
+
+    logic [KINDS-1:0] drain_hit;
+    logic [KINDS-1:0] miss_hit;
+    logic             allocate_hit;
+
+    always_comb begin
+      drain_hit = '0;
+      miss_hit = '0;
+      allocate_hit = 1'b0;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int k = 0; k < KINDS; k++) begin
+          drain_hit[k] |= drain_set_high[(lane*KINDS + k)*HIGH_WORDS + HIGH] & drain_set_low[lane*LOW_WORDS + LOW];
+        end
+        allocate_hit |= allocate_high[lane*HIGH_WORDS + HIGH] & allocate_low[lane*LOW_WORDS + LOW];
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int k = 0; k < KINDS; k++) begin
+          miss_hit[k] |= miss_set_high[(lane*KINDS + k)*HIGH_WORDS + HIGH] & miss_set_low[lane*LOW_WORDS + LOW];
+        end
+      end
     end
+
+    assign drain_set[r] = drain_hit[0];
+    assign drain_epoch[0][r] = drain_hit[1];
+    assign drain_epoch[1][r] = drain_hit[2];
+    assign miss_set[r] = miss_hit[0];
+    assign miss_epoch[0][r] = miss_hit[1];
+    assign miss_epoch[1][r] = miss_hit[2];
+    assign allocate_clear[r] = allocate_hit;
   end
 
-  always_comb begin
-    miss_set = '0;
-    miss_epoch = '0;
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [PHYS_REGS-1:0] match;
-      match = decode(miss_set_valid[lane] & ~reset, miss_set_tag[lane*TAG_WIDTH +: TAG_WIDTH]);
-      miss_set = miss_set | match;
-      miss_epoch[0] = miss_epoch[0] | (match & {PHYS_REGS{miss_set_epoch[2*lane]}});
-      miss_epoch[1] = miss_epoch[1] | (match & {PHYS_REGS{miss_set_epoch[2*lane+1]}});
-    end
-  end
+  // array: a miss set over a drain set over the clears
+  logic [PHYS_REGS-1:0] keep;
 
-  logic [PHYS_REGS-1:0] set;
-  logic [1:0][PHYS_REGS-1:0] set_epoch;
+  assign keep = ~early_clear & ~allocate_clear;
 
-  assign set = drain_set | miss_set;
-  assign set_epoch[0] = miss_epoch[0] | (drain_epoch[0] & ~miss_set);
-  assign set_epoch[1] = miss_epoch[1] | (drain_epoch[1] & ~miss_set);
-
-  // array
   always_ff @(posedge clk) begin
-    poison <= (poison & ~clear) | set;
-    epoch[0] <= (epoch[0] & ~clear & ~set) | set_epoch[0];
-    epoch[1] <= (epoch[1] & ~clear & ~set) | set_epoch[1];
+    poison <= miss_set | drain_set | poison & keep;
+    epoch[0] <= miss_epoch[0] | ~miss_set & (drain_epoch[0] | ~drain_set & epoch[0] & keep);
+    epoch[1] <= miss_epoch[1] | ~miss_set & (drain_epoch[1] | ~drain_set & epoch[1] & keep);
   end
 
   always_ff @(posedge clk) begin
-    kind <= (kind & ~set) | (drain_set & ~miss_set);
+    kind <= (kind & ~miss_set & ~drain_set) | (drain_set & ~miss_set);
   end
 
   // lookup trees

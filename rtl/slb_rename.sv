@@ -252,21 +252,41 @@ module slb_rename #(
 
   // a held group loses its younger lanes in the cycle after a mispredict, when it does not leave
   logic [3:0] killed;
+  logic [3:0] kept;
+  logic [3:0] group_dest_valid;
 
   for (genvar i = 0; i < 4; i++) begin : kill
     assign killed[i] = younger(age[i], kill_age);
+    assign group_dest_valid[i] = group_tag_word[32*i+13];
   end
+
+  assign kept = lanes & ~killed;
+
+  function automatic logic [2:0] ones(input logic [3:0] bits);
+    return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
+  endfunction
+
+  // The group's uop and destination counts are registered with its lanes. They feed
+  // group_ready, which the pass pointer and the bank reads in the store wait for.
+  logic [2:0] renamed_count;
+  logic [2:0] uop_count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       full <= 1'b0;
       lanes <= '0;
+      uop_count <= '0;
+      renamed_count <= '0;
     end else begin
       full <= load | full & ~fire;
       if (load) begin
         lanes <= group_lanes;
+        uop_count <= ones(group_lanes);
+        renamed_count <= ones(group_lanes & group_dest_valid);
       end else if (kill_new) begin
-        lanes <= lanes & ~killed;
+        lanes <= kept;
+        uop_count <= ones(kept);
+        renamed_count <= ones(kept & dest_valid);
       end
     end
   end
@@ -274,8 +294,6 @@ module slb_rename #(
   // a group leaves when the queue holds a tag for each destination and a credit is left for each uop
   logic [3:0]             renamed;
   logic [2:0]             rank [4];
-  logic [2:0]             renamed_count;
-  logic [2:0]             uop_count;
   logic [CREDIT_BITS-1:0] credits;
 
   assign renamed = lanes & dest_valid;
@@ -283,8 +301,6 @@ module slb_rename #(
   assign rank[1] = 3'(renamed[0]);
   assign rank[2] = rank[1] + 3'(renamed[1]);
   assign rank[3] = rank[2] + 3'(renamed[2]);
-  assign renamed_count = rank[3] + 3'(renamed[3]);
-  assign uop_count = 3'(lanes[0]) + 3'(lanes[1]) + 3'(lanes[2]) + 3'(lanes[3]);
 
   assign fire = full & ~kill_new & queued >= COUNT_BITS'(renamed_count) & credits >= CREDIT_BITS'(uop_count);
   assign retire_valid = fire;

@@ -98,10 +98,15 @@ module slb_store #(
   logic [1:0] staged;
   logic       dequeue;
   logic       room;
+  logic       room_held;
+  logic       room_dequeued;
 
+  // group_ready arrives late from the rename stage, so it only selects between the two outcomes
   assign group_valid = staged != 2'd0;
   assign dequeue = group_valid & group_ready;
-  assign room = {1'b0, staged} + {2'b0, read_last} - {2'b0, dequeue} <= 3'd1;
+  assign room_held = {1'b0, staged} + {2'b0, read_last} <= 3'd1;
+  assign room_dequeued = {1'b0, staged} + {2'b0, read_last} - 3'd1 <= 3'd1;
+  assign room = dequeue ? room_dequeued : room_held;
 
   assign read_capture = read_last & (staged == 2'd0 | staged == 2'd1 & dequeue);
   assign read_park = read_last & staged == 2'd1 & ~dequeue;
@@ -136,16 +141,22 @@ module slb_store #(
 
   // pass sequencer, four consecutive entries a cycle
   logic [POINTER_BITS-1:0] remaining;
+  logic                    far;
   logic [2:0]              read_count;
+  logic                    pending_reads;
 
   assign remaining = tail - pointer;
-  assign read_count = remaining >= POINTER_BITS'(4) ? 3'd4 : remaining[2:0];
-  assign reading = (pass_running | start) & remaining != '0 & room;
+  assign far = remaining >= POINTER_BITS'(4);
+  assign read_count = far ? 3'd4 : remaining[2:0];
+  assign pending_reads = (pass_running | start) & tail != pointer;
+  assign reading = pending_reads & room;
 
   for (genvar b = 0; b < 4; b++) begin : bank_enable
     logic [1:0] offset;
+    logic       in_group;
     assign offset = 2'(b) - pointer[1:0];
-    assign bank_read[b] = reading & {1'b0, offset} < read_count;
+    assign in_group = pending_reads & {1'b0, offset} < read_count;
+    assign bank_read[b] = in_group & room;
   end
 
   always_ff @(posedge clk) begin
@@ -177,8 +188,15 @@ module slb_store #(
   end
 
   // read rotator into lane order and kill filter
+  // The age compare is made beside each bank's read register, before the rotator, because
+  // the rename stage counts the surviving lanes in the same cycle.
   logic       kill_valid;
   logic [3:0] group_present;
+  logic [3:0] bank_killed;
+
+  for (genvar b = 0; b < 4; b++) begin : bank_kill
+    assign bank_killed[b] = kill_valid & younger(read_payload_word[64*b+36 +: 12], kill_age);
+  end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -188,7 +206,7 @@ module slb_store #(
       group_payload_word[64*lane +: 64] = read_payload_word[64*bank +: 64];
       group_operand_word[64*lane +: 64] = read_operand_word[64*bank +: 64];
       group_present[lane] = 3'(lane) < head_count;
-      group_lanes[lane] = group_present[lane] & ~(kill_valid & younger(group_payload_word[64*lane+36 +: 12], kill_age));
+      group_lanes[lane] = group_present[lane] & ~bank_killed[bank];
     end
   end
 
@@ -215,51 +233,114 @@ module slb_store #(
     end
   end
 
-  // pointers
+  // The restore strobe, the read decision and the retire count come late, from the west edge
+  // and the rename stage. Every pointer and the occupancy are computed for each of their
+  // outcomes from registers, and the late signals only select the result.
+  logic [POINTER_BITS-1:0] tail_written;
   logic [POINTER_BITS-1:0] tail_next;
+  logic [POINTER_BITS-1:0] restore_span;
+  logic [2:0]              written_count;
+
+  assign written_count = write_valid ? write_count : 3'd0;
+  assign tail_written = tail + POINTER_BITS'(written_count);
+  assign tail_next = restore_valid ? restore_tail : tail_written;
+  assign restore_span = restore_tail - head;
+
+  // A read of four ends at the pointer plus four, and a shorter one at the tail. A restore
+  // during a pass ends the reads at the restored tail.
+  logic [POINTER_BITS-1:0] pointer_step;
+  logic [POINTER_BITS-1:0] pointer_read;
+  logic [POINTER_BITS-1:0] pointer_read_restored;
+  logic [POINTER_BITS-1:0] pointer_kept_restored;
+  logic                    step_beyond;
+  logic                    tail_beyond;
+  logic                    pointer_beyond;
   logic [POINTER_BITS-1:0] pointer_next;
-  logic [POINTER_BITS-1:0] retire_room;
-  logic [POINTER_BITS-1:0] retire_step;
+
+  assign pointer_step = pointer + POINTER_BITS'(4);
+  assign pointer_read = far ? pointer_step : tail;
+  assign step_beyond = pointer_step - head > restore_span;
+  assign tail_beyond = occupancy > restore_span;
+  assign pointer_beyond = pointer - head > restore_span;
+  assign pointer_read_restored = (far ? step_beyond : tail_beyond) ? restore_tail : pointer_read;
+  assign pointer_kept_restored = pointer_beyond ? restore_tail : pointer;
 
   always_comb begin
-    tail_next = tail;
     if (restore_valid) begin
-      tail_next = restore_tail;
-    end else if (write_valid) begin
-      tail_next = tail + POINTER_BITS'(write_count);
+      pointer_next = reading ? pointer_read_restored : pointer_kept_restored;
+    end else begin
+      pointer_next = reading ? pointer_read : pointer;
     end
   end
 
-  // a restore during a pass ends the reads at the restored tail
+  // Entries read past a restored tail retire without moving the head beyond it. The head
+  // moves by the retire count, or to the new tail when fewer entries than that are left.
+  // The occupancy is kept in its own register, so the room left is known from registers.
+  logic [POINTER_BITS-1:0] head_sum [5];
+  logic                    nearly_empty;
+  logic [3:0]              small_room;
+  logic [POINTER_BITS-1:0] room_written;
+  logic [POINTER_BITS-1:0] room_written_less [5];
+  logic [POINTER_BITS-1:0] room_restored_less [5];
+  logic [4:0]              short_written;
+  logic [4:0]              short_restored;
+  logic                    short;
+  logic [POINTER_BITS-1:0] head_next;
+  logic [POINTER_BITS-1:0] occupancy_next;
+
+  assign nearly_empty = occupancy[POINTER_BITS-1:2] == '0;
+  assign small_room = {2'b0, occupancy[1:0]} + {1'b0, written_count};
+  assign room_written = occupancy + POINTER_BITS'(written_count);
+
+  for (genvar k = 0; k < 5; k++) begin : retire_step
+    assign head_sum[k] = head + POINTER_BITS'(k);
+    assign room_written_less[k] = room_written - POINTER_BITS'(k);
+    assign room_restored_less[k] = restore_tail - head_sum[k];
+  end
+
+  assign short_written[0] = 1'b0;
+  assign short_restored[0] = 1'b0;
+
+  for (genvar k = 1; k < 5; k++) begin : short_room
+    assign short_written[k] = nearly_empty & small_room < 4'(k);
+    assign short_restored[k] = restore_span < POINTER_BITS'(k);
+  end
+
+  assign short = restore_valid ? short_restored[retire_count] : short_written[retire_count];
+
   always_comb begin
-    pointer_next = pointer;
-    if (reading) begin
-      pointer_next = pointer + POINTER_BITS'(read_count);
-    end
-    if (restore_valid & pointer_next - head > restore_tail - head) begin
-      pointer_next = restore_tail;
+    head_next = head;
+    occupancy_next = restore_valid ? restore_span : room_written;
+    if (retire_valid) begin
+      if (short) begin
+        head_next = tail_next;
+        occupancy_next = '0;
+      end else begin
+        head_next = head_sum[retire_count];
+        occupancy_next = restore_valid ? room_restored_less[retire_count] : room_written_less[retire_count];
+      end
     end
   end
-
-  // entries read past a restored tail retire without moving the head beyond it
-  assign retire_room = tail_next - head;
-  assign retire_step = retire_room < POINTER_BITS'(retire_count) ? retire_room : POINTER_BITS'(retire_count);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
       tail <= '0;
       pointer <= '0;
+      occupancy <= '0;
     end else begin
       tail <= tail_next;
       pointer <= pointer_next;
-      if (retire_valid) begin
-        head <= head + retire_step;
-      end
+      head <= head_next;
+      occupancy <= occupancy_next;
     end
   end
 
-  assign occupancy = tail - head;
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (occupancy == tail - head);
+    end
+  end
 
   // the pass is complete when every entry up to the tail has left the rename stage
   assign pass_done = pass_running & pointer == tail & ~read_last & staged == 2'd0 & group_ready;

@@ -15,10 +15,11 @@ CORNER_LIB_NAMES := $(foreach corner,FF TT,$(foreach vt,LVT RVT SLVT, \
 	asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 CORNER_LIBS := $(addprefix $(LIB_DIR)/,$(CORNER_LIB_NAMES))
 
-.PHONY: scan cts route final views gds
+.PHONY: scan cts groute route final views gds
 
 scan: $(BUILD)/3b_scan.odb
 cts: $(BUILD)/5_cts.odb
+groute: $(BUILD)/6_grt.odb
 route: $(BUILD)/6_route.odb
 final: $(BUILD)/7_final.odb
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/slb_$(corner).lib) $(VIEWS)/slb_shift.sdc
@@ -29,6 +30,9 @@ $(STAMPS)/scan: FORCE
 
 $(STAMPS)/cts: FORCE
 	$(call digest,flow/settings.tcl flow/corners.tcl flow/cts.tcl $(CONSTRAINTS),$(SDC))
+
+$(STAMPS)/groute: FORCE
+	$(call digest,flow/settings.tcl flow/corners.tcl flow/groute.tcl $(CONSTRAINTS),$(SDC))
 
 $(STAMPS)/route: FORCE
 	$(call digest,flow/settings.tcl flow/corners.tcl flow/route.tcl $(CONSTRAINTS),$(SDC) $(ROUTE_THREADS))
@@ -48,8 +52,11 @@ $(BUILD)/3b_scan.odb: $(BUILD)/3_place.odb $(STAMPS)/scan
 $(BUILD)/5_cts.odb: $(BUILD)/3b_scan.odb $(STAMPS)/cts $(LIBS) $(CORNER_LIBS)
 	$(call run_stage,cts,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/cts.tcl)
 
+$(BUILD)/6_grt.odb: $(BUILD)/5_cts.odb $(STAMPS)/groute
+	$(call run_stage,groute,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/groute.tcl)
+
 # Only detailed routing runs on ROUTE_THREADS.
-$(BUILD)/6_route.odb: $(BUILD)/5_cts.odb $(STAMPS)/route
+$(BUILD)/6_route.odb: $(BUILD)/6_grt.odb $(STAMPS)/route
 	$(call run_stage,route,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/route.tcl)
 
 $(BUILD)/7_final.odb: $(BUILD)/6_route.odb $(STAMPS)/final

@@ -62,3 +62,19 @@ proc latency_spread {clock corner} {
   set times [lsort -real $times]
   return [format %.1f [expr {([lindex $times end] - [lindex $times 0]) * 1e12}]]
 }
+
+# Cells that repair adds inside the lookup fence join it, so that
+# legalization does not push the lookup path's buffers out of the region.
+proc adopt_fence_cells {} {
+  global block fence group
+  set box [lindex [$fence getBoundaries] 0]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+    }
+  }
+}

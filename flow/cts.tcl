@@ -128,26 +128,16 @@ estimate_parasitics -placement
 # timing before repair
 set before [corner_figures]
 
-# Cells that repair adds inside the lookup fence join it, so that
-# legalization does not push the lookup path's buffers out of the region.
-proc adopt_fence_cells {} {
-  global block fence group
-  set box [lindex [$fence getBoundaries] 0]
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      $group addInst $inst
-    }
-  }
-}
-
 # Setup is repaired at SS and hold at FF. The hold margin covers the gap
 # between estimated and extracted parasitics.
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -repair_tns 100
+# Setup repair may use SLVT. The specification caps its share at 28% of
+# cells, which check_vt holds the final netlist to. Global-route parasitics
+# cost the worst paths about 75 ps (runs r06 and r07), and repair is far
+# slower there, so setup is repaired here with a margin.
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup -setup_margin 40 -repair_tns 100
+set_dont_use $dont_use_cells
 repair_timing -hold -hold_margin 10
 set cells_after [llength [$block getInsts]]
 adopt_fence_cells

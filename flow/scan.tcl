@@ -258,12 +258,23 @@ dict for {chain order} $chains {
     set previous [scan_output_net $flop]
   }
 
-  # The RTL ties scan_out low behind the port buffer. Its input moves from
-  # the tie to the last flip-flop.
+  # The RTL ties scan_out low. buffer_ports leaves a port on a constant
+  # unbuffered, so the port gets its buffer here, and the buffer's input moves
+  # from the tie to the last flip-flop.
   set out_net [[$block findBTerm scan_out\[$chain\]] getNet]
   set driver [$out_net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    utl::error FLW 68 "scan_out\[$chain\] is not driven by a port buffer"
+  if {$driver eq "NULL"} {
+    utl::error FLW 68 "scan_out\[$chain\] has no driver"
+  }
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+    set tie_net [odb::dbNet_create $block scan_out_tied_$chain]
+    $driver disconnect
+    $driver connect $tie_net
+    [$out_buffer findITerm A] connect $tie_net
+    [$out_buffer findITerm Y] connect $out_net
+    place_near $out_buffer [port_location scan_out\[$chain\]]
+    set driver [$out_buffer findITerm Y]
   }
   set out_buffer_input [[$driver getInst] findITerm A]
   set old [$out_buffer_input getNet]
@@ -339,9 +350,19 @@ foreach chain [lsort -integer [dict keys $chains]] {
 close $listing
 close $flops
 
+# scan enable tree
+# Both modes hold the enable by case analysis, so buffer_ports and repair
+# leave its net alone. It gets a port buffer here, and the analysis is lifted
+# while repair builds its tree.
+set enable_net [[$block findBTerm scan_enable] getNet]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$enable_net getName]] \
+  -location [port_location scan_enable] -buffer_name scan_enable_buffer -net_name scan_enable_buffered
+unset_case_analysis [get_ports scan_enable]
+
 # new loads on the scan nets
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_enable]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -1,0 +1,108 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/corners.tcl
+
+set_thread_count $threads
+read_corner_views {SS FF}
+read_db $build/5_cts.odb
+set_parasitics
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_built_sdc
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set fence [$block findRegion lookup_fence]
+set group [$block findGroup lookup_fence]
+
+# global route
+# Twenty rounds of congestion repair are enough for a floorplan that routes.
+# With heavy overflow each round took up to two and a half minutes.
+utl::teeStringBegin
+global_route -congestion_iterations 20 -allow_congestion -verbose \
+  -congestion_report_file $reports/route_congestion.rpt
+set route_log [utl::teeStringEnd]
+set overflow ""
+foreach line [split $route_log "\n"] {
+  if {[regexp {^Total\s+.*\s(\d+)\s*$} $line -> total]} {
+    set overflow $total
+  }
+}
+if {$overflow eq ""} {
+  utl::error FLW 90 "global route printed no overflow total"
+}
+estimate_parasitics -global_routing
+set global_figures [corner_figures]
+
+# Overflow stops the stage before detailed routing. The congested gcells are
+# summed by direction over tiles of 20 um, and the worst tiles are listed.
+if {$overflow > 0} {
+  set tiles [dict create]
+  set direction ""
+  set excess 0
+  set report [open $reports/route_congestion.rpt r]
+  while {[gets $report line] >= 0} {
+    if {[regexp {violation type: (\S+)} $line -> direction]} {
+      continue
+    }
+    if {[regexp {overflow:(\d+)} $line -> excess]} {
+      continue
+    }
+    if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x y]} {
+      set tile [list $direction [expr {20 * int($x / 20)}] [expr {20 * int($y / 20)}]]
+      dict incr tiles $tile $excess
+    }
+  }
+  close $report
+  set ranked {}
+  dict for {tile excess} $tiles {
+    lappend ranked [list $excess {*}$tile]
+  }
+  set summary [open $reports/route_overflow.txt w]
+  puts $summary "overflow $overflow"
+  puts $summary [join $global_figures "\n"]
+  puts $summary "overflow direction tile_x_um tile_y_um"
+  foreach item [lrange [lsort -integer -decreasing -index 0 $ranked] 0 19] {
+    puts $summary [join $item " "]
+  }
+  close $summary
+  write_db $build/6_grt_overflow.odb
+  utl::error FLW 91 "global route overflow $overflow, see $reports/route_overflow.txt"
+}
+
+# repair with global-route parasitics
+# Cells that repair moves or adds are legalized and their nets routed again
+# incrementally, so that the congestion map stays that of the final wires.
+repair_design
+global_route -start_incremental
+adopt_fence_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
+estimate_parasitics -global_routing
+set design_figures [corner_figures]
+
+# Setup repair may use SLVT. The specification caps its share at 28% of
+# cells, which check_vt holds the final netlist to.
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup -repair_tns 100
+set_dont_use $dont_use_cells
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+adopt_fence_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+check_placement
+estimate_parasitics -global_routing
+
+report_checks -path_delay min -scenes FF -group_path_count 20 -sort_by_slack \
+  -format full_clock_expanded -digits 1 > $reports/groute_hold_ff.txt
+set figures [list overflow $overflow]
+foreach {prefix lines} [list before_repair_ $global_figures after_design_repair_ $design_figures] {
+  foreach line $lines {
+    lappend figures $prefix[lindex $line 0] [lindex $line 1]
+  }
+}
+foreach line [corner_figures] {
+  lappend figures {*}$line
+}
+report_summary groute {*}$figures
+
+write_stage 6_grt

@@ -139,11 +139,13 @@ reset-x:
 		> $(BUILD)/reset_x_bad/result.txt
 	grep -q '^FAIL free_credit:' $(BUILD)/reset_x_bad/result.txt
 
+SIGNOFF_JOBS ?= 8
+
 # whole sign-off: every stage to GDS and the hand-off views, then the command
 # and the own checks, each run even when an earlier one fails
 signoff: $(BUILD)/7_final.gds views
 	status=0; \
-	signoff run signoff/slb.toml || status=1; \
+	signoff run signoff/slb.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(PYTHON_EXE) scripts/check_vt.py $(BUILD)/7_final.v || status=1; \

@@ -1,10 +1,14 @@
 include = "signoff/slb.limits.toml"
 design = "design.json"
 
+# the flow's build folder, which make takes as BUILD
+[vars]
+build = "build/slb"
+
 [files]
-synth = "build/slb/1_synth.v"
-odb = "build/slb/7_final.odb"
-gds = "build/slb/7_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/7_final.odb"
+gds = "$build/7_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -20,7 +20,8 @@ Module                 Function
 ====================== ==============================================================
 ``slb``                top, wiring only
 ``slb_drain``          north input registers, lane packing and rotation into the
-                       banks, destination release, drain-side slice map lookup
+                       banks, destination release, drain-side slice map lookup,
+                       predecode of the drain's poison sets
 ``slb_poison``         poison bit, epoch and set kind for each physical register,
                        eight lookup trees
 ``slb_store``          head, tail and pass pointers, bank row addresses, pass
@@ -29,8 +30,10 @@ Module                 Function
 ``slb_rename``         slice map and written-register masks, pass map, free-tag
                        queue, reinsertion credits, group rename, reinsertion output
                        registers
-``slb_checkpoint``     three 64x256 macros, row valid bits, snapshot and restore
-``slb_miss``           east input registers, outstanding epochs, return pulse
+``slb_checkpoint``     three 64x256 macros, row valid bits, snapshot and restore,
+                       restore clears as one register for each group of 16 tags
+``slb_miss``           east input registers, outstanding and live epochs, return
+                       pulse, predecode of the miss sets
 ``slb_ring``           ring node, control registers, counters and their crossings
 ``slb_sram_256x64``    wrapper of ``fakeram_256x64``
 ``slb_sram_256x32``    wrapper of ``fakeram7_256x32``
@@ -133,6 +136,11 @@ is a 160-to-1 selection of three bits, done as a predecode of the tag into
 two one-hot groups and an AND-OR tree. The reset clears the array in its first
 cycle, so the trees need no gate on the reset, which would put the reset pin on
 the lookup path.
+
+Sets arrive late from the north, east and west pins. The drain and miss units
+therefore send each set tag as one-hot halves: a high half for the poison bit
+and for each epoch bit, and a low half shared by them. The unit boundary keeps
+synthesis from folding a late epoch pin into every register of the array.
 
 Lookup stage budget
 ~~~~~~~~~~~~~~~~~~~

@@ -333,7 +333,9 @@ Recovery
 --------
 
 ``mispredict_valid`` gives the branch's age. When ``mispredict_restore`` is
-high, ``mispredict_checkpoint`` is the branch's checkpoint index. Every entry of
+high, ``mispredict_checkpoint`` is the branch's checkpoint index. The branch
+unit may send ``mispredict_restore`` low for a branch that owns a checkpoint,
+and the block then takes the pass path below. Every entry of
 the store that is younger than the branch is killed. The branch unit sends no
 mispredict in the four cycles after another one. The issue queue drains
 nothing in the cycle of a mispredict. A group that drains in that cycle all the

@@ -68,15 +68,10 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/eco_drc.rpt \
   -drc_report_iter_step 10 -verbose 1
 set_thread_count $threads
-set violations 0
-set report [open $reports/eco_drc.rpt r]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $report
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+set violations [detailed_route_num_drvs]
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 global_connect
 

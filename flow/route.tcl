@@ -19,20 +19,17 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/route_drc.rpt \
   -drc_report_iter_step 10 -verbose 1
 set_thread_count $threads
-set violations 0
-set report [open $reports/route_drc.rpt r]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $report
+
+set violations [detailed_route_num_drvs]
+write_db $build/6_droute.odb
 set antennas [check_antennas -report_file $reports/route_antennas.txt]
 
 # filler
 # Plain filler only: decap cells placed after routing can break spacing to
-# the M1 wires around them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the M1 wires around them. Each threshold voltage needs its own filler
+# beside its cells (the clock gates are RVT).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 global_connect
 

@@ -241,7 +241,7 @@ proc report_summary {stage args} {
   set counts [dict create LVT 0 RVT 0 SLVT 0 other 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     dict incr counts [vt_of [$master getName]]

@@ -72,3 +72,15 @@ workload = "test=workload"
 module = "slb_ring"
 text = ["watermark_core > WATERMARK_MAX"]
 reason = "the WATERMARK register stores a write above 1,024 as 1,024 and the core copy loads only from it or from the reset value 4, so the core copy never exceeds 1,024 and this clamp is never taken"
+
+# store-queue fields of the final RTL drop, at full width in the base's ports
+
+[[allow]]
+what = "constant_output"
+names = ["reinsert_sq_kind", "reinsert_sq_index", "free_sq_credit"]
+reason = "the base revision has no store-queue index rewrite, so these outputs are tied to 0, as the interface states; the drop drives them on the same pins"
+
+[[allow]]
+what = "unread_input"
+names = ["drain_sq_kind", "drain_sq_index", "free_sq_valid", "free_sq_index"]
+reason = "the base revision has no store-queue index rewrite, so these inputs are not read, as the interface states; the drop reads them on the same pins"

@@ -16,19 +16,22 @@ set group [$block findGroup lookup_fence]
 # global route
 # Twenty rounds of congestion repair are enough for a floorplan that routes.
 # With heavy overflow each round took up to two and a half minutes.
-utl::teeStringBegin
-global_route -congestion_iterations 20 -allow_congestion -verbose \
-  -congestion_report_file $reports/route_congestion.rpt
-set route_log [utl::teeStringEnd]
-set overflow ""
-foreach line [split $route_log "\n"] {
-  if {[regexp {^Total\s+.*\s(\d+)\s*$} $line -> total]} {
-    set overflow $total
+proc route_globally {report} {
+  utl::teeStringBegin
+  global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $report
+  set route_log [utl::teeStringEnd]
+  set overflow ""
+  foreach line [split $route_log "\n"] {
+    if {[regexp {^Total\s+.*\s(\d+)\s*$} $line -> total]} {
+      set overflow $total
+    }
   }
+  if {$overflow eq ""} {
+    utl::error FLW 90 "global route printed no overflow total"
+  }
+  return $overflow
 }
-if {$overflow eq ""} {
-  utl::error FLW 90 "global route printed no overflow total"
-}
+set overflow [route_globally $reports/route_congestion.rpt]
 estimate_parasitics -global_routing
 set global_figures [corner_figures]
 
@@ -85,11 +88,18 @@ unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -repair_tns 100
 set_dont_use $dont_use_cells
 repair_timing -hold -hold_margin 10
-global_route -start_incremental
 adopt_fence_cells
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
 check_placement
+
+# The hold buffers move many cells in legalization. Routing their nets
+# incrementally ran for over half an hour in run r08, so the design is routed
+# again from the start.
+set overflow [route_globally $reports/route_congestion_timing.rpt]
+if {$overflow > 0} {
+  write_db $build/6_grt_overflow.odb
+  utl::error FLW 93 "global route after repair overflows by $overflow"
+}
 estimate_parasitics -global_routing
 
 report_checks -path_delay min -scenes FF -group_path_count 20 -sort_by_slack \

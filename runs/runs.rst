@@ -99,6 +99,16 @@ give the cause and the fix of each run that decided something.
      - not run
      - 19,296 (with macros)
      - 58,828
+   * - r07
+     - 92993dc
+     - GDS, whole sign-off
+     - -78.6
+     - -8,110.7
+     - -2.5
+     - 0
+     - 0
+     - 19,924 (with macros)
+     - 63,088
 
 r01: first placement at 192 registers
 -------------------------------------
@@ -285,4 +295,62 @@ promise that the next cycle's lookup sees them; the west pins travel about
 between the placement estimate and global-route parasitics.
 
 .. image:: r06_grt.png
+   :width: 600
+
+r07: first pass to GDS and the whole sign-off
+---------------------------------------------
+
+The RTL of r06 (commit 92993dc) was taken through every stage: scan
+stitching, the clock tree with setup and hold repair, global routing with
+repair, detailed routing, extraction, the GDS and the hand-off views. The flow
+was that of commit 406b244 without the scan-enable tree, the SLVT setup repair
+and the margin after the tree, and with the fillers of commit 0e96312. The
+table from here on gives hold at FF and the routed figures after extraction.
+
+=============================== ========== ============ =========
+Stage                           WNS (ps)   TNS (ps)     Hold (ps)
+=============================== ========== ============ =========
+placed                          -0.3       -0.5         not run
+scan stitched                   -17.5      -214.3       not run
+clock tree, before repair       -112.3     -9,306.0     -89.3
+clock tree, repaired            -43.4      -2,385.1     +7.0
+global route, before repair     -121.7     -14,300.1    -33.1
+global route, repaired          -79.4      -1,601.6     -3.4
+routed and extracted            -78.6      -8,110.7     -2.5
+=============================== ========== ============ =========
+
+Hold repair after the tree added 7,193 buffers. The worst endpoints were
+scan inputs, and the register arrivals spread by 111 ps at SS across the
+clock-gate branches. Detailed routing ended with no violation
+after 49 minutes on eight threads. The first attempt then stopped at filler
+placement:
+
+::
+
+  [ERROR DPL-0050] No fillers found for RVTN.
+
+The eleven clock gates are RVT, and only LVT fillers were offered. Fillers of
+every threshold voltage are now placed, and the routed database is saved
+before the filler step.
+
+The whole sign-off (``signoff run``, both modes, SS, TT and FF) passed
+placement, macros, grid, routing, antennas, DRC (no marker beyond the stock
+cells' 44,617), LVS, equivalence, gate-level simulation, crossings, power
+(70.7 mW, of which 56.9 mW in the macros, the specification's 1.5 mW each
+included) and IR drop (1.52%, 10.6 mV). It failed on:
+
+- setup at SS, -78.6 ps, 323 endpoints, on the path classes of r06, which the
+  RTL of commit a639a4b shortens;
+- hold at FF, -2.5 ps on four endpoints into a macro and the rename stage;
+- port skew at SS, 72.6 ps against 62.5 ps, on 22 of 2,525 port registers,
+  all in the drain's gated branch;
+- slew in both modes on every scan-enable pin (85 ns), because case analysis
+  kept repair off the enable net, and one capacitance 0.7 fF over its limit;
+- structure: the 36 tied-off and 60 unread store-queue ports of the drop,
+  now listed with their reason.
+
+Worst endpoints of each mode and corner are in ``r07_paths.txt``, written by
+``scripts/path_excerpt.py`` from the run's timing reports.
+
+.. image:: r07_route.png
    :width: 600

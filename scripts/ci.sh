@@ -87,9 +87,12 @@ flow=$!
 step function signoff run signoff/slb.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-function
 if [ "$failed" -eq 0 ]; then
   step mutants signoff run signoff/slb.toml --only mutants -j "$threads" --out build/signoff/ci-mutants
+  step coverage signoff run signoff/slb.toml --only coverage -j "$threads" --out build/signoff/ci-coverage
 else
   echo "mutants not run: the bench did not pass" > "$out/mutants.log"
   result mutants 1
+  echo "coverage not run: the bench did not pass" > "$out/coverage.log"
+  result coverage 1
 fi
 
 wait "$flow"

@@ -94,7 +94,9 @@ check_placement
 
 # The hold buffers move many cells in legalization. Routing their nets
 # incrementally ran for over half an hour in run r08, so the design is routed
-# again from the start.
+# again from the start. With a quarter of each layer kept back that left an
+# overflow of 68, and the router proposed 11%, so 15% is kept back here.
+set_global_routing_layer_adjustment $signal_layers 0.15
 set overflow [route_globally $reports/route_congestion_timing.rpt]
 if {$overflow > 0} {
   write_db $build/6_grt_overflow.odb

@@ -100,7 +100,8 @@ Findings of the first review
      - serious
      - Decoders, trees and port buffers are SLVT, in a fence of at most
        40 x 40 um under the lookup pins, with a stage budget.
-     - run r05: lookup +4.8 ps placed, -9.9 ps at global route
+     - run r07, whole sign-off: the lookup path misses by 4.0 ps routed
+       (lookup_tag to lookup_epoch)
      - open
    * - DR-11
      - The free-tag bus has no room for store-queue positions, and pins
@@ -116,7 +117,8 @@ Findings of the first review
      - serious
      - Checkpoint macros sit beside rename, each bank column has a routing
        gap, and the specification gives the track budget.
-     - runs r04 and r05: no overflow at global route
+     - runs r04 to r07: no overflow at global route; r07 routes with no
+       violation and passes the sign-off routing and DRC checks
      - passes
    * - DR-13
      - The drop's 56% cannot hold if read as a routed figure.

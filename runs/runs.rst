@@ -109,6 +109,16 @@ give the cause and the fix of each run that decided something.
      - 0
      - 19,924 (with macros)
      - 63,088
+   * - r08
+     - a639a4b
+     - global route, repaired
+     - -55.3
+     - -743.5
+     - -7.1
+     - 0
+     - not run
+     - 19,839 (with macros)
+     - 61,472
 
 r01: first placement at 192 registers
 -------------------------------------
@@ -353,4 +363,55 @@ Worst endpoints of each mode and corner are in ``r07_paths.txt``, written by
 ``scripts/path_excerpt.py`` from the run's timing reports.
 
 .. image:: r07_route.png
+   :width: 600
+
+r08: the frozen RTL
+-------------------
+
+The RTL of commit a639a4b computes the store's head, pointer and occupancy
+for every outcome from registers, registers rename's counts beside its lanes,
+and sends the poison sets as predecoded halves. It gave 51,520 synthesized
+cells (r07: 54,336). The flow was that of commit 0e96312, with setup repair
+after the tree allowed SLVT and a 40 ps margin, and the scan enable buffered.
+
+=============================== ========== ============ =========
+Stage                           WNS (ps)   TNS (ps)     Hold (ps)
+=============================== ========== ============ =========
+placed                          -1.1       -1.3         not run
+scan stitched                   -4.9       -38.5        not run
+clock tree, before repair       -46.6      -9,319.4     -59.1
+clock tree, repaired            -7.1       -27.3        +7.7
+global route, setup repaired    +0.7       0.0          -60.8
+global route, hold repaired     -55.3      -743.5       -7.1
+=============================== ========== ============ =========
+
+The r06 path classes are gone: setup repair with global-route parasitics
+took the design from -139.6 ps (the checkpoint row write, a weak gate with 28
+loads) to +0.7 ps. Hold then read -60.8 ps at FF on 1,474 endpoints, where
+the tree stage had left +7.7 ps with estimated parasitics. The likely cause is
+the clock nets' global-route parasitics, which move the clock-gate branches
+apart. Three global routes followed:
+
+- incremental, after the hold repair: 58 minutes of maze routing, then
+  ``[ERROR GRT-0232] Routing congestion too high``;
+- whole, with a quarter of each layer kept back: overflow 68 (``GRT-0704 Try
+  reduce the layer adjustment from 25% to 11%``);
+- whole, with 15% kept back (commit 0a1908e, restarted from the repaired
+  database): overflow 0, setup -55.3 ps, hold -7.1 ps.
+
+The new worst path runs from ``miss_epoch[2]`` to ``u_drain.stale_drain``
+through seven hold buffers that the repairs at the tree and at global route
+placed on a path shared with a short one into the same register. Detailed routing with 15% kept back converged slowly, at 936
+violations after ten iterations and 68 minutes (r07: none after 49 minutes),
+and the run was stopped there, without extraction, GDS or sign-off. The
+picture is r08's placement.
+
+Cause and next step. Both the hold buffers on setup paths and r07's port
+skew come from the clock-gate branches, which the tree builder hangs below a
+leaf of the register tree and does not balance against it (r07: the drain's
+gated branch 72 ps after the mean). The next run balances the gated branches
+at the tree stage, repairs hold there with the clock nets' global-route
+parasitics, and keeps a quarter of each layer back again.
+
+.. image:: r08_place.png
    :width: 600

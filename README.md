@@ -20,15 +20,19 @@ whole sign-off in both modes (run r07, on the RTL of commit 92993dc). That run
 passed placement, routing, antennas, DRC, LVS, equivalence, gate-level
 simulation, crossings, power and IR drop, and missed setup at SS by 78.6 ps,
 hold at FF by 2.5 ps and the port-register skew by 10 ps. The RTL is frozen
-at commit a639a4b, which shortens r07's failing path classes. Run r08 takes
-that RTL to GDS. Every miss stands in `signoff/pending` with its figure and
-cause. The final RTL drop (store-queue index rewrite) is not started.
+at commit a639a4b, which shortens r07's failing path classes. Run r08 on that
+RTL reached +0.7 ps at SS after setup repair at global route, lost it to the
+hold repair (-55.3 ps), and was stopped in detailed routing, which converged
+slowly. The cause taken forward is the clock-gate branches, which the tree
+builder does not balance against the register tree. Every miss of r07 stands
+in `signoff/pending` with its figure and cause. The final RTL drop
+(store-queue index rewrite) is not started.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS, setup | 1.25 ns, WNS >= 0 | -78.6 ps routed and extracted | r07, sign-off |
+| core_clk at SS, setup | 1.25 ns, WNS >= 0 | -78.6 ps routed and extracted (r07); +0.7 ps after setup repair and -55.3 ps after hold repair at global route (r08) | r07 sign-off, r08 |
 | lookup path | 395 ps pin to pin | -4.0 ps routed (lookup_tag to lookup_epoch) | r07, sign-off |
 | hold at FF | >= 0 | -2.5 ps, 4 endpoints | r07, sign-off |
 | port-register skew | 5% of the period (62.5 ps) | 72.6 ps at SS | r07, sign-off |

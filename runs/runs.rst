@@ -407,10 +407,23 @@ and the run was stopped there, without extraction, GDS or sign-off. The
 picture is r08's placement.
 
 Cause and next step. Both the hold buffers on setup paths and r07's port
-skew come from the clock-gate branches, which the tree builder hangs below a
-leaf of the register tree and does not balance against it (r07: the drain's
-gated branch 72 ps after the mean). The next run balances the gated branches
-at the tree stage, repairs hold there with the clock nets' global-route
+skew come from the spread of the clock tree. After the tree (estimated
+parasitics, SS) the register arrivals of r08 spread over 107 ps around a mean
+of 364.7 ps:
+
+============== ======= ========== ========= =========
+Unit           Sinks   Mean (ps)  Min (ps)  Max (ps)
+============== ======= ========== ========= =========
+u_rename       2,144   357.5      302.9     391.5
+u_drain        952     379.9      335.6     404.8
+u_checkpoint   740     374.2      348.4     409.2
+u_poison       677     368.2      341.0     409.9
+u_bank0..3     4 x 302 349 to 364 320.4     406.4
+============== ======= ========== ========= =========
+
+The gated branches (r07: the drain's, 72 ps after the mean at SS) are among
+the late ones. The next run balances the tree and its gated branches at the
+tree stage, repairs hold there with the clock nets' global-route
 parasitics, and keeps a quarter of each layer back again.
 
 .. image:: r08_place.png

@@ -23,8 +23,8 @@ hold at FF by 2.5 ps and the port-register skew by 10 ps. The RTL is frozen
 at commit a639a4b, which shortens r07's failing path classes. Run r08 on that
 RTL reached +0.7 ps at SS after setup repair at global route, lost it to the
 hold repair (-55.3 ps), and was stopped in detailed routing, which converged
-slowly. The cause taken forward is the clock-gate branches, which the tree
-builder does not balance against the register tree. Every miss of r07 stands
+slowly. The cause taken forward is the clock tree, whose register arrivals
+spread over 107 ps at SS, with the clock-gate branches among the late ones. Every miss of r07 stands
 in `signoff/pending` with its figure and cause. The final RTL drop
 (store-queue index rewrite) is not started.
 

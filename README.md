@@ -19,14 +19,14 @@ macros, 160 physical registers) and has been taken to GDS and through the
 whole sign-off in both modes (run r07, on the RTL of commit 92993dc). That run
 passed placement, routing, antennas, DRC, LVS, equivalence, gate-level
 simulation, crossings, power and IR drop, and missed setup at SS by 78.6 ps,
-hold at FF by 2.5 ps and the port-register skew by 10 ps. The RTL is frozen
-at commit a639a4b, which shortens r07's failing path classes. Run r08 on that
-RTL reached +0.7 ps at SS after setup repair at global route, lost it to the
-hold repair (-55.3 ps), and was stopped in detailed routing, which converged
+hold at FF by 2.5 ps and the port-register skew by 10 ps. The RTL is frozen at
+commit a639a4b, which shortens r07's failing path classes. Run r08 on that RTL
+reached +0.7 ps at SS after setup repair at global route, lost it to the hold
+repair (-55.3 ps), and was stopped in detailed routing, which converged
 slowly. The cause taken forward is the clock tree, whose register arrivals
-spread over 107 ps at SS, with the clock-gate branches among the late ones. Every miss of r07 stands
-in `signoff/pending` with its figure and cause. The final RTL drop
-(store-queue index rewrite) is not started.
+spread over 107 ps at SS, with the clock-gate branches among the late ones.
+Every miss of r07 stands in `signoff/pending` with its figure and cause. The
+final RTL drop (store-queue index rewrite) is not started.
 
 ## Targets
 

@@ -29,7 +29,7 @@ $(STAMPS)/scan: FORCE
 	$(call digest,flow/settings.tcl flow/scan.tcl $(CONSTRAINTS),$(SDC))
 
 $(STAMPS)/cts: FORCE
-	$(call digest,flow/settings.tcl flow/corners.tcl flow/cts.tcl $(CONSTRAINTS),$(SDC))
+	$(call digest,flow/settings.tcl flow/corners.tcl flow/balance.tcl flow/cts.tcl $(CONSTRAINTS),$(SDC))
 
 $(STAMPS)/groute: FORCE
 	$(call digest,flow/settings.tcl flow/corners.tcl flow/groute.tcl $(CONSTRAINTS),$(SDC))

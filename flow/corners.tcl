@@ -52,11 +52,12 @@ proc corner_figures {} {
   return $lines
 }
 
-# Spread of the clock arrival over the registers and macros of one clock at
-# one corner, in ps. Clock gates are not counted.
+# Spread of the clock arrival over the registers of one clock at one corner,
+# in ps. Clock gates and macros are not counted: macros are clocked early on
+# purpose (flow/balance.tcl).
 proc latency_spread {clock corner} {
   set times {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
     lappend times [dict get $corners $corner]
   }
   set times [lsort -real $times]

@@ -124,26 +124,60 @@ estimate_parasitics -placement
 # port budgets follow the tree
 read_built_sdc
 estimate_parasitics -placement
+set placed_figures [corner_figures]
+set placed_spread [latency_spread core_clk SS]
+
+# balance on global-route parasitics
+source [file dirname [info script]]/balance.tcl
+set delay_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set macro_lead 25
+set gate_late 20
+set gate_early 35
+set gate_rounds 2
+set leaf_early 40
+global_route -congestion_iterations 20 -allow_congestion
+estimate_parasitics -global_routing
+read_built_sdc
+estimate_parasitics -global_routing
+set routed_spread [latency_spread core_clk SS]
+set balance_lines {}
+for {set round 1} {$round <= 4} {incr round} {
+  global_route -start_incremental
+  lassign [balance_round core_clk $round] register_mean moves
+  lappend balance_lines "$round register_mean_ss_ps $register_mean moves [llength $moves]" {*}$moves
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {[llength $moves] == 0 && $round > $gate_rounds} {
+    break
+  }
+}
+# Repair after an incremental route stops with EST-0104 (inconsistent
+# parasitics state), so the balanced tree is routed again from the start.
+global_route -congestion_iterations 20 -allow_congestion
+estimate_parasitics -global_routing
+read_built_sdc
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes SS -group_path_count 20 -sort_by_slack \
+  -format full_clock_expanded -digits 1 > $reports/cts_pre_repair_setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 20 -sort_by_slack \
+  -format full_clock_expanded -digits 1 > $reports/cts_pre_repair_hold.txt
+set balance_report [open $reports/cts_balance.txt w]
+puts $balance_report [join $balance_lines "\n"]
+close $balance_report
 
 # timing before repair
 set before [corner_figures]
 
-# Setup is repaired at SS and hold at FF. The hold margin covers the gap
-# between estimated and extracted parasitics.
+# No repair here: repair on global-route parasitics stopped with EST-0104
+# (inconsistent parasitics state) in this session, after the incremental
+# routes above, and repair on placement estimates repaired hold misses that
+# global-route parasitics moved (run r08: 4,051 hold buffers here, then 1,474
+# new hold misses at global route). The groute stage repairs setup and hold
+# once, on its own routes.
 set cells_before [llength [$block getInsts]]
-# Setup repair may use SLVT. The specification caps its share at 28% of
-# cells, which check_vt holds the final netlist to. Global-route parasitics
-# cost the worst paths about 75 ps (runs r06 and r07), and repair is far
-# slower there, so setup is repaired here with a margin.
-unset_dont_use *_ASAP7_75t_SL
-repair_timing -setup -setup_margin 40 -repair_tns 100
-set_dont_use $dont_use_cells
-repair_timing -hold -hold_margin 10
-set cells_after [llength [$block getInsts]]
-adopt_fence_cells
-detailed_placement
+set cells_after $cells_before
 check_placement
-estimate_parasitics -placement
 global_connect
 
 # reports
@@ -165,6 +199,10 @@ set figures [list \
   register_spread_ring_ss_ps [latency_spread ring_clk SS] \
   insertion_ring_ss_ps [format %.1f [mean_clock_arrival ring_clk SS]] \
   repair_cells_added [expr {$cells_after - $cells_before}]]
+lappend figures register_spread_core_placed_ss_ps $placed_spread register_spread_core_routed_ss_ps $routed_spread
+foreach line $placed_figures {
+  lappend figures "placed_[lindex $line 0]" [lindex $line 1]
+}
 foreach line $before {
   lappend figures "pre_repair_[lindex $line 0]" [lindex $line 1]
 }

@@ -92,12 +92,20 @@ adopt_fence_cells
 detailed_placement
 check_placement
 
-# The hold buffers move many cells in legalization. Routing their nets
-# incrementally ran for over half an hour in run r08, so the design is routed
-# again from the start. With a quarter of each layer kept back that left an
-# overflow of 68, and the router proposed 11%, so 15% is kept back here.
-set_global_routing_layer_adjustment $signal_layers 0.15
-set overflow [route_globally $reports/route_congestion_timing.rpt]
+# Repair moves cells in legalization. Routing their nets incrementally ran
+# for over half an hour in run r08, after 4,051 hold buffers at the tree
+# stage, so the design is routed again from the start, with a quarter of each
+# layer kept back. Where that overflows, less is kept back, in steps, and the
+# figure used is reported: run r08 overflowed by 68 at a quarter and routed at
+# 15%, where detailed routing then converged slowly.
+set overflow -1
+foreach adjustment [list $layer_adjustment 0.2 0.15] {
+  set_global_routing_layer_adjustment $signal_layers $adjustment
+  set overflow [route_globally $reports/route_congestion_timing.rpt]
+  if {$overflow == 0} {
+    break
+  }
+}
 if {$overflow > 0} {
   write_db $build/6_grt_overflow.odb
   utl::error FLW 93 "global route after repair overflows by $overflow"
@@ -106,7 +114,7 @@ estimate_parasitics -global_routing
 
 report_checks -path_delay min -scenes FF -group_path_count 20 -sort_by_slack \
   -format full_clock_expanded -digits 1 > $reports/groute_hold_ff.txt
-set figures [list overflow $overflow]
+set figures [list overflow $overflow layer_adjustment $adjustment]
 foreach {prefix lines} [list before_repair_ $global_figures after_design_repair_ $design_figures] {
   foreach line $lines {
     lappend figures $prefix[lindex $line 0] [lindex $line 1]

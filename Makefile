@@ -142,10 +142,11 @@ reset-x:
 SIGNOFF_JOBS ?= 8
 
 # whole sign-off: every stage to GDS and the hand-off views, then the command
-# and the own checks, each run even when an earlier one fails
+# and the own checks, each run even when an earlier one fails. The command's
+# figures are added to runs/signoff.csv.
 signoff: $(BUILD)/7_final.gds views
 	status=0; \
-	signoff run signoff/slb.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/slb.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(PYTHON_EXE) scripts/check_vt.py $(BUILD)/7_final.v || status=1; \

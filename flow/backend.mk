@@ -15,12 +15,13 @@ CORNER_LIB_NAMES := $(foreach corner,FF TT,$(foreach vt,LVT RVT SLVT, \
 	asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 CORNER_LIBS := $(addprefix $(LIB_DIR)/,$(CORNER_LIB_NAMES))
 
-.PHONY: scan cts groute route final views gds
+.PHONY: scan cts groute route eco final views gds
 
 scan: $(BUILD)/3b_scan.odb
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_grt.odb
 route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco.odb
 final: $(BUILD)/7_final.odb
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/slb_$(corner).lib) $(VIEWS)/slb_shift.sdc
 gds: $(BUILD)/7_final.gds
@@ -36,6 +37,12 @@ $(STAMPS)/groute: FORCE
 
 $(STAMPS)/route: FORCE
 	$(call digest,flow/settings.tcl flow/corners.tcl flow/route.tcl $(CONSTRAINTS),$(SDC) $(ROUTE_THREADS))
+
+$(STAMPS)/extract: FORCE
+	$(call digest,flow/settings.tcl flow/extract.tcl,)
+
+$(STAMPS)/eco: FORCE
+	$(call digest,flow/settings.tcl flow/corners.tcl flow/eco.tcl $(CONSTRAINTS),$(SDC) $(ROUTE_THREADS))
 
 $(STAMPS)/final: FORCE
 	$(call digest,flow/settings.tcl flow/corners.tcl flow/final.tcl $(CONSTRAINTS),$(SDC))
@@ -59,7 +66,16 @@ $(BUILD)/6_grt.odb: $(BUILD)/5_cts.odb $(STAMPS)/groute
 $(BUILD)/6_route.odb: $(BUILD)/6_grt.odb $(STAMPS)/route
 	$(call run_stage,route,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/route.tcl)
 
-$(BUILD)/7_final.odb: $(BUILD)/6_route.odb $(STAMPS)/final
+# The ECO stage repairs the last setup and hold misses on the extracted
+# routed database, by sizing, Vt swaps and hold buffers, and routes the
+# touched nets again. With no miss it passes the database through.
+$(BUILD)/6_route.spef: $(BUILD)/6_route.odb $(STAMPS)/extract
+	$(call run_stage,extract,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/extract.tcl)
+
+$(BUILD)/6_eco.odb: $(BUILD)/6_route.spef $(STAMPS)/eco
+	$(call run_stage,eco,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl)
+
+$(BUILD)/7_final.odb: $(BUILD)/6_eco.odb $(STAMPS)/final
 	$(call run_stage,final,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/final.tcl)
 
 $(BUILD)/7_final.def $(BUILD)/7_final.v $(BUILD)/7_final.spef $(VIEWS)/slb_func_model.sdc: $(BUILD)/7_final.odb ;

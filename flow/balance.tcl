@@ -5,7 +5,8 @@
 # 95 ps at SS, and the subtrees behind the drain's and rename's clock gates by
 # about 60 ps against 29 ps on average, which left 1,474 hold misses after the
 # tree's own hold repair. Each round here measures the arrivals on
-# global-route parasitics and moves whole branches:
+# global-route parasitics and moves whole branches (reparent_far_sinks below
+# first moves sinks that the tree builder left far from their driver):
 # - a clock gate whose registers arrive late against the mean of all
 #   registers is hung one level higher on the tree; one that is early gets a
 #   clock buffer in front of it;
@@ -178,4 +179,108 @@ proc balance_round {clock round} {
     }
   }
   return [list [format %.1f $register_mean] $moves]
+}
+
+# Sinks that the tree builder left far from their driver. On run r09's tree
+# a level-4 branch of the register tree at x = 185 um drove two leaf buffers
+# at x = 107 um, and single registers sat on such branches 60 um away; their
+# registers were clocked up to 90 ps after the mean on global-route
+# parasitics. A leaf buffer more than far_sink um from its driver moves to
+# the nearest driver of the same level of the same tree, named
+# clkbuf_LEVEL_*_TREE by the tree builder; a register, to the nearest leaf of
+# its tree. A net takes at most two such sinks.
+proc tree_level {name} {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} $name -> tree]} {
+    return [list leaf $tree]
+  }
+  if {[regexp {^clkbuf_(\d+)_\d+(?:_\d+|__f)_(.+)$} $name -> level tree]} {
+    return [list $level $tree]
+  }
+  return {}
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc reparent_far_sinks {far_sink} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$far_sink * $dbu}]
+  # drivers by level and tree
+  set drivers [dict create]
+  foreach inst [$block getInsts] {
+    set key [tree_level [$inst getName]]
+    if {$key eq ""} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend drivers $key [list [$output getNet] [$inst getLocation]]
+  }
+  set taken [dict create]
+  set moves {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set key [tree_level $name]
+    if {$key ne ""} {
+      set pin [$inst findITerm A]
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      set pin [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_key [tree_level [[$driver getInst] getName]]
+    if {$driver_key eq ""} {
+      continue
+    }
+    set place [$inst getLocation]
+    set distance [manhattan $place [[$driver getInst] getLocation]]
+    if {$distance <= $limit} {
+      continue
+    }
+    # a register moves to a leaf of its tree; a buffer to its driver's level
+    if {$key eq ""} {
+      set wanted [list leaf [lindex $driver_key 1]]
+      if {[lindex $driver_key 0] eq "leaf"} {
+        continue
+      }
+    } else {
+      set wanted $driver_key
+    }
+    if {![dict exists $drivers $wanted]} {
+      continue
+    }
+    set best ""
+    set best_distance [expr {$distance / 2}]
+    foreach candidate [dict get $drivers $wanted] {
+      lassign $candidate other_net other_place
+      if {[$other_net getName] eq [$net getName] || ([dict exists $taken [$other_net getName]] && [dict get $taken [$other_net getName]] >= 2)} {
+        continue
+      }
+      set d [manhattan $place $other_place]
+      if {$d < $best_distance} {
+        set best $other_net
+        set best_distance $d
+      }
+    }
+    if {$best ne ""} {
+      $pin disconnect
+      $pin connect $best
+      dict incr taken [$best getName]
+      lappend moves "$name [format %.1f [expr {$distance / double($dbu)}]] -> [format %.1f [expr {$best_distance / double($dbu)}]] um [$best getName]"
+    }
+  }
+  return $moves
 }

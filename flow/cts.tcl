@@ -129,6 +129,7 @@ set placed_spread [latency_spread core_clk SS]
 
 # balance on global-route parasitics
 source [file dirname [info script]]/balance.tcl
+set reparented [reparent_far_sinks 40]
 set delay_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 set macro_lead 25
 set gate_late 20
@@ -140,7 +141,7 @@ estimate_parasitics -global_routing
 read_built_sdc
 estimate_parasitics -global_routing
 set routed_spread [latency_spread core_clk SS]
-set balance_lines {}
+set balance_lines [list "0 far sinks moved [llength $reparented]" {*}[lmap line $reparented {string cat "0 " $line}]]
 for {set round 1} {$round <= 4} {incr round} {
   global_route -start_incremental
   lassign [balance_round core_clk $round] register_mean moves

@@ -3,7 +3,7 @@ source [file dirname [info script]]/corners.tcl
 
 set_thread_count $threads
 read_corner_views {SS FF}
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 set_parasitics
 set db [ord::get_db]
 set views $build/views

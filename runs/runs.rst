@@ -119,6 +119,16 @@ give the cause and the fix of each run that decided something.
      - not run
      - 19,839 (with macros)
      - 61,472
+   * - r09
+     - 359fcce
+     - GDS, whole sign-off
+     - -88.7
+     - -12,770
+     - -70.3
+     - 0
+     - 0
+     - 19,303 (with macros)
+     - 56,745
 
 r01: first placement at 192 registers
 -------------------------------------
@@ -428,3 +438,123 @@ parasitics, and keeps a quarter of each layer back again.
 
 .. image:: r08_place.png
    :width: 600
+
+r09: the tree balanced on global-route parasitics
+--------------------------------------------------
+
+The RTL of r08 (commit a639a4b) with the flow of commit 359fcce, built by
+``make signoff`` in a clean checkout of that commit, on eight threads. The
+tree stage routes the design globally once the tree is built and balances it
+on those parasitics (``flow/balance.tcl``): a late clock gate is hung one
+level higher, an early gate or leaf gets a clock buffer in front, and each
+macro is hung higher until it is clocked 25 ps ahead of the registers' mean
+at SS. The tree stage no longer repairs; the groute stage repairs setup and
+hold once, on its own routes, and routes again with a quarter of each layer
+kept back.
+
+=============================== ========== ============ =========
+Stage                           WNS (ps)   TNS (ps)     Hold (ps)
+=============================== ========== ============ =========
+clock tree, estimated           -46.6      -9,319.4     -59.1
+clock tree, global-route        -173.5     -38,465.9    -91.2
+global route, setup repaired    +0.0       0.0          not read
+global route, hold repaired     -69.7      -6,119.7     -79.0
+routed and extracted (flow)     -87.8      -12,445.0    -70.3
+sign-off                        -88.7      -12,770      -70.3
+=============================== ========== ============ =========
+
+The balance moved 13 macros (up to three levels), hung the drain's clock
+gate one level higher and delayed bank 2's head gate and three early leaves.
+The register spread on global-route parasitics went from 138.9 to 107.0 ps
+at SS. Before repair, hold failed on 1,438 endpoints at FF: 700 data inputs,
+605 scan inputs and 133 macro inputs (r08 hung its macros 24 to 119 ps after
+the registers' mean, and most of its 4,051 hold buffers went there). The
+hold repair stopped after 454 buffers:
+
+::
+
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [INFO RSZ-0032] Inserted 454 hold buffers.
+
+The whole route after repair had no overflow with a quarter of each layer
+kept back (r08 needed 15%), and detailed routing ended with no violation and
+no antenna violation after 44 minutes on eight threads (r08: 936 violations
+after 68 minutes at 15%). The whole sign-off (``make signoff``, both modes,
+SS, TT and FF) ended SIGNOFF FAIL. It passed placement, routing, DRC (no
+marker beyond the stock cells' 46,205), LVS, equivalence, gate-level
+simulation, crossings, macros, grid, power (70.0 mW, 56.9 mW of it in the
+macros) and IR drop (1.50%, 10.5 mV); the scan flush passed on all 17 chains.
+It failed on:
+
+- setup at SS, -88.7 ps on 390 endpoints, the worst from ``allocate_tag[13]``
+  into the poison array's epochs (the west pins' 200 um);
+- hold at FF, -70.3 ps on 699 endpoints, and at SS (-49.5 ps) and TT
+  (-64.8 ps), the worst from bank 0's read tag into the drain's release tags,
+  whose leaf hangs 49 um from its driver;
+- port skew, 88.3 ps at SS on 8 of 2,797 port registers (the same leaf);
+- clock slew at TT, 191 ps on 5 pins of a register hung 63 um from its
+  level-4 driver;
+- data slew in both modes, 2,580 pins over 320 ps at SS, the worst 597 ps in
+  rename and the store, on nets that legalization stretched after the hold
+  buffers; no slew repair runs after the last global route;
+- the pending rows for the lookup output and the capacitance, which no longer
+  fail (the lookup output path met, +157 ps at FF);
+- ``runs/signoff.csv``, which this run did not record.
+
+The register spread after extraction was 135.1 ps at SS, against 107.0 ps on
+the tree stage's global routes. ``r09_paths.txt`` gives the worst endpoints
+of each mode and corner (``scripts/path_excerpt.py``).
+
+The ECO stage of commit 2755047, run on r09's routed database in a scratch
+folder, took the flow's extracted setup from -87.8 to +1.5 ps and hold from
+-70.3 to -58.8 ps (TNS -4.7 to -0.96 ns) by threshold-voltage swaps alone:
+1,930 cells to SLVT and 2,754 to RVT, with no wire changed. A first ECO that
+re-routed its repairs stopped on r07's database with ``[ERROR DRT-1231] Pin
+u_rename.reinsert_operand\[90\]$_DFF_P_/SI does not have access point``, a
+cell beside a new hold buffer, and routing again after removing that cell's
+wires started over from 40,969 violations.
+
+Causes read from the hold paths and the tree:
+
+- scan links from a gated branch into the free tree: the worst, -107 ps at
+  FF, ran from the drain's payload (gated, clocked early) into its release
+  tags (free tree, late);
+- leaf buffers and registers hung 45 to 80 um from their driver. A level-4
+  branch at x = 185 um drove two leaves at x = 107 um (23 ps of wire at FF on
+  estimated parasitics, and 90 ps on global-route ones).
+
+Both are fixed in the flow of commit 05cb13b (run r10): the scan links run
+through the flip-flops of one clock gate before the next, and far sinks move
+to the nearest driver of their level. On r09's tree the second alone took
+the register spread from 131 to 90 ps at SS and hold from -110.6 to
+-73.2 ps at FF, on global-route parasitics.
+
+.. image:: r09_route.png
+   :width: 600
+
+r10: scan runs by clock gate, far clock sinks moved, ECO by Vt swaps
+--------------------------------------------------------------------
+
+The RTL of r08 with the flow of commit 2755047, built by ``make signoff`` in a
+clean checkout on six threads, from r09's placed database (the stages up to
+placement have the same inputs, which the build's content digests match).
+Against r09 it strings each strip's scan flip-flops as runs by clock gate,
+moves eleven clock sinks that the tree builder hung 46 to 79 um from their
+driver to a driver of the same level 8 to 29 um away, and adds the ECO
+stage.
+
+=============================== ========== ============ =========
+Stage                           WNS (ps)   TNS (ps)     Hold (ps)
+=============================== ========== ============ =========
+clock tree, estimated           -46.6      -9,334.3     -59.1
+clock tree, global-route        -185.8     -30,701.5    -74.4
+global route, setup repaired    +2.1       0.0          not read
+global route, hold repaired     -25.6      -445.0       -34.6
+=============================== ========== ============ =========
+
+The register spread on the tree stage's global routes fell from 107.0 ps
+(r09) to 95.0 ps at SS and from 85.0 to 78.6 ps at FF, and hold TNS before
+repair from -23.1 to -15.1 ns. The hold repair at global route found 1,891
+endpoints (r09: 2,536), inserted 890 buffers and stopped at -20.6 ps (r09:
+-58.7 ps after 454). The route after repair had no overflow with a quarter of
+each layer kept back.

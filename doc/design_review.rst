@@ -100,9 +100,9 @@ Findings of the first review
      - serious
      - Decoders, trees and port buffers are SLVT, in a fence of at most
        40 x 40 um under the lookup pins, with a stage budget.
-     - run r07, whole sign-off: the lookup path misses by 4.0 ps routed
-       (lookup_tag to lookup_epoch)
-     - open
+     - run r10, whole sign-off: the lookup path meets, +5.9 ps at SS routed
+       and extracted (lookup_tag to lookup_epoch; r07 missed by 4.0 ps)
+     - passes
    * - DR-11
      - The free-tag bus has no room for store-queue positions, and pins
        freeze at the base.
@@ -117,8 +117,9 @@ Findings of the first review
      - serious
      - Checkpoint macros sit beside rename, each bank column has a routing
        gap, and the specification gives the track budget.
-     - runs r04 to r07: no overflow at global route; r07 routes with no
-       violation and passes the sign-off routing and DRC checks
+     - runs r04 to r10: no overflow at global route; r07, r09 and r10 route
+       with no violation and pass the sign-off routing and DRC checks (r10
+       with a quarter of each layer kept back at global route)
      - passes
    * - DR-13
      - The drop's 56% cannot hold if read as a routed figure.

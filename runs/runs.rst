@@ -129,6 +129,16 @@ give the cause and the fix of each run that decided something.
      - 0
      - 19,303 (with macros)
      - 56,745
+   * - r10
+     - 2755047
+     - GDS, whole sign-off
+     - +2.5
+     - 0.0
+     - -32.0
+     - 0
+     - 0
+     - 19,239 (with macros)
+     - 55,794
 
 r01: first placement at 192 registers
 -------------------------------------
@@ -550,6 +560,9 @@ clock tree, estimated           -46.6      -9,334.3     -59.1
 clock tree, global-route        -185.8     -30,701.5    -74.4
 global route, setup repaired    +2.1       0.0          not read
 global route, hold repaired     -25.6      -445.0       -34.6
+routed and extracted (flow)     -77.0      -2,710.4     -47.2
+ECO, Vt swaps (flow)            +1.6       0.0          -32.0
+sign-off                        +2.5       0.0          -32.0
 =============================== ========== ============ =========
 
 The register spread on the tree stage's global routes fell from 107.0 ps
@@ -558,3 +571,49 @@ repair from -23.1 to -15.1 ns. The hold repair at global route found 1,891
 endpoints (r09: 2,536), inserted 890 buffers and stopped at -20.6 ps (r09:
 -58.7 ps after 454). The route after repair had no overflow with a quarter of
 each layer kept back.
+
+Detailed routing ended with no violation and no antenna violation after 52
+minutes on six threads. The ECO stage then swapped 937 cells to SLVT and 678
+to RVT on the extracted routed database, in 104 seconds, with no wire
+changed. Its own session read setup at -1,037 ps after the RVT swaps; the
+final stage, reading the same database afresh, reads +1.6 ps, and sign-off
++2.5 ps. The cause of the in-session figure is not found; the RVT view at FF
+lacks some arcs that the SS view has (``STA-1111`` on XOR, XNOR and half-adder
+cells), which is one suspect. The ECO's last setup pass acted on that figure
+and may have swapped cells to SLVT that did not need it.
+
+The whole sign-off (``make signoff``, both modes, SS, TT and FF) met setup at
+every corner (+2.5 ps at SS, +107.2 ps at TT, +158.5 ps at FF) and the lookup
+path (+5.9 ps at SS), and passed placement, routing, DRC (no marker beyond
+the stock cells' 46,381), LVS, equivalence, gate-level simulation, crossings,
+macros, grid, power (70.0 mW, 56.9 mW of it in the macros) and IR drop
+(1.50%, 10.5 mV); the scan flush passed on all 17 chains, the reset
+simulation passed and SLVT is 3.84% of 55,794 cells. It failed on:
+
+- hold: -32.0 ps at FF on 16 endpoints (0.19 ns in all), -18.9 ps at TT on 6,
+  -8.1 ps at SS on 3, in both modes; the worst is the scan link
+  ``u_drain.release_tag[0]`` to ``u_drain.release_tag[2]/SI``, into a leaf
+  hung 49 um from its driver, with no cell for a Vt swap to slow;
+- port skew: 83.1 ps at SS on 15 of 2,794 port registers, the drain's release
+  tags on the same leaf;
+- clock slew at TT: 84.9 ps on 2 pins, a register hung on a level-2 net of
+  rename's stage-gate tree 45 um from its driver;
+- data slew: 2,062 pins over 320 ps at SS, the worst 534 ps in rename; no
+  slew repair runs after the hold repair and the last global route;
+- the pending rows of r07 for setup, the lookup output, the capacitance and
+  the record, which no longer fail.
+
+The rows were brought to r10's figures (commit b9d10fc) and ``make signoff``
+ran again in a clean checkout of that commit: every stage's inputs matched,
+so no stage was rebuilt, and the sign-off ran on r10's database and ended::
+
+  SIGNOFF OPEN slb (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Worst endpoints are in ``r10_paths.txt``.
+
+Next: hang the two drain leaves and the rename register from a nearer driver
+or give them their own branch, repair slew after the last global route, and
+repair the remaining hold links with delay cells on the routed database.
+
+.. image:: r10_route.png
+   :width: 600

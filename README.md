@@ -8,51 +8,53 @@ a cycle and sent back to rename. A 160-entry poison array answers eight
 same-cycle lookups from the issue queue combinationally. The block is built in
 ASAP7 with 15 fakeram macros for 800 MHz at SS (0.63 V, 100 C).
 
-<img src="runs/r07_route.png" width="480" alt="routed layout of slb, run r07">
+<img src="runs/r10_route.png" width="480" alt="routed layout of slb, run r10">
 
-Routed layout of run r07: rename (blue) and two checkpoint rows on the west, the four bank columns of three macros each, the drain logic (green) between them, and the poison array (red) in its fence in the north-east corner beside the third checkpoint row.
+Routed layout of run r10: rename (blue) and two checkpoint rows on the west, the four bank columns of three macros each, the drain logic (green) between them, and the poison array (red) in its fence in the north-east corner beside the third checkpoint row.
 
 ## Status
 
 The design is **not signed off**. The base revision is at full size (15
-macros, 160 physical registers) and has been taken to GDS and through the
-whole sign-off in both modes (run r07, on the RTL of commit 92993dc). That run
-passed placement, routing, antennas, DRC, LVS, equivalence, gate-level
-simulation, crossings, power and IR drop, and missed setup at SS by 78.6 ps,
-hold at FF by 2.5 ps and the port-register skew by 10 ps. The RTL is frozen at
-commit a639a4b, which shortens r07's failing path classes. Run r08 on that RTL
-reached +0.7 ps at SS after setup repair at global route, lost it to the hold
-repair (-55.3 ps), and was stopped in detailed routing, which converged
-slowly. The cause taken forward is the clock tree, whose register arrivals
-spread over 107 ps at SS, with the clock-gate branches among the late ones.
-Every miss of r07 stands in `signoff/pending` with its figure and cause. The
-final RTL drop (store-queue index rewrite) is not started.
+macros, 160 physical registers), and its frozen RTL (commit a639a4b) has been
+built by `make signoff` in a clean checkout to GDS and the hand-off views and
+through the whole sign-off in both modes (run r10, flow of commit 2755047).
+That run met setup at SS, TT and FF in both modes (+2.5 ps at SS, after the
+ECO stage's threshold-voltage swaps) and the lookup path (+5.9 ps), and passed
+placement, routing, DRC, LVS, equivalence, gate-level simulation, crossings,
+power and IR drop, the scan flush and the reset simulation. It missed hold
+(-32.0 ps at FF on 16 endpoints, -8.1 ps at SS), the port-register skew
+(83.1 ps against 62.5 ps), the clock slew at TT on 2 pins and the data slew
+limit on 2,062 pins at SS; each stands in `signoff/pending` with its figure
+and cause, so the run ends SIGNOFF OPEN. The causes are in the clock tree
+(leaves hung far from their driver) and in the missing slew repair after the
+last global route. The final RTL drop (store-queue index rewrite) is not
+started.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS, setup | 1.25 ns, WNS >= 0 | -78.6 ps routed and extracted (r07); +0.7 ps after setup repair and -55.3 ps after hold repair at global route (r08) | r07 sign-off, r08 |
-| lookup path | 395 ps pin to pin | -4.0 ps routed (lookup_tag to lookup_epoch) | r07, sign-off |
-| hold at FF | >= 0 | -2.5 ps, 4 endpoints | r07, sign-off |
-| port-register skew | 5% of the period (62.5 ps) | 72.6 ps at SS | r07, sign-off |
+| core_clk at SS, setup | 1.25 ns, WNS >= 0 | +2.5 ps routed and extracted | r10, sign-off |
+| lookup path | 395 ps pin to pin | +5.9 ps at SS (lookup_tag to lookup_epoch) | r10, sign-off |
+| hold | >= 0 at every corner | -32.0 ps at FF (16 endpoints), -18.9 ps at TT, -8.1 ps at SS | r10, sign-off |
+| port-register skew | 5% of the period (62.5 ps) | 83.1 ps at SS | r10, sign-off |
 | fill of 1,024 entries | 256 cycles | 256 cycles | bench `test=workload` |
 | empty of 1,024 entries | 256 cycles | 256 cycles | bench `test=workload` |
 | miss return to first reinsertion | 6 cycles | 5 cycles | bench `test=workload` |
-| cells | about 47,000 | 46,605 logic cells, 54,336 synthesized, 63,088 placed | r07, sign-off |
-| macros | 15 fakeram | 15 | r07 |
-| outline | 1.6:1 | 240.6 x 150.4 um (1.60), 36,187 um2 | r07, sign-off |
-| starting utilization | 51% | 51.0% | r07, floorplan |
-| final utilization | | 56.4% | r07, sign-off |
-| signal layers | M1 to M7 | M2 to M7 | r07, sign-off |
-| SLVT share | at most 28% of cells | 2.3% after repair | r07 |
-| global route overflow | 0 | 0 | r07 |
-| detailed route, DRC, LVS, antennas | clean | clean | r07, sign-off |
-| static IR drop | within 3% a rail | 1.52% (10.6 mV) | r07, sign-off |
-| power on the workload | | 70.7 mW, 56.9 mW of it in the macros | r07, sign-off |
-| coverage | 90% of lines and branches | 99.5% and 98.5% | sign-off's coverage check at a639a4b |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 16 of 20 | sign-off's mutant check at a639a4b |
-| sign-off | SIGNOFF PASS | FAIL in r07 on timing, clocks, electrical and structure | r07 |
+| cells | about 47,000 | 44,538 logic cells, 51,505 synthesized, 55,794 placed | r10, sign-off |
+| macros | 15 fakeram | 15 | r10 |
+| outline | 1.6:1 | 239.8 x 149.9 um (1.60), 35,928 um2 | r10, sign-off |
+| starting utilization | 51% | 51.0% | r10, floorplan |
+| final utilization | | 55.4% | r10, sign-off |
+| signal layers | M1 to M7 | M2 to M7 | r10, sign-off |
+| SLVT share | at most 28% of cells | 3.84% (2,144 of 55,794) | r10, `check_vt` on the final netlist |
+| global route overflow | 0 | 0, with a quarter of each layer kept back | r10 |
+| detailed route, DRC, LVS, antennas | clean | 0 router violations, 0 antenna violations (router's check; the kit has no antenna rules for sign-off), DRC clean beyond the stock cells' 46,381 markers, LVS passes | r10, sign-off |
+| static IR drop | within 3% a rail | 1.50% (10.5 mV) | r10, sign-off |
+| power on the workload | | 70.0 mW, 56.9 mW of it in the macros | r10, sign-off |
+| coverage | 90% of lines and branches | 99.5% and 98.5% | r10, sign-off |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 16 of 20 | r10, sign-off |
+| sign-off | SIGNOFF PASS | OPEN in r10: hold, port skew, clock slew and data slew pending | r10 |
 
 RTL freeze is declared at commit a639a4b. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -90,7 +92,7 @@ the project's sign-off. `make model` also needs Rumur (Debian package
 |---|---|
 | `make ci` | the test command: sign-off's function checks, the flow through placement, sign-off's early run and the own checks |
 | `make synth`, `make floorplan`, `make place`, `make grt` | the flow to placement, and a trial global route of the placed design |
-| `make scan`, `make cts`, `make groute`, `make route`, `make final`, `make gds`, `make views` | the stages after placement, each saving a database under `build/slb/` |
+| `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the stages after placement, each saving a database under `build/slb/`; `make eco` extracts the routed database and swaps threshold voltages on its failing paths |
 | `make signoff` | every stage from a clean checkout, the whole sign-off and the own checks |
 | `make model` | the protocol models (outside CI) |
 | `signoff run signoff/slb.toml -D build=build/slb` | the whole sign-off of a built database |
@@ -111,5 +113,6 @@ figure and cause. The project's own checks are:
 Each is seen to fail on a bad input from `tests/cases/` (a damaged
 floorplan, an SLVT-heavy netlist, the RTL with one reset taken out, a
 netlist with two chain links broken). `make signoff` rebuilds every stage to
-the GDS and the hand-off views, then runs the sign-off command, the scan flush
-and the reset simulation, and `check_vt` on the final netlist.
+the GDS and the hand-off views, then runs the sign-off command (which adds its
+figures to `runs/signoff.csv`), the scan flush and the reset simulation, and
+`check_vt` on the final netlist.

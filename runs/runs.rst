@@ -611,9 +611,17 @@ so no stage was rebuilt, and the sign-off ran on r10's database and ended::
 
 Worst endpoints are in ``r10_paths.txt``.
 
+A trial on r10's global-route database (scratch, not part of the flow) read
+277 slew violations on global-route parasitics where sign-off reads 2,062 at
+SS after extraction; ``repair_design`` there left 18 with 146 buffers and an
+incremental route, and changed setup and hold by less than 1 ps. The
+global-route estimate therefore hides most of the slew misses, and a repair
+there needs a slew margin.
+
 Next: hang the two drain leaves and the rename register from a nearer driver
-or give them their own branch, repair slew after the last global route, and
-repair the remaining hold links with delay cells on the routed database.
+or give them their own branch, repair slew with a margin after the last
+global route, and repair the remaining hold links with delay cells on the
+routed database.
 
 .. image:: r10_route.png
    :width: 600

@@ -347,10 +347,14 @@ Clocks
 ------
 
 ``core_clk`` enters at the centre of the south edge. The tree is built for the
-registers first, and the macros' clock pins are hung on it afterwards, so that
-the macros are not clocked early on a tree of their own. Registers on port
-paths are balanced to the mean clock arrival. ``ring_clk`` has its own small
-tree for the ring node. Flip-flops and clock buffers are LVT.
+registers first, and the macros' clock pins are hung on it afterwards, each
+with a buffer of its own. The macros are clocked 25 ps ahead of the
+registers' mean arrival at SS, so that most of the 50 ps of hold that each
+macro input needs comes from the clock rather than from hold buffers; the
+macro inputs' setup pays for it. Registers on port paths are balanced to the
+mean clock arrival, within 5% of the period. ``ring_clk`` has its own small
+tree for the ring node. Clock buffers are LVT. Flip-flops are LVT, except
+where the ECO swaps them (run r10: 163 to SLVT and 207 to RVT).
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``slb_clock_gate`` on the
 wide enabled registers (drain input registers, read staging and reinsertion
@@ -360,14 +364,18 @@ Threshold voltages
 ------------------
 
 Cells are LVT, with the lookup trees' decoders, trees and port buffers in SLVT.
-SLVT is at most 28% of cells.
+Setup repair may use SLVT, and the ECO on the routed database swaps the cells
+of failing setup paths to SLVT and those of failing hold paths to RVT. SLVT
+is at most 28% of cells.
 
 Scan
 ----
 
 Every flip-flop is scanned. There are 16 chains on ``core_clk`` and one on
-``ring_clk``, stitched by placement. No chain mixes clocks, and no chain ends
-on a synchronizer's first stage.
+``ring_clk``, stitched by placement; within each chain's strip, the
+flip-flops behind each clock gate, and those behind none, form runs of their
+own. No chain mixes clocks, and no chain ends on a synchronizer's first
+stage.
 
 Open limitations
 ----------------

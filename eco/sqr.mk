@@ -6,7 +6,7 @@ SQR_BUILD ?= build/sqr
 SQR_SRC ?= $(SQR_BUILD)/src
 SQR_BASE_FLOORPLAN ?= $(BUILD)/2_floorplan.odb
 SQR_PATCHES := $(sort $(wildcard eco/sqr/*.patch))
-SQR_STAGES := place scan cts groute route eco swap final views gds ci-flow
+SQR_STAGES := place scan cts groute route eco eco_hold swap final views gds ci-flow
 
 SQR_ABS := $(abspath $(SQR_BUILD))
 SQR_SRC_ABS := $(abspath $(SQR_SRC))

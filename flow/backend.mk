@@ -15,13 +15,14 @@ CORNER_LIB_NAMES := $(foreach corner,FF TT,$(foreach vt,LVT RVT SLVT, \
 	asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 CORNER_LIBS := $(addprefix $(LIB_DIR)/,$(CORNER_LIB_NAMES))
 
-.PHONY: scan cts groute route eco swap final views gds
+.PHONY: scan cts groute route eco eco_hold swap final views gds
 
 scan: $(BUILD)/3b_scan.odb
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_grt.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_eco_route.odb
+eco_hold: $(BUILD)/6_eco_hold_route.odb
 swap: $(BUILD)/6_eco.odb
 final: $(BUILD)/7_final.odb
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/slb_$(corner).lib) $(VIEWS)/slb_shift.sdc
@@ -44,6 +45,9 @@ $(STAMPS)/extract: FORCE
 
 $(STAMPS)/eco: FORCE
 	$(call digest,flow/settings.tcl flow/corners.tcl flow/balance.tcl flow/swaps.tcl flow/eco.tcl $(CONSTRAINTS),$(SDC) $(ROUTE_THREADS))
+
+$(STAMPS)/eco_hold: FORCE
+	$(call digest,flow/settings.tcl flow/corners.tcl flow/balance.tcl flow/swaps.tcl flow/eco_hold.tcl $(CONSTRAINTS),$(SDC) $(ROUTE_THREADS))
 
 $(STAMPS)/swap: FORCE
 	$(call digest,flow/settings.tcl flow/corners.tcl flow/balance.tcl flow/swaps.tcl flow/swap.tcl $(CONSTRAINTS),$(SDC))
@@ -72,15 +76,19 @@ $(BUILD)/6_route.odb: $(BUILD)/6_grt.odb $(STAMPS)/route
 
 # The ECO stage swaps threshold voltages, repairs slew and capacitance and
 # mends hold with delay cells on the extracted routed database, and routes
-# the touched nets again; the swap stage then swaps threshold voltages on the
-# new extraction, which keeps every wire.
+# the touched nets again. Its second round mends hold again on the new
+# extraction, and the swap stage then swaps threshold voltages on that
+# round's extraction, which keeps every wire.
 $(BUILD)/6_route.spef: $(BUILD)/6_route.odb $(STAMPS)/extract
 	$(call run_stage,extract,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/extract.tcl)
 
 $(BUILD)/6_eco_route.odb: $(BUILD)/6_route.spef $(STAMPS)/eco
 	$(call run_stage,eco,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl)
 
-$(BUILD)/6_eco.odb: $(BUILD)/6_eco_route.odb $(STAMPS)/swap
+$(BUILD)/6_eco_hold_route.odb: $(BUILD)/6_eco_route.odb $(STAMPS)/eco_hold
+	$(call run_stage,eco_hold,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco_hold.tcl)
+
+$(BUILD)/6_eco.odb: $(BUILD)/6_eco_hold_route.odb $(STAMPS)/swap
 	$(call run_stage,swap,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/swap.tcl)
 
 $(BUILD)/7_final.odb: $(BUILD)/6_eco.odb $(STAMPS)/final

@@ -118,7 +118,48 @@
      assign operand_word[i] = both ? {50'd0, in_store[2*i+1], src_arch[10*i+5 +: 5], src_tag[16*i+8 +: 8]} : operand[64*i +: 64];
    end
  
-@@ -433,6 +439,9 @@
+@@ -318,19 +324,33 @@
+     end
+   end
+ 
+-  // slice map update, and the lanes up to a drained branch for its checkpoint row
++  // lanes up to a drained branch for its checkpoint row
++  // They are registered from the drain pins rather than from the lane registers, since
++  // they cross the block to rename's checkpoint map and the checkpoint rows.
+   logic [3:0] branch_lane;
++  logic [3:0] pin_branch_lane;
++  logic [3:0] pin_branch_lanes;
+ 
+-  assign branch_lane = valid & branch;
++  assign pin_branch_lane = taken & drain_branch;
++  assign pin_branch_lanes = {pin_branch_lane[3], |pin_branch_lane[3:2], |pin_branch_lane[3:1], |pin_branch_lane};
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      branch_lane <= '0;
++      map_branch_lanes <= '0;
++      branch_younger <= '0;
++    end else begin
++      branch_lane <= pin_branch_lane;
++      map_branch_lanes <= pin_branch_lanes;
++      branch_younger <= taken & drain_dest_valid & ~pin_branch_lanes;
++    end
++  end
++
++  // slice map update
+   assign map_update_valid = valid & dest_valid & {4{write_valid}};
+   assign map_update_arch = dest_arch;
+   assign map_update_tag = dest_tag;
+   assign map_update_epoch = epoch;
+-  assign map_branch_lanes[0] = |branch_lane;
+-  assign map_branch_lanes[1] = |branch_lane[3:1];
+-  assign map_branch_lanes[2] = |branch_lane[3:2];
+-  assign map_branch_lanes[3] = branch_lane[3];
+-  assign branch_younger = valid & dest_valid & ~map_branch_lanes;
+ 
+   always_comb begin
+     branch_checkpoint = '0;
+@@ -433,6 +453,9 @@
        assert (&in_order);
        assert (&has_poison);
        assert ((branch_lane & (branch_lane - 4'd1)) == 4'd0);

@@ -114,7 +114,7 @@ include flow/backend.mk
 include eco/sqr.mk
 
 # the test command of CI
-.PHONY: ci model signoff
+.PHONY: ci model signoff slb-signoff
 ci:
 	bash scripts/ci.sh
 
@@ -149,10 +149,18 @@ reset-x:
 
 SIGNOFF_JOBS ?= 8
 
-# whole sign-off: every stage to GDS and the hand-off views, then the command
-# and the own checks, each run even when an earlier one fails. The command's
-# figures are added to runs/signoff.csv.
-signoff: $(BUILD)/7_final.gds views
+# whole sign-off of both revisions, the base first, since the drop starts
+# from its floorplan
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory slb-signoff || status=1; \
+	$(MAKE) --no-print-directory sqr-signoff || status=1; \
+	exit $$status
+
+# the base's sign-off: every stage to GDS and the hand-off views, then the
+# command and the own checks, each run even when an earlier one fails. The
+# command's figures are added to runs/signoff.csv.
+slb-signoff: $(BUILD)/7_final.gds views
 	status=0; \
 	signoff run signoff/slb.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \

@@ -358,6 +358,14 @@ grid), three points on each strap under a pad, and holds the drop to the
 block's 2.5% as a goal of its own. Run r10's grid read 2.02% (14.2 mV) so fed,
 against 1.50% when every M9 pin was taken as a source.
 
+The M1 and M2 rails are the weak link. Each rail is tied to the grid only at
+the M5 straps, every 10.8 um, and a rail of 18 nm drops about 35 ohms a micron
+with both layers. Clock buffers switch every cycle, and the tree builder can
+line them up along one row: in run r12, 60 of them sat on one VSS rail within
+38 um of the east edge and drew 319 uW, and that rail read 18.3 mV (2.61%)
+where its neighbours read 7 mV. The ECO therefore moves clock buffers so that
+no span of a rail between two straps carries more than three of them.
+
 Clock tree
 ----------
 
@@ -426,15 +434,23 @@ Threshold voltages
 Cells are LVT, with the lookup trees' decoders, trees and port buffers in SLVT.
 Setup repair may use SLVT. SLVT is at most 28% of cells.
 
-The ECO on the extracted routed database works in two stages. The first
-upsizes the drivers of clock nets with a slow pin, swaps clock buffers against skew (SLVT on branches whose registers are all late,
-RVT on branches whose registers are all early), the cells of failing setup
-paths to SLVT and the LVT cells of failing hold paths to RVT where 40 ps of
-setup slack remains, repairs slew and capacitance 15% below the limits, and
-puts an RVT ``HB1xp67`` delay cell on each load pin within 10 ps of a hold
-miss that has 60 ps of setup slack. Only the new and resized cells are
-legalized, and the nets on them are routed again. The second stage repeats
-the swaps on the new extraction, which changes no wire.
+The ECO on the extracted routed database works in three stages. The first
+upsizes the drivers of clock nets with a slow pin, swaps clock buffers against
+skew (SLVT on branches whose registers are all late, RVT on branches whose
+registers are all early), the cells of failing setup paths to SLVT and the LVT
+cells of failing hold paths to RVT where 40 ps of setup slack remains, moves
+clock buffers off crowded rails (see Power), repairs slew and capacitance 15%
+below the limits, and puts an RVT ``HB1xp67`` delay cell on each load pin
+within 10 ps of a hold miss that has 60 ps of setup slack. Only the new,
+resized and moved cells are legalized, and the nets on them are routed again.
+
+The second stage works on the first one's extraction, because the rerouted
+clock nets move hold at FF by some tens of ps. It repeats the clock swaps and
+the setup and hold swaps, puts a ``BUFx4`` halfway between a driver and each
+group of its load pins that read over 290 ps of slew while the driver's output
+reads under it, and adds delay cells as the first stage does. Again only the
+nets on changed cells are routed. The third stage swaps setup and hold
+threshold voltages on the second stage's extraction, which changes no wire.
 
 Scan
 ----
@@ -624,6 +640,15 @@ Depth       Positions left to the core   Cycles added, worst case
 
 Timing
 ~~~~~~
+
+The branch lanes that the drain sends to rename's checkpoint map and to the
+checkpoint rows (the lanes up to a drained branch, and the lanes younger than
+it) are registered in the drop from the drain pins, where the base forms them
+from the lane registers behind four gates. The values and their cycle are the
+same, since a lane register is zero whenever the drain's gated group
+registers hold an older group. The path crosses the block from the drain to
+rename, and run q01 missed it by 287.8 ps on global-route parasitics after the
+tree, where the base missed it by 104.0 ps at the same point and closed it.
 
 The table is read from registers (the stage register that holds the
 predicted positions, and the table itself) into the reinsertion output

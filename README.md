@@ -128,8 +128,9 @@ the project's sign-off. `make model` and `make sqr-model` also need Rumur (Debia
 |---|---|
 | `make ci` | the test command: sign-off's function checks, the flow through placement, sign-off's early run and the own checks |
 | `make synth`, `make floorplan`, `make place`, `make grt` | the flow to placement, and a trial global route of the placed design |
-| `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make swap`, `make final`, `make gds`, `make views` | the stages after placement, each saving a database under `build/slb/`; `make eco` extracts the routed database, swaps threshold voltages, repairs slew, adds hold delay cells and routes again, and `make swap` swaps threshold voltages on the new extraction |
-| `make signoff` | every stage from a clean checkout, the whole sign-off and the own checks |
+| `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make eco_hold`, `make swap`, `make final`, `make gds`, `make views` | the stages after placement, each saving a database under `build/slb/`; `make eco` extracts the routed database, swaps threshold voltages, spreads clock buffers off crowded rails, repairs slew, adds hold delay cells and routes again, `make eco_hold` mends hold and far-end slew on that extraction and routes the new nets, and `make swap` swaps threshold voltages on the last extraction |
+| `make signoff` | both revisions from a clean checkout: `make slb-signoff`, then `make sqr-signoff` |
+| `make slb-signoff` | the base: every stage, the whole sign-off and the own checks |
 | `make sqr-src` | the drop revision's sources: a copy of the committed tree with `eco/sqr/*.patch` applied, in `build/sqr/src` |
 | `make sqr-synth`, `make sqr-floorplan`, `make sqr-place` ... `make sqr-gds`, `make sqr-views` | the drop's stages in `build/sqr/`, its floorplan taken from the base's floorplan database |
 | `make sqr-check` | the floorplan check of the placed drop against the base's floorplan, and again on a damaged copy, where it must fail |

@@ -100,10 +100,10 @@ Findings of the first review
      - serious
      - Decoders, trees and port buffers are SLVT, in a fence of at most
        40 x 40 um under the lookup pins, with a stage budget.
-     - runs r10 and r12, whole sign-off: the lookup path meets (r10 +5.9 ps
-       at SS routed and extracted, lookup_tag to lookup_epoch; r12 +7.5 ps in
-       the flow's reading, and sign-off's output budgets pass; r07 missed by
-       4.0 ps)
+     - runs r10, r12 and r13, whole sign-off: the lookup path meets (r10
+       +5.9 ps at SS routed and extracted, lookup_tag to lookup_epoch; r13
+       +7.4 ps, lookup_tag to lookup_epoch, in a SIGNOFF PASS run; r07 missed
+       by 4.0 ps)
      - passes
    * - DR-11
      - The free-tag bus has no room for store-queue positions, and pins
@@ -113,18 +113,19 @@ Findings of the first review
        field is at full width in the base, tied off.
      - full-width store-queue fields in the base's ports. The drop revision
        uses them with the base's pins: its bench passes (sign-off's bench
-       group, 16 of 16 items) and run q01 placed it on the base's frozen
-       floorplan, whose frozen items pass the floorplan check. The drop is
-       not routed yet
+       group, 16 of 16 items) and runs q01 and q02 placed it on the base's
+       frozen floorplan, whose frozen items pass the floorplan check. The
+       drop is not routed yet
      - passes for pins and function; the drop's layout is open
    * - DR-12
      - The westward buses over the bank columns fill M6.
      - serious
      - Checkpoint macros sit beside rename, each bank column has a routing
        gap, and the specification gives the track budget.
-     - runs r04 to r12: no overflow at global route; r07, r09, r10 and r12
-       route with no violation and pass the sign-off routing and DRC checks
-       (r10 and r12 with a quarter of each layer kept back at global route)
+     - runs r04 to r12: no overflow at global route; r07, r09, r10, r12 and
+       r13 route with no violation and pass the sign-off routing and DRC
+       checks (r10 and r12 with a quarter of each layer kept back at global
+       route; r13 reroutes r12's ECO nets)
      - passes
    * - DR-13
      - The drop's 56% cannot hold if read as a routed figure.
@@ -132,7 +133,8 @@ Findings of the first review
      - 56% is a starting figure, measured like the 51%.
      - the drop's first synthesis: 53.7% starting utilization (7,145 um2 of
        cells with the 11,691 um2 of macros in the core of 35,091 um2), by
-       the floorplan stage's own report in run q01
+       the floorplan stage's own report in run q01; 53.65% (7,137 um2) by
+       ``check_floorplan`` in run q02 (``make sqr-check``)
      - passes
 
 Cases of the second reading

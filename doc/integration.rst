@@ -95,22 +95,29 @@ ring_clk   10 ns    south edge, x 124.69 um, M7    44 flip-flops of the ring nod
 The two clocks are asynchronous and meet only in the ring node, through
 two-stage synchronizers. Both were closed with 40 ps of setup and 10 ps of
 hold uncertainty and a 5% derate. The figures below are read on the final
-database with extracted parasitics of run r12, and port registers are those
-next to a non-scan port. The insertion delays are mean arrivals at the
-registers, and the port figure is the largest distance of a port register's
-arrival from that mean, over SS, TT and FF.
+database with extracted parasitics of run r13. The insertion delays are mean
+arrivals at the registers. Port registers are those next to a non-scan port,
+and the port figures are the sign-off command's port-register skew and the
+largest distance of a port register's arrival from the mean over SS, TT and
+FF (``scripts/clock_figures.tcl``).
 
 ======================================== ===================== =========================
 Figure                                   Budget                Measured
 ======================================== ===================== =========================
-``core_clk`` insertion delay, mean       450 ps at SS          355.8 ps SS, 258.4 TT,
-                                                               203.4 FF
-``core_clk`` register spread, SS         100 ps                82.2 ps
-port registers from the mean             50 ps (limit 62.5)    49.8 ps
-clock pin slew, TT                       60 ps (limit)         44.8 ps
-``ring_clk`` insertion delay, mean                             85.0 ps SS, 61.0 TT,
-                                                               47.8 FF
+``core_clk`` insertion delay, mean       450 ps at SS          355.9 ps SS, 258.5 TT,
+                                                               203.5 FF
+``core_clk`` register spread, SS         100 ps                86.3 ps
+port-register skew (sign-off)            62.5 ps (limit)       53.1 ps
+port registers from the mean             50 ps                 49.7 ps (FF)
+clock pin slew, TT                       60 ps (limit)         45.7 ps
+``ring_clk`` insertion delay, mean                             84.5 ps SS, 60.4 TT,
+                                                               47.1 FF
 ======================================== ===================== =========================
+
+Hold inside the block meets by 3.8 ps at FF (from the drain's lane registers
+into bank 1's tag macro). Flat timing at the chip level can read a few ps
+less than the block's own views, so the top should time the block flat, or
+keep that margin when it balances its clock to the block's insertion delay.
 
 Port budgets
 ------------

@@ -159,6 +159,16 @@ give the cause and the fix of each run that decided something.
      - 0
      - 20,158 (with macros)
      - 65,333
+   * - r13
+     - ef361b7, from the ECO on r12's routed database
+     - GDS, whole sign-off
+     - +7.4
+     - 0.0
+     - +3.8
+     - 0
+     - 0
+     - 20,359 (with macros)
+     - 65,487
    * - q01 (drop)
      - 07fef35
      - tree; global route stopped
@@ -749,6 +759,95 @@ tree builder hung on an H-tree net that drives 16 leaf buffers, 24 um from
 its driver; the others sit on bank leaf nets near 60 ps.
 
 .. image:: r11_route.png
+   :width: 600
+
+r13: the ECO in two routed rounds, and clock buffers off crowded rails
+-----------------------------------------------------------------------
+
+Run r13 takes run r12's routed and extracted database (the same netlist,
+tree and routes, copied with their stage stamps) and runs the flow of commit
+ef361b7 from the ECO stage on: ``eco``, the new ``eco_hold``, ``swap``,
+``final``, the GDS, the views and the whole sign-off, on four threads and
+eight for detailed routing. Only the ECO and swap scripts changed, so make
+rebuilt nothing before the ECO. Each of r12's three misses had its cause
+found on r12's database first.
+
+- Hold at FF. The ECO's delay cells were judged on estimates for the nets
+  that it had changed, among them the clock nets of the 17 drivers that it
+  widened. Once routed, hold read -32.2 ps where the estimate read 0.0 ps,
+  and the swap stage could only swap. The new stage ``eco_hold`` reads the
+  first round's extraction, swaps the clock against skew, swaps hold paths
+  to RVT, adds delay cells and routes only the nets on changed cells. The
+  swap stage no longer swaps clock buffers.
+- IR drop. The worst node of r12 (18.3 mV on ``VSS``) lay on one M1 and M2
+  rail at y 108.54 um near the east edge, which read 7.9 mV at x 200 um and
+  rose to 18.3 mV at the edge, while the rails beside it read 5 to 8 mV. The
+  cells on that rail east of x 180 um drew 319 uW, against 0.2 to 17 uW on
+  each neighbour: 60 clock buffers of the H-tree's last levels and their
+  leaves stood in the two rows that share it. The rail is tied to the grid
+  only at the M5 straps, every 10.8 um. The ECO now moves clock buffers so
+  that no rail span between two straps carries more than three of them.
+- Slew. The pin over the limit, the test enable of rename's output clock
+  gate, hung 75 um from a ``BUFx24`` whose other 75 loads sat within 20 um of
+  it. The driver's output read 58 ps and the far pin 354 ps, so the wire,
+  not the driver, was slow, and ``repair_design`` left it. ``eco_hold`` puts
+  a ``BUFx4`` halfway along such wires, for each group of pins over 290 ps.
+
+=============================== ========== ============ =========
+Stage                           WNS (ps)   TNS (ps)     Hold (ps)
+=============================== ========== ============ =========
+routed and extracted (r12)      -75.6      -8,055.2     -18.3
+ECO, delay cells (estimated)    +7.7       0.0          0.0
+ECO, routed and extracted       -8.3       -8.3         -34.5
+eco_hold, clock swaps           +5.5       0.0          -32.2
+eco_hold, hold swaps            +5.5       0.0          -23.4
+eco_hold, delay cells (est.)    +5.5       0.0          +0.2
+eco_hold, routed and extracted  +5.5       0.0          +3.8
+swap stage                      +7.4       0.0          +3.8
+=============================== ========== ============ =========
+
+The first round resized the same 17 clock drivers as r12, swapped 10 clock
+buffers, 1,773 cells to SLVT and 63 to RVT, moved 79 clock buffers off
+crowded rails (at most 18 on one rail span before, 3 as placed and 6 after
+legalization), inserted 94 repair buffers and 78 delay cells, and routed 450
+nets again in 26 minutes with no violation. The second round swapped 31
+clock buffers and 724 cells to RVT, put in 4 slew repeaters and 150 delay
+cells, and routed 305 nets again in 26 minutes with no violation and no
+antenna violation. Hold at FF moved by 3.6 ps between its estimate and the
+route, against 32.2 ps in the first round. The final database has 65,487
+cells at 58.0% utilization, 4.73% of them SLVT.
+
+The whole sign-off (``make signoff`` in the worktree, both modes, SS, TT and
+FF) ended::
+
+  SIGNOFF FAIL slb (not signed off): 24 passed; failed: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Each failed group failed only on its pending row, with ``nothing fails under
+the pending row``: hold at FF, the slew pin and the IR goal had closed.
+Setup met at every corner in both modes (func +7.4 ps at SS, +105.0 at TT,
++146.0 at FF; shift +934.0, +1,029.2 and +1,083.5 ps) and hold met at FF
+(+3.8 ps), TT (+14.5) and SS (+16.1) in both modes. IR drop read 2.221%
+(15.5 mV) with the same bump feed, power 73.9 mW, port-register skew 53.1 ps
+against 62.5, clock pin slew 45.7 ps at TT, no slew or capacitance pin over
+its limit, DRC no marker beyond the stock cells' 46,298, LVS passed, and the
+mutants left 4, 98 and 107. The own checks passed: the scan flush on all 17
+chains, the reset simulation, ``check_vt`` (4.73%), ``check_floorplan`` and
+``clock_figures`` (insertion 355.9 ps, spread 86.3 ps at SS, port registers
+45.4, 47.9 and 49.7 ps from the mean at SS, TT and FF against 50). The three
+rows were then removed (commit 42fa70b), and ``make slb-signoff`` ran again
+on the same build in the main checkout, which has the lock beside it. Make
+rebuilt nothing, and the command ended::
+
+  SIGNOFF PASS slb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures, the lock compared equal, and the own checks passed
+again. Worst endpoints are in ``r13_paths.txt``.
+
+Hold at FF is left with 3.8 ps, from the drain's lane registers into bank 1's
+tag macro, and the port registers' worst distance from the mean is 0.3 ps
+inside the plan's 50 ps. Both are thin and are noted for integration.
+
+.. image:: r13_route.png
    :width: 600
 
 q01: the drop revision placed on the base's frozen floorplan

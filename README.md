@@ -8,86 +8,74 @@ a cycle and sent back to rename. A 160-entry poison array answers eight
 same-cycle lookups from the issue queue combinationally. The block is built in
 ASAP7 with 15 fakeram macros for 800 MHz at SS (0.63 V, 100 C).
 
-<img src="runs/r12_route.png" width="480" alt="routed layout of slb, run r12">
+<img src="runs/r13_route.png" width="480" alt="routed layout of slb, run r13">
 
-Routed layout of run r12: rename (blue) and two checkpoint rows on the west, the four bank columns of three macros each, the drain logic (green) between them, and the poison array (red) in its fence in the north-east corner beside the third checkpoint row.
+Routed layout of run r13: rename (blue) and two checkpoint rows on the west, the four bank columns of three macros each, the drain logic (green) between them, and the poison array (red) in its fence in the north-east corner beside the third checkpoint row.
 
 ## Status
 
-The design is **not signed off**. The base revision, with the final RTL (the
-frozen RTL of commit a639a4b with the B-4 and B-7 fixes), was built by
-`make signoff` to GDS and the hand-off views in run r12 (flow of commit
-8cc01c4, pending rows of 7c32f63), on four threads and eight for detailed
-routing. Routing and the ECO's routing ended with no violation and no
-antenna violation. On the final database the flow reads setup +6.4 ps at SS,
-hold +12.5 ps at TT and +16.5 ps at SS, and two misses, each in
-`signoff/pending` with its figure and cause:
-
-- hold at FF, -21.9 ps on 5 endpoints, all from the drain's lane registers
-  into the banks' tag macros, after the ECO's clock changes;
-- clock pin slew at TT, 72.2 ps against 60 ps on 4 of 7,709 pins, on the
-  H-tree net above bank 0's macro buffers.
-
-The sign-off command ended `SIGNOFF FAIL` on r12: it passed 23 groups,
-including setup at every corner in both modes, LVS, DRC, routing, the port
-registers and the clock pin slew, and it missed hold at FF (listed), the slew
-limit on one pin (the test enable of rename's output clock gate, 342 ps
-against 320 ps) and the block's IR drop goal (2.613% against 2.5%), and it
-found the clock slew row stale. The rows were brought to these misses after
-the run. The project's own checks in the same run passed: the scan flush on
-all 17 chains, the reset simulation, `check_vt`, `check_floorplan` and
-`clock_figures` (spread 82.2 ps at SS, port registers 41.1 to 47.1 ps from the
-mean against the plan's 50 ps). The figures of
-r11 (the last run before the final RTL) are in `runs/runs.rst`.
+The base revision is **signed off**: the sign-off command ended
+`SIGNOFF PASS` for `slb` in run r13, and the project's own checks passed in
+the same `make slb-signoff`. Run r13 builds the final RTL (the frozen RTL of
+commit a639a4b with the B-4 and B-7 fixes) with the flow of commit ef361b7.
+It took run r12's routed database, whose stages before the ECO are unchanged
+in that flow, and ran the ECO's two routed rounds, the swap stage, the GDS,
+the views and the whole sign-off. The pending list is empty. The thinnest
+margins are hold at FF (+3.8 ps, from the drain's lane registers into bank 1's
+tag macro) and the port registers' distance from the mean clock arrival
+(49.7 ps at FF against the plan's 50 ps), both noted in `doc/integration.rst`.
 
 The final RTL drop, revision `slb_sqr` (store-queue index rewrite), is a patch
 set in `eco/sqr/` on the base's frozen floorplan. Its bench, written from the
 specification, passes the sign-off command's function checks, its mutants and
 coverage pass, and its message model passes. It is placed (run q01, 53.7%
-starting utilization) but not routed, so it is **not signed off**, and release
-1.0 is not made.
+starting utilization) and, with its branch lanes registered from the drain
+pins, placed again with a tree (run q02), but not routed, so it is **not
+signed off**, and release 1.0 is not made.
 
 ## Targets
 
-Base revision, run r12, unless the source says otherwise. "Flow" figures are
+Base revision, run r13 (flow of commit ef361b7 on r12's routed database),
+unless the source says otherwise. "Flow" figures are
 the flow's own OpenSTA readings on the final database with extracted
 parasitics; "sign-off" figures are the sign-off command's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS, setup | 1.25 ns, WNS >= 0 | +6.2 ps at SS, +105.0 ps at TT, +146.0 ps at FF, routed and extracted | r12, sign-off |
-| lookup path | 395 ps pin to pin | +7.5 ps at SS | r12, flow |
-| hold | >= 0 at every corner | -21.9 ps at FF (5 endpoints), +12.5 ps at TT, +16.5 ps at SS, both modes | r12, sign-off |
-| port-register skew | 5% of the period (62.5 ps) | 49.8 ps | r12, sign-off |
-| register spread, insertion delay | 100 ps, 450 ps at SS (specification) | 82.2 ps, 355.8 ps | r12, flow |
-| clock pin slew | 60 ps at TT | 44.8 ps | r12, sign-off |
-| data slew | Liberty's and the SDC's | 1 pin over, 342 ps against 320 ps | r12, sign-off |
+| core_clk at SS, setup | 1.25 ns, WNS >= 0 | +7.4 ps at SS, +105.0 ps at TT, +146.0 ps at FF, routed and extracted, mode func; shift +934.0 ps at SS | r13, sign-off |
+| lookup path | 395 ps pin to pin | +7.4 ps at SS (`lookup_tag[32]` to `lookup_epoch[9]`) | r13, sign-off |
+| hold | >= 0 at every corner | +3.8 ps at FF, +14.5 ps at TT, +16.1 ps at SS, both modes | r13, sign-off |
+| port-register skew | 5% of the period (62.5 ps) | 53.1 ps; 49.7 ps from the mean at FF against the plan's 50 ps (`clock_figures`) | r13, sign-off and flow |
+| register spread, insertion delay | 100 ps, 450 ps at SS (specification) | 86.3 ps, 355.9 ps | r13, flow |
+| clock pin slew | 60 ps at TT | 45.7 ps | r13, sign-off |
+| data slew, capacitance | Liberty's and the SDC's | no pin over | r13, sign-off |
 | fill of 1,024 entries | 256 cycles | 256 cycles | bench `test=workload` |
 | empty of 1,024 entries | 256 cycles | 256 cycles | bench `test=workload` |
 | miss return to first reinsertion | 6 cycles | 5 cycles | bench `test=workload` |
-| cells | about 47,000 | 44,541 logic cells, 51,512 synthesized, 65,333 placed | r12, sign-off |
-| macros | 15 fakeram | 15 | r12 |
-| outline | 1.6:1 | 239.8 x 149.9 um (1.60), 35,928 um2 | r12 |
-| starting utilization | 51% | 51.0% | r12, floorplan |
-| final utilization | | 58.0% | r12, sign-off |
-| signal layers | M1 to M7 | M2 to M7 | r12 |
-| SLVT share | at most 28% of cells | 4.7% (3,099 of 65,333) | r12, final stage |
-| static IR drop | 3% a rail, 2.5% for the block (specification) | 2.613% (18.3 mV), fed at the bump pads of `[power] sources` | r12, sign-off |
-| power on the workload | | 73.9 mW, 56.9 mW of it in the macros | r12, sign-off |
-| coverage | 90% of lines and branches | 99.5% and 98.5% | r12, sign-off |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 96.7% and 90.0% | r12, sign-off |
-| global route overflow | 0 | 0, with a quarter of each layer kept back | r12 |
-| detailed route, DRC, LVS, antennas | clean | 0 router violations, 0 antenna violations (router's check; the kit has no antenna rules for sign-off), DRC clean beyond the stock cells' 46,098 markers, LVS passes | r12, sign-off |
+| cells | about 47,000 | 44,541 logic cells, 51,512 synthesized, 65,487 placed | r13, sign-off |
+| macros | 15 fakeram | 15 | r13 |
+| outline | 1.6:1 | 239.8 x 149.9 um (1.60), 35,928 um2 | r13 |
+| starting utilization | 51% | 51.0% | r13, `check_floorplan` |
+| final utilization | | 58.0% | r13, sign-off |
+| signal layers | M1 to M7 | M2 to M7 | r13 |
+| SLVT share | at most 28% of cells | 4.73% of 65,487 | r13, `check_vt` |
+| static IR drop | 3% a rail, 2.5% for the block (specification) | 2.221% (15.5 mV), fed at the bump pads of `[power] sources` | r13, sign-off |
+| power on the workload | | 73.9 mW, 56.9 mW of it in the macros | r13, sign-off |
+| coverage | 90% of lines and branches | 99.5% and 98.5% | r13, sign-off |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 96.7% and 90.0% | r13, sign-off |
+| global route overflow | 0 | 0, with a quarter of each layer kept back | r12 (r13 shares its routes) |
+| detailed route, DRC, LVS, antennas | clean | 0 router violations, 0 antenna violations (router's check; the kit has no antenna rules for sign-off), DRC clean beyond the stock cells' 46,298 markers, LVS passes | r13, sign-off |
 | drop revision, starting utilization | at most 56% | 53.7% | q01, floorplan |
 | drop revision, cells | about 8% over the base | 59,288 synthesized, 15.1% over the base's 51,527 | q01 |
 | drop revision, fill, empty, return | 256, 256, 6 cycles | 256, 256, 5 cycles with 48 slice stores | drop bench `test=sqr_workload` |
-| sign-off | SIGNOFF PASS | FAIL in r12: hold at FF, one slew pin, IR drop goal, a stale row | r12 |
+| sign-off, base | SIGNOFF PASS | PASS | r13 |
+| sign-off, drop | SIGNOFF PASS | not run: the drop is not routed | q02 |
 
 RTL freeze is declared at commit a639a4b. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
-The mutant survivors are listed by the sign-off command. Run r12's draw
-leaves 4, 98 and 107. Mutants 98 and 107 are, by their descriptions, the
+The mutant survivors are listed by the sign-off command. Runs r12 and r13
+leave 4, 98 and 107. Mutants 98 and 107 are, by their descriptions, the
 mutations that `tests/equivalence` proves as 99 and 108 of an earlier draw
 (the match was read from the descriptions, not traced). Of the earlier
 draws' survivors, 23, 25, 102 and 104 have bench cases that kill them, and

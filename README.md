@@ -28,10 +28,11 @@ tag macro) and the port registers' distance from the mean clock arrival
 The final RTL drop, revision `slb_sqr` (store-queue index rewrite), is a patch
 set in `eco/sqr/` on the base's frozen floorplan. Its bench, written from the
 specification, passes the sign-off command's function checks, its mutants and
-coverage pass, and its message model passes. It is placed (run q01, 53.7%
-starting utilization) and, with its branch lanes registered from the drain
-pins, placed again with a tree (run q02), but not routed, so it is **not
-signed off**, and release 1.0 is not made.
+coverage pass, and its message model passes. Run q02 placed it at 53.65%
+starting utilization with its branch lanes registered from the drain pins and
+built its tree, but global route after the repair overflowed by 24 in the
+channel between bank 0's and bank 1's tag macros, so the drop is not routed
+and **not signed off**, and release 1.0 is not made.
 
 ## Targets
 
@@ -65,8 +66,8 @@ parasitics; "sign-off" figures are the sign-off command's.
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 96.7% and 90.0% | r13, sign-off |
 | global route overflow | 0 | 0, with a quarter of each layer kept back | r12 (r13 shares its routes) |
 | detailed route, DRC, LVS, antennas | clean | 0 router violations, 0 antenna violations (router's check; the kit has no antenna rules for sign-off), DRC clean beyond the stock cells' 46,298 markers, LVS passes | r13, sign-off |
-| drop revision, starting utilization | at most 56% | 53.7% | q01, floorplan |
-| drop revision, cells | about 8% over the base | 59,288 synthesized, 15.1% over the base's 51,527 | q01 |
+| drop revision, starting utilization | at most 56% | 53.65% | q02, `check_floorplan` |
+| drop revision, cells | about 8% over the base | 59,198 synthesized, 14.9% over the base's 51,512 | q02 |
 | drop revision, fill, empty, return | 256, 256, 6 cycles | 256, 256, 5 cycles with 48 slice stores | drop bench `test=sqr_workload` |
 | sign-off, base | SIGNOFF PASS | PASS | r13 |
 | sign-off, drop | SIGNOFF PASS | not run: the drop is not routed | q02 |

@@ -20,7 +20,12 @@ the same `make slb-signoff`. Run r13 builds the final RTL (the frozen RTL of
 commit a639a4b with the B-4 and B-7 fixes) with the flow of commit ef361b7.
 It took run r12's routed database, whose stages before the ECO are unchanged
 in that flow, and ran the ECO's two routed rounds, the swap stage, the GDS,
-the views and the whole sign-off. The pending list is empty. The thinnest
+the views and the whole sign-off. The figures below come from commit
+42fa70b, at which the sign-off ran; later commits change only documents,
+`runs/` and the drop's files. No rebuild of every stage from a clean checkout
+was run at that commit (about seven hours); make's content stamps found the
+stages up to routing unchanged since r12, which was so built. The pending
+list is empty. The thinnest
 margins are hold at FF (+3.8 ps, from the drain's lane registers into bank 1's
 tag macro) and the port registers' distance from the mean clock arrival
 (49.7 ps at FF against the plan's 50 ps), both noted in `doc/integration.rst`.

@@ -10,6 +10,127 @@ diff -ru a/flow/cts.tcl b/flow/cts.tcl
          incr registers
        } elseif {[string match BUF* [$master getName]]} {
          set output [[[$iterm getInst] findITerm Y] getNet]
+diff -ru a/flow/groute.tcl b/flow/groute.tcl
+--- a/flow/groute.tcl
++++ b/flow/groute.tcl
+@@ -13,6 +13,23 @@
+ set fence [$block findRegion lookup_fence]
+ set group [$block findGroup lookup_fence]
+ 
++# The drain bus enters from the north-edge pins beside the north-east corner
++# of bank 0's tag macro. In run q02 the strip between that macro's top and
++# the north edge filled with the hold buffers of the drain's input ports, and
++# the route after the hold repair overflowed there. The strip, from the
++# macro's west edge to the east side of its halo, is kept free of cells while
++# this stage repairs, and the blockage is removed before the database is
++# written, so that the floorplan stays the base's.
++set dbu [$block getDbUnitsPerMicron]
++set tag_macro [[$block findInst u_bank0.u_tags.u_macro] getBBox]
++set halo_dbu [expr {round($halo * $dbu)}]
++set strip [odb::dbBlockage_create $block [$tag_macro xMin] [expr {[$tag_macro yMax] + $halo_dbu}] \
++  [expr {[$tag_macro xMax] + $halo_dbu}] [[$block getDieArea] yMax]]
++utl::info FLW 99 "cells kept out of x [expr {[$tag_macro xMin] / double($dbu)}] to\
++  [expr {([$tag_macro xMax] + $halo_dbu) / double($dbu)}] um north of y\
++  [expr {([$tag_macro yMax] + $halo_dbu) / double($dbu)}] um during repair"
++detailed_placement
++
+ # global route
+ # Twenty rounds of congestion repair are enough for a floorplan that routes.
+ # With heavy overflow each round took up to two and a half minutes.
+@@ -88,6 +105,75 @@
+ repair_timing -setup -repair_tns 100
+ set_dont_use $dont_use_cells
+ 
++# Hold at the input ports. repair_timing -hold puts its buffers at the
++# driver, which for an input port is the port's buffer at the edge: in run
++# q02 it strung 936 hold buffers at the north-east corner of bank 0's tag
++# macro, where the drain's ports enter. Each input-port path short of the
++# margin at FF gets one delay cell at its register's pin instead, sized to
++# the need, where setup has room for three times the cell's FF delay beside
++# the guard (the cells are about three times slower at SS). Paths still short
++# are taken again in the next round.
++proc input_hold_cells {margin guard rounds} {
++  set sizes {HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 25 HB4xp67_ASAP7_75t_R 33}
++  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
++  foreach {cell delay} $sizes {
++    unset_dont_use $cell
++  }
++  set count 0
++  for {set round 1} {$round <= $rounds} {incr round} {
++    # The paths are read whole before any other query: asking for an
++    # endpoint's setup slack while the list of paths was walked crashed
++    # openroad.
++    set ends {}
++    foreach path [find_timing_paths -path_delay min -scenes FF -from [all_inputs] -slack_max $margin \
++        -group_path_count 100000 -endpoint_path_count 1] {
++      lappend ends [get_property $path endpoint] [get_property $path slack]
++    }
++    set loads {}
++    foreach {pin slack} $ends {
++      if {[get_property $pin is_port]} {
++        continue
++      }
++      set need [expr {$margin - $slack}]
++      lassign [lrange $sizes end-1 end] cell delay
++      foreach {size size_delay} $sizes {
++        if {$size_delay >= $need} {
++          set cell $size
++          set delay $size_delay
++          break
++        }
++      }
++      if {[get_property $pin slack_max] < $guard + 3 * $delay} {
++        continue
++      }
++      lappend loads $pin $cell
++    }
++    utl::info FLW 98 "input hold round $round: [expr {[llength $loads] / 2}] delay cells for\
++      [expr {[llength $ends] / 2}] input paths within $margin ps at FF"
++    if {[llength $loads] == 0} {
++      break
++    }
++    global_route -start_incremental
++    foreach {pin cell} $loads {
++      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
++      lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] - x y
++      insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / double($dbu)}] \
++        [expr {$y / double($dbu)}]] -buffer_name input_hold_$count -net_name input_hold_net_$count
++      incr count
++    }
++    adopt_fence_cells
++    detailed_placement
++    global_route -end_incremental
++    estimate_parasitics -global_routing
++  }
++  foreach {cell delay} $sizes {
++    set_dont_use $cell
++  }
++  return $count
++}
++set input_hold_count [input_hold_cells 20 30 3]
++set input_hold_figures [corner_figures]
++
+ # The margin covers the drift from global-route to extracted parasitics
+ # (run r10: -34.6 ps here against -32.0 ps at sign-off on the same
+ # endpoints, with 4 ps more on other links). With the HB delay cells freed
+@@ -134,8 +220,9 @@
+ 
+ report_checks -path_delay min -scenes FF -group_path_count 20 -sort_by_slack \
+   -format full_clock_expanded -digits 1 > $reports/groute_hold_ff.txt
+-set figures [list overflow $overflow layer_adjustment $adjustment]
+-foreach {prefix lines} [list before_repair_ $global_figures after_design_repair_ $design_figures after_timing_repair_ $timing_figures] {
++set figures [list overflow $overflow layer_adjustment $adjustment input_hold_cells $input_hold_count]
++foreach {prefix lines} [list before_repair_ $global_figures after_design_repair_ $design_figures \
++    after_input_hold_ $input_hold_figures after_timing_repair_ $timing_figures] {
+   foreach line $lines {
+     lappend figures $prefix[lindex $line 0] [lindex $line 1]
+   }
+@@ -145,4 +232,5 @@
+ }
+ report_summary groute {*}$figures
+ 
++odb::dbBlockage_destroy $strip
+ write_stage 6_grt
 diff -ru a/flow/scan.tcl b/flow/scan.tcl
 --- a/flow/scan.tcl
 +++ b/flow/scan.tcl

@@ -10,6 +10,113 @@ diff -ru a/flow/cts.tcl b/flow/cts.tcl
          incr registers
        } elseif {[string match BUF* [$master getName]]} {
          set output [[[$iterm getInst] findITerm Y] getNet]
+diff -ru a/flow/eco_hold.tcl b/flow/eco_hold.tcl
+--- a/flow/eco_hold.tcl
++++ b/flow/eco_hold.tcl
+@@ -10,6 +10,87 @@
+ # again, with far-end slew repeaters, and only these few nets are routed
+ # again.
+ 
++# A clock net whose far pins stay over the slew target once its driver is
++# at its largest size (clock_slew_repair in the first round) has a wire too
++# long for any driver. In run q03 the tree builder left leaf and branch
++# drivers 60 to 85 um from their sinks, and 19 clock nets stayed over 58 ps
++# at SS after the first round, up to 199 ps. Pins over the target that lie
++# more than far um from the driver are grouped (20 um), and each group gets
++# a clock buffer halfway between the driver and the group's centre, so that
++# neither wire is longer than about half the old one. The new nets, read
++# from a load pin after the insertion, are clock nets.
++proc clock_wire_repeaters {cell target far prefix} {
++  set block [ord::get_db_block]
++  set dbu [$block getDbUnitsPerMicron]
++  sta::delays_invalid
++  set found {}
++  foreach net [$block getNets] {
++    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
++      continue
++    }
++    lassign [$driver getAvgXY] - driver_x driver_y
++    set pins {}
++    foreach iterm [$net getITerms] {
++      if {[$iterm getIoType] ne "INPUT"} {
++        continue
++      }
++      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
++      lassign [$iterm getAvgXY] - x y
++      if {[get_property [get_pins $name] slew_max] > $target
++          && abs($x - $driver_x) + abs($y - $driver_y) > $far * $dbu} {
++        lappend pins [list $iterm $x $y $name]
++      }
++    }
++    if {[llength $pins] > 0} {
++      lappend found $driver $pins
++    }
++  }
++
++  set count 0
++  foreach {driver pins} $found {
++    lassign [$driver getAvgXY] - driver_x driver_y
++    set groups {}
++    foreach pin [lsort -integer -index 1 $pins] {
++      lassign $pin - x y
++      set index 0
++      set joined 0
++      foreach group $groups {
++        lassign [lindex $group 0] - first_x first_y
++        if {abs($x - $first_x) + abs($y - $first_y) <= 20 * $dbu} {
++          lset groups $index [linsert $group end $pin]
++          set joined 1
++          break
++        }
++        incr index
++      }
++      if {!$joined} {
++        lappend groups [list $pin]
++      }
++    }
++    set net_name [[$driver getNet] getName]
++    foreach group $groups {
++      set sum_x 0
++      set sum_y 0
++      set loads {}
++      foreach pin $group {
++        lassign $pin - x y name
++        set sum_x [expr {$sum_x + $x}]
++        set sum_y [expr {$sum_y + $y}]
++        lappend loads [get_pins $name]
++      }
++      set x [expr {($driver_x + $sum_x / [llength $group]) / 2.0 / $dbu}]
++      set y [expr {($driver_y + $sum_y / [llength $group]) / 2.0 / $dbu}]
++      utl::info FLW 88 "clock wire: [llength $group] pins of $net_name to a repeater at\
++        ([format %.1f $x], [format %.1f $y])"
++      insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
++        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
++      [[lindex $group 0 0] getNet] setSigType CLOCK
++      incr count
++    }
++  }
++  return $count
++}
++
+ set_thread_count $threads
+ read_corner_views {SS FF}
+ read_db $build/6_eco_route.odb
+@@ -35,6 +116,7 @@
+ remove_fillers
+ global_route -start_incremental
+ set repeaters [wire_slew_repeaters BUFx4_ASAP7_75t_L 290 eco_slew]
++set clock_repeaters [clock_wire_repeaters BUFx12_ASAP7_75t_L 70 25 eco_clock]
+ set delay_cells [hold_delay_cells HB1xp67_ASAP7_75t_R 10 60 3 eco_late_hold]
+ set delay_figures [timing_figures]
+ incr to_slvt [setup_swaps 10 1]
+@@ -53,6 +135,7 @@
+ puts $summary "cells_to_slvt $to_slvt"
+ puts $summary "cells_to_rvt $to_rvt"
+ puts $summary "slew_repeaters $repeaters"
++puts $summary "clock_repeaters $clock_repeaters"
+ puts $summary "delay_cells $delay_cells"
+ dict for {key value} $route {
+   puts $summary "$key $value"
 diff -ru a/flow/groute.tcl b/flow/groute.tcl
 --- a/flow/groute.tcl
 +++ b/flow/groute.tcl

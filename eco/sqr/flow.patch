@@ -13,7 +13,7 @@ diff -ru a/flow/cts.tcl b/flow/cts.tcl
 diff -ru a/flow/eco_hold.tcl b/flow/eco_hold.tcl
 --- a/flow/eco_hold.tcl
 +++ b/flow/eco_hold.tcl
-@@ -10,6 +10,87 @@
+@@ -10,6 +10,116 @@
  # again, with far-end slew repeaters, and only these few nets are routed
  # again.
  
@@ -98,22 +98,61 @@ diff -ru a/flow/eco_hold.tcl b/flow/eco_hold.tcl
 +  return $count
 +}
 +
++# An RVT swap slows the cell's output edge as well. In run q03 a scan flop
++# that the hold swaps took to RVT drove its net at 328 ps at SS, over the
++# 320 ps limit, and the wire slew repeaters below leave a net whose driver
++# is itself slow. Cells swapped to RVT whose output is over limit ps at SS
++# go back to LVT; the delay cells below then mend their hold paths.
++proc rvt_slew_undo {limit} {
++  set undone 0
++  sta::delays_invalid
++  foreach inst [[ord::get_db_block] getInsts] {
++    set name [[$inst getMaster] getName]
++    if {[vt_of $name] ne "RVT" || [string match BUF* $name] || [string match HB* $name]} {
++      continue
++    }
++    foreach iterm [$inst getITerms] {
++      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
++          && [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max] > $limit} {
++        set twin [vt_twin $name L]
++        if {$twin ne "NULL"} {
++          utl::info FLW 87 "[$inst getName]: output over $limit ps at SS as RVT, back to LVT"
++          swap_master $inst $twin
++          incr undone
++        }
++        break
++      }
++    }
++  }
++  return $undone
++}
++
  set_thread_count $threads
  read_corner_views {SS FF}
  read_db $build/6_eco_route.odb
-@@ -35,6 +116,7 @@
+@@ -30,11 +140,16 @@
+ set clock_figures [timing_figures]
+ set to_slvt [setup_swaps 10 0]
+ set to_rvt [hold_swaps 4 40]
++set rvt_undone [rvt_slew_undo 300]
+ set swap_figures [timing_figures]
+ 
  remove_fillers
  global_route -start_incremental
  set repeaters [wire_slew_repeaters BUFx4_ASAP7_75t_L 290 eco_slew]
-+set clock_repeaters [clock_wire_repeaters BUFx12_ASAP7_75t_L 70 25 eco_clock]
++# A wire's slew differs little between the corners: in run q03 the same
++# clock pins read 71.7 ps at SS and 67.2 ps at TT after a target of 70 ps at
++# SS, so the target at SS lies below the limit of 60 ps at TT.
++set clock_repeaters [clock_wire_repeaters BUFx12_ASAP7_75t_L 55 25 eco_clock]
  set delay_cells [hold_delay_cells HB1xp67_ASAP7_75t_R 10 60 3 eco_late_hold]
  set delay_figures [timing_figures]
  incr to_slvt [setup_swaps 10 1]
-@@ -53,6 +135,7 @@
+@@ -53,6 +168,8 @@
  puts $summary "cells_to_slvt $to_slvt"
  puts $summary "cells_to_rvt $to_rvt"
  puts $summary "slew_repeaters $repeaters"
 +puts $summary "clock_repeaters $clock_repeaters"
++puts $summary "rvt_slew_undone $rvt_undone"
  puts $summary "delay_cells $delay_cells"
  dict for {key value} $route {
    puts $summary "$key $value"

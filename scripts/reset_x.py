@@ -19,6 +19,9 @@ OUTPUTS = [
     "ring_out_valid", "ring_out_write", "ring_out_node", "ring_out_address", "ring_out_data",
 ]
 
+# a concurrent assertion statement, from its optional label to its semicolon
+CONCURRENT = re.compile(r"^[ \t]*(\w+[ \t]*:[ \t]*)?assert[ \t]+property\b[^;]*;", re.MULTILINE)
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -52,6 +55,19 @@ def main():
         files = [ROOT / name for name in json.loads((ROOT / "design.json").read_text())["files"]]
         if args.rtl:
             files = [Path(args.rtl).resolve() / path.name if path.parent.name == "rtl" else path for path in files]
+        # Icarus does not parse concurrent assertions (the drop's rename has
+        # one), so the simulation compiles copies without them and says so.
+        copies = work / "rtl"
+        copies.mkdir(exist_ok=True)
+        dropped = 0
+        for index, path in enumerate(files):
+            text, count = CONCURRENT.subn("", path.read_text())
+            if count:
+                dropped += count
+                files[index] = copies / path.name
+                files[index].write_text(text)
+        if dropped:
+            print(f"note: {dropped} concurrent assertions left out of the simulated copy (Icarus does not parse them)")
     sources = [*files, *sorted((ROOT / "model/macros").glob("*.sv")),
                ROOT / "tests/scan/ICGx1_ASAP7_75t_R.v", ROOT / "tests/reset/reset_x_tb.sv"]
 

@@ -171,6 +171,8 @@ module reset_x_tb;
     for (int i = REINSERT_PAYLOAD; i <= REINSERT_DEST_VALID; i++) begin
       output_rule[i] = "in lanes with reinsert_valid";
     end
+    output_rule[REINSERT_SQ_KIND] = "in lanes with reinsert_valid";
+    output_rule[REINSERT_SQ_INDEX] = "in lanes with reinsert_valid";
     output_rule[REINSERT_CHECKPOINT] = "in lanes with reinsert_valid and reinsert_branch";
     output_rule[REINSERT_SRC_TAG] = "for sources with reinsert_src_poisoned";
     for (int i = REINSERT_DEST_ARCH; i <= REINSERT_NEW_TAG; i++) begin
@@ -412,8 +414,6 @@ module reset_x_tb;
       note(RELEASE_VALID, has_unknown(release_valid), where);
       note(FREE_CREDIT, has_unknown(free_credit), where);
       note(FREE_SQ_CREDIT, has_unknown(free_sq_credit), where);
-      note(REINSERT_SQ_KIND, has_unknown(reinsert_sq_kind), where);
-      note(REINSERT_SQ_INDEX, has_unknown(reinsert_sq_index), where);
     end
     if (lookup_armed) begin
       note(LOOKUP_POISONED, has_unknown(lookup_poisoned), where);
@@ -427,6 +427,10 @@ module reset_x_tb;
         note(REINSERT_OPERAND, has_unknown(reinsert_operand[64*i +: 64]), where);
         note(REINSERT_SRC_POISONED, has_unknown(reinsert_src_poisoned[2*i +: 2]), where);
         note(REINSERT_DEST_VALID, has_unknown(reinsert_dest_valid[i]), where);
+        // the store-queue fields are defined on valid lanes only (interface
+        // document, section Drain and reinsertion)
+        note(REINSERT_SQ_KIND, has_unknown(reinsert_sq_kind[2*i +: 2]), where);
+        note(REINSERT_SQ_INDEX, has_unknown(reinsert_sq_index[6*i +: 6]), where);
         if (reinsert_branch[i] === 1'b1) begin
           note(REINSERT_CHECKPOINT, has_unknown(reinsert_checkpoint[6*i +: 6]), where);
         end

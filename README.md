@@ -15,72 +15,82 @@ Routed layout of run r13: rename (blue) and two checkpoint rows on the west, the
 ## Status
 
 The base revision is **signed off**: the sign-off command ended
-`SIGNOFF PASS` for `slb` in run r13, and the project's own checks passed in
-the same `make slb-signoff`. Run r13 builds the final RTL (the frozen RTL of
-commit a639a4b with the B-4 and B-7 fixes) with the flow of commit ef361b7.
-It took run r12's routed database, whose stages before the ECO are unchanged
-in that flow, and ran the ECO's two routed rounds, the swap stage, the GDS,
-the views and the whole sign-off. The figures below come from commit
-42fa70b, at which the sign-off ran; later commits change only documents,
-`runs/` and the drop's files. No rebuild of every stage from a clean checkout
-was run at that commit (about seven hours); make's content stamps found the
-stages up to routing unchanged since r12, which was so built. The pending
-list is empty. The thinnest
-margins are hold at FF (+3.8 ps, from the drain's lane registers into bank 1's
-tag macro) and the port registers' distance from the mean clock arrival
-(49.7 ps at FF against the plan's 50 ps), both noted in `doc/integration.rst`.
+`SIGNOFF PASS` for `slb` in run r14, and the project's own checks passed in
+the same `make slb-signoff`. Run r14 built every stage of the final RTL (the
+frozen RTL of commit a639a4b with the B-4 and B-7 fixes) from an empty build
+folder at commit ca602f5, on four threads and eight for detailed routing,
+and gave the figures of run r13 to the last digit. The base's RTL,
+constraints and scripts are the same at every later commit. The pending
+list is empty. The thinnest margins are hold at FF (+3.8 ps, from the
+drain's lane registers into bank 1's tag macro) and the port registers'
+distance from the mean clock arrival (49.7 ps at FF against the plan's
+50 ps), both noted in `doc/integration.rst`.
 
 The final RTL drop, revision `slb_sqr` (store-queue index rewrite), is a patch
 set in `eco/sqr/` on the base's frozen floorplan. Its bench, written from the
 specification, passes the sign-off command's function checks, its mutants and
-coverage pass, and its message model passes. Run q02 placed it at 53.65%
-starting utilization with its branch lanes registered from the drain pins and
-built its tree, but global route after the repair overflowed by 24 in the
-channel between bank 0's and bank 1's tag macros, so the drop is not routed
-and **not signed off**, and release 1.0 is not made.
+coverage pass, and its message model passes. Run q03 built it to GDS, the
+views and the whole sign-off: global route no longer overflows (the hold of
+the drain's input ports is now mended at the registers, not at the port
+buffers in the corner above bank 0's tag macro), and setup and hold meet at
+every corner in both modes (+0.3 ps at SS, hold +1.5 ps at FF). The sign-off
+command ended `SIGNOFF FAIL slb_sqr` on two items, clock pin slew at TT
+(67.2 ps on 10 pins against 60) and data slew at SS (328 ps on one net
+against 320), and the own check `clock_figures` missed the port-register
+plan at SS (57.8 ps against 50); the three stand in `signoff/pending` with
+their causes. The drop is **not signed off**, and release 1.0 is not made.
+Commit de58c7f holds the fixes of the two sign-off items, rerun from the
+ECO's second round as run q03b; its result is not yet recorded.
 
 ## Targets
 
-Base revision, run r13 (flow of commit ef361b7 on r12's routed database),
-unless the source says otherwise. "Flow" figures are
+Base revision, run r14 (every stage at commit ca602f5; run r13 gave the
+same figures), unless the source says otherwise. "Flow" figures are
 the flow's own OpenSTA readings on the final database with extracted
 parasitics; "sign-off" figures are the sign-off command's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS, setup | 1.25 ns, WNS >= 0 | +7.4 ps at SS, +105.0 ps at TT, +146.0 ps at FF, routed and extracted, mode func; shift +934.0 ps at SS | r13, sign-off |
-| lookup path | 395 ps pin to pin | +7.4 ps at SS (`lookup_tag[32]` to `lookup_epoch[9]`) | r13, sign-off |
-| hold | >= 0 at every corner | +3.8 ps at FF, +14.5 ps at TT, +16.1 ps at SS, both modes | r13, sign-off |
-| port-register skew | 5% of the period (62.5 ps) | 53.1 ps; 49.7 ps from the mean at FF against the plan's 50 ps (`clock_figures`) | r13, sign-off and flow |
-| register spread, insertion delay | 100 ps, 450 ps at SS (specification) | 86.3 ps, 355.9 ps | r13, flow |
-| clock pin slew | 60 ps at TT | 45.7 ps | r13, sign-off |
-| data slew, capacitance | Liberty's and the SDC's | no pin over | r13, sign-off |
+| core_clk at SS, setup | 1.25 ns, WNS >= 0 | +7.4 ps at SS, +105.0 ps at TT, +146.0 ps at FF, routed and extracted, mode func; shift +934.0 ps at SS | r14, sign-off |
+| lookup path | 395 ps pin to pin | +7.4 ps at SS (`lookup_tag[32]` to `lookup_epoch[9]`) | r14, sign-off |
+| hold | >= 0 at every corner | +3.8 ps at FF, +14.5 ps at TT, +16.1 ps at SS, both modes | r14, sign-off |
+| port-register skew | 5% of the period (62.5 ps) | 53.1 ps; 49.7 ps from the mean at FF against the plan's 50 ps (`clock_figures`) | r14, sign-off and flow |
+| register spread, insertion delay | 100 ps, 450 ps at SS (specification) | 86.3 ps, 355.9 ps | r14, flow |
+| clock pin slew | 60 ps at TT | 45.7 ps | r14, sign-off |
+| data slew, capacitance | Liberty's and the SDC's | no pin over | r14, sign-off |
 | fill of 1,024 entries | 256 cycles | 256 cycles | bench `test=workload` |
 | empty of 1,024 entries | 256 cycles | 256 cycles | bench `test=workload` |
 | miss return to first reinsertion | 6 cycles | 5 cycles | bench `test=workload` |
-| cells | about 47,000 | 44,541 logic cells, 51,512 synthesized, 65,487 placed | r13, sign-off |
-| macros | 15 fakeram | 15 | r13 |
-| outline | 1.6:1 | 239.8 x 149.9 um (1.60), 35,928 um2 | r13 |
-| starting utilization | 51% | 51.0% | r13, `check_floorplan` |
-| final utilization | | 58.0% | r13, sign-off |
-| signal layers | M1 to M7 | M2 to M7 | r13 |
-| SLVT share | at most 28% of cells | 4.73% of 65,487 | r13, `check_vt` |
-| static IR drop | 3% a rail, 2.5% for the block (specification) | 2.221% (15.5 mV), fed at the bump pads of `[power] sources` | r13, sign-off |
-| power on the workload | | 73.9 mW, 56.9 mW of it in the macros | r13, sign-off |
-| coverage | 90% of lines and branches | 99.5% and 98.5% | r13, sign-off |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 96.7% and 90.0% | r13, sign-off |
-| global route overflow | 0 | 0, with a quarter of each layer kept back | r12 (r13 shares its routes) |
-| detailed route, DRC, LVS, antennas | clean | 0 router violations, 0 antenna violations (router's check; the kit has no antenna rules for sign-off), DRC clean beyond the stock cells' 46,298 markers, LVS passes | r13, sign-off |
-| drop revision, starting utilization | at most 56% | 53.65% | q02, `check_floorplan` |
-| drop revision, cells | about 8% over the base | 59,198 synthesized, 14.9% over the base's 51,512 | q02 |
+| cells | about 47,000 | 44,541 logic cells, 51,512 synthesized, 65,487 placed | r14, sign-off |
+| macros | 15 fakeram | 15 | r14 |
+| outline | 1.6:1 | 239.8 x 149.9 um (1.60), 35,928 um2 | r14 |
+| starting utilization | 51% | 51.0% | r14, `check_floorplan` |
+| final utilization | | 58.0% | r14, sign-off |
+| signal layers | M1 to M7 | M2 to M7 | r14 |
+| SLVT share | at most 28% of cells | 4.73% of 65,487 | r14, `check_vt` |
+| static IR drop | 3% a rail, 2.5% for the block (specification) | 2.221% (15.5 mV), fed at the bump pads of `[power] sources` | r14, sign-off |
+| power on the workload | | 73.9 mW, 56.9 mW of it in the macros | r14, sign-off |
+| coverage | 90% of lines and branches | 99.5% and 98.5% | r14, sign-off |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 96.7% and 90.0% | r14, sign-off |
+| global route overflow | 0 | 0, with a quarter of each layer kept back | r14 |
+| detailed route, DRC, LVS, antennas | clean | 0 router violations, 0 antenna violations (router's check; the kit has no antenna rules for sign-off), DRC clean beyond the stock cells' 46,298 markers, LVS passes | r14, sign-off |
+| drop revision, starting utilization | at most 56% | 53.65% | q03, `check_floorplan` |
+| drop revision, cells | about 8% over the base | 59,183 synthesized, 14.9% over the base's 51,512; 70,764 placed | q03, sign-off |
+| drop revision, setup | WNS >= 0 | +0.3 ps at SS, +97.7 ps at TT, +139.6 ps at FF, mode func; shift +895.8 ps at SS | q03, sign-off |
+| drop revision, hold | >= 0 at every corner | +1.5 ps at FF, +5.5 ps at TT, +12.9 ps at SS, both modes | q03, sign-off |
+| drop revision, clocks | port skew 62.5 ps, clock pin slew 60 ps at TT | port skew 57.8 ps (plan 50 at SS missed: 57.8), insertion 386.5 ps, spread 96.2 ps; clock slew 67.2 ps on 10 pins (**miss**) | q03, sign-off and `clock_figures` |
+| drop revision, data slew | 320 ps | 328 ps at SS on one net (**miss**) | q03, sign-off |
+| drop revision, final utilization, SLVT | at most 28% SLVT | 60.8%, 2.50% SLVT | q03, sign-off and `check_vt` |
+| drop revision, IR drop, power | 3% a rail, 2.5% for the block | 2.249% (15.7 mV), 75.6 mW | q03, sign-off |
+| drop revision, DRC, LVS | clean | DRC clean beyond the stock cells' 48,051 markers, LVS passes, 0 router violations | q03, sign-off |
 | drop revision, fill, empty, return | 256, 256, 6 cycles | 256, 256, 5 cycles with 48 slice stores | drop bench `test=sqr_workload` |
-| sign-off, base | SIGNOFF PASS | PASS | r13 |
-| sign-off, drop | SIGNOFF PASS | not run: the drop is not routed | q02 |
+| sign-off, base | SIGNOFF PASS | PASS | r14 |
+| sign-off, drop | SIGNOFF PASS | FAIL: clock pin slew and data slew (pending) | q03 |
 
 RTL freeze is declared at commit a639a4b. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
-The mutant survivors are listed by the sign-off command. Runs r12 and r13
+The mutant survivors are listed by the sign-off command. Runs r12, r13 and r14
 leave 4, 98 and 107. Mutants 98 and 107 are, by their descriptions, the
 mutations that `tests/equivalence` proves as 99 and 108 of an earlier draw
 (the match was read from the descriptions, not traced). Of the earlier
@@ -106,7 +116,7 @@ twins of 99 and 108 and are proven equivalent under the same assumptions
 | `scripts/` | the project's own checks, CI steps and the layout picture |
 | `doc/` | specification, interface, design review and protocol models |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `eco/` | the final RTL drop, revision `slb_sqr`, as patches to the RTL, model, bench, protocol models and two flow scripts, with its design file and make targets |
+| `eco/` | the final RTL drop, revision `slb_sqr`, as patches to the RTL, model, bench, protocol models and five flow scripts, with its design file and make targets |
 
 ## Tools
 

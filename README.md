@@ -37,10 +37,13 @@ every corner in both modes (+0.3 ps at SS, hold +1.5 ps at FF). The sign-off
 command ended `SIGNOFF FAIL slb_sqr` on two items, clock pin slew at TT
 (67.2 ps on 10 pins against 60) and data slew at SS (328 ps on one net
 against 320), and the own check `clock_figures` missed the port-register
-plan at SS (57.8 ps against 50); the three stand in `signoff/pending` with
-their causes. The drop is **not signed off**, and release 1.0 is not made.
-Commit de58c7f holds the fixes of the two sign-off items, rerun from the
-ECO's second round as run q03b; its result is not yet recorded.
+plan at SS (57.8 ps against 50). The drop is **not signed off**, and release 1.0 is not made.
+Commit de58c7f, rerun from the ECO's second round as run q03b, cleared the
+data slew item but left hold at -12.4 ps at FF on bank 0's skid registers
+and clock pin slew at 82.4 ps on 13 pins: the clock repeaters that the ECO
+adds do not cure a tree whose drivers stand far from their sinks, which is
+to be fixed in the tree stage. The pending rows are q03b's; the figures
+below are q03's (flow of commit da48f48), the drop's best run.
 
 ## Targets
 
@@ -85,7 +88,7 @@ parasitics; "sign-off" figures are the sign-off command's.
 | drop revision, DRC, LVS | clean | DRC clean beyond the stock cells' 48,051 markers, LVS passes, 0 router violations | q03, sign-off |
 | drop revision, fill, empty, return | 256, 256, 6 cycles | 256, 256, 5 cycles with 48 slice stores | drop bench `test=sqr_workload` |
 | sign-off, base | SIGNOFF PASS | PASS | r14 |
-| sign-off, drop | SIGNOFF PASS | FAIL: clock pin slew and data slew (pending) | q03 |
+| sign-off, drop | SIGNOFF PASS | FAIL: clock pin slew and data slew (q03); hold and clock pin slew (q03b, pending) | q03, q03b |
 
 RTL freeze is declared at commit a639a4b. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.

@@ -1,7 +1,153 @@
+diff -ru a/flow/balance.tcl b/flow/balance.tcl
+--- a/flow/balance.tcl
++++ b/flow/balance.tcl
+@@ -284,3 +284,132 @@
+   }
+   return $moves
+ }
++
++# Clock buffers that drive registers from afar. On the drop's tree (run
++# q03), the tree builder left leaf drivers of bank 0's gated trees 40 to
++# 76 um from the registers that they drive, on the far side of bank 0's
++# payload macro, and those wires broke the clock pin slew limit (67 ps at TT
++# against 60). A clock buffer that drives registers only (its loads are no
++# clock buffers and no clock gates; the tree builder's unconnected dummy
++# loads aside), whose nearest load is more than near_limit um away and whose
++# loads' centre is more than move_limit um away, moves to that centre with
++# its dummy loads; the long wire is then on the buffer's input, which is no
++# register clock pin. Detailed placement legalizes them afterwards. Trial on
++# run q03's scan database: the move of every clock buffer, upper levels
++# included, raised the register spread from 124 to 238 ps at SS, and that of
++# leaf drivers and their parents to 139 ps; leaf drivers alone gave 115 ps.
++proc clock_buffer_depths {} {
++  global block
++  set depth [dict create]
++  set front {}
++  foreach bterm [$block getBTerms] {
++    set net [$bterm getNet]
++    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
++      lappend front [list $net 0]
++    }
++  }
++  while {[llength $front] > 0} {
++    lassign [lindex $front 0] net level
++    set front [lrange $front 1 end]
++    foreach iterm [$net getITerms] {
++      if {![$iterm isInputSignal]} {
++        continue
++      }
++      set inst [$iterm getInst]
++      set master [[$inst getMaster] getName]
++      if {[is_clock_buffer $master]} {
++        set output [$inst findITerm Y]
++      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
++        set output [$inst findITerm GCLK]
++      } else {
++        continue
++      }
++      if {[dict exists $depth [$inst getName]]} {
++        continue
++      }
++      dict set depth [$inst getName] [expr {$level + 1}]
++      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
++        lappend front [list [$output getNet] [expr {$level + 1}]]
++      }
++    }
++  }
++  return $depth
++}
++
++proc inst_centre {inst} {
++  set box [$inst getBBox]
++  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
++}
++
++proc relocate_leaf_drivers {near_limit move_limit} {
++  global block
++  set dbu [$block getDbUnitsPerMicron]
++  set core [$block getCoreArea]
++  set moves {}
++  dict for {name level} [clock_buffer_depths] {
++    set inst [$block findInst $name]
++    set master [$inst getMaster]
++    if {![string match BUF* [$master getName]]} {
++      continue
++    }
++    set net [[$inst findITerm Y] getNet]
++    if {$net eq "NULL"} {
++      continue
++    }
++    set points {}
++    set dummies {}
++    set leaf 1
++    foreach iterm [$net getITerms] {
++      if {![$iterm isInputSignal]} {
++        continue
++      }
++      set load [$iterm getInst]
++      set load_master [[$load getMaster] getName]
++      if {[is_clock_buffer $load_master]} {
++        set output [$load findITerm Y]
++        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
++          lappend dummies $load
++          continue
++        }
++        set leaf 0
++      } elseif {[string match ICG* $load_master]} {
++        set leaf 0
++      }
++      lappend points [inst_centre $load]
++    }
++    if {!$leaf || [llength $points] < 2} {
++      continue
++    }
++    lassign [inst_centre $inst] bx by
++    set near -1
++    set sx 0
++    set sy 0
++    foreach point $points {
++      lassign $point x y
++      set d [expr {abs($x - $bx) + abs($y - $by)}]
++      if {$near < 0 || $d < $near} {
++        set near $d
++      }
++      set sx [expr {$sx + $x}]
++      set sy [expr {$sy + $y}]
++    }
++    set cx [expr {$sx / [llength $points]}]
++    set cy [expr {$sy / [llength $points]}]
++    set shift [expr {abs($cx - $bx) + abs($cy - $by)}]
++    if {$near <= $near_limit * $dbu || $shift <= $move_limit * $dbu} {
++      continue
++    }
++    foreach moved [list $inst {*}$dummies] {
++      set width [[$moved getMaster] getWidth]
++      set height [[$moved getMaster] getHeight]
++      set x [expr {max([$core xMin], min([$core xMax] - $width, $cx - $width / 2))}]
++      set y [expr {max([$core yMin], min([$core yMax] - $height, $cy - $height / 2))}]
++      $moved setLocation [expr {int($x)}] [expr {int($y)}]
++      $moved setPlacementStatus PLACED
++    }
++    lappend moves [format "%s loads %d dummies %d nearest %.1f um moved %.1f um to (%.1f %.1f)" $name \
++      [llength $points] [llength $dummies] [expr {$near / double($dbu)}] [expr {$shift / double($dbu)}] \
++      [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
++  }
++  return $moves
++}
 diff -ru a/flow/cts.tcl b/flow/cts.tcl
 --- a/flow/cts.tcl
 +++ b/flow/cts.tcl
-@@ -69,7 +69,7 @@
+@@ -53,6 +53,9 @@
+ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 10 \
+   -balance_levels -apply_ndr none -repair_clock_nets
++source [file dirname [info script]]/balance.tcl
++set relocated [relocate_leaf_drivers 20 15]
++utl::info FLW 100 "[llength $relocated] leaf drivers moved to their registers"
+ 
+ # Leaf buffers of a tree, reached from the root through clock buffers alone,
+ # so that an ungated macro never lands behind a clock gate.
+@@ -69,7 +72,7 @@
          continue
        }
        set master [[$iterm getInst] getMaster]
@@ -10,6 +156,33 @@ diff -ru a/flow/cts.tcl b/flow/cts.tcl
          incr registers
        } elseif {[string match BUF* [$master getName]]} {
          set output [[[$iterm getInst] findITerm Y] getNet]
+@@ -136,7 +139,6 @@
+ set placed_spread [latency_spread core_clk SS]
+ 
+ # balance on global-route parasitics
+-source [file dirname [info script]]/balance.tcl
+ set reparented [reparent_far_sinks 40]
+ set delay_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+ set macro_lead 25
+@@ -149,7 +151,7 @@
+ read_built_sdc
+ estimate_parasitics -global_routing
+ set routed_spread [latency_spread core_clk SS]
+-set balance_lines [list "0 far sinks moved [llength $reparented]" {*}[lmap line $reparented {string cat "0 " $line}]]
++set balance_lines [list "0 leaf drivers moved [llength $relocated]" {*}[lmap line $relocated {string cat "0 " $line}] "0 far sinks moved [llength $reparented]" {*}[lmap line $reparented {string cat "0 " $line}]]
+ for {set round 1} {$round <= 4} {incr round} {
+   global_route -start_incremental
+   lassign [balance_round core_clk $round] register_mean moves
+@@ -207,7 +209,8 @@
+   register_spread_core_ff_ps [latency_spread core_clk FF] \
+   register_spread_ring_ss_ps [latency_spread ring_clk SS] \
+   insertion_ring_ss_ps [format %.1f [mean_clock_arrival ring_clk SS]] \
+-  repair_cells_added [expr {$cells_after - $cells_before}]]
++  repair_cells_added [expr {$cells_after - $cells_before}] \
++  leaf_drivers_moved [llength $relocated]]
+ lappend figures register_spread_core_placed_ss_ps $placed_spread register_spread_core_routed_ss_ps $routed_spread
+ foreach line $placed_figures {
+   lappend figures "placed_[lindex $line 0]" [lindex $line 1]
 diff -ru a/flow/eco_hold.tcl b/flow/eco_hold.tcl
 --- a/flow/eco_hold.tcl
 +++ b/flow/eco_hold.tcl

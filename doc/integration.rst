@@ -16,18 +16,18 @@ Views
 ``BUILD``), and ``make sqr-gds sqr-views`` builds the drop's in
 ``build/sqr/`` under the same names. Both revisions name their cell ``slb``.
 
-============================== ======================================== =================
-View                           File                                     Target
-============================== ======================================== =================
-layout                         ``7_final.gds``                          ``make gds``
-abstract                       ``views/slb.lef``                        ``make views``
-timing models                  ``views/slb_<corner>.lib`` (SS, TT, FF)  ``make views``
-netlist                        ``views/slb.v``                          ``make views``
-parasitics                     ``views/slb_<corner>.spef`` (SS, FF)     ``make views``
-constraints, mode ``func``     ``views/slb_func.sdc``                   ``make final``
-constraints for the models     ``views/slb_func_model.sdc``             ``make final``
-constraints, mode ``shift``    ``views/slb_shift.sdc``                  ``make views``
-============================== ======================================== =================
+============================== ========================================== =================
+View                           File                                       Target
+============================== ========================================== =================
+layout                         ``7_final.gds``                            ``make gds``
+abstract                       ``views/slb.lef``                          ``make views``
+timing models                  ``views/slb_<corner>.lib`` (SS, TT, FF)    ``make views``
+netlist                        ``views/slb.v``                            ``make views``
+parasitics                     ``views/slb_<corner>.spef`` (SS, TT, FF)   ``make views``
+constraints, mode ``func``     ``views/slb_func.sdc``                     ``make final``
+constraints for the models     ``views/slb_func_model.sdc``               ``make final``
+constraints, mode ``shift``    ``views/slb_shift.sdc``                    ``make views``
+============================== ========================================== =================
 
 Each timing model is written in an OpenROAD session that loads its own corner
 alone, because a session with several corners gave the fast model the slow
@@ -37,8 +37,8 @@ counted into every arc. The clocks are propagated with a source latency of 0,
 so every arc counts from the clock pin and includes the clock tree. The
 models cover mode ``func`` only, and mode ``shift`` is given by its SDC.
 
-The kit has one set of extraction rules, so both SPEF files hold the same
-extraction, which the TT model also reads. The netlist has no filler or tap
+The kit has one set of extraction rules, so the three SPEF files hold the
+same extraction, which all three models read. The netlist has no filler or tap
 cells. The fakeram macros have no layout in the kit and are empty cells in the
 GDS. Their one typical timing view is read at every corner with a 10% derate,
 so the macro arcs of all three models are estimates. The abstract covers every

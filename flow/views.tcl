@@ -38,7 +38,7 @@ if {$view eq "shift"} {
 if {$view eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/slb.lef
   file copy -force $build/7_final.v $views/slb.v
-  foreach corner {SS FF} {
+  foreach corner {SS TT FF} {
     file copy -force $build/7_final.spef $views/slb_$corner.spef
   }
 }

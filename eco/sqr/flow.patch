@@ -1,7 +1,7 @@
 diff -ru a/flow/balance.tcl b/flow/balance.tcl
 --- a/flow/balance.tcl
 +++ b/flow/balance.tcl
-@@ -284,3 +284,132 @@
+@@ -284,3 +284,135 @@
    }
    return $moves
  }
@@ -10,15 +10,20 @@ diff -ru a/flow/balance.tcl b/flow/balance.tcl
 +# q03), the tree builder left leaf drivers of bank 0's gated trees 40 to
 +# 76 um from the registers that they drive, on the far side of bank 0's
 +# payload macro, and those wires broke the clock pin slew limit (67 ps at TT
-+# against 60). A clock buffer that drives registers only (its loads are no
-+# clock buffers and no clock gates; the tree builder's unconnected dummy
-+# loads aside), whose nearest load is more than near_limit um away and whose
-+# loads' centre is more than move_limit um away, moves to that centre with
-+# its dummy loads; the long wire is then on the buffer's input, which is no
-+# register clock pin. Detailed placement legalizes them afterwards. Trial on
-+# run q03's scan database: the move of every clock buffer, upper levels
-+# included, raised the register spread from 124 to 238 ps at SS, and that of
-+# leaf drivers and their parents to 139 ps; leaf drivers alone gave 115 ps.
++# against 60). A clock buffer that drives registers only (no clock buffer
++# that drives a net, no clock gate), whose nearest load is more than
++# near_limit um away and whose loads' centre is more than move_limit um
++# away, moves to that centre; the long wire is then on the buffer's input,
++# which is no register clock pin. The tree builder's dummy loads (clock
++# buffers with no output net) count as loads and stay where they are, so a
++# driver with its dummy load beside it stays too. Detailed placement
++# legalizes the moved buffers afterwards. Trials of the tree stage alone on
++# run q03's scan database (register spread at SS after the balancing
++# rounds, setup before repair at SS; q03 itself: 124 ps, -221 ps): moving
++# every clock buffer this way gave 238 ps and -319 ps; leaf drivers and
++# their parents 139 ps and -202 ps; leaf drivers with dummy loads ignored
++# and moved along (run q04) 134 ps and -283 ps; this rule, leaf drivers
++# with dummy loads counted (27 moved), 115 ps and -171 ps.
 +proc clock_buffer_depths {} {
 +  global block
 +  set depth [dict create]
@@ -88,11 +93,9 @@ diff -ru a/flow/balance.tcl b/flow/balance.tcl
 +      set load_master [[$load getMaster] getName]
 +      if {[is_clock_buffer $load_master]} {
 +        set output [$load findITerm Y]
-+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-+          lappend dummies $load
-+          continue
++        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
++          set leaf 0
 +        }
-+        set leaf 0
 +      } elseif {[string match ICG* $load_master]} {
 +        set leaf 0
 +      }
@@ -120,7 +123,7 @@ diff -ru a/flow/balance.tcl b/flow/balance.tcl
 +    if {$near <= $near_limit * $dbu || $shift <= $move_limit * $dbu} {
 +      continue
 +    }
-+    foreach moved [list $inst {*}$dummies] {
++    foreach moved [list $inst] {
 +      set width [[$moved getMaster] getWidth]
 +      set height [[$moved getMaster] getHeight]
 +      set x [expr {max([$core xMin], min([$core xMax] - $width, $cx - $width / 2))}]
@@ -484,14 +487,19 @@ diff -ru a/flow/scan.tcl b/flow/scan.tcl
 diff -ru a/flow/swaps.tcl b/flow/swaps.tcl
 --- a/flow/swaps.tcl
 +++ b/flow/swaps.tcl
-@@ -567,9 +567,36 @@
+@@ -567,9 +567,53 @@
    global_route -end_incremental
  
    # detailed route
 +  # The router can stop with DRT-1231, a pin without an access point, on a
 +  # net whose wires were kept (run q03's ECO stopped so at
 +  # u_rename.masks[2][25]/SE). That net's wires are then destroyed too and
-+  # the route runs again, up to three times.
++  # the route runs again. After a second such stop, every signal wire is
++  # destroyed and the whole design is routed again on the global route's
++  # guides, as in the route stage: in run q04 the third route in one session
++  # started from 8,340 violations and stayed at 2,080 from its sixth
++  # iteration on, each restart beginning with more violations than the one
++  # before.
    set_thread_count $::env(ROUTE_THREADS)
    set start [clock seconds]
 -  detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1
@@ -504,10 +512,22 @@ diff -ru a/flow/swaps.tcl b/flow/swaps.tcl
 +    if {!$failed} {
 +      break
 +    }
-+    if {$retries >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
++    if {$retries >= 2 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
 +      error $message
 +    }
 +    incr retries
++    if {$retries == 2} {
++      set destroyed 0
++      foreach net [$block getNets] {
++        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
++          odb::dbWire_destroy [$net getWire]
++          dict set touched [$net getName] $net
++          incr destroyed
++        }
++      }
++      utl::warn FLW 101 "$pin has no access point again: wires of all $destroyed routed nets destroyed, routing the design again"
++      continue
++    }
 +    set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
 +    if {$inst eq "NULL" || [set iterm [$inst findITerm [regsub {^.*/} $pin {}]]] eq "NULL" \
 +        || [set net [$iterm getNet]] eq "NULL"} {
@@ -522,7 +542,7 @@ diff -ru a/flow/swaps.tcl b/flow/swaps.tcl
    set route_seconds [expr {[clock seconds] - $start}]
    set_thread_count $::env(THREADS)
    set violations [detailed_route_num_drvs]
-@@ -595,5 +622,5 @@
+@@ -595,5 +639,5 @@
      utl::warn FLW 94 "$violations routing violations and $antennas antenna violations after the ECO route"
    }
    return [dict create cells_moved [llength $moving] nets_rerouted [dict size $touched] \

@@ -41,9 +41,18 @@ plan at SS (57.8 ps against 50). The drop is **not signed off**, and release 1.0
 Commit de58c7f, rerun from the ECO's second round as run q03b, cleared the
 data slew item but left hold at -12.4 ps at FF on bank 0's skid registers
 and clock pin slew at 82.4 ps on 13 pins: the clock repeaters that the ECO
-adds do not cure a tree whose drivers stand far from their sinks, which is
-to be fixed in the tree stage. The pending rows are q03b's; the figures
-below are q03's (flow of commit da48f48), the drop's best run.
+adds do not cure a tree whose drivers stand far from their sinks. The tree
+stage now moves each leaf driver that stands far from its registers to
+their centre (commits 52985ac and be05407; trials of the tree stage and
+runs q04 and q05 in `runs/runs.rst`). Run q04 (the rule of 52985ac) ended
+global route at -79.3 ps of setup and was stopped when its ECO route stayed
+at 2,080 violations after two pin-access stops; a retry that routes the
+whole design again in the same session (be05407) did not converge either
+(trial e4). Run q05 (the rule of be05407) routed through the ECO stages with
+no violation and reached the swap stage at +1.4 ps of setup and -2.2 ps of
+hold at FF, the flow's own figures; its GDS, views and sign-off were
+still running when this was written. The pending rows are q03b's; the figures below are q03's
+(flow of commit da48f48), the drop's best complete run.
 
 ## Targets
 

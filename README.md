@@ -44,15 +44,18 @@ and clock pin slew at 82.4 ps on 13 pins: the clock repeaters that the ECO
 adds do not cure a tree whose drivers stand far from their sinks. The tree
 stage now moves each leaf driver that stands far from its registers to
 their centre (commits 52985ac and be05407; trials of the tree stage and
-runs q04 and q05 in `runs/runs.rst`). Run q04 (the rule of 52985ac) ended
-global route at -79.3 ps of setup and was stopped when its ECO route stayed
-at 2,080 violations after two pin-access stops; a retry that routes the
-whole design again in the same session (be05407) did not converge either
-(trial e4). Run q05 (the rule of be05407) routed through the ECO stages with
-no violation and reached the swap stage at +1.4 ps of setup and -2.2 ps of
-hold at FF, the flow's own figures; its GDS, views and sign-off were
-still running when this was written. The pending rows are q03b's; the figures below are q03's
-(flow of commit da48f48), the drop's best complete run.
+runs q04 and q05 in `runs/runs.rst`). Run q04 (the rule of 52985ac) was
+stopped when its ECO route stayed at 2,080 violations after two
+pin-access stops; a retry that routes the whole design again in the same
+session (be05407) did not converge either (trial e4), and is still to be
+moved into a session of its own. Run q05 (the rule of be05407) built the
+drop to GDS, views and sign-off: clock pin slew (45.3 ps) and data slew now
+pass, setup meets at every corner (+1.4 ps at SS), and the sign-off ended
+`SIGNOFF FAIL slb_sqr` on one endpoint's hold, -2.2 ps at FF in both modes
+(a scan link in bank 0's `read_tag_word` registers; pending). The own check
+`clock_figures` missed the plan's spread at SS (117.8 ps against 100) and
+port-register distance (58.8 ps at SS, 53.6 at TT, 50.9 at FF, against
+50). The figures below are q05's.
 
 ## Targets
 
@@ -86,18 +89,18 @@ parasitics; "sign-off" figures are the sign-off command's.
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 96.7% and 90.0% | r14, sign-off |
 | global route overflow | 0 | 0, with a quarter of each layer kept back | r14 |
 | detailed route, DRC, LVS, antennas | clean | 0 router violations, 0 antenna violations (router's check; the kit has no antenna rules for sign-off), DRC clean beyond the stock cells' 46,298 markers, LVS passes | r14, sign-off |
-| drop revision, starting utilization | at most 56% | 53.65% | q03, `check_floorplan` |
-| drop revision, cells | about 8% over the base | 59,183 synthesized, 14.9% over the base's 51,512; 70,764 placed | q03, sign-off |
-| drop revision, setup | WNS >= 0 | +0.3 ps at SS, +97.7 ps at TT, +139.6 ps at FF, mode func; shift +895.8 ps at SS | q03, sign-off |
-| drop revision, hold | >= 0 at every corner | +1.5 ps at FF, +5.5 ps at TT, +12.9 ps at SS, both modes | q03, sign-off |
-| drop revision, clocks | port skew 62.5 ps, clock pin slew 60 ps at TT | port skew 57.8 ps (plan 50 at SS missed: 57.8), insertion 386.5 ps, spread 96.2 ps; clock slew 67.2 ps on 10 pins (**miss**) | q03, sign-off and `clock_figures` |
-| drop revision, data slew | 320 ps | 328 ps at SS on one net (**miss**) | q03, sign-off |
-| drop revision, final utilization, SLVT | at most 28% SLVT | 60.8%, 2.50% SLVT | q03, sign-off and `check_vt` |
-| drop revision, IR drop, power | 3% a rail, 2.5% for the block | 2.249% (15.7 mV), 75.6 mW | q03, sign-off |
-| drop revision, DRC, LVS | clean | DRC clean beyond the stock cells' 48,051 markers, LVS passes, 0 router violations | q03, sign-off |
+| drop revision, starting utilization | at most 56% | 53.65% | q05, `check_floorplan` |
+| drop revision, cells | about 8% over the base | 59,183 synthesized, 14.9% over the base's 51,512; 71,103 placed | q05, sign-off |
+| drop revision, setup | WNS >= 0 | +1.4 ps at SS, +99.2 ps at TT, +141.2 ps at FF, mode func; shift +900.9 ps at SS | q05, sign-off |
+| drop revision, hold | >= 0 at every corner | -2.2 ps at FF on one scan link (**miss**, pending), +1.2 ps at TT, +8.2 ps at SS, both modes | q05, sign-off |
+| drop revision, clocks | port skew 62.5 ps, clock pin slew 60 ps at TT | port skew 58.8 ps (plan 50 missed at SS, TT and FF: 58.8, 53.6, 50.9), insertion 385.8 ps, spread 117.8 ps (plan 100 missed); clock slew 45.3 ps | q05, sign-off and `clock_figures` |
+| drop revision, data slew | 320 ps | no pin over | q05, sign-off |
+| drop revision, final utilization, SLVT | at most 28% SLVT | 60.9%, 2.55% SLVT | q05, sign-off and `check_vt` |
+| drop revision, IR drop, power | 3% a rail, 2.5% for the block | 2.329% (16.3 mV), 75.6 mW | q05, sign-off |
+| drop revision, DRC, LVS | clean | DRC clean beyond the stock cells' 47,926 markers, LVS passes, 0 router violations | q05, sign-off |
 | drop revision, fill, empty, return | 256, 256, 6 cycles | 256, 256, 5 cycles with 48 slice stores | drop bench `test=sqr_workload` |
 | sign-off, base | SIGNOFF PASS | PASS | r14 |
-| sign-off, drop | SIGNOFF PASS | FAIL: clock pin slew and data slew (q03); hold and clock pin slew (q03b, pending) | q03, q03b |
+| sign-off, drop | SIGNOFF PASS | FAIL: hold -2.2 ps at FF on one endpoint (q05, pending) | q05 |
 
 RTL freeze is declared at commit a639a4b. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.

@@ -8,9 +8,14 @@ SQR_BASE_FLOORPLAN ?= $(BUILD)/2_floorplan.odb
 SQR_PATCHES := $(sort $(wildcard eco/sqr/*.patch))
 SQR_STAGES := place scan cts groute route eco eco_hold swap final views gds ci-flow
 
+# The drop's recorded runs, q05 on, route on seven threads, and a route
+# repeats exactly only at the same count, so the drop has its own count
+# (the thread count is part of the route and ECO stages' digests).
+SQR_ROUTE_THREADS ?= 7
+
 SQR_ABS := $(abspath $(SQR_BUILD))
 SQR_SRC_ABS := $(abspath $(SQR_SRC))
-SQR_MAKE := $(MAKE) --no-print-directory -C $(SQR_SRC) BUILD=$(SQR_ABS)
+SQR_MAKE := $(MAKE) --no-print-directory -C $(SQR_SRC) BUILD=$(SQR_ABS) ROUTE_THREADS=$(SQR_ROUTE_THREADS)
 
 .PHONY: sqr-src sqr-synth sqr-floorplan sqr-check sqr-signoff $(addprefix sqr-,$(SQR_STAGES))
 

@@ -1,7 +1,17 @@
+Flow changes of the drop, revision slb_sqr, as a unified diff against the
+committed flow/. patch skips this text.
+
+Known fault: the comment above relocate_leaf_drivers in balance.tcl says
+that a leaf driver moves "with its dummy loads". The code counts the tree
+builder's dummy loads as loads and leaves them where they are (the rule of
+trial tC, run q05). The comment stays as run q05 was built, since any
+change to balance.tcl rebuilds the drop from its tree stage; it is to be
+corrected with the next change to that stage.
+
 diff -ru a/flow/balance.tcl b/flow/balance.tcl
 --- a/flow/balance.tcl
 +++ b/flow/balance.tcl
-@@ -284,3 +284,135 @@
+@@ -284,3 +284,130 @@
    }
    return $moves
  }
@@ -10,20 +20,15 @@ diff -ru a/flow/balance.tcl b/flow/balance.tcl
 +# q03), the tree builder left leaf drivers of bank 0's gated trees 40 to
 +# 76 um from the registers that they drive, on the far side of bank 0's
 +# payload macro, and those wires broke the clock pin slew limit (67 ps at TT
-+# against 60). A clock buffer that drives registers only (no clock buffer
-+# that drives a net, no clock gate), whose nearest load is more than
-+# near_limit um away and whose loads' centre is more than move_limit um
-+# away, moves to that centre; the long wire is then on the buffer's input,
-+# which is no register clock pin. The tree builder's dummy loads (clock
-+# buffers with no output net) count as loads and stay where they are, so a
-+# driver with its dummy load beside it stays too. Detailed placement
-+# legalizes the moved buffers afterwards. Trials of the tree stage alone on
-+# run q03's scan database (register spread at SS after the balancing
-+# rounds, setup before repair at SS; q03 itself: 124 ps, -221 ps): moving
-+# every clock buffer this way gave 238 ps and -319 ps; leaf drivers and
-+# their parents 139 ps and -202 ps; leaf drivers with dummy loads ignored
-+# and moved along (run q04) 134 ps and -283 ps; this rule, leaf drivers
-+# with dummy loads counted (27 moved), 115 ps and -171 ps.
++# against 60). A clock buffer that drives registers only (its loads are no
++# clock buffers and no clock gates; the tree builder's unconnected dummy
++# loads aside), whose nearest load is more than near_limit um away and whose
++# loads' centre is more than move_limit um away, moves to that centre with
++# its dummy loads; the long wire is then on the buffer's input, which is no
++# register clock pin. Detailed placement legalizes them afterwards. Trial on
++# run q03's scan database: the move of every clock buffer, upper levels
++# included, raised the register spread from 124 to 238 ps at SS, and that of
++# leaf drivers and their parents to 139 ps; leaf drivers alone gave 115 ps.
 +proc clock_buffer_depths {} {
 +  global block
 +  set depth [dict create]
@@ -484,6 +489,85 @@ diff -ru a/flow/scan.tcl b/flow/scan.tcl
      incr flop_count
    }
  }
+diff -ru a/flow/swap.tcl b/flow/swap.tcl
+--- a/flow/swap.tcl
++++ b/flow/swap.tcl
+@@ -7,7 +7,8 @@
+ # every wire: setup, then hold where setup allows, then setup again with the
+ # hold swaps kept. The clock's skew swaps are made in that round, ahead of
+ # its hold repair, since in run r12 they moved hold here where nothing could
+-# mend it.
++# mend it. On the drop a last hold repair with delay cells follows, which
++# routes only the new cells' nets.
+ 
+ set_thread_count $threads
+ read_corner_views {SS FF}
+@@ -24,6 +25,47 @@
+ incr to_slvt [setup_swaps 10 1]
+ set after [timing_figures]
+ 
++# Last hold repair on the extraction. Run q05 ended this stage with one
++# hold miss at FF, -2.2 ps on the scan link u_bank0.read_tag_word[27] to
++# read_tag_word[21]/SI: the second ECO round's clock repeater
++# eco_clock_441618 added 28.6 ps to the capture clock after that round's
++# delay cells had been judged on estimates, and the launch register's other
++# paths left no room for a hold swap. Endpoints under margin ps at FF or SS
++# whose setup slack is at least 60 ps each get one delay cell; only the
++# nets of the new cells are routed, every other wire and cell stays, and
++# the database is written by the ECO route before its extraction. The
++# margin covers the new wire's drift from its estimate, since no hold
++# repair follows.
++set margin 5.0
++set routed [routed_cells]
++set block [ord::get_db_block]
++set fence [$block findRegion lookup_fence]
++set group [$block findGroup lookup_fence]
++set delay_cells 0
++set fillers_removed 0
++set route {}
++set routed_figures {}
++if {min([sta::worst_slack -min -corner FF], [sta::worst_slack -min -corner SS]) < $margin} {
++  remove_fillers
++  set fillers_removed 1
++  global_route -start_incremental
++  set delay_cells [hold_delay_cells HB1xp67_ASAP7_75t_R $margin 60 1 eco_last_hold]
++}
++if {$delay_cells > 0} {
++  set delay_figures [timing_figures]
++  set route [eco_route $routed {} 6_eco]
++  set routed_figures [timing_figures]
++} else {
++  if {$fillers_removed} {
++    global_route -end_incremental
++    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
++      FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
++    check_placement
++    global_connect
++  }
++  write_stage 6_eco
++}
++
+ set summary [open $reports/swap_summary.txt w]
+ foreach {prefix lines} [list before_ $before] {
+   foreach line $lines {
+@@ -35,5 +77,16 @@
+ foreach line $after {
+   puts $summary [join $line " "]
+ }
++puts $summary "last_hold_delay_cells $delay_cells"
++if {$delay_cells > 0} {
++  foreach line $delay_figures {
++    puts $summary "after_delay_cells_[lindex $line 0] [lindex $line 1]"
++  }
++  dict for {key value} $route {
++    puts $summary "$key $value"
++  }
++  foreach line $routed_figures {
++    puts $summary "after_route_[lindex $line 0] [lindex $line 1]"
++  }
++}
+ close $summary
+-write_stage 6_eco
 diff -ru a/flow/swaps.tcl b/flow/swaps.tcl
 --- a/flow/swaps.tcl
 +++ b/flow/swaps.tcl

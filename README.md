@@ -131,7 +131,7 @@ twins of 99 and 108 and are proven equivalent under the same assumptions
 | `scripts/` | the project's own checks, CI steps and the layout picture |
 | `doc/` | specification, interface, design review and protocol models |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `eco/` | the final RTL drop, revision `slb_sqr`, as patches to the RTL, model, bench, protocol models and five flow scripts, with its design file and make targets |
+| `eco/` | the final RTL drop, revision `slb_sqr`, as patches to the RTL, model, bench, protocol models and seven flow scripts, with its design file and make targets |
 
 ## Tools
 

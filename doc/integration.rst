@@ -263,12 +263,12 @@ store-queue positions lent to the block     none         16 of 64
 core_clk insertion delay at SS, TT, FF      355.9,       385.8,
 (ps, mean register arrival)                 258.5, 203.5 285.4, 228.4
 port-register skew (ps, sign-off)           53.1         58.8
-hold at FF (ps)                             +3.8         -2.2
+hold at FF (ps)                             +3.8         +5.4
 =========================================== ============ ============
 
-The base's figures are run r14's and the drop's run q05's, which is not
-signed off (one scan link misses hold by 2.2 ps at FF, and its port
-registers lie 58.8 ps from the mean at SS against the plan's 50 ps). A top
+The base's figures are run r14's and the drop's run q06's. Both meet every
+sign-off limit; the drop's port registers lie 58.8 ps from the mean at SS,
+within the 62.5 ps limit but over the plan's 50 ps. A top
 level that balances to the base's insertion delay sees the drop's clock
 about 30 ps later at SS.
 

@@ -15,3 +15,21 @@ slb,setup_slack_ns,0.007444
 slb,synth_cells,51512
 slb,timed_endpoints,28152
 slb,wire_length_um,728421
+slb_sqr,bench_empty_cycles,256
+slb_sqr,bench_empty_cycles_mixed,256
+slb_sqr,bench_fill_cycles,256
+slb_sqr,bench_return_latency_cycles,5
+slb_sqr,cell_area_um2,9476.21
+slb_sqr,core_area_um2,35091.1
+slb_sqr,die_area_um2,35928
+slb_sqr,excepted_endpoints,132
+slb_sqr,exceptions,12
+slb_sqr,hold_slack_ns,0.005445
+slb_sqr,max_delays_ns,7.5
+slb_sqr,period_ns,1.25
+slb_sqr,power_mw,75.6048
+slb_sqr,setup_slack_ns,0.001426
+slb_sqr,synth_cells,59183
+slb_sqr,synth_cells_over_base,1.14907
+slb_sqr,timed_endpoints,31340
+slb_sqr,wire_length_um,797156

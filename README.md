@@ -14,17 +14,26 @@ Routed layout of run r13: rename (blue) and two checkpoint rows on the west, the
 
 ## Status
 
-The base revision is **signed off**: the sign-off command ended
-`SIGNOFF PASS` for `slb` in run r14, and the project's own checks passed in
-the same `make slb-signoff`. Run r14 built every stage of the final RTL (the
-frozen RTL of commit a639a4b with the B-4 and B-7 fixes) from an empty build
-folder at commit ca602f5, on four threads and eight for detailed routing,
-and gave the figures of run r13 to the last digit. The base's RTL,
-constraints and scripts are the same at every later commit. The pending
-list is empty. The thinnest margins are hold at FF (+3.8 ps, from the
-drain's lane registers into bank 1's tag macro) and the port registers'
-distance from the mean clock arrival (49.7 ps at FF against the plan's
-50 ps), both noted in `doc/integration.rst`.
+**Release 1.0 is commit 09f39b3.** At that commit `signoff run --release`
+ended `SIGNOFF PASS` for both revisions, `slb` on run r14's build and
+`slb_sqr` on run q06's build, each with the lock compared and nothing
+pending, and `make signoff` from a clean checkout of that commit rebuilt
+nothing but ran both whole sign-offs and the own checks again (record
+"Release 1.0" in `runs/runs.rst`). Both revisions are signed off. One own
+check misses the drop's clock plan (below); the pending list is empty.
+
+The base revision ended `SIGNOFF PASS` for `slb` in run r14, and the
+project's own checks passed in the same `make slb-signoff`. Run r14 built
+every stage of the final RTL (the frozen RTL of commit a639a4b with the B-4
+and B-7 fixes) from an empty build folder at commit ca602f5, on four
+threads and eight for detailed routing, and gave the figures of run r13 to
+the last digit. The base's RTL, constraints and scripts are the same at
+every later commit but `flow/views.tcl`, which since commit 04e557f writes
+the TT parasitics as well; the base's views were built again from r14's
+final database at commit 07102aa. The thinnest margins are hold at FF
+(+3.8 ps, from the drain's lane registers into bank 1's tag macro) and the
+port registers' distance from the mean clock arrival (49.7 ps at FF against
+the plan's 50 ps), both noted in `doc/integration.rst`.
 
 The final RTL drop, revision `slb_sqr` (store-queue index rewrite), is a
 patch set in `eco/sqr/` on the base's frozen floorplan. Its bench, written
@@ -35,13 +44,56 @@ by delay cells on the routed database in the swap stage) built it to GDS,
 views and sign-off. Every sign-off item met: setup +1.4 ps at SS, hold
 +5.4 ps at FF, clock pin slew 45.3 ps, port-register skew 58.8 ps against
 62.5. The command ended `SIGNOFF FAIL slb_sqr` only on the pending row of
-q05's hold miss, which q06 cleared; the row is removed and the pending
-list is empty. The own check `clock_figures` misses the plan's register
+q05's hold miss, which q06 cleared; with the row removed, the release run
+at commit 09f39b3 ended `SIGNOFF PASS slb_sqr` on the same build. The own check `clock_figures` misses the plan's register
 spread at SS (117.8 ps against 100) and the port registers' distance from
 the mean (58.8 ps at SS, 53.6 at TT, 50.9 at FF, against 50); the
 requirements' limits on both (port-register skew 62.5 ps, clock pin slew)
 are met. The earlier drop runs (q03 to q05) and the tree trials are in
 `runs/runs.rst`. The figures below are q06's.
+
+## Revisions at release 1.0
+
+| | `slb` (base) | `slb_sqr` (drop) |
+|---|---|---|
+| build and commit of the figures | run r14, every stage at ca602f5 | run q06: q05's stages at be05407 (flow patch as committed in 72f7217) to the second ECO round, the swap stage on at 72f7217 |
+| release sign-off | `SIGNOFF PASS` at 09f39b3 | `SIGNOFF PASS` at 09f39b3 |
+| layout | `runs/r13_route.png` (r14 gave r13's figures to the last digit) | `runs/q05_route.png` (q06's picture is byte for byte the same) |
+| Vt mix, final cells | 61,357 LVT, 1,030 RVT, 3,100 SLVT (4.73%) of 65,487 | 67,380 LVT, 1,916 RVT, 1,811 SLVT (2.55%) of 71,107 |
+| utilization, start and final | 51.0%, 58.0% | 53.65%, 60.9% |
+| critical setup path, SS | `lookup_tag[32]` to `lookup_epoch[9]`, +7.4 ps (the combinational lookup) | `lookup_tag[35]` to `lookup_poisoned[4]`, +1.4 ps (the combinational lookup) |
+| critical hold path, FF | `u_drain.lane_words[3].source[0].tag[5]` into bank 1's tag macro, +3.8 ps | `free_valid[0]` to `u_rename.push_rank[6]`, +5.4 ps |
+| worst endpoints | `runs/r14_paths.txt` | `runs/q06_paths.txt` |
+
+<img src="runs/q05_route.png" width="480" alt="routed layout of slb_sqr, run q05, the same picture as run q06">
+
+Routed layout of the drop, run q05 (run q06's picture is the same), on the
+base's floorplan, macros and pins: rename (blue), which holds the drop's
+old-to-new table, spreads over the west third of the block, and the poison
+array (red) stays in its fence in the north-east corner.
+
+### Open points at release 1.0
+
+- The drop misses its own clock plan (`clock_figures`, run q06): register
+  spread 117.8 ps at SS against 100, and port registers 58.8, 53.6 and
+  50.9 ps from the mean at SS, TT and FF against 50. The requirements'
+  limits on the clock (port-register skew 62.5 ps, clock pin slew 60 ps)
+  are met. Runs q03, q04 and q05 each changed the tree stage; none met the
+  plan.
+- The ECO route's fallback after a second pin-access stop (DRT-1231)
+  routes the whole design again in the same session, and did not converge
+  in run q04 or trial e4. A retry in a session of its own is not written.
+  Runs q05 and q06 had no pin-access stop.
+- The comment above `relocate_leaf_drivers` in the drop's flow patch says
+  that a leaf driver moves with its dummy loads; the code leaves them in
+  place. The patch's header says so, and the comment stays until the tree
+  stage changes again, since any change rebuilds the drop from that stage.
+- The drop's cell count is 14.9% over the base's, against the
+  requirements' estimate of about 8%.
+- The swap stage's last hold repair has run on the drop's database only
+  (q06); its 5 ps margin against the new wire's drift was read on four
+  links, whose routed figures equalled the estimates.
+- Hold margins are thin: +3.8 ps at FF on the base, +5.4 ps on the drop.
 
 ## Targets
 
@@ -85,8 +137,8 @@ parasitics; "sign-off" figures are the sign-off command's.
 | drop revision, IR drop, power | 3% a rail, 2.5% for the block | 2.329% (16.3 mV), 75.6 mW | q06, sign-off |
 | drop revision, DRC, LVS | clean | DRC clean beyond the stock cells' 47,929 markers, LVS passes, 0 router violations | q06, sign-off |
 | drop revision, fill, empty, return | 256, 256, 6 cycles | 256, 256, 5 cycles with 48 slice stores | drop bench `test=sqr_workload` |
-| sign-off, base | SIGNOFF PASS | PASS | r14 |
-| sign-off, drop | SIGNOFF PASS | every item met; FAIL only on the pending row that q06 cleared, now removed | q06 |
+| sign-off, base | SIGNOFF PASS | PASS, and PASS with the release bars at 09f39b3 | r14, release 1.0 |
+| sign-off, drop | SIGNOFF PASS | PASS with the release bars at 09f39b3 (q06's own run failed only on the pending row that it cleared) | q06, release 1.0 |
 
 RTL freeze is declared at commit a639a4b. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
@@ -134,7 +186,7 @@ the project's sign-off. `make model` and `make sqr-model` also need Rumur (Debia
 | `make ci` | the test command: sign-off's function checks, the flow through placement, sign-off's early run and the own checks |
 | `make synth`, `make floorplan`, `make place`, `make grt` | the flow to placement, and a trial global route of the placed design |
 | `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make eco_hold`, `make swap`, `make final`, `make gds`, `make views` | the stages after placement, each saving a database under `build/slb/`; `make eco` extracts the routed database, swaps threshold voltages, spreads clock buffers off crowded rails, repairs slew, adds hold delay cells and routes again, `make eco_hold` mends hold and far-end slew on that extraction and routes the new nets, and `make swap` swaps threshold voltages on the last extraction |
-| `make signoff` | both revisions from a clean checkout: `make slb-signoff`, then `make sqr-signoff` |
+| `make signoff` | both revisions from a clean checkout: `make slb-signoff`, then `make sqr-signoff`; release 1.0 ran it as `make signoff SQR_BUILD=build/q05`, the folder of runs q05 and q06, and it ends with exit status 2 while the drop's `clock_figures` misses the plan |
 | `make slb-signoff` | the base: every stage, the whole sign-off and the own checks |
 | `make sqr-src` | the drop revision's sources: a copy of the committed tree with `eco/sqr/*.patch` applied, in `build/sqr/src` |
 | `make sqr-synth`, `make sqr-floorplan`, `make sqr-place` ... `make sqr-gds`, `make sqr-views` | the drop's stages in `build/sqr/` (`SQR_BUILD=` names another folder), its floorplan taken from the base's floorplan database; the drop's flow patch moves far leaf drivers of the tree to their registers and ends the swap stage with a last hold repair by delay cells on the routed database; the drop routes on `SQR_ROUTE_THREADS` (7) threads, as its recorded runs did |

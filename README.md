@@ -78,8 +78,9 @@ array (red) stays in its fence in the north-east corner.
   spread 117.8 ps at SS against 100, and port registers 58.8, 53.6 and
   50.9 ps from the mean at SS, TT and FF against 50. The requirements'
   limits on the clock (port-register skew 62.5 ps, clock pin slew 60 ps)
-  are met. Runs q03, q04 and q05 each changed the tree stage; none met the
-  plan.
+  are met. The tree-stage changes since q03 (trials tA to tF, commits
+  52985ac and be05407) brought the spread at SS from q03's 123.9 ps to
+  117.8 ps, not to the plan.
 - The ECO route's fallback after a second pin-access stop (DRT-1231)
   routes the whole design again in the same session, and did not converge
   in run q04 or trial e4. A retry in a session of its own is not written.

@@ -20,7 +20,10 @@ ended `SIGNOFF PASS` for both revisions, `slb` on run r14's build and
 pending, and `make signoff` from a clean checkout of that commit rebuilt
 nothing but ran both whole sign-offs and the own checks again (record
 "Release 1.0" in `runs/runs.rst`). Both revisions are signed off. One own
-check misses the drop's clock plan (below); the pending list is empty.
+check misses the drop's clock budget (below); its two items stand in
+`signoff/pending` as the project's own rows (keys `clock_figures:...`,
+which the sign-off command leaves to the project), and no sign-off item is
+pending.
 
 The base revision ended `SIGNOFF PASS` for `slb` in run r14, and the
 project's own checks passed in the same `make slb-signoff`. Run r14 built
@@ -74,7 +77,8 @@ array (red) stays in its fence in the north-east corner.
 
 ### Open points at release 1.0
 
-- The drop misses its own clock plan (`clock_figures`, run q06): register
+- The drop misses its own clock budget (`clock_figures`, run q06; rows in
+  `signoff/pending`): register
   spread 117.8 ps at SS against 100, and port registers 58.8, 53.6 and
   50.9 ps from the mean at SS, TT and FF against 50. The requirements'
   limits on the clock (port-register skew 62.5 ps, clock pin slew 60 ps)

@@ -14,10 +14,10 @@ Routed layout of run r13: rename (blue) and two checkpoint rows on the west, the
 
 ## Status
 
-**Release 1.0 is commit 09f39b3.** At that commit `signoff run --release`
-ended `SIGNOFF PASS` for both revisions, `slb` on run r14's build and
-`slb_sqr` on run q06's build, each with the lock compared and nothing
-pending, and `make signoff` from a clean checkout of that commit rebuilt
+**Release 1.0 is commit 7d2d72f (tag `v1.0`).** At that commit
+`signoff run --release` ended `SIGNOFF PASS` for both revisions, `slb` on run r14's build and
+`slb_sqr` on run q06's build, each with the lock compared and no sign-off
+item pending, and `make signoff` from a clean checkout of that commit rebuilt
 nothing but ran both whole sign-offs and the own checks again (record
 "Release 1.0" in `runs/runs.rst`). Both revisions are signed off. One own
 check misses the drop's clock budget (below); its two items stand in
@@ -48,19 +48,20 @@ views and sign-off. Every sign-off item met: setup +1.4 ps at SS, hold
 +5.4 ps at FF, clock pin slew 45.3 ps, port-register skew 58.8 ps against
 62.5. The command ended `SIGNOFF FAIL slb_sqr` only on the pending row of
 q05's hold miss, which q06 cleared; with the row removed, the release run
-at commit 09f39b3 ended `SIGNOFF PASS slb_sqr` on the same build. The own check `clock_figures` misses the plan's register
+at commit 7d2d72f ended `SIGNOFF PASS slb_sqr` on the same build. The own
+check `clock_figures` misses the specification's clock budget for register
 spread at SS (117.8 ps against 100) and the port registers' distance from
-the mean (58.8 ps at SS, 53.6 at TT, 50.9 at FF, against 50); the
-requirements' limits on both (port-register skew 62.5 ps, clock pin slew)
-are met. The earlier drop runs (q03 to q05) and the tree trials are in
+the mean (58.8 ps at SS, 53.6 at TT, 50.9 at FF, against 50); the sign-off
+limits on the clock (port-register skew 62.5 ps, clock pin slew 60 ps) are
+met. The earlier drop runs (q03 to q05) and the tree trials are in
 `runs/runs.rst`. The figures below are q06's.
 
 ## Revisions at release 1.0
 
 | | `slb` (base) | `slb_sqr` (drop) |
 |---|---|---|
-| build and commit of the figures | run r14, every stage at ca602f5 | run q06: q05's stages at be05407 (flow patch as committed in 72f7217) to the second ECO round, the swap stage on at 72f7217 |
-| release sign-off | `SIGNOFF PASS` at 09f39b3 | `SIGNOFF PASS` at 09f39b3 |
+| build and commit of the figures | run r14, every stage at ca602f5 | run q06: q05's stages to the second ECO round (made at 52985ac and be05407 with the flow patch that 72f7217 commits), the swap stage on at 72f7217 |
+| release sign-off | `SIGNOFF PASS` at 7d2d72f | `SIGNOFF PASS` at 7d2d72f |
 | layout | `runs/r13_route.png` (r14 gave r13's figures to the last digit) | `runs/q05_route.png` (q06's picture is byte for byte the same) |
 | Vt mix, final cells | 61,357 LVT, 1,030 RVT, 3,100 SLVT (4.73%) of 65,487 | 67,380 LVT, 1,916 RVT, 1,811 SLVT (2.55%) of 71,107 |
 | utilization, start and final | 51.0%, 58.0% | 53.65%, 60.9% |
@@ -78,13 +79,12 @@ array (red) stays in its fence in the north-east corner.
 ### Open points at release 1.0
 
 - The drop misses its own clock budget (`clock_figures`, run q06; rows in
-  `signoff/pending`): register
-  spread 117.8 ps at SS against 100, and port registers 58.8, 53.6 and
-  50.9 ps from the mean at SS, TT and FF against 50. The requirements'
-  limits on the clock (port-register skew 62.5 ps, clock pin slew 60 ps)
-  are met. The tree-stage changes since q03 (trials tA to tF, commits
-  52985ac and be05407) brought the spread at SS from q03's 123.9 ps to
-  117.8 ps, not to the plan.
+  `signoff/pending`): register spread 117.8 ps at SS against 100, and port
+  registers 58.8, 53.6 and 50.9 ps from the mean at SS, TT and FF against
+  50. The sign-off limits on the clock (port-register skew 62.5 ps, clock
+  pin slew 60 ps) are met. The tree-stage changes since q03 (trials tA to
+  tF, commits 52985ac and be05407) brought the spread at SS from q03's
+  123.9 ps to 117.8 ps, not to the budget.
 - The ECO route's fallback after a second pin-access stop (DRT-1231)
   routes the whole design again in the same session, and did not converge
   in run q04 or trial e4. A retry in a session of its own is not written.
@@ -96,8 +96,9 @@ array (red) stays in its fence in the north-east corner.
 - The drop's cell count is 14.9% over the base's, against the
   requirements' estimate of about 8%.
 - The swap stage's last hold repair has run on the drop's database only
-  (q06); its 5 ps margin against the new wire's drift was read on four
-  links, whose routed figures equalled the estimates.
+  (q06), with four delay cells; the worst hold at FF read +5.5 ps on
+  estimates and +5.5 ps once routed and extracted, so its 5 ps margin
+  for the new wires' drift has not yet met a drift.
 - Hold margins are thin: +3.8 ps at FF on the base, +5.4 ps on the drop.
 
 ## Targets
@@ -142,8 +143,8 @@ parasitics; "sign-off" figures are the sign-off command's.
 | drop revision, IR drop, power | 3% a rail, 2.5% for the block | 2.329% (16.3 mV), 75.6 mW | q06, sign-off |
 | drop revision, DRC, LVS | clean | DRC clean beyond the stock cells' 47,929 markers, LVS passes, 0 router violations | q06, sign-off |
 | drop revision, fill, empty, return | 256, 256, 6 cycles | 256, 256, 5 cycles with 48 slice stores | drop bench `test=sqr_workload` |
-| sign-off, base | SIGNOFF PASS | PASS, and PASS with the release bars at 09f39b3 | r14, release 1.0 |
-| sign-off, drop | SIGNOFF PASS | PASS with the release bars at 09f39b3 (q06's own run failed only on the pending row that it cleared) | q06, release 1.0 |
+| sign-off, base | SIGNOFF PASS | PASS, and PASS with the release bars at 7d2d72f | r14, release 1.0 |
+| sign-off, drop | SIGNOFF PASS | PASS with the release bars at 7d2d72f (q06's own run failed only on the pending row that it cleared) | q06, release 1.0 |
 
 RTL freeze is declared at commit a639a4b. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.

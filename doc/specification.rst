@@ -784,7 +784,9 @@ remove the cause. A held tag that nothing names has no reader, so the pair
 of its stored writer is needed by no consumer. Rename may push such a tag,
 and the block sends that writer's pair with its new tag as the old one when
 it has taken the old tag in the same pass, so that the pair rewrites nothing.
-The interface document gives the rules (section Tag liveness).
+Rename also keeps a reserve of four tags for the block, so that a pass finds
+the tags of its next group when every other tag waits on it. The interface
+document gives the rules (section Tag liveness).
 
 Choice of the fix
 ~~~~~~~~~~~~~~~~~
@@ -821,6 +823,14 @@ Choice of the fix
        register. No pin and no change in the rename loop. Rename may push
        more tags than before, and its holds end earlier.
      - chosen
+   * - Rename keeps a reserve of four tags, one group's destinations, for
+       the block, beside the record above
+     - No logic in the block. Rename stops handing out and lending tags four
+       tags earlier than it would. In normal operation the block's queue
+       holds these tags anyway, so the reserve costs the core up to four of
+       its 160 tags only when it runs short, and release keeps the rest of
+       its gain.
+     - chosen
 
 Record of taken tags
 ~~~~~~~~~~~~~~~~~~~~
@@ -845,13 +855,16 @@ in the chains like every other. The fix is too large for an ECO on the
 routed base, since its flip-flops change every chain, so each revision is
 rebuilt on the base's frozen floorplan, as the drop was.
 
-The fix is not complete. The message model still deadlocks with it when a
-uop renamed after the drain waits in the issue queue on a stored writer's
-released tag: the waiting source keeps the tag from the queue, the other tags
-belong to uops that cannot retire before the stored writer, and the pass
-waits for ever (protocol models document, replay
-``messages_waiting_consumer``). A further rule is needed, for example drains
-accepted while a pass waits on tags, and is open. A pass can also wait when
-rename holds no free tag at all.
+The record alone does not remove every wait. When a uop renamed after the
+drain waits in the issue queue on a stored writer's released tag, the waiting
+source keeps that tag from the queue. If rename has handed out every other
+free tag to uops that cannot retire before the stored writer, the pass waits
+for ever (protocol models document, replay ``messages_waiting_consumer``).
+The reserve of four tags closes that wait (interface, Tag liveness). A pass
+always finds the tags of one group, whose reinserted uops are then the oldest
+in the core. Their pairs free the tags that they released, unless rename lent
+them, and their retirement frees the tags of the earlier writers of their
+registers. Rename pushes each such tag ahead of its own allocations, so the
+next group finds its tags in turn.
 The stall of S-2 and S-5, on a reinserted uop whose other epoch is still
 outstanding, is not changed by the fix.

@@ -560,3 +560,78 @@ Findings of the review of the liveness fix
      - bench ``resets``, in which rename restarts its pool after each reset
      - fixed in the interface
 
+
+Findings of the review of the tag reserve
+-----------------------------------------
+
+One further fresh review read only the requirements and the changed
+specification and interface, after the reserve of four tags was added, and
+worked concrete programs through the rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R-1
+     - I3 (r2) drains and releases P, and I4 (r2), renamed after it, records
+       P as the tag that it frees at retirement. P is pushed while free, and
+       I2 takes it in I3's group, so I3's pair is (r2, N3 to N3). When I4
+       retires, it frees P, which is I2's live r4, or, if rename follows
+       pairs, it never frees N3.
+     - serious
+     - Rename gives the next younger writer of the register, found by
+       ``reinsert_age``, the lane's new tag as the tag that it frees at
+       retirement. A writer whose earlier tag was released frees only a tag
+       so given, and a killed stored writer never frees its released tag.
+     - none in the block, which does not see retirement. The bench's rename
+       model frees a tag when nothing names it.
+     - fixed in the interface
+   * - R-2
+     - L2 (r9) misses, A1 to A4 (r10 to r13) drain, L1 (r1) misses, and C1
+       to C14 drain, their released tags lent to younger writers. Epoch 0's
+       pass takes 4 tags for A1 to A4, which drain again, and 14 for C1 to
+       C14, whose pairs free nothing. When epoch 1 returns, the queue and
+       rename hold 3 tags, A1's group needs 4, and every uop that could free
+       a tag is younger than A1.
+     - serious
+     - A group that sends its leading lanes when the queue holds fewer tags
+       than it needs, and a reserve that the block's takes also keep.
+       Counting every lent tag against the reserve would make lending gain
+       the core nothing, the option rejected in the specification.
+     - none yet
+     - open, listed in the specification, section Tag liveness
+   * - R-3
+     - A uop renamed in the cycle before a pair and still in a dispatch stage
+       at the start of the pair's cycle reads the released tag, is not in
+       the issue queue, and is not rewritten. Its poison has been cleared,
+       so it waits on a tag that nothing writes.
+     - serious
+     - A pair rewrites every uop that read the map before its cycle and has
+       not issued, in the issue queue and in the stages before it, and a
+       map read in the pair's cycle sees the new tag.
+     - bench rename model, which places a renamed uop in the issue queue in
+       its own cycle
+     - fixed in the interface
+   * - R-4
+     - The case of a held tag still in the queue when its writer is
+       reinserted said that the hold ends when the tag is taken, against the
+       definition, by which it ends with the pair.
+     - minor
+     - The case says that the hold ended with the pair.
+     - none needed
+     - fixed in the interface
+   * - R-5
+     - The cost of the record was given as 2,677 cells over 67,853, which
+       are counts before mapping, while the rest of the specification counts
+       mapped cells (51,527 for the base).
+     - minor
+     - The cost is given in mapped cells, 2,833 over 51,527 (5.5%, run
+       l02).
+     - none needed
+     - fixed in the specification

@@ -661,10 +661,19 @@ of the free-tag queue above stand, with these changes:
   at least four tags that the block may take are left after the hand-out.
   These are the tags in the block's queue, counted as ``FREE_DEPTH`` less
   rename's credits, and the free tags that rename may push;
-- a pair rewrites the sources that wait in the issue queue at the start of
-  its cycle, in the issue queue, the live map and the saved maps. The lanes
-  at the west pins in the same cycle are renamed by the block and are not
-  rewritten by it.
+- a pair rewrites the sources of every uop that rename read from its map
+  before the pair's cycle and that has not issued, in the issue queue and in
+  the stages between the map and the issue queue, and the live map and the
+  saved maps. A map read in the pair's cycle sees the new tag. The lanes at
+  the west pins in the same cycle are renamed by the block and are not
+  rewritten by it;
+- on each lane with ``reinsert_valid`` and ``reinsert_dest_valid`` high,
+  rename finds the next younger writer of ``reinsert_dest_arch`` by
+  ``reinsert_age`` and records ``reinsert_new_tag`` as the tag that it frees
+  when it retires. A writer whose earlier tag was released by a drain frees
+  only a tag so recorded, and a stored writer that is killed never frees its
+  released tag. The pair cannot serve here, because its old tag may equal
+  its new tag;
 
 The block records every tag that it takes from its queue in a pass, from
 the pass's first group until the next pass starts. When a reinserted uop
@@ -700,8 +709,8 @@ holds every tag that it pushed and the block has not sent as a new tag.
    * - A held tag is pushed and is still in the queue when its stored
        writer is reinserted
      - The writer's pair is sent as in the base and rewrites only sources
-       that wait at the start of its cycle, which do not name the tag. The
-       tag is taken later, and its hold ends then.
+       renamed before its cycle, which do not name the tag. The hold ended
+       with the pair, and the tag is taken later.
    * - A tag taken in one pass, and a stored writer with that old tag in the
        next pass
      - The record is clear from the cycle after the next pass starts, so the

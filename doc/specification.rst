@@ -848,8 +848,8 @@ A pair rewrites only the sources that wait at the start of its cycle
 (interface, Tag liveness), so a lane of a later group that reads a taken tag
 is never rewritten by the pair of the tag's stored writer. The lookup starts
 from the stage registers and the compare from the queue head, and both end at the output registers, so the loop through the pass map
-keeps its timing. The synthesis of the base with the fix gives 2,677 cells
-more than the base's 67,853 in the synthesis statistics (3.9%, run l01), 160
+keeps its timing. The synthesis of the base with the fix gives 54,360
+mapped cells, 2,833 more than the base's 51,527 (5.5%, run l02), 160
 of them flip-flops that scan insertion places
 in the chains like every other. The fix is too large for an ECO on the
 routed base, since its flip-flops change every chain, so each revision is
@@ -866,5 +866,16 @@ in the core. Their pairs free the tags that they released, unless rename lent
 them, and their retirement frees the tags of the earlier writers of their
 registers. Rename pushes each such tag ahead of its own allocations, so the
 next group finds its tags in turn.
+
+The reserve does not cover every case. It limits rename's hand-outs, not
+the block's takes, so a pass that reinserts writers whose released tags were
+lent, and writers that drain again on another outstanding epoch, can spend
+it. The next pass then starts with fewer tags than its first group needs,
+while every uop that could free one is younger than that group (design
+review, R-2). A group leaves only with a tag for each destination, so the
+block waits for ever. This case is open. Closing it needs a further change,
+for example a group that sends its leading lanes when the queue holds fewer
+tags than it needs, together with a reserve that the block's takes also
+keep. Neither is part of these revisions.
 The stall of S-2 and S-5, on a reinserted uop whose other epoch is still
 outstanding, is not changed by the fix.

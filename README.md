@@ -67,7 +67,7 @@ frozen floorplan (specification and interface, sections Tag liveness):
 | `slb_liveness` | the base with `eco/liveness/` | first stepping | `make liveness-gds liveness-views`, `make liveness-signoff` (`signoff/slb_liveness.toml`) |
 | `slb_sqr_liveness` | the base with `eco/sqr/`, then `eco/sqr_liveness/` | second stepping, with the final RTL drop | `make sqr-liveness-gds sqr-liveness-views`, `make sqr-liveness-signoff` (`signoff/slb_sqr_liveness.toml`) |
 
-The fix adds 160 flip-flops and 2,677 synthesized cells, which change every
+The fix adds 160 flip-flops and 2,833 mapped cells (5.5%), which change every
 scan chain, so each revision is rebuilt on the base's floorplan database
 rather than patched on the routed base (specification, Record of taken
 tags). Neither revision is signed off yet: run l01 (`slb_liveness`)

@@ -29,14 +29,14 @@ $(BUILD)/%/proof/PASS: %.sby %.patch slb_rename_miter.sv clock_gate_cell.sv cloc
 	tail -n 3 $(BUILD)/$*/sby.log
 	test -f $@
 
-# The patched rename, read as the draw reads the sources, is compared with the draw's own mutated
+# The patched source, read as the draw reads the sources, is compared with the draw's own mutated
 # design with that mutant selected. The whole block is compared at its ports from a start of zeros.
 define trace
 	rm -rf $(1)
 	mkdir -p $(1)
-	cp $(RTL) $(1)/slb_rename.sv
-	patch --quiet --no-backup-if-mismatch --fuzz=0 $(1)/slb_rename.sv $(2)
-	cd $(ROOT) && env MUTANTS=$(MUTANTS) NUMBER=$(3) RENAME=$(1)/slb_rename.sv WORK=$(1) \
+	cp $(ROOT)/$(4) $(1)/$(notdir $(4))
+	patch --quiet --no-backup-if-mismatch --fuzz=0 $(1)/$(notdir $(4)) $(2)
+	cd $(ROOT) && env MUTANTS=$(MUTANTS) NUMBER=$(3) SOURCE=$(4) PATCHED=$(1)/$(notdir $(4)) WORK=$(1) \
 		yosys -q -l $(1)/yosys.log -c $(CURDIR)/trace.tcl > $(1)/yosys.out 2>&1
 	yosys-abc -c 'read_aiger $(1)/miter.aig; strash; &get; &scl; &lcorr; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500' > $(1)/abc.log 2>&1
 	grep -h '^$(3),' $(MUTANTS)/mutants.csv || true
@@ -44,8 +44,9 @@ define trace
 	tail -n 1 $(1)/abc.log
 endef
 
+# each patch names its source file in its first line
 $(BUILD)/trace/%/PASS: %.patch trace.tcl $(RTL) $(DRAW)
-	$(call trace,$(abspath $(BUILD))/trace/$*,$*.patch,$(*:mutant%=%))
+	$(call trace,$(abspath $(BUILD))/trace/$*,$*.patch,$(*:mutant%=%),rtl/$(shell sed -n '1s/^--- //p' $*.patch))
 	grep -q '^Networks are equivalent' $(BUILD)/trace/$*/abc.log
 	touch $@
 
@@ -58,7 +59,7 @@ $(BUILD)/%/refuted: %.sby %.patch slb_rename_miter.sv clock_gate_cell.sv clock_e
 	touch $@
 
 $(BUILD)/trace/unselected/refuted: mutant98.patch trace.tcl $(RTL) $(DRAW)
-	$(call trace,$(abspath $(BUILD))/trace/unselected,mutant98.patch,none)
+	$(call trace,$(abspath $(BUILD))/trace/unselected,mutant98.patch,none,rtl/slb_rename.sv)
 	grep -q 'was asserted in frame' $(BUILD)/trace/unselected/abc.log
 	touch $@
 

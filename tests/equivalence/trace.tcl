@@ -1,6 +1,7 @@
 set mutants $::env(MUTANTS)
 set number $::env(NUMBER)
-set rename $::env(RENAME)
+set source_file $::env(SOURCE)
+set patched $::env(PATCHED)
 set work $::env(WORK)
 
 # the draw's mutated design with its selector tied to one mutant
@@ -40,8 +41,8 @@ yosys flatten
 yosys rename slb gate
 yosys design -stash gate
 
-# The sources with the patched rename are read by the draw's own script, from the folder that
-# this runs in rather than the draw's source folder.
+# The sources with the patched file are read by the draw's own script, from the folder that this
+# runs in rather than the draw's source folder.
 set source [open $mutants/read_slang.ys]
 set lines [split [read $source] "\n"]
 close $source
@@ -50,8 +51,8 @@ foreach line $lines {
     continue
   }
   if {[string match "read_slang *" $line]} {
-    if {![regexp { (\S*)rtl/slb_rename\.sv } $line match prefix]} {
-      error "the draw does not read slb_rename.sv"
+    if {![regexp " (\\S*)[string map {. \\.} $source_file] " $line match prefix]} {
+      error "the draw does not read $source_file"
     }
     set length [string length $prefix]
     set words {}
@@ -61,8 +62,8 @@ foreach line $lines {
       } elseif {$length > 0 && [string match "$prefix*" $word]} {
         set word [string range $word $length end]
       }
-      if {$word eq "rtl/slb_rename.sv"} {
-        set word $rename
+      if {$word eq $source_file} {
+        set word $patched
       }
       lappend words $word
     }

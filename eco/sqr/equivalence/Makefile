@@ -39,7 +39,7 @@ define trace
 	mkdir -p $(1)
 	cp $(RTL) $(1)/slb_rename.sv
 	patch --quiet --no-backup-if-mismatch --fuzz=0 $(1)/slb_rename.sv $(2)
-	cd $(SRC) && env MUTANTS=$(MUTANTS) NUMBER=$(3) RENAME=$(1)/slb_rename.sv WORK=$(1) \
+	cd $(SRC) && env MUTANTS=$(MUTANTS) NUMBER=$(3) SOURCE=rtl/slb_rename.sv PATCHED=$(1)/slb_rename.sv WORK=$(1) \
 		yosys -q -l $(1)/yosys.log -c $(BASE)/trace.tcl > $(1)/yosys.out 2>&1
 	yosys-abc -c 'read_aiger $(1)/miter.aig; strash; &get; &scl; &lcorr; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500' > $(1)/abc.log 2>&1
 	grep -h '^$(3),' $(MUTANTS)/mutants.csv || true

@@ -129,7 +129,7 @@ model:
 	$(MAKE) -C model/protocol BUILD=$(abspath build)
 
 # equivalence proofs of the mutant survivors, traced to the sign-off's draw, outside CI
-# (about 28 minutes with -j2)
+# (about 34 minutes with -j2)
 .PHONY: equivalence
 equivalence:
 	$(MAKE) -C tests/equivalence BUILD=$(abspath build)/equivalence

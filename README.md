@@ -202,15 +202,31 @@ mutant selected, over the whole block from a start of zeros, and the same
 patch fails against the draw without its mutant. Mutant 98 inverts the lane
 1 write enable of `pass_valid[6]`, and mutant 107 holds the lane 2 write
 enable of `pass_valid[12]` on. The caught mutant 105 is traced the same way,
-and its proof must end with a counterexample. The sign-off's own check
-compares every output in every cycle and finds both survivors different, so
-they stay survivors. Mutant 4 (``compare_restore`` stuck at 1 in the
-checkpoint unit) has no deterministic test: it differs only through the
-checkpoint macro's read word in a cycle in which the macro is not enabled,
-and a proof of that is not yet committed, so it stays a listed weakness. The
-drop's survivors 97 and 107 are the same mutations at the drop's line
-numbers, traced and proved in the same way (`make sqr-equivalence`). Each
-target takes about 28 minutes with `make -j2`.
+and its proof must end with a counterexample.
+
+Mutant 4 holds `compare_restore` at 1 in the checkpoint unit. A mispredict
+with `mispredict_restore` low reads no row, and no branch writes its row in
+the mispredict's read cycle, so the macros are not enabled and the fakeram
+model gives an unknown read word at the compare. The mutant restores instead of starting
+a pass only when that word holds the mispredict's age and the row that it
+names is valid. Its proof takes the checkpoint unit alone, with every input
+free, the macros cut out and their read words as inputs shared by both
+versions, and compares every output in every cycle from a start of zeros. It
+assumes that a word read in the cycle after one without enable does not hold
+the age that it is compared with, and it shows that the original never
+compares such a word. The proof must fail when a branch may write its row in
+the read cycle of a mispredict, because the compare then sees a word that the
+macro has read. The patch is traced to the draw like the others. The result
+rests on the model's unknown word. A macro whose read word held its last
+value, or read as zero, while not enabled could give the compare a valid
+row's age, and the mutant would then restore.
+
+The sign-off's own check compares every output in every cycle, with the
+macros' read words free, and proves none of the three survivors equal, so
+they stay survivors. The drop's survivors 97 and 107 are the same mutations
+at the drop's line numbers, traced and proved in the same way
+(`make sqr-equivalence`). `make equivalence` takes about 34 minutes with
+`make -j2`, and `make sqr-equivalence` about 28.
 
 ## Layout of the repository
 
@@ -254,7 +270,7 @@ the project's sign-off. `make model` and `make sqr-model` also need Rumur (Debia
 | `make sqr-model` | the drop's protocol models |
 | `make sqr-equivalence` | the equivalence proofs of the drop's two rename survivors, traced to the draw, and a refutation of a caught mutant (about 28 minutes with `-j2`) |
 | `make model` | the protocol models (outside CI) |
-| `make equivalence` | the equivalence proofs of two mutant survivors, traced to the draw, and a refutation of a caught mutant (outside CI, about 28 minutes with `-j2`) |
+| `make equivalence` | the equivalence proofs of three mutant survivors, traced to the draw, and the refutations that must fail (outside CI, about 34 minutes with `-j2`) |
 | `signoff run signoff/slb.toml -D build=build/slb` | the whole sign-off of a built database |
 
 `build/` may be a link to a folder of its own. A stage is rebuilt when the

@@ -198,8 +198,10 @@ leave 4, 98 and 107. Mutants 98 and 107 of the release draw are proved equivalen
 comparison and the drain's program order assumed. Each proof's patch is
 first traced to the draw: read by the draw's own read script, the patched RTL
 is proved sequentially equivalent to the draw's mutated design with that
-mutant selected, over the whole block from a start of zeros, and the same
-patch fails against the draw without its mutant. Mutant 98 inverts the lane
+mutant selected, over the whole block from a start of zeros. Mutant 98's
+patch must also fail against the draw without its mutant, and does; this was
+not run for the other patches (for mutant 4's, `dprove` found no
+counterexample in 27 minutes and was stopped). Mutant 98 inverts the lane
 1 write enable of `pass_valid[6]`, and mutant 107 holds the lane 2 write
 enable of `pass_valid[12]` on. The caught mutant 105 is traced the same way,
 and its proof must end with a counterexample.

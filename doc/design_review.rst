@@ -565,8 +565,10 @@ Findings of the review of the tag reserve
 -----------------------------------------
 
 One further fresh review read only the requirements and the changed
-specification and interface, after the reserve of four tags was added, and
-worked concrete programs through the rules.
+specification and interface, after a reserve of four tags in rename was
+added, and worked concrete programs through the rules. The reserve was then
+withdrawn, because beside rename's push-first duty it holds back nothing
+(protocol models document, decision 23).
 
 .. list-table::
    :header-rows: 1
@@ -601,9 +603,10 @@ worked concrete programs through the rules.
        a tag is younger than A1.
      - serious
      - A group that sends its leading lanes when the queue holds fewer tags
-       than it needs, and a reserve that the block's takes also keep.
-       Counting every lent tag against the reserve would make lending gain
-       the core nothing, the option rejected in the specification.
+       than it needs, and a rule that keeps tags for the oldest group. No
+       fixed reserve in rename serves, since the block's takes spend it, and
+       counting every lent tag against one would make lending gain the core
+       nothing, the option rejected in the specification.
      - none yet
      - open, listed in the specification, section Tag liveness
    * - R-3

@@ -656,11 +656,6 @@ of the free-tag queue above stand, with these changes:
   1.0 rename had to keep the tag until the pair was seen;
 - rename never hands a held tag to its own writer of the register for which
   it is held, as in release 1.0;
-- rename keeps a reserve of four tags, one group's destinations, for the
-  block. It hands a tag to its own writer, or lends a released tag, only when
-  at least four tags that the block may take are left after the hand-out.
-  These are the tags in the block's queue, counted as ``FREE_DEPTH`` less
-  rename's credits, and the free tags that rename may push;
 - a pair rewrites the sources of every uop that rename read from its map
   before the pair's cycle and that has not issued, in the issue queue and in
   the stages between the map and the issue queue, and the live map and the
@@ -718,9 +713,11 @@ holds every tag that it pushed and the block has not sent as a new tag.
    * - A held tag is taken and the stored writer is killed by a mispredict
      - The writer is not reinserted and sends no pair. The hold ended when the
        tag was seen as a new tag.
-   * - Rename runs short of tags while uops are stored
-     - Rename stops handing out tags with four left for the block. A pass
-       that starts then finds a group's tags in the queue or on their way.
+   * - A reinserted uop retires and frees a tag while rename holds no
+       credit
+     - The uop's take returned a credit one cycle after it, before the uop
+       can retire, so rename pushes the freed tag ahead of its own
+       allocations.
    * - A lane that the core squashes at the west pins after a mispredict
      - Its new tag ends the holds on that tag. Only uops younger than the
        branch could carry the tag as an old tag later in the pass, and they

@@ -784,9 +784,7 @@ remove the cause. A held tag that nothing names has no reader, so the pair
 of its stored writer is needed by no consumer. Rename may push such a tag,
 and the block sends that writer's pair with its new tag as the old one when
 it has taken the old tag in the same pass, so that the pair rewrites nothing.
-Rename also keeps a reserve of four tags for the block, so that a pass finds
-the tags of its next group when every other tag waits on it. The interface
-document gives the rules (section Tag liveness).
+The interface document gives the rules (section Tag liveness).
 
 Choice of the fix
 ~~~~~~~~~~~~~~~~~
@@ -823,14 +821,13 @@ Choice of the fix
        register. No pin and no change in the rename loop. Rename may push
        more tags than before, and its holds end earlier.
      - chosen
-   * - Rename keeps a reserve of four tags, one group's destinations, for
-       the block, beside the record above
-     - No logic in the block. Rename stops handing out and lending tags four
-       tags earlier than it would. In normal operation the block's queue
-       holds these tags anyway, so the reserve costs the core up to four of
-       its 160 tags only when it runs short, and release keeps the rest of
-       its gain.
-     - chosen
+   * - Rename keeps a reserve of four tags for the block, beside the
+       record
+     - No logic in the block. Rename already pushes a free tag ahead of its
+       own allocations whenever it holds a credit, so it hands out a tag only
+       with the queue full, and the reserve then holds back nothing
+       (protocol models document, decision 23).
+     - rejected
 
 Record of taken tags
 ~~~~~~~~~~~~~~~~~~~~
@@ -855,27 +852,26 @@ in the chains like every other. The fix is too large for an ECO on the
 routed base, since its flip-flops change every chain, so each revision is
 rebuilt on the base's frozen floorplan, as the drop was.
 
-The record alone does not remove every wait. When a uop renamed after the
-drain waits in the issue queue on a stored writer's released tag, the waiting
-source keeps that tag from the queue. If rename has handed out every other
-free tag to uops that cannot retire before the stored writer, the pass waits
-for ever (protocol models document, replay ``messages_waiting_consumer``).
-The reserve of four tags closes that wait (interface, Tag liveness). A pass
-always finds the tags of one group, whose reinserted uops are then the oldest
-in the core. Their pairs free the tags that they released, unless rename lent
-them, and their retirement frees the tags of the earlier writers of their
-registers. Rename pushes each such tag ahead of its own allocations, so the
-next group finds its tags in turn.
+The message model first deadlocked with the record when a uop renamed after
+the drain waited in the issue queue on a stored writer's released tag
+(replay ``messages_waiting_consumer``). In that trace rename hands out a tag
+that a reinserted uop freed at its retirement before the credit of that
+uop's take is back, and the pass then waits for a tag with none left. The
+block returns the credit one cycle after the take, before the uop can even
+reach the issue queue, so rename holds the credit when the tag is freed and
+pushes it ahead of its own allocations. With the credit returned at the
+take, as the block's timing gives, the model passes that case (protocol
+models document, decision 23).
 
-The reserve does not cover every case. It limits rename's hand-outs, not
-the block's takes, so a pass that reinserts writers whose released tags were
-lent, and writers that drain again on another outstanding epoch, can spend
-it. The next pass then starts with fewer tags than its first group needs,
-while every uop that could free one is younger than that group (design
-review, R-2). A group leaves only with a tag for each destination, so the
-block waits for ever. This case is open. Closing it needs a further change,
-for example a group that sends its leading lanes when the queue holds fewer
-tags than it needs, together with a reserve that the block's takes also
-keep. Neither is part of these revisions.
+The fix does not cover every case. A group leaves only with a tag for each
+of its destinations. A pass that reinserts writers whose released tags rename
+has lent, and writers that drain again on another outstanding epoch, can
+spend the queue's tags, so that the next pass starts with fewer tags than its
+first group needs while every uop that could free one is younger than that
+group (design review, R-2). The block then waits for ever. This case is
+open. Closing it needs a further change, for example a group that sends its
+leading lanes when the queue holds fewer tags than it needs, together with a
+rule that keeps tags for the oldest group. Neither is part of these
+revisions.
 The stall of S-2 and S-5, on a reinserted uop whose other epoch is still
 outstanding, is not changed by the fix.

@@ -16,6 +16,7 @@ $(1)_MAKE = $$(MAKE) --no-print-directory -C $$($(1)_SRC) BUILD=$$($(1)_ABS) ROU
 
 .PHONY: $(2)-src $(2)-synth $(2)-floorplan $(2)-check $(2)-signoff $(2)-function $$(addprefix $(2)-,$$(SQR_STAGES))
 
+# the design file is copied from the patched tree, so that a revision's patches may change it
 $(2)-src:
 	rm -rf $$($(1)_SRC)
 	mkdir -p $$($(1)_SRC)
@@ -24,7 +25,7 @@ $(2)-src:
 		echo "patch -p1 < $$$$patch"; \
 		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $$($(1)_SRC) < $$$$patch; \
 	done
-	if [ -n "$(5)" ]; then cp $(5) $$($(1)_SRC)/design.json; fi
+	if [ -n "$(5)" ]; then cp $$($(1)_SRC)/$(5) $$($(1)_SRC)/design.json; fi
 	$$(PYTHON_EXE) -c "$$$$SQR_DESIGN_PROGRAM" $$($(1)_SRC) > $$($(1)_BUILD)/design.json
 
 $(2)-synth: $$($(1)_BUILD)/1_synth.v

@@ -1,5 +1,17 @@
+diff --git a/design.json b/design.json
+index b3ef4a6..9d11ad6 100644
+--- a/design.json
++++ b/design.json
+@@ -59,6 +59,7 @@
+       "+test=returns",
+       "+test=recovery",
+       "+test=credits",
++      "+test=liveness",
+       "+test=resets",
+       "+test=ring",
+       "+test=random +seed=1",
 diff --git a/tb/slb_bench_pkg.sv b/tb/slb_bench_pkg.sv
-index b2c0b20..f356924 100644
+index b2c0b20..d1e6a5d 100644
 --- a/tb/slb_bench_pkg.sv
 +++ b/tb/slb_bench_pkg.sv
 @@ -90,6 +90,7 @@ package slb_bench_pkg;
@@ -31,11 +43,10 @@ index b2c0b20..f356924 100644
      longint    last_drain_cycle = 0;
    endclass
  
-@@ -251,12 +257,17 @@ package slb_bench_pkg;
+@@ -251,12 +257,16 @@ package slb_bench_pkg;
      bit  lookup_after_drain = 1;
      bit  compare_new_epoch = 1;
      bit  lookup_sweep = 1;
-+    int  tag_reserve = 4;
 +    bit  holds_end_on_any_lane = 0;
 +    bit  pair_on_next_lanes = 0;
 +    bit  allocate_first = 0;
@@ -49,7 +60,7 @@ index b2c0b20..f356924 100644
      int        tag_state [256];
      bit        tag_ready [256];
      bit [7:0]  pool [$];
-@@ -317,9 +328,19 @@ package slb_bench_pkg;
+@@ -317,9 +327,18 @@ package slb_bench_pkg;
      bit        marks_any = 0;
      bit        wake_pending [256];
      bit        wakes_any = 0;
@@ -67,11 +78,10 @@ index b2c0b20..f356924 100644
 +    int        hold_total [256];
 +    int        pairs_reclaimed = 0;
 +    int        holds_ended_by_take = 0;
-+    int        reserve_stops = 0;
      bit        release_wait [256];
      longint    allocated_cycle [256];
      bit        rewrites_any = 0;
-@@ -355,7 +376,15 @@ package slb_bench_pkg;
+@@ -355,7 +374,15 @@ package slb_bench_pkg;
          tag_ready[t] = t < 32;
          if (t >= 32 && t < PHYS_REGS) pool.push_back(t[7:0]);
        end
@@ -88,7 +98,7 @@ index b2c0b20..f356924 100644
        push_credits = FREE_DEPTH;
        push_credits_next = 0;
        next_age = 0;
-@@ -379,12 +408,15 @@ package slb_bench_pkg;
+@@ -379,12 +406,15 @@ package slb_bench_pkg;
        for (int t = 0; t < 256; t++) begin
          mark_pending[t] = 0;
          wake_pending[t] = 0;
@@ -105,7 +115,7 @@ index b2c0b20..f356924 100644
        marks_any = 0;
        wakes_any = 0;
        rewrites_any = 0;
-@@ -408,6 +440,60 @@ package slb_bench_pkg;
+@@ -408,6 +438,60 @@ package slb_bench_pkg;
        end
      endfunction
  
@@ -166,7 +176,7 @@ index b2c0b20..f356924 100644
      function core_uop find(string label);
        if (labelled.exists(label)) return labelled[label];
        fail($sformatf("no uop labelled %s", label));
-@@ -434,17 +520,6 @@ package slb_bench_pkg;
+@@ -434,17 +518,6 @@ package slb_bench_pkg;
        end
        for (int e = 0; e < 4; e++) foreach (epoch_tags[e][i]) named[epoch_tags[e][i]] = 1;
        for (int t = 0; t < 256; t++) if (model.store_names(t[7:0])) named[t] = 1;
@@ -184,7 +194,7 @@ index b2c0b20..f356924 100644
      endfunction
  
      function void name_uop(core_uop u, ref bit named [256]);
-@@ -472,38 +547,76 @@ package slb_bench_pkg;
+@@ -472,38 +545,70 @@ package slb_bench_pkg;
        for (int t = 0; t < PHYS_REGS; t++)
          if (tag_state[t] == TAG_USED && !named[t] && !release_wait[t]) begin
            if (t == watch_tag) $display("watch %0d: core frees the tag", now);
@@ -266,16 +276,10 @@ index b2c0b20..f356924 100644
 -      foreach (pool[i]) if (!model.store_writes_tag(pool[i])) return i;
 -      return -1;
 +      return pool.size() > 0 ? 0 : -1;
-+    endfunction
-+
-+    // The block may take the tags in its queue, counted as FREE_DEPTH less rename's credits, and every free
-+    // tag that rename may push.
-+    function bit reserve_kept();
-+      return tag_reserve <= 0 || FREE_DEPTH - push_credits + pool.size() - 1 >= tag_reserve;
      endfunction
  
      function void insert_iq(core_uop u);
-@@ -519,30 +632,51 @@ package slb_bench_pkg;
+@@ -519,30 +624,51 @@ package slb_bench_pkg;
  
      // reinserted pairs rewrite waiting sources, the live map and every saved map, each for its own register,
      // because the old tag may already belong to a younger writer of another register
@@ -330,7 +334,7 @@ index b2c0b20..f356924 100644
            u.src_tag[s] = rewrite_to[{u.src_arch[s], u.src_tag[s]}];
            u.src_mark[s] = 0;
          end
-@@ -617,9 +751,10 @@ package slb_bench_pkg;
+@@ -617,9 +743,10 @@ package slb_bench_pkg;
        mispredict_forced(in);
        issue();
        if ((now & 7) == 0) collect_free_tags();
@@ -343,7 +347,7 @@ index b2c0b20..f356924 100644
        return_credits(in);
        choose_lookups(in);
      endfunction
-@@ -629,6 +764,11 @@ package slb_bench_pkg;
+@@ -629,6 +756,11 @@ package slb_bench_pkg;
        // a drained destination becomes free to rename only once the block has released it
        for (int lane = 0; lane < 4; lane++)
          if (view.release_valid[lane]) release_wait[view.release_tag[lane*8 +: 8]] = 0;
@@ -355,7 +359,7 @@ index b2c0b20..f356924 100644
        for (int lane = 0; lane < 4; lane++) begin
          core_uop u;
          bit [11:0] age;
-@@ -654,12 +794,14 @@ package slb_bench_pkg;
+@@ -654,12 +786,14 @@ package slb_bench_pkg;
          end
          u = in_store[age];
          in_store.delete(age);
@@ -373,7 +377,7 @@ index b2c0b20..f356924 100644
            u.dest_tag = new_tag;
          end
          for (int s = 0; s < 2; s++) begin
-@@ -675,6 +817,27 @@ package slb_bench_pkg;
+@@ -675,6 +809,27 @@ package slb_bench_pkg;
          u.ready_cycle = now + 1;
          arrived.push_back(u);
        end
@@ -401,7 +405,7 @@ index b2c0b20..f356924 100644
        apply_rewrites();
        foreach (arrived[i]) insert_iq(arrived[i]);
      endfunction
-@@ -795,10 +958,14 @@ package slb_bench_pkg;
+@@ -795,10 +950,14 @@ package slb_bench_pkg;
        foreach (executing[i]) if (age_younger(executing[i].age, b.age)) squash(executing[i]);
        foreach (in_store[age]) if (age_younger(age, b.age)) ages.push_back(age);
        foreach (ages[i]) begin
@@ -417,7 +421,7 @@ index b2c0b20..f356924 100644
        for (int r = 0; r < 32; r++) if (map[r] == watch_tag) $display("watch %0d: map r%0d restored to the tag by branch %0d", now, r, b.age);
        next_age = b.age + 1;
        rename_stall_until = now + 2;
-@@ -899,8 +1066,7 @@ package slb_bench_pkg;
+@@ -899,8 +1058,7 @@ package slb_bench_pkg;
        bit [11:0] oldest;
        lanes = 0;
        if (!rename_enable || now <= rename_stall_until) return;
@@ -427,18 +431,7 @@ index b2c0b20..f356924 100644
        if (iq.size() >= iq_limit) return;
        if ((now & 15) == 0) oldest_known = oldest_live(oldest_cached);
        if (oldest_known) begin
-@@ -920,6 +1086,10 @@ package slb_bench_pkg;
-         if (t.dest_arch >= 0 && random_program && pushable <= pool_reserve + FREE_DEPTH) break;
-         if (t.kind == KIND_BRANCH && !t.plain && branch_tags.size() == 0) break;
-         if (t.dest_arch >= 0 && pool_index(t.dest_arch) < 0) break;
-+        if (t.dest_arch >= 0 && !reserve_kept()) begin
-+          reserve_stops++;
-+          break;
-+        end
-         if (plan.size() > 0) void'(plan.pop_front());
-         u = new();
-         u.id = next_id++;
-@@ -934,6 +1104,7 @@ package slb_bench_pkg;
+@@ -934,6 +1092,7 @@ package slb_bench_pkg;
            u.src_valid[s] = t.src_arch[s] >= 0;
            u.src_arch[s] = u.src_valid[s] ? t.src_arch[s][4:0] : 5'(random.below(32));
            u.src_tag[s] = u.src_valid[s] ? map[u.src_arch[s]] : 8'(random.below(256));
@@ -446,7 +439,7 @@ index b2c0b20..f356924 100644
            u.src_value[s] = 0;
            u.src_mark[s] = 0;
            u.value[s] = random.next();
-@@ -946,13 +1117,14 @@ package slb_bench_pkg;
+@@ -946,13 +1105,14 @@ package slb_bench_pkg;
            index = pool_index(u.dest_arch);
            u.dest_tag = pool[index];
            pool.delete(index);
@@ -462,7 +455,7 @@ index b2c0b20..f356924 100644
            in.allocate_valid[lanes] = 1;
            in.allocate_tag[lanes*8 +: 8] = u.dest_tag;
            recent_dest.push_back(u.dest_arch);
-@@ -963,7 +1135,10 @@ package slb_bench_pkg;
+@@ -963,7 +1123,10 @@ package slb_bench_pkg;
          if (u.kind == KIND_BRANCH) begin
            u.owns_checkpoint = !t.plain;
            u.checkpoint = t.plain ? 6'(t.checkpoint) : 6'(branch_tags.pop_front());
@@ -474,7 +467,7 @@ index b2c0b20..f356924 100644
            live_branches.push_back(u);
          end else begin
            u.checkpoint = 6'(random.below(64));
-@@ -1184,6 +1359,7 @@ package slb_bench_pkg;
+@@ -1184,6 +1347,7 @@ package slb_bench_pkg;
            end
            chosen[j].state = STATE_STORE;
            in_store[chosen[j].age] = chosen[j];
@@ -483,33 +476,31 @@ index b2c0b20..f356924 100644
        if (accepted) foreach (group_dests[k]) lookup_due.push_back(group_dests[k]);
        group_dests.delete();
 diff --git a/tb/slb_tb.sv b/tb/slb_tb.sv
-index d3daac3..83a36c8 100644
+index d3daac3..afc27d9 100644
 --- a/tb/slb_tb.sv
 +++ b/tb/slb_tb.sv
-@@ -28,6 +28,11 @@ module slb_tb;
+@@ -28,6 +28,10 @@ module slb_tb;
    int     watch_age = -1;
    bit     trace_ring = 0;
    longint trace_to = -1;
 +  // deliberate faults of the core, to see the liveness cases fail
-+  bit     no_reserve = 0;
 +  bit     hold_any_lane = 0;
 +  bit     late_pair = 0;
 +  bit     allocate_first = 0;
  
    logic         core_clk = 0;
    logic         ring_clk = 0;
-@@ -765,6 +770,10 @@ module slb_tb;
+@@ -765,6 +769,9 @@ module slb_tb;
      core.lookup_after_drain = 1;
      core.lookup_sweep = 1;
      core.compare_new_epoch = 0;
-+    core.tag_reserve = no_reserve ? 0 : 4;
 +    core.holds_end_on_any_lane = hold_any_lane;
 +    core.pair_on_next_lanes = late_pair;
 +    core.allocate_first = allocate_first;
    endfunction
  
    int misses_at_start = 0;
-@@ -2344,7 +2353,7 @@ module slb_tb;
+@@ -2344,7 +2351,7 @@ module slb_tb;
      begin
        bit spare;
        spare = 0;
@@ -518,19 +509,18 @@ index d3daac3..83a36c8 100644
        core.pool.insert(spare ? 0 : 1, writer_old_tag);
      end
      mispredict("b", 1);
-@@ -2684,6 +2693,11 @@ module slb_tb;
+@@ -2684,6 +2691,10 @@ module slb_tb;
      check(core.find("u").src_tag[0] == core.find("p").dest_tag, "u was not rewritten to p's new tag");
      settle(2000);
      check_counters_quiet();
 +
-+    test_liveness();
 +    test_liveness_taken();
 +    test_liveness_no_dest();
 +    test_liveness_waiting();
    endtask
  
    // random traffic with every transfer mixed in
-@@ -2858,8 +2872,293 @@ module slb_tb;
+@@ -2858,8 +2869,293 @@ module slb_tb;
      fail($sformatf("watchdog: the pass started by the return of epoch 0 in cycle %0d has reinserted nothing for %0d cycles, with %0d of its %0d entries left and age %0d at its head (a group with %0d destinations); the block's queue holds %0d tags, epochs outstanding %b%b%b%b, and rename holds %0d free tags, %0d of them released by stored writers:%s",
                     return_cycle, quiet, model.pass_count, entries, model.store[0].age, dests, model.free_queue.size(),
                     core.epoch_out[3], core.epoch_out[2], core.epoch_out[1], core.epoch_out[0], core.pool.size(), released, held));
@@ -824,27 +814,26 @@ index d3daac3..83a36c8 100644
    // each reset alone in mid-traffic, and an access in the first cycle after it
    task automatic test_resets();
      bit [15:0] value;
-@@ -3088,6 +3387,8 @@ module slb_tb;
+@@ -3088,6 +3384,8 @@ module slb_tb;
      $display("core: %0d renamed, %0d drained, %0d reinserted, %0d misses, %0d returns, %0d mispredicts (%0d forced), %0d lookups after drains, %0d ring checks",
               core.renamed, core.drained, core.reinserted, core.misses, core.returns, core.mispredicts, core.restore_mispredicts,
               core.lookups_after_drain, ring_checks);
-+    $display("rename: %0d pairs with the new tag as the old one, %0d holds ended by a take, %0d hand-outs stopped by the reserve",
-+             core.pairs_reclaimed, core.holds_ended_by_take, core.reserve_stops);
++    $display("rename: %0d pairs with the new tag as the old one, %0d holds ended by a take",
++             core.pairs_reclaimed, core.holds_ended_by_take);
      if (errors + model.errors + core.errors == 0 && model.checks > 0) $display("BENCH PASS");
      else begin
        $display("%0d bench errors, %0d model errors, %0d core errors", errors, model.errors, core.errors);
-@@ -3103,6 +3404,10 @@ module slb_tb;
+@@ -3103,6 +3401,9 @@ module slb_tb;
      void'($value$plusargs("watch_tag=%d", watch_tag));
      void'($value$plusargs("watch_age=%d", watch_age));
      trace_ring = $test$plusargs("trace_ring");
-+    no_reserve = $test$plusargs("no_reserve");
 +    hold_any_lane = $test$plusargs("hold_any_lane");
 +    late_pair = $test$plusargs("late_pair");
 +    allocate_first = $test$plusargs("allocate_first");
      void'($value$plusargs("trace_to=%d", trace_to));
      random = new(64'(seed) + 64'd77);
      ring_registers = new();
-@@ -3119,6 +3424,9 @@ module slb_tb;
+@@ -3119,6 +3420,9 @@ module slb_tb;
        "recovery": test_recovery();
        "credits": test_credits();
        "liveness": test_liveness();

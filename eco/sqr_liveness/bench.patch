@@ -1,5 +1,17 @@
+diff --git a/eco/sqr/design.json b/eco/sqr/design.json
+index 48e9a70..a897980 100644
+--- a/eco/sqr/design.json
++++ b/eco/sqr/design.json
+@@ -59,6 +59,7 @@
+       "+test=returns",
+       "+test=recovery",
+       "+test=credits",
++      "+test=liveness",
+       "+test=resets",
+       "+test=ring",
+       "+test=sqr",
 diff --git a/tb/slb_bench_pkg.sv b/tb/slb_bench_pkg.sv
-index 13354fb..f65df55 100644
+index 13354fb..41a420e 100644
 --- a/tb/slb_bench_pkg.sv
 +++ b/tb/slb_bench_pkg.sv
 @@ -107,6 +107,7 @@ package slb_bench_pkg;
@@ -31,18 +43,17 @@ index 13354fb..f65df55 100644
      longint    last_drain_cycle = 0;
    endclass
  
-@@ -291,6 +297,10 @@ package slb_bench_pkg;
+@@ -291,6 +297,9 @@ package slb_bench_pkg;
      bit  lookup_after_drain = 1;
      bit  compare_new_epoch = 1;
      bit  lookup_sweep = 1;
-+    int  tag_reserve = 4;
 +    bit  holds_end_on_any_lane = 0;
 +    bit  pair_on_next_lanes = 0;
 +    bit  allocate_first = 0;
      int  iq_limit = 1400;
      int  hot_registers = 8;
      int  window_limit = 1900;
-@@ -304,6 +314,7 @@ package slb_bench_pkg;
+@@ -304,6 +313,7 @@ package slb_bench_pkg;
  
      // rename
      bit [7:0]  map [32];
@@ -50,7 +61,7 @@ index 13354fb..f65df55 100644
      int        tag_state [256];
      bit        tag_ready [256];
      bit [7:0]  pool [$];
-@@ -364,9 +375,19 @@ package slb_bench_pkg;
+@@ -364,9 +374,18 @@ package slb_bench_pkg;
      bit        marks_any = 0;
      bit        wake_pending [256];
      bit        wakes_any = 0;
@@ -68,11 +79,10 @@ index 13354fb..f65df55 100644
 +    int        hold_total [256];
 +    int        pairs_reclaimed = 0;
 +    int        holds_ended_by_take = 0;
-+    int        reserve_stops = 0;
      bit        release_wait [256];
      longint    allocated_cycle [256];
      bit        rewrites_any = 0;
-@@ -420,7 +441,15 @@ package slb_bench_pkg;
+@@ -420,7 +439,15 @@ package slb_bench_pkg;
          tag_ready[t] = t < 32;
          if (t >= 32 && t < PHYS_REGS) pool.push_back(t[7:0]);
        end
@@ -89,7 +99,7 @@ index 13354fb..f65df55 100644
        push_credits = FREE_DEPTH;
        push_credits_next = 0;
        next_age = 0;
-@@ -444,12 +473,15 @@ package slb_bench_pkg;
+@@ -444,12 +471,15 @@ package slb_bench_pkg;
        for (int t = 0; t < 256; t++) begin
          mark_pending[t] = 0;
          wake_pending[t] = 0;
@@ -106,7 +116,7 @@ index 13354fb..f65df55 100644
        marks_any = 0;
        wakes_any = 0;
        rewrites_any = 0;
-@@ -664,6 +696,60 @@ package slb_bench_pkg;
+@@ -664,6 +694,60 @@ package slb_bench_pkg;
        end
      endfunction
  
@@ -167,7 +177,7 @@ index 13354fb..f65df55 100644
      function core_uop find(string label);
        if (labelled.exists(label)) return labelled[label];
        fail($sformatf("no uop labelled %s", label));
-@@ -690,17 +776,6 @@ package slb_bench_pkg;
+@@ -690,17 +774,6 @@ package slb_bench_pkg;
        end
        for (int e = 0; e < 4; e++) foreach (epoch_tags[e][i]) named[epoch_tags[e][i]] = 1;
        for (int t = 0; t < 256; t++) if (model.store_names(t[7:0])) named[t] = 1;
@@ -185,7 +195,7 @@ index 13354fb..f65df55 100644
      endfunction
  
      function void name_uop(core_uop u, ref bit named [256]);
-@@ -728,38 +803,76 @@ package slb_bench_pkg;
+@@ -728,38 +801,70 @@ package slb_bench_pkg;
        for (int t = 0; t < PHYS_REGS; t++)
          if (tag_state[t] == TAG_USED && !named[t] && !release_wait[t]) begin
            if (t == watch_tag) $display("watch %0d: core frees the tag", now);
@@ -267,16 +277,10 @@ index 13354fb..f65df55 100644
 -      foreach (pool[i]) if (!model.store_writes_tag(pool[i])) return i;
 -      return -1;
 +      return pool.size() > 0 ? 0 : -1;
-+    endfunction
-+
-+    // The block may take the tags in its queue, counted as FREE_DEPTH less rename's credits, and every free
-+    // tag that rename may push.
-+    function bit reserve_kept();
-+      return tag_reserve <= 0 || FREE_DEPTH - push_credits + pool.size() - 1 >= tag_reserve;
      endfunction
  
      function void insert_iq(core_uop u);
-@@ -775,30 +888,51 @@ package slb_bench_pkg;
+@@ -775,30 +880,51 @@ package slb_bench_pkg;
  
      // reinserted pairs rewrite waiting sources, the live map and every saved map, each for its own register,
      // because the old tag may already belong to a younger writer of another register
@@ -331,7 +335,7 @@ index 13354fb..f65df55 100644
            u.src_tag[s] = rewrite_to[{u.src_arch[s], u.src_tag[s]}];
            u.src_mark[s] = 0;
          end
-@@ -875,12 +1009,13 @@ package slb_bench_pkg;
+@@ -875,12 +1001,13 @@ package slb_bench_pkg;
        mispredict_forced(in);
        issue();
        if ((now & 7) == 0) collect_free_tags();
@@ -347,7 +351,7 @@ index 13354fb..f65df55 100644
        return_credits(in);
        choose_lookups(in);
      endfunction
-@@ -892,6 +1027,11 @@ package slb_bench_pkg;
+@@ -892,6 +1019,11 @@ package slb_bench_pkg;
        // a drained destination becomes free to rename only once the block has released it
        for (int lane = 0; lane < 4; lane++)
          if (view.release_valid[lane]) release_wait[view.release_tag[lane*8 +: 8]] = 0;
@@ -359,7 +363,7 @@ index 13354fb..f65df55 100644
        for (int lane = 0; lane < 4; lane++) begin
          core_uop u;
          bit [11:0] age;
-@@ -941,12 +1081,14 @@ package slb_bench_pkg;
+@@ -941,12 +1073,14 @@ package slb_bench_pkg;
            u.sq_index = view.reinsert_sq_index[lane*6 +: 6];
          end
          u.sq_seen = view.reinsert_sq_index[lane*6 +: 6];
@@ -377,7 +381,7 @@ index 13354fb..f65df55 100644
            u.dest_tag = new_tag;
          end
          for (int s = 0; s < 2; s++) begin
-@@ -962,6 +1104,27 @@ package slb_bench_pkg;
+@@ -962,6 +1096,27 @@ package slb_bench_pkg;
          u.ready_cycle = now + 1;
          arrived.push_back(u);
        end
@@ -405,7 +409,7 @@ index 13354fb..f65df55 100644
        apply_rewrites();
        foreach (sq_rewrites_new[i]) rewrite_loads(sq_rewrites_old[i], sq_rewrites_new[i], arrived);
        foreach (arrived[i]) insert_iq(arrived[i]);
-@@ -1085,10 +1248,14 @@ package slb_bench_pkg;
+@@ -1085,10 +1240,14 @@ package slb_bench_pkg;
        foreach (executing[i]) if (age_younger(executing[i].age, b.age)) squash(executing[i]);
        foreach (in_store[age]) if (age_younger(age, b.age)) ages.push_back(age);
        foreach (ages[i]) begin
@@ -421,7 +425,7 @@ index 13354fb..f65df55 100644
        for (int r = 0; r < 32; r++) if (map[r] == watch_tag) $display("watch %0d: map r%0d restored to the tag by branch %0d", now, r, b.age);
        next_age = b.age + 1;
        rename_stall_until = now + 2;
-@@ -1198,8 +1365,7 @@ package slb_bench_pkg;
+@@ -1198,8 +1357,7 @@ package slb_bench_pkg;
        bit [11:0] oldest;
        lanes = 0;
        if (!rename_enable || now <= rename_stall_until) return;
@@ -431,18 +435,7 @@ index 13354fb..f65df55 100644
        if (iq.size() >= iq_limit) return;
        if ((now & 15) == 0) oldest_known = oldest_live(oldest_cached);
        if (oldest_known) begin
-@@ -1219,6 +1385,10 @@ package slb_bench_pkg;
-         if (t.dest_arch >= 0 && random_program && pushable <= pool_reserve + FREE_DEPTH) break;
-         if (t.kind == KIND_BRANCH && !t.plain && branch_tags.size() == 0) break;
-         if (t.dest_arch >= 0 && pool_index(t.dest_arch) < 0) break;
-+        if (t.dest_arch >= 0 && !reserve_kept()) begin
-+          reserve_stops++;
-+          break;
-+        end
-         if (!position_ready(t)) break;
-         if (plan.size() > 0) void'(plan.pop_front());
-         u = new();
-@@ -1235,6 +1405,7 @@ package slb_bench_pkg;
+@@ -1235,6 +1393,7 @@ package slb_bench_pkg;
            u.src_valid[s] = t.src_arch[s] >= 0;
            u.src_arch[s] = u.src_valid[s] ? t.src_arch[s][4:0] : 5'(random.below(32));
            u.src_tag[s] = u.src_valid[s] ? map[u.src_arch[s]] : 8'(random.below(256));
@@ -450,7 +443,7 @@ index 13354fb..f65df55 100644
            u.src_value[s] = 0;
            u.src_mark[s] = 0;
            u.value[s] = random.next();
-@@ -1247,13 +1418,14 @@ package slb_bench_pkg;
+@@ -1247,13 +1406,14 @@ package slb_bench_pkg;
            index = pool_index(u.dest_arch);
            u.dest_tag = pool[index];
            pool.delete(index);
@@ -466,7 +459,7 @@ index 13354fb..f65df55 100644
            in.allocate_valid[lanes] = 1;
            in.allocate_tag[lanes*8 +: 8] = u.dest_tag;
            recent_dest.push_back(u.dest_arch);
-@@ -1264,7 +1436,10 @@ package slb_bench_pkg;
+@@ -1264,7 +1424,10 @@ package slb_bench_pkg;
          if (u.kind == KIND_BRANCH) begin
            u.owns_checkpoint = !t.plain;
            u.checkpoint = t.plain ? 6'(t.checkpoint) : 6'(branch_tags.pop_front());
@@ -478,7 +471,7 @@ index 13354fb..f65df55 100644
            live_branches.push_back(u);
          end else begin
            u.checkpoint = 6'(random.below(64));
-@@ -1489,6 +1664,7 @@ package slb_bench_pkg;
+@@ -1489,6 +1652,7 @@ package slb_bench_pkg;
            end
            chosen[j].state = STATE_STORE;
            in_store[chosen[j].age] = chosen[j];
@@ -487,33 +480,31 @@ index 13354fb..f65df55 100644
        if (accepted) foreach (group_dests[k]) lookup_due.push_back(group_dests[k]);
        group_dests.delete();
 diff --git a/tb/slb_tb.sv b/tb/slb_tb.sv
-index 8386801..5e8050a 100644
+index 8386801..b706951 100644
 --- a/tb/slb_tb.sv
 +++ b/tb/slb_tb.sv
-@@ -28,6 +28,11 @@ module slb_tb;
+@@ -28,6 +28,10 @@ module slb_tb;
    int     watch_age = -1;
    bit     trace_ring = 0;
    longint trace_to = -1;
 +  // deliberate faults of the core, to see the liveness cases fail
-+  bit     no_reserve = 0;
 +  bit     hold_any_lane = 0;
 +  bit     late_pair = 0;
 +  bit     allocate_first = 0;
  
    logic         core_clk = 0;
    logic         ring_clk = 0;
-@@ -789,6 +794,10 @@ module slb_tb;
+@@ -789,6 +793,9 @@ module slb_tb;
      core.lookup_after_drain = 1;
      core.lookup_sweep = 1;
      core.compare_new_epoch = 0;
-+    core.tag_reserve = no_reserve ? 0 : 4;
 +    core.holds_end_on_any_lane = hold_any_lane;
 +    core.pair_on_next_lanes = late_pair;
 +    core.allocate_first = allocate_first;
      core.sq_store_percent = 0;
      core.sq_predict_percent = 0;
      core.sq_pool_budget = -1;
-@@ -2371,7 +2380,7 @@ module slb_tb;
+@@ -2371,7 +2378,7 @@ module slb_tb;
      begin
        bit spare;
        spare = 0;
@@ -522,19 +513,18 @@ index 8386801..5e8050a 100644
        core.pool.insert(spare ? 0 : 1, writer_old_tag);
      end
      mispredict("b", 1);
-@@ -2711,6 +2720,11 @@ module slb_tb;
+@@ -2711,6 +2718,10 @@ module slb_tb;
      check(core.find("u").src_tag[0] == core.find("p").dest_tag, "u was not rewritten to p's new tag");
      settle(2000);
      check_counters_quiet();
 +
-+    test_liveness();
 +    test_liveness_taken();
 +    test_liveness_no_dest();
 +    test_liveness_waiting();
    endtask
  
    // random traffic with every transfer mixed in
-@@ -2897,8 +2911,293 @@ module slb_tb;
+@@ -2897,8 +2908,293 @@ module slb_tb;
      fail($sformatf("watchdog: the pass started by the return of epoch 0 in cycle %0d has reinserted nothing for %0d cycles, with %0d of its %0d entries left and age %0d at its head (a group with %0d destinations); the block's queue holds %0d tags, epochs outstanding %b%b%b%b, and rename holds %0d free tags, %0d of them released by stored writers:%s",
                     return_cycle, quiet, model.pass_count, entries, model.store[0].age, dests, model.free_queue.size(),
                     core.epoch_out[3], core.epoch_out[2], core.epoch_out[1], core.epoch_out[0], core.pool.size(), released, held));
@@ -828,27 +818,26 @@ index 8386801..5e8050a 100644
    // each reset alone in mid-traffic, and an access in the first cycle after it
    task automatic test_resets();
      bit [15:0] value;
-@@ -3621,6 +3920,8 @@ module slb_tb;
+@@ -3621,6 +3917,8 @@ module slb_tb;
      $display("core: %0d renamed, %0d drained, %0d reinserted, %0d misses, %0d returns, %0d mispredicts (%0d forced), %0d lookups after drains, %0d ring checks",
               core.renamed, core.drained, core.reinserted, core.misses, core.returns, core.mispredicts, core.restore_mispredicts,
               core.lookups_after_drain, ring_checks);
-+    $display("rename: %0d pairs with the new tag as the old one, %0d holds ended by a take, %0d hand-outs stopped by the reserve",
-+             core.pairs_reclaimed, core.holds_ended_by_take, core.reserve_stops);
++    $display("rename: %0d pairs with the new tag as the old one, %0d holds ended by a take",
++             core.pairs_reclaimed, core.holds_ended_by_take);
      if (core.sq_enable)
        $display("load-store unit: %0d positions pushed, %0d stores reinserted (%0d killed at the pins), %0d load indices checked, %0d loads drained without a prediction",
                 core.sq_pushed, core.sq_stores_reinserted, core.sq_killed_at_pins, core.sq_loads_checked, core.sq_loads_unpredicted);
-@@ -3639,6 +3940,10 @@ module slb_tb;
+@@ -3639,6 +3937,9 @@ module slb_tb;
      void'($value$plusargs("watch_tag=%d", watch_tag));
      void'($value$plusargs("watch_age=%d", watch_age));
      trace_ring = $test$plusargs("trace_ring");
-+    no_reserve = $test$plusargs("no_reserve");
 +    hold_any_lane = $test$plusargs("hold_any_lane");
 +    late_pair = $test$plusargs("late_pair");
 +    allocate_first = $test$plusargs("allocate_first");
      void'($value$plusargs("trace_to=%d", trace_to));
      random = new(64'(seed) + 64'd77);
      ring_registers = new();
-@@ -3655,6 +3960,9 @@ module slb_tb;
+@@ -3655,6 +3956,9 @@ module slb_tb;
        "recovery": test_recovery();
        "credits": test_credits();
        "liveness": test_liveness();

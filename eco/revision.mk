@@ -5,6 +5,17 @@
 #
 # $(call revision,PREFIX,TARGET,BUILD,PATCH_DIRS,DESIGN,CONFIG,UTILIZATION_MAX)
 
+define BENCH_RUNS_PROGRAM
+import json, sys
+design = json.load(open(sys.argv[1]))
+runs = json.load(open(sys.argv[2]))
+if not isinstance(runs, list) or not all(isinstance(run, str) for run in runs):
+    sys.exit(sys.argv[2] + ": not a list of plusarg strings")
+design["bench"]["plusargs"] = runs
+json.dump(design, open(sys.argv[1], "w"), indent=2)
+endef
+export BENCH_RUNS_PROGRAM
+
 define revision
 $(1)_BUILD ?= $(3)
 $(1)_SRC = $$($(1)_BUILD)/src
@@ -16,7 +27,9 @@ $(1)_MAKE = $$(MAKE) --no-print-directory -C $$($(1)_SRC) BUILD=$$($(1)_ABS) ROU
 
 .PHONY: $(2)-src $(2)-synth $(2)-floorplan $(2)-check $(2)-signoff $(2)-function $$(addprefix $(2)-,$$(SQR_STAGES))
 
-# the design file is copied from the patched tree, so that a revision's patches may change it
+# The sign-off's design file takes the bench runs of the revision's own
+# bench_plusargs.json, where it has one. The source copy's design file stays
+# as the base's, so that its synthesis digest does not change with the runs.
 $(2)-src:
 	rm -rf $$($(1)_SRC)
 	mkdir -p $$($(1)_SRC)
@@ -25,8 +38,10 @@ $(2)-src:
 		echo "patch -p1 < $$$$patch"; \
 		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $$($(1)_SRC) < $$$$patch; \
 	done
-	if [ -n "$(5)" ]; then cp $$($(1)_SRC)/$(5) $$($(1)_SRC)/design.json; fi
+	if [ -n "$(5)" ]; then cp $(5) $$($(1)_SRC)/design.json; fi
 	$$(PYTHON_EXE) -c "$$$$SQR_DESIGN_PROGRAM" $$($(1)_SRC) > $$($(1)_BUILD)/design.json
+	if [ -f $(lastword $(4))/bench_plusargs.json ]; then \
+		$$(PYTHON_EXE) -c "$$$$BENCH_RUNS_PROGRAM" $$($(1)_BUILD)/design.json $(lastword $(4))/bench_plusargs.json; fi
 
 $(2)-synth: $$($(1)_BUILD)/1_synth.v
 

@@ -1,15 +1,3 @@
-diff --git a/design.json b/design.json
-index b3ef4a6..9d11ad6 100644
---- a/design.json
-+++ b/design.json
-@@ -59,6 +59,7 @@
-       "+test=returns",
-       "+test=recovery",
-       "+test=credits",
-+      "+test=liveness",
-       "+test=resets",
-       "+test=ring",
-       "+test=random +seed=1",
 diff --git a/tb/slb_bench_pkg.sv b/tb/slb_bench_pkg.sv
 index b2c0b20..d1e6a5d 100644
 --- a/tb/slb_bench_pkg.sv

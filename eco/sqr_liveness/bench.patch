@@ -1,22 +1,3 @@
-diff --git a/eco/sqr/design.json b/eco/sqr/design.json
-index 48e9a70..4df8b9d 100644
---- a/eco/sqr/design.json
-+++ b/eco/sqr/design.json
-@@ -59,12 +59,12 @@
-       "+test=returns",
-       "+test=recovery",
-       "+test=credits",
-+      "+test=liveness",
-       "+test=resets",
-       "+test=ring",
-       "+test=sqr",
-       "+test=sqr_workload",
--      "+test=sqr_random +seed=1",
--      "+test=sqr_random +seed=2"
-+      "+test=sqr_random +seed=1"
-     ]
-   },
-   "spec": "doc/specification.rst",
 diff --git a/tb/slb_bench_pkg.sv b/tb/slb_bench_pkg.sv
 index 13354fb..41a420e 100644
 --- a/tb/slb_bench_pkg.sv

@@ -8,8 +8,9 @@ as they stand at commit ``c6b2d05``: a drained uop's destination tag can be
 handed out again while the uop is in the store, the block drops the slice map
 entry of a tag that is handed out again, and the rename stage drops the uops
 younger than a registered mispredict. The message model also takes by default
-the rules for design review B-6 (decisions 19 to 21 below), which the interface
-document does not state yet. The message model
+the rules of the interface document's section Tag liveness for design review
+B-6 as they stand at commit ``f0dde49`` (decisions 19 to 21 and 23 below). The
+message model
 (``model/protocol/slb_messages.m``) treats every transfer at the ports as one
 atomic step and checks the rules of the interface document. The pipeline
 model (``model/protocol/slb_pipeline.m``) steps the block and the core one
@@ -42,6 +43,12 @@ them:
   register for which a pair naming the tag is still to come. That hold lifts
   when the pair is seen, when the tag comes back as a new tag on the
   reinsertion bus, or when the stored uop is squashed;
+- rename keeps a reserve of one tag for the block. It hands a tag to a new
+  uop only when at least one tag that the block may take is left after the
+  hand-out, counted as the interface counts it: the queue's depth less
+  rename's credits, and the tags that rename may push. The interface's
+  reserve is one group's destinations, four tags, and a reinsertion here is
+  one uop (decision 23);
 - the issue queue drains in program order, only uops with a poisoned source
   whose other source is ready, holds reinserted uops in reserved entries,
   rewrites waiting sources by register and old tag, and returns a credit when
@@ -153,7 +160,7 @@ resource, so any bank write blocks every read of that cycle. Resets, the
 ring, the release bus and the store-queue fields are not modelled. The
 pipeline model keeps the interface's rule of the free-tag queue as written, so
 a released tag is pushed only after its pair, and it has none of decisions 19
-to 21.
+to 21 and 23, which the interface states for the revisions with the fix.
 
 Properties
 ----------
@@ -250,31 +257,33 @@ queue drains in program order, and the block asserts it in every case.
 Results
 -------
 
-The runs below model commit ``c6b2d05`` with decisions 19 to 21 in the message
-model. They were made with ``make -C model/protocol THREADS=3`` on 3 threads
-(the replays on one) with Rumur v2025.02.02. The whole make took 10 min 11 s,
-of which the runs took 253 s and the compilation of the generated C the rest.
-The earlier states are those of the runs without decisions 19 to 21.
+The runs below model commit ``c6b2d05`` with decisions 19 to 21 and 23 in the
+message model. They were made with ``make -C model/protocol THREADS=4`` on 4
+threads (the replays on one) with Rumur v2025.02.02. The whole make took
+12 min 23 s, of which the runs took 257 s and the compilation of the generated
+C the rest. The earlier states are those of the runs without decisions 19 to
+21.
 
 ========================== ======== ======== ===== ======== ===============================
 Run                        Verdict  States   Time  Earlier  Constants changed
                                                    states
 ========================== ======== ======== ===== ======== ===============================
-messages                   pass     715,575  74 s  304,385  none
-pipeline                   pass     61,774   102 s 61,774   none
-messages_no_reserve        replayed 801      0 s   801      rename keeps no reserve,
-                                                            case (d)
+messages                   pass     715,575  70 s  304,385  none
+pipeline                   pass     61,774   99 s  61,774   none
+messages_no_reserve        replayed 801      1 s   801      rename pushes no tag ahead of
+                                                            its allocations and keeps no
+                                                            reserve, case (d)
 messages_same_register     replayed 150      0 s   150      a released tag may go to a
                                                             writer of its own register,
                                                             case B-5
-messages_latest_release    replayed 5,234    41 s  5,234    rename remembers only the
+messages_latest_release    replayed 5,234    46 s  5,234    rename remembers only the
                                                             latest release of a tag,
                                                             7 uops, 9 tags
-messages_tag_wait          replayed 83,062   19 s           rename pushes a released tag
+messages_tag_wait          replayed 83,062   21 s           rename pushes a released tag
                                                             only after its pair, case B-6
-messages_taken_pair        replayed 16,349   3 s            the block sends the old tag as
+messages_taken_pair        replayed 16,349   4 s            the block sends the old tag as
                                                             drained, case B-6 taken
-messages_waiting_consumer  replayed 32,590   6 s            none, case B-6 waiting
+messages_waiting_consumer  replayed 32,590   8 s            none, case B-6 waiting
 pipeline_rotator_kill      replayed 2,685    7 s   2,685    kill filter at the rotator
                                                             only, case (b)
 pipeline_read_end          replayed 332      1 s   332      pass ends at its last read,
@@ -291,8 +300,11 @@ do not deadlock. A pass waits for credits while reinserted uops that still
 wait on another epoch hold them, and goes on when that epoch returns. Each
 replay leaves out one decision and must fail with the property named below.
 ``messages_taken_pair`` keeps decisions 19 and 20 and leaves out 21.
-``messages_waiting_consumer`` leaves out nothing and must fail, because
-decisions 19 to 21 leave that wait open (decision 22).
+``messages_no_reserve`` leaves out decisions 1 and 23, because the reserve
+alone also clears case (d). ``messages_waiting_consumer`` leaves out nothing
+and must fail, because decisions 19 to 21 and the reserve of decision 23
+leave that wait open (decision 22). Every run gives the states that it gave
+without the reserve, which beside decision 1 holds back no hand-out.
 
 The B-6 cases were also run by hand at slightly larger sizes, one case at a
 time and outside ``make``. Rumur checks the liveness property only when every
@@ -319,7 +331,44 @@ another producer" (150 states), and the six uops of case B-6 taken, with L6 R0 a
 the last one, eight tags and ``TAKEN_TAG_PAIR`` false fail with
 "pair rewrites no consumer of another producer" (83,000 states).
 
-The pipeline run takes 102 of the 300 s that a run is allowed. It took 191 s
+The reserve was checked by hand on 4 threads, the runs of one case without
+covers and with deadlock detection. An invariant that the reserve allows
+every hand-out that decision 1 allows holds in all 715,575 states of the
+message run's cases (100 s), and fails in the third state of case B-6 with a
+reserve of two tags. The B-6 runs above were made before the reserve, which
+changes none of them. The other runs below leave out decision 1, or change
+the reserve's size, its count or the timing of the free-tag credit. None of
+these changes is a rule of the interface.
+
+============================================ ======== ========= ===== ========
+Case and setting                             Verdict  States    Time  Failure
+============================================ ======== ========= ===== ========
+B-6 waiting, five tags                       pass     24,678    3 s
+B-6 waiting, seven tags                      fail     133,164   5 s   deadlock
+B-6, seven tags                              fail     601,909   29 s  deadlock
+\(d), without decision 1                     pass     2,993     0 s
+cases 1 to 11, without decision 1            pass     2,405,365 207 s
+B-6 waiting, without decision 1              fail     46,932    1 s   deadlock
+B-6 waiting, reserve of two                  pass     96,322    11 s
+B-6 waiting, seven tags, reserve of two      pass     553,190   57 s
+B-6, seven tags, reserve of two              pass     1,039,909 112 s
+cases 1 to 11, reserve of two, no covers     pass     495,225   43 s
+B-6 waiting, taken tags not counted          pass     191,538   25 s
+B-6 waiting, seven tags, the same            pass     783,908   74 s
+B-6, seven tags, the same                    pass     1,264,295 139 s
+cases 1 to 11, the same                      pass     697,859   63 s
+B-6 waiting, credit returned at the take     pass     77,348    6 s
+B-6 waiting, seven tags, the same            pass     389,007   39 s
+B-6, seven tags, the same                    pass     657,594   70 s
+============================================ ======== ========= ===== ========
+
+A reserve of two is larger than the queue of one in the B-6 cases. With it,
+the cover of decision 21 is never hit in cases 1 to 11, so that run went
+without covers. The count without taken tags leaves out of the queue's tags
+those that the block has taken and whose credits are on their way. Every
+cover of its run of cases 1 to 11 is hit.
+
+The pipeline run takes 99 of the 300 s that a run is allowed. It took 191 s
 while the runs kept Rumur's scalarset schedules, which only serve the traces
 of a failing run and take most of the time at seven tags or more. The runs
 that must pass now go without them. Its state grew with the release and reuse
@@ -475,23 +524,32 @@ Taken tag (B-6 taken, property tags)
    and A3's consumer must keep t6.
 
 Consumer waiting on a stored writer (B-6 waiting, property deadlock freedom, open)
-   This case runs with decisions 19 to 21. Rename pushes t5 and hands t2 to
+   This case runs with decisions 19 to 21 and 23. Rename pushes t5 and hands t2 to
    L1, t3 to A2 and t4 to A3. L1 misses, and A2 and A3 drain, which releases t3
    for R1 and t4 for R0. The epoch returns and the pass starts. L1 retires and
    frees t0, which L4, a writer of R1, takes. A5, a writer of R0 that reads A3,
    takes t3. Its source names t4, and it waits in the issue queue, because
    ``drain_ready`` is low while the pass runs. The pass reinserts A2 with t5.
    A2 issues and retires, and L6 takes the tag t1 that A2's retirement frees,
-   while the credit is still on its way back. A3 needs a tag, the queue is
+   while the credit is still on its way back. The reserve allows it, because
+   rename counts one tag in the queue while it holds no credit, although A2
+   has taken that tag, and t1 as a tag that it may push, so one tag is left
+   after the hand-out. A3 needs a tag, the queue is
    empty, and rename's only released tag, t4, is named by A5's waiting source,
    so decision 19 does not let rename push it. Every other tag belongs to a
    uop that cannot retire before A3. A5
    waits for A3, and A3 waits for a tag. The same wait is reached in case B-6
    with seven tags, through a second epoch, when A3 stays in the issue queue
-   on A2's released tag while A2 is reinserted and drains again.
+   on A2's released tag while A2 is reinserted and drains again. There too the
+   last hand-out falls before the credit of the block's last take is back.
+   Six tags is the least number with which the case fails.
 
-   Bench test: none yet. The interface needs a further rule first (decision
-   22).
+   In the block a credit is back at rename two cycles after its take, long
+   before the reinserted uop can retire, and decision 1 would then push t1.
+   The model has no time, so whether a hand-out within those two cycles can
+   leave a pass without tags is not checked.
+
+   Bench test: none yet. The case is open (decision 22).
 
 Decisions for the specification
 -------------------------------
@@ -577,10 +635,26 @@ The models take these decisions. The specification should state each of them.
 22. Decisions 19 to 21 do not remove every wait on tags. A consumer of a stored
     writer that is renamed during the pass waits in the issue queue and names
     the writer's released tag, so that tag cannot be pushed, and the pass can
-    still wait for ever (replay ``messages_waiting_consumer``). The
-    specification needs a further rule, for example that rename keeps back a
-    tag for each stored writer whose released tag it has handed out, or that
-    drains are accepted while a pass waits on tags. Neither is modelled.
+    still wait for ever (replay ``messages_waiting_consumer``). The reserve of
+    decision 23 does not close that wait, and the case is open. In the replay
+    rename hands out its last free tag while the credit of the block's last
+    take is on its way back, and the interface's count takes that credit for a
+    tag in the queue. The case passes with a reserve larger than the queue,
+    with a count that leaves out the taken tags, or with each credit returned
+    at its take (hand runs above). The specification has chosen none of these.
+23. Rename keeps a reserve for the block. It hands a tag to a new uop, or
+    lends a released tag, only when at least one tag that the block may take is
+    left after the hand-out, counted as the queue's depth less rename's credits
+    and the free tags that rename may push. The interface's reserve is one
+    group's destinations, four tags, and a reinsertion in the message model is
+    one uop, so the model's reserve is one tag. Under decisions 1 and 19
+    rename may push every tag that it may hand out, so it hands out a tag only
+    when it holds no credit. The count is then at least the queue's depth, and
+    a reserve no larger than the queue holds back nothing. The same holds in the block, with 16 tags in
+    the queue against four. In a cycle in which rename pushes fewer than four
+    tags it has no credit left or no tag left that it may push, and after four
+    pushes it holds at most 12 credits, so it counts at least four tags in the
+    queue. Without decision 1 the reserve alone clears case (d).
 
 Store-queue positions (revision slb_sqr)
 ----------------------------------------
@@ -681,11 +755,10 @@ Case  Program and setting
 Results
 ~~~~~~~
 
-The runs were made with ``make -C model/protocol THREADS=3`` on a copy with the
-patch applied, on 3 threads (the replays on one), with Rumur v2025.02.02. The
-whole make took 13 min 3 s with compilation. The last three replays break a
-rule on purpose. The runs of the base's replays give the base's outcomes and
-states.
+The runs were made with ``make sqr-model THREADS=4``, on 4 threads (the
+replays on one), with Rumur v2025.02.02. The whole make took 14 min 7 s with
+compilation. The last three replays break a rule on purpose. The runs of the
+base's replays give the base's outcomes and states.
 
 =========================== ======== ======== ====== ==================================
 Run                         Verdict  States   Time   Constants changed
@@ -704,9 +777,9 @@ The message run fired 4,632,264 rules. The drop's five cases add 154,887
 states to the base's 715,575. With decision 18 the model finds no fault, every
 cover is hit, and no pass waits for ever on positions. The message run takes
 149 of the 300 s that a run is allowed. The replay ``messages_latest_release``
-keeps its 5,234 states but takes 68 s, against 41 s for the base's model,
+keeps its 5,234 states but takes 69 s, against 46 s for the base's model,
 because its rename rule also ranges over the positions. The pipeline model is
-unchanged, and its run took 97 s.
+unchanged, and its run took 95 s.
 
 Pool pushed after a drain (case (f), property load position)
    T1 takes position p2 and T3 takes p0. L4 is renamed with T1's position p2,

@@ -41,8 +41,8 @@ const
   -- the block may take are left after the hand-out: the tags of its queue,
   -- counted as the queue's depth less rename's credits, and the tags that
   -- rename may push. The reserve is one group's destinations, and here a
-  -- reinsertion is one uop. With TAG_RESERVE and a reserve no larger than the
-  -- queue, the rule holds back no hand-out.
+  -- reinsertion is one uop. With TAG_RESERVE, PUSH_BEFORE_PAIR and a reserve
+  -- no larger than the queue, the rule holds back no hand-out.
   BLOCK_RESERVE: true;
   RESERVE_TAGS: 1;
 

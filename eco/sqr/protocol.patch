@@ -17,7 +17,7 @@
    pipeline_rotator_kill pipeline_read_end pipeline_read_first
  
  messages_MODEL := slb_messages
-@@ -35,9 +37,9 @@
+@@ -34,9 +36,9 @@
  messages_same_register_EXPECT := pair rewrites no other writer of its register
  
  messages_latest_release_MODEL := slb_messages
@@ -29,7 +29,7 @@
  messages_latest_release_EXPECT := pair rewrites no other writer of its register
  
  messages_tag_wait_MODEL := slb_messages
-@@ -51,10 +53,26 @@
+@@ -50,10 +52,26 @@
  messages_taken_pair_EXPECT := pair rewrites no other writer of its register
  
  messages_waiting_consumer_MODEL := slb_messages
@@ -79,9 +79,9 @@
  
    -- Rename fills the block's free-tag queue before it hands a tag to a new uop.
    -- Set to false for the open case, in which the pass can wait for ever.
-@@ -46,7 +49,21 @@
-   BLOCK_RESERVE: true;
-   RESERVE_TAGS: 1;
+@@ -37,7 +40,21 @@
+   -- rewrites nothing. Set to false to send the old tag as drained.
+   TAKEN_TAG_PAIR: true;
  
 -  CASES: 11;
 +  -- Until the load-store unit has pushed its whole pool after the reset, a
@@ -102,7 +102,7 @@
    FIRST_CASE: 1;
    LAST_CASE: CASES;
  
-@@ -65,8 +82,15 @@
+@@ -56,8 +73,15 @@
    depth_t: 0..FREE_DEPTH;
    credit_t: 0..REINSERT_CREDITS;
    queue_slot_t: 0..FREE_DEPTH-1;
@@ -119,7 +119,7 @@
    place_t: enum {FETCH, QUEUE, STORE, MISSING, DONE, RETIRED, SQUASHED};
  
    instruction_t: record
-@@ -75,6 +99,8 @@
+@@ -66,6 +90,8 @@
      dest: arch_t;
      reads: array[source_t] of boolean;
      source: array[source_t] of arch_t;
@@ -128,7 +128,7 @@
    end;
  
    operand_t: record
-@@ -91,6 +117,9 @@
+@@ -82,6 +108,9 @@
      epoch: epoch_t;
      checkpoint: checkpoint_t;
      resolved: boolean;
@@ -138,7 +138,7 @@
    end;
  
    poison_t: record
-@@ -116,6 +145,9 @@
+@@ -107,6 +136,9 @@
      tag: tag_t;
      epoch: epoch_t;
      source: array[source_t] of entry_source_t;
@@ -148,7 +148,7 @@
    end;
  
    masks_t: array[epoch_t] of array[arch_t] of boolean;
-@@ -135,6 +167,11 @@
+@@ -126,6 +158,11 @@
      tag: tag_t;
    end;
  
@@ -160,7 +160,7 @@
  var
    -- program and its uops
    program: array[uop_t] of instruction_t;
-@@ -156,6 +193,11 @@
+@@ -147,6 +184,11 @@
    free_credits_in_flight: depth_t;
    reinsert_credits_in_flight: credit_t;
    load_outstanding: array[epoch_t] of boolean;
@@ -172,7 +172,7 @@
  
    -- slice buffer
    poison: array[tag_t] of poison_t;
-@@ -177,6 +219,9 @@
+@@ -168,6 +210,9 @@
    credits: credit_t;
    rows: array[checkpoint_t] of row_t;
    restored: boolean;
@@ -182,7 +182,7 @@
  
  -- store pointers
  
-@@ -265,6 +310,94 @@
+@@ -256,6 +301,94 @@
    return kill & u > kill_age;
  end;
  
@@ -277,7 +277,7 @@
  -- A tag that rename frees or hands out again must be named by no map,
  -- checkpoint, waiting source, live destination, store source or pending
  -- pass-map entry. Store sources that name a stored uop are left out, because
-@@ -516,6 +649,9 @@
+@@ -486,6 +619,9 @@
    undefine uops[u].checkpoint;
    uops[u].reserved := false;
    uops[u].resolved := false;
@@ -287,7 +287,7 @@
  end;
  
  procedure clear_poison(t: tag_t);
-@@ -528,6 +664,14 @@
+@@ -498,6 +634,14 @@
  
  -- slice buffer
  
@@ -302,7 +302,7 @@
  procedure start_pass();
  begin
    running := true;
-@@ -540,6 +684,7 @@
+@@ -510,6 +654,7 @@
    for t: tag_t do
      taken[t] := false;
    end;
@@ -310,7 +310,7 @@
  end;
  
  -- the block drops a slice map entry whose tag is handed out again
-@@ -642,6 +787,31 @@
+@@ -612,6 +757,31 @@
      end;
      tail := advance(tail);
  
@@ -342,7 +342,7 @@
      if i.writes then
        poison[x.tag].set := true;
        poison[x.tag].epoch := e.epoch;
-@@ -755,6 +925,7 @@
+@@ -725,6 +895,7 @@
  procedure squash_younger(b: uop_t);
  var squashed: array[uop_t] of boolean;
    stored: array[uop_t] of boolean;
@@ -350,7 +350,7 @@
  begin
    for v: uop_t do
      squashed[v] := v > b & renamed(v);
-@@ -772,7 +943,17 @@
+@@ -742,7 +913,17 @@
        elsif program[v].writes then
          free_tag(uops[v].tag);
        end;
@@ -369,7 +369,7 @@
      end;
    end;
  end;
-@@ -792,6 +973,8 @@
+@@ -762,6 +943,8 @@
    else
      undefine program[u].source[1];
    end;
@@ -378,7 +378,7 @@
  end;
  
  procedure set_load(u: uop_t; d: arch_t);
-@@ -802,6 +985,36 @@
+@@ -772,6 +955,36 @@
    program[u].reads[0] := false;
    program[u].reads[1] := false;
    undefine program[u].source;
@@ -415,7 +415,7 @@
  end;
  
  procedure set_branch(u: uop_t; reads: boolean; a: arch_t);
-@@ -817,6 +1030,8 @@
+@@ -787,6 +1000,8 @@
    end;
    program[u].reads[1] := false;
    undefine program[u].source[1];
@@ -424,7 +424,7 @@
  end;
  
  procedure reset();
-@@ -882,6 +1097,28 @@
+@@ -852,6 +1067,28 @@
      clear_row(c);
    end;
    restored := false;
@@ -453,7 +453,7 @@
  end;
  
  -- take away tags so that only n are left for this case
-@@ -1011,9 +1248,57 @@
+@@ -981,9 +1218,57 @@
      free_limit := 1;
      rename_credits := 1;
  
@@ -512,7 +512,7 @@
      set_load(1, 0);
      set_alu(2, 0, 0, false, 0);
      set_load(3, 0);
-@@ -1026,7 +1311,7 @@
+@@ -996,7 +1281,7 @@
  
    -- B-6 as case 10, but the new writer of R0 reads A3 and waits, so it names
    -- A3's released tag (open, in its replay only)
@@ -521,7 +521,7 @@
      set_load(1, 0);
      set_alu(2, 1, 0, false, 0);
      set_alu(3, 0, 1, false, 0);
-@@ -1039,6 +1324,10 @@
+@@ -1009,6 +1294,10 @@
      rename_credits := 1;
    end;
    keep_tags(tags);
@@ -532,7 +532,7 @@
  end;
  
  ruleset k: case_t do
-@@ -1050,12 +1339,13 @@
+@@ -1020,12 +1309,13 @@
  
  -- rename
  
@@ -546,8 +546,8 @@
 +    & (program[next_fetch()].kind != STORE_UOP | lending[p] = OWN & lent(OWN) > pool_left)
      & (!TAG_RESERVE | !program[next_fetch()].writes | rename_credits = 0
         | !exists k: tag_t do pushable(k) end)
-     & (!BLOCK_RESERVE | !program[next_fetch()].writes | reserve_kept(t))
-@@ -1083,6 +1373,29 @@
+   ==>
+@@ -1052,6 +1342,29 @@
        if i.kind = BRANCH then
          x.checkpoint := c;
        end;
@@ -577,7 +577,7 @@
        x.place := QUEUE;
      end;
    end;
-@@ -1125,6 +1438,14 @@
+@@ -1094,6 +1407,14 @@
      r := program[u].dest;
      free_tag(producer_tag(producer_of(u, r), r));
    end;
@@ -592,7 +592,7 @@
  end;
  
  -- issue queue
-@@ -1195,6 +1516,16 @@
+@@ -1164,6 +1485,16 @@
      & forall s: source_t do poisoned_source(u, s) | ready(u, s) end
    ==>
    begin
@@ -609,7 +609,7 @@
      receive_drain(u);
    end;
  end;
-@@ -1211,14 +1542,28 @@
+@@ -1180,14 +1511,28 @@
  
  -- load unit
  
@@ -640,7 +640,7 @@
      written[uops[u].tag] := true;
    end;
  end;
-@@ -1226,11 +1571,11 @@
+@@ -1195,11 +1540,11 @@
  ruleset u: uop_t; e: epoch_t do
    rule "load miss"
      renamed(u) & uops[u].place = QUEUE & program[u].kind = LOAD
@@ -654,7 +654,7 @@
      uops[u].epoch := e;
      load_outstanding[e] := true;
      receive_miss(uops[u].tag, e);
-@@ -1259,18 +1604,23 @@
+@@ -1228,18 +1573,23 @@
  rule "reinsert"
    running & head != finish
    & (kill & store[position(head)].uop > kill_age
@@ -679,7 +679,7 @@
      else
        assert "reinserted uop is in the store once" uops[u].place = STORE;
        assert "reinsertion in program order" last_age < u;
-@@ -1357,6 +1707,46 @@
+@@ -1326,6 +1676,46 @@
          uops[u].tag := t;
        end;
  
@@ -726,7 +726,7 @@
        if e.branch & rows[e.checkpoint].valid & rows[e.checkpoint].age = u then
          clear_row(e.checkpoint);
        end;
-@@ -1401,6 +1791,41 @@
+@@ -1370,6 +1760,41 @@
    head := 0;
    tail := 0;
    undefine finish;
@@ -768,7 +768,7 @@
  end;
  
  -- a finished program idles, so that a stuck state is a deadlock
-@@ -1482,6 +1907,22 @@
+@@ -1451,6 +1876,22 @@
      | uops[v].place = STORE & holder[uops[v].tag] != v
    end end;
  

@@ -25,8 +25,7 @@ pipeline_EXPECT := No error found
 
 messages_no_reserve_MODEL := slb_messages
 messages_no_reserve_CASE := 4
-messages_no_reserve_EDITS := -e 's/^  TAG_RESERVE: true;/  TAG_RESERVE: false;/' \
-  -e 's/^  BLOCK_RESERVE: true;/  BLOCK_RESERVE: false;/'
+messages_no_reserve_EDITS := -e 's/^  TAG_RESERVE: true;/  TAG_RESERVE: false;/'
 messages_no_reserve_EXPECT := deadlock
 
 messages_same_register_MODEL := slb_messages

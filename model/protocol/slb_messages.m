@@ -37,15 +37,6 @@ const
   -- rewrites nothing. Set to false to send the old tag as drained.
   TAKEN_TAG_PAIR: true;
 
-  -- Rename hands a tag to a new uop only when at least RESERVE_TAGS tags that
-  -- the block may take are left after the hand-out: the tags of its queue,
-  -- counted as the queue's depth less rename's credits, and the tags that
-  -- rename may push. The reserve is one group's destinations, and here a
-  -- reinsertion is one uop. With TAG_RESERVE, PUSH_BEFORE_PAIR and a reserve
-  -- no larger than the queue, the rule holds back no hand-out.
-  BLOCK_RESERVE: true;
-  RESERVE_TAGS: 1;
-
   CASES: 11;
   FIRST_CASE: 1;
   LAST_CASE: CASES;
@@ -384,27 +375,6 @@ begin
   assert "tag is taken once" !in_free_queue(t);
   released[t] := false;
   free[t] := false;
-end;
-
--- the tags of the block's queue as rename counts them, and those it may push
-function block_tags(): 0..FREE_DEPTH+PHYS_REGS;
-var n: 0..FREE_DEPTH+PHYS_REGS;
-begin
-  n := free_limit - rename_credits;
-  for t: tag_t do
-    if pushable(t) then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
-function reserve_kept(t: tag_t): boolean;
-begin
-  if pushable(t) then
-    return block_tags() > RESERVE_TAGS;
-  end;
-  return block_tags() >= RESERVE_TAGS;
 end;
 
 function queue_used(): 0..UOPS;
@@ -1058,7 +1028,6 @@ ruleset t: tag_t; c: checkpoint_t do
     & (program[next_fetch()].kind != BRANCH | checkpoint_free(c))
     & (!TAG_RESERVE | !program[next_fetch()].writes | rename_credits = 0
        | !exists k: tag_t do pushable(k) end)
-    & (!BLOCK_RESERVE | !program[next_fetch()].writes | reserve_kept(t))
   ==>
   var u: uop_t;
   begin

@@ -11,49 +11,42 @@
 +# case that is still open, and passes only when that exact failure is found. A
 +# run that must pass keeps no scalarset schedules, which only serve its traces
 +# and take most of its time.
- RUNS := messages pipeline messages_no_reserve messages_same_register messages_latest_release \
-   messages_tag_wait messages_taken_pair messages_waiting_consumer \
+ RUNS := messages messages_seven_tags pipeline messages_no_reserve messages_same_register \
+   messages_latest_release messages_tag_wait messages_taken_pair messages_waiting_consumer \
 +  messages_late_pool messages_early_position messages_stale_waiting_load \
    pipeline_rotator_kill pipeline_read_end pipeline_read_first
  
- messages_MODEL := slb_messages
-@@ -34,9 +36,9 @@
+ # Rumur checks the liveness property only when every cover is hit, so a run of
+@@ -44,9 +46,9 @@
  messages_same_register_EXPECT := pair rewrites no other writer of its register
  
  messages_latest_release_MODEL := slb_messages
--messages_latest_release_CASE := 12
-+messages_latest_release_CASE := 17
+-messages_latest_release_CASE := 13
++messages_latest_release_CASE := 18
  messages_latest_release_EDITS := -e 's/^  PAIR_FOR_EACH_RELEASE: true;/  PAIR_FOR_EACH_RELEASE: false;/' \
--  -e 's/^  UOPS: 6;/  UOPS: 7;/' -e 's/^  PHYS_REGS: 7;/  PHYS_REGS: 9;/' -e 's/^  CASES: 11;/  CASES: 12;/'
-+  -e 's/^  UOPS: 6;/  UOPS: 7;/' -e 's/^  PHYS_REGS: 7;/  PHYS_REGS: 9;/' -e 's/^  CASES: 16;/  CASES: 17;/'
+-  -e 's/^  UOPS: 6;/  UOPS: 7;/' -e 's/^  PHYS_REGS: 7;/  PHYS_REGS: 9;/' -e 's/^  CASES: 12;/  CASES: 13;/'
++  -e 's/^  UOPS: 6;/  UOPS: 7;/' -e 's/^  PHYS_REGS: 7;/  PHYS_REGS: 9;/' -e 's/^  CASES: 17;/  CASES: 18;/'
  messages_latest_release_EXPECT := pair rewrites no other writer of its register
  
  messages_tag_wait_MODEL := slb_messages
-@@ -50,10 +52,26 @@
- messages_taken_pair_EXPECT := pair rewrites no other writer of its register
- 
- messages_waiting_consumer_MODEL := slb_messages
--messages_waiting_consumer_CASE := 13
--messages_waiting_consumer_EDITS := -e 's/^  CASES: 11;/  CASES: 13;/'
-+messages_waiting_consumer_CASE := 18
-+messages_waiting_consumer_EDITS := -e 's/^  CASES: 16;/  CASES: 18;/'
+@@ -65,6 +67,21 @@
+ messages_waiting_consumer_EDITS := -e 's/^  CREDIT_AT_TAKE: true;/  CREDIT_AT_TAKE: false;/'
  messages_waiting_consumer_EXPECT := deadlock
  
 +messages_late_pool_MODEL := slb_messages
-+messages_late_pool_CASE := 13
++messages_late_pool_CASE := 14
 +messages_late_pool_EDITS := -e 's/^  POOL_FIRST: true;/  POOL_FIRST: false;/'
 +messages_late_pool_EXPECT := load names no other older store
 +
 +messages_early_position_MODEL := slb_messages
-+messages_early_position_CASE := 12
++messages_early_position_CASE := 13
 +messages_early_position_EDITS := -e 's/^  SQ_HOLD_UNTIL_PINS: true;/  SQ_HOLD_UNTIL_PINS: false;/'
 +messages_early_position_EXPECT := a position belongs to one store at a time
 +
 +messages_stale_waiting_load_MODEL := slb_messages
-+messages_stale_waiting_load_CASE := 14
++messages_stale_waiting_load_CASE := 15
 +messages_stale_waiting_load_EDITS := -e 's/^  REWRITE_WAITING_LOADS: true;/  REWRITE_WAITING_LOADS: false;/'
 +messages_stale_waiting_load_EXPECT := load names the position of its predicted store
-+
 +
  pipeline_rotator_kill_MODEL := slb_pipeline
  pipeline_rotator_kill_CASE := 3
@@ -79,11 +72,11 @@
  
    -- Rename fills the block's free-tag queue before it hands a tag to a new uop.
    -- Set to false for the open case, in which the pass can wait for ever.
-@@ -37,7 +40,21 @@
-   -- rewrites nothing. Set to false to send the old tag as drained.
-   TAKEN_TAG_PAIR: true;
+@@ -44,7 +47,21 @@
+   -- between can leave the pass without a tag.
+   CREDIT_AT_TAKE: true;
  
--  CASES: 11;
+-  CASES: 12;
 +  -- Until the load-store unit has pushed its whole pool after the reset, a
 +  -- load drains without its predicted position. Set to false to let the pool
 +  -- go in at any time, so that it can take a position that a drained load
@@ -98,11 +91,11 @@
 +  -- reinserted. Set to false to rewrite only its store map.
 +  REWRITE_WAITING_LOADS: true;
 +
-+  CASES: 16;
++  CASES: 17;
    FIRST_CASE: 1;
    LAST_CASE: CASES;
  
-@@ -56,8 +73,15 @@
+@@ -63,8 +80,15 @@
    depth_t: 0..FREE_DEPTH;
    credit_t: 0..REINSERT_CREDITS;
    queue_slot_t: 0..FREE_DEPTH-1;
@@ -119,7 +112,7 @@
    place_t: enum {FETCH, QUEUE, STORE, MISSING, DONE, RETIRED, SQUASHED};
  
    instruction_t: record
-@@ -66,6 +90,8 @@
+@@ -73,6 +97,8 @@
      dest: arch_t;
      reads: array[source_t] of boolean;
      source: array[source_t] of arch_t;
@@ -128,7 +121,7 @@
    end;
  
    operand_t: record
-@@ -82,6 +108,9 @@
+@@ -89,6 +115,9 @@
      epoch: epoch_t;
      checkpoint: checkpoint_t;
      resolved: boolean;
@@ -138,7 +131,7 @@
    end;
  
    poison_t: record
-@@ -107,6 +136,9 @@
+@@ -114,6 +143,9 @@
      tag: tag_t;
      epoch: epoch_t;
      source: array[source_t] of entry_source_t;
@@ -148,7 +141,7 @@
    end;
  
    masks_t: array[epoch_t] of array[arch_t] of boolean;
-@@ -126,6 +158,11 @@
+@@ -133,6 +165,11 @@
      tag: tag_t;
    end;
  
@@ -160,7 +153,7 @@
  var
    -- program and its uops
    program: array[uop_t] of instruction_t;
-@@ -147,6 +184,11 @@
+@@ -154,6 +191,11 @@
    free_credits_in_flight: depth_t;
    reinsert_credits_in_flight: credit_t;
    load_outstanding: array[epoch_t] of boolean;
@@ -172,7 +165,7 @@
  
    -- slice buffer
    poison: array[tag_t] of poison_t;
-@@ -168,6 +210,9 @@
+@@ -175,6 +217,9 @@
    credits: credit_t;
    rows: array[checkpoint_t] of row_t;
    restored: boolean;
@@ -182,7 +175,7 @@
  
  -- store pointers
  
-@@ -256,6 +301,94 @@
+@@ -263,6 +308,94 @@
    return kill & u > kill_age;
  end;
  
@@ -277,7 +270,7 @@
  -- A tag that rename frees or hands out again must be named by no map,
  -- checkpoint, waiting source, live destination, store source or pending
  -- pass-map entry. Store sources that name a stored uop are left out, because
-@@ -486,6 +619,9 @@
+@@ -493,6 +626,9 @@
    undefine uops[u].checkpoint;
    uops[u].reserved := false;
    uops[u].resolved := false;
@@ -287,7 +280,7 @@
  end;
  
  procedure clear_poison(t: tag_t);
-@@ -498,6 +634,14 @@
+@@ -505,6 +641,14 @@
  
  -- slice buffer
  
@@ -302,7 +295,7 @@
  procedure start_pass();
  begin
    running := true;
-@@ -510,6 +654,7 @@
+@@ -517,6 +661,7 @@
    for t: tag_t do
      taken[t] := false;
    end;
@@ -310,7 +303,7 @@
  end;
  
  -- the block drops a slice map entry whose tag is handed out again
-@@ -612,6 +757,31 @@
+@@ -619,6 +764,31 @@
      end;
      tail := advance(tail);
  
@@ -342,7 +335,7 @@
      if i.writes then
        poison[x.tag].set := true;
        poison[x.tag].epoch := e.epoch;
-@@ -725,6 +895,7 @@
+@@ -732,6 +902,7 @@
  procedure squash_younger(b: uop_t);
  var squashed: array[uop_t] of boolean;
    stored: array[uop_t] of boolean;
@@ -350,7 +343,7 @@
  begin
    for v: uop_t do
      squashed[v] := v > b & renamed(v);
-@@ -742,7 +913,17 @@
+@@ -749,7 +920,17 @@
        elsif program[v].writes then
          free_tag(uops[v].tag);
        end;
@@ -369,7 +362,7 @@
      end;
    end;
  end;
-@@ -762,6 +943,8 @@
+@@ -769,6 +950,8 @@
    else
      undefine program[u].source[1];
    end;
@@ -378,7 +371,7 @@
  end;
  
  procedure set_load(u: uop_t; d: arch_t);
-@@ -772,6 +955,36 @@
+@@ -779,6 +962,36 @@
    program[u].reads[0] := false;
    program[u].reads[1] := false;
    undefine program[u].source;
@@ -415,7 +408,7 @@
  end;
  
  procedure set_branch(u: uop_t; reads: boolean; a: arch_t);
-@@ -787,6 +1000,8 @@
+@@ -794,6 +1007,8 @@
    end;
    program[u].reads[1] := false;
    undefine program[u].source[1];
@@ -424,7 +417,7 @@
  end;
  
  procedure reset();
-@@ -852,6 +1067,28 @@
+@@ -859,6 +1074,28 @@
      clear_row(c);
    end;
    restored := false;
@@ -453,13 +446,13 @@
  end;
  
  -- take away tags so that only n are left for this case
-@@ -981,9 +1218,57 @@
+@@ -1002,9 +1239,57 @@
      free_limit := 1;
      rename_credits := 1;
  
 +  -- (e) a load of the slice is rewritten through the table or as it waits
 +  -- in the queue, and a later pass waits for a returned position
-+  case 12:
++  case 13:
 +    set_load(1, 0);
 +    set_store(2, 0);
 +    set_load_from(3, 1, 0, 2);
@@ -467,7 +460,7 @@
 +    length := 4;
 +
 +  -- (f) a load predicts a store that commits before the load drains
-+  case 13:
++  case 14:
 +    set_store(1, 1);
 +    set_load(2, 0);
 +    set_store(3, 0);
@@ -476,7 +469,7 @@
 +
 +  -- (g) a load waits in the queue while its predicted store is reinserted,
 +  -- and drains in a later epoch with the store outside the slice
-+  case 14:
++  case 15:
 +    set_load(1, 0);
 +    set_load(2, 1);
 +    set_store(3, 0);
@@ -485,7 +478,7 @@
 +
 +  -- (h) a mispredict kills a stored store, and a store of the correct path
 +  -- takes its position
-+  case 15:
++  case 16:
 +    set_load(1, 0);
 +    set_branch(2, true, 0);
 +    set_store(3, 0);
@@ -494,7 +487,7 @@
 +
 +  -- (i) a load predicts through the store map entry left from before the
 +  -- reset, which can name a position of the pool
-+  case 16:
++  case 17:
 +    set_load(1, 0);
 +    set_store(2, 0);
 +    set_load_from(3, 1, 0, 0);
@@ -507,22 +500,13 @@
 +
    -- B-5 a tag released twice, for R0 and then for R1, while the first pair is
    -- still to come (7 uops and 9 tags, in its replay only)
--  case 12:
-+  case 17:
-     set_load(1, 0);
-     set_alu(2, 0, 0, false, 0);
-     set_load(3, 0);
-@@ -996,7 +1281,7 @@
- 
-   -- B-6 as case 10, but the new writer of R0 reads A3 and waits, so it names
-   -- A3's released tag (open, in its replay only)
 -  case 13:
 +  case 18:
      set_load(1, 0);
-     set_alu(2, 1, 0, false, 0);
-     set_alu(3, 0, 1, false, 0);
-@@ -1009,6 +1294,10 @@
-     rename_credits := 1;
+     set_alu(2, 0, 0, false, 0);
+     set_load(3, 0);
+@@ -1016,6 +1301,10 @@
+     tags := 9;
    end;
    keep_tags(tags);
 +
@@ -532,7 +516,7 @@
  end;
  
  ruleset k: case_t do
-@@ -1020,12 +1309,13 @@
+@@ -1027,12 +1316,13 @@
  
  -- rename
  
@@ -547,7 +531,7 @@
      & (!TAG_RESERVE | !program[next_fetch()].writes | rename_credits = 0
         | !exists k: tag_t do pushable(k) end)
    ==>
-@@ -1052,6 +1342,29 @@
+@@ -1059,6 +1349,29 @@
        if i.kind = BRANCH then
          x.checkpoint := c;
        end;
@@ -577,7 +561,7 @@
        x.place := QUEUE;
      end;
    end;
-@@ -1094,6 +1407,14 @@
+@@ -1101,6 +1414,14 @@
      r := program[u].dest;
      free_tag(producer_tag(producer_of(u, r), r));
    end;
@@ -592,7 +576,7 @@
  end;
  
  -- issue queue
-@@ -1164,6 +1485,16 @@
+@@ -1171,6 +1492,16 @@
      & forall s: source_t do poisoned_source(u, s) | ready(u, s) end
    ==>
    begin
@@ -609,7 +593,7 @@
      receive_drain(u);
    end;
  end;
-@@ -1180,14 +1511,28 @@
+@@ -1187,14 +1518,28 @@
  
  -- load unit
  
@@ -640,7 +624,7 @@
      written[uops[u].tag] := true;
    end;
  end;
-@@ -1195,11 +1540,11 @@
+@@ -1202,11 +1547,11 @@
  ruleset u: uop_t; e: epoch_t do
    rule "load miss"
      renamed(u) & uops[u].place = QUEUE & program[u].kind = LOAD
@@ -654,7 +638,7 @@
      uops[u].epoch := e;
      load_outstanding[e] := true;
      receive_miss(uops[u].tag, e);
-@@ -1228,18 +1573,23 @@
+@@ -1235,18 +1580,23 @@
  rule "reinsert"
    running & head != finish
    & (kill & store[position(head)].uop > kill_age
@@ -679,7 +663,7 @@
      else
        assert "reinserted uop is in the store once" uops[u].place = STORE;
        assert "reinsertion in program order" last_age < u;
-@@ -1326,6 +1676,46 @@
+@@ -1337,6 +1687,46 @@
          uops[u].tag := t;
        end;
  
@@ -726,7 +710,7 @@
        if e.branch & rows[e.checkpoint].valid & rows[e.checkpoint].age = u then
          clear_row(e.checkpoint);
        end;
-@@ -1370,6 +1760,41 @@
+@@ -1381,6 +1771,41 @@
    head := 0;
    tail := 0;
    undefine finish;
@@ -768,7 +752,7 @@
  end;
  
  -- a finished program idles, so that a stuck state is a deadlock
-@@ -1451,6 +1876,22 @@
+@@ -1462,6 +1887,22 @@
      | uops[v].place = STORE & holder[uops[v].tag] != v
    end end;
  

@@ -11,13 +11,23 @@ OUT := $(BUILD)/model
 # specification as written, or of a case that is still open, and passes only
 # when that exact failure is found. A run that must pass keeps no scalarset
 # schedules, which only serve its traces and take most of its time.
-RUNS := messages pipeline messages_no_reserve messages_same_register messages_latest_release \
-  messages_tag_wait messages_taken_pair messages_waiting_consumer \
+RUNS := messages messages_seven_tags pipeline messages_no_reserve messages_same_register \
+  messages_latest_release messages_tag_wait messages_taken_pair messages_waiting_consumer \
   pipeline_rotator_kill pipeline_read_end pipeline_read_first
+
+# Rumur checks the liveness property only when every cover is hit, so a run of
+# one case that must pass goes without covers.
+NO_COVERS := -e '/^ *cover "/{:a;/;/!{N;ba};d}'
 
 messages_MODEL := slb_messages
 messages_OPTIONS := --threads $(THREADS) --deadlock-detection off --scalarset-schedules off
 messages_EXPECT := No error found
+
+messages_seven_tags_MODEL := slb_messages
+messages_seven_tags_CASE := 10
+messages_seven_tags_EDITS := -e '/^  case 10:/,/^  case 11:/s/tags := 6;/tags := 7;/' $(NO_COVERS)
+messages_seven_tags_OPTIONS := $(messages_OPTIONS)
+messages_seven_tags_EXPECT := No error found
 
 pipeline_MODEL := slb_pipeline
 pipeline_OPTIONS := --threads $(THREADS) --deadlock-detection off --scalarset-schedules off
@@ -34,14 +44,15 @@ messages_same_register_EDITS := -e 's/^  PAIR_BEFORE_REUSE: true;/  PAIR_BEFORE_
 messages_same_register_EXPECT := pair rewrites no other writer of its register
 
 messages_latest_release_MODEL := slb_messages
-messages_latest_release_CASE := 12
+messages_latest_release_CASE := 13
 messages_latest_release_EDITS := -e 's/^  PAIR_FOR_EACH_RELEASE: true;/  PAIR_FOR_EACH_RELEASE: false;/' \
-  -e 's/^  UOPS: 6;/  UOPS: 7;/' -e 's/^  PHYS_REGS: 7;/  PHYS_REGS: 9;/' -e 's/^  CASES: 11;/  CASES: 12;/'
+  -e 's/^  UOPS: 6;/  UOPS: 7;/' -e 's/^  PHYS_REGS: 7;/  PHYS_REGS: 9;/' -e 's/^  CASES: 12;/  CASES: 13;/'
 messages_latest_release_EXPECT := pair rewrites no other writer of its register
 
 messages_tag_wait_MODEL := slb_messages
 messages_tag_wait_CASE := 10
-messages_tag_wait_EDITS := -e 's/^  PUSH_BEFORE_PAIR: true;/  PUSH_BEFORE_PAIR: false;/'
+messages_tag_wait_EDITS := -e 's/^  PUSH_BEFORE_PAIR: true;/  PUSH_BEFORE_PAIR: false;/' \
+  -e 's/^  CREDIT_AT_TAKE: true;/  CREDIT_AT_TAKE: false;/'
 messages_tag_wait_EXPECT := deadlock
 
 messages_taken_pair_MODEL := slb_messages
@@ -50,8 +61,8 @@ messages_taken_pair_EDITS := -e 's/^  TAKEN_TAG_PAIR: true;/  TAKEN_TAG_PAIR: fa
 messages_taken_pair_EXPECT := pair rewrites no other writer of its register
 
 messages_waiting_consumer_MODEL := slb_messages
-messages_waiting_consumer_CASE := 13
-messages_waiting_consumer_EDITS := -e 's/^  CASES: 11;/  CASES: 13;/'
+messages_waiting_consumer_CASE := 12
+messages_waiting_consumer_EDITS := -e 's/^  CREDIT_AT_TAKE: true;/  CREDIT_AT_TAKE: false;/'
 messages_waiting_consumer_EXPECT := deadlock
 
 pipeline_rotator_kill_MODEL := slb_pipeline

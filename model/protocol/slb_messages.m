@@ -37,7 +37,14 @@ const
   -- rewrites nothing. Set to false to send the old tag as drained.
   TAKEN_TAG_PAIR: true;
 
-  CASES: 11;
+  -- The block's free-tag credit is back at rename in the step of the take. In
+  -- the block it returns in the next cycle, before the reinserted uop can reach
+  -- the issue queue, so rename holds it before that uop frees a tag. Set to
+  -- false to return it in a step of its own, in which case a hand-out in
+  -- between can leave the pass without a tag.
+  CREDIT_AT_TAKE: true;
+
+  CASES: 12;
   FIRST_CASE: 1;
   LAST_CASE: CASES;
 
@@ -981,22 +988,9 @@ begin
     free_limit := 1;
     rename_credits := 1;
 
-  -- B-5 a tag released twice, for R0 and then for R1, while the first pair is
-  -- still to come (7 uops and 9 tags, in its replay only)
-  case 12:
-    set_load(1, 0);
-    set_alu(2, 0, 0, false, 0);
-    set_load(3, 0);
-    set_alu(4, 1, 0, false, 0);
-    set_load(5, 1);
-    set_alu(6, 0, 0, false, 0);
-    set_alu(7, 1, 0, false, 0);
-    length := 7;
-    tags := 9;
-
   -- B-6 as case 10, but the new writer of R0 reads A3 and waits, so it names
-  -- A3's released tag (open, in its replay only)
-  case 13:
+  -- A3's released tag
+  case 12:
     set_load(1, 0);
     set_alu(2, 1, 0, false, 0);
     set_alu(3, 0, 1, false, 0);
@@ -1007,6 +1001,19 @@ begin
     tags := 6;
     free_limit := 1;
     rename_credits := 1;
+
+  -- B-5 a tag released twice, for R0 and then for R1, while the first pair is
+  -- still to come (7 uops and 9 tags, in its replay only)
+  case 13:
+    set_load(1, 0);
+    set_alu(2, 0, 0, false, 0);
+    set_load(3, 0);
+    set_alu(4, 1, 0, false, 0);
+    set_load(5, 1);
+    set_alu(6, 0, 0, false, 0);
+    set_alu(7, 1, 0, false, 0);
+    length := 7;
+    tags := 9;
   end;
   keep_tags(tags);
 end;
@@ -1271,7 +1278,11 @@ begin
         end;
         free_count := free_count - 1;
         undefine free_queue[free_count];
-        free_credits_in_flight := free_credits_in_flight + 1;
+        if CREDIT_AT_TAKE then
+          rename_credits := rename_credits + 1;
+        else
+          free_credits_in_flight := free_credits_in_flight + 1;
+        end;
         clear_poison(t);
         drop_reused(t);
         holder[t] := u;

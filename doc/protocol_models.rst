@@ -9,13 +9,13 @@ handed out again while the uop is in the store, the block drops the slice map
 entry of a tag that is handed out again, and the rename stage drops the uops
 younger than a registered mispredict. The message model also takes by default
 the rules of the interface document's section Tag liveness for design review
-B-6 as they stand at commit ``f0dde49`` (decisions 19 to 21 and 23 below). The
-message model
-(``model/protocol/slb_messages.m``) treats every transfer at the ports as one
-atomic step and checks the rules of the interface document. The pipeline
-model (``model/protocol/slb_pipeline.m``) steps the block and the core one
-``core_clk`` cycle at a time through the drain and pass pipelines of the
-specification. Both are checked exhaustively with Rumur, with
+B-6 as they stand at commit ``c68d30a`` (decisions 19 to 21 below), and returns
+each free-tag credit with its take, as the block's timing gives (decision 23).
+The message model (``model/protocol/slb_messages.m``) treats every transfer
+at the ports as one atomic step and checks the rules of the interface
+document. The pipeline model (``model/protocol/slb_pipeline.m``) steps the
+block and the core one ``core_clk`` cycle at a time through the drain and pass
+pipelines of the specification. Both are checked exhaustively with Rumur, with
 tags, epochs and checkpoint indices as symmetric types.
 
 ``make -C model/protocol`` builds and runs both models and the replays of their
@@ -43,12 +43,6 @@ them:
   register for which a pair naming the tag is still to come. That hold lifts
   when the pair is seen, when the tag comes back as a new tag on the
   reinsertion bus, or when the stored uop is squashed;
-- rename keeps a reserve of one tag for the block. It hands a tag to a new
-  uop only when at least one tag that the block may take is left after the
-  hand-out, counted as the interface counts it: the queue's depth less
-  rename's credits, and the tags that rename may push. The interface's
-  reserve is one group's destinations, four tags, and a reinsertion here is
-  one uop (decision 23);
 - the issue queue drains in program order, only uops with a poisoned source
   whose other source is ready, holds reinserted uops in reserved entries,
   rewrites waiting sources by register and old tag, and returns a credit when
@@ -62,9 +56,11 @@ The block drops every slice map entry that names a tag handed out on
 ``allocate_`` or taken from its own queue. It records each tag that it takes
 from its queue during a pass, and a reinserted uop whose old tag is in that
 record carries its new tag as its old tag too, so that its pair rewrites
-nothing. Each handler asserts what its state
-expects, so a message that arrives in the wrong state is an error (a drain with ``drain_ready`` low, a return of an epoch
-that is not outstanding, a push without a credit, a credit beyond the limit).
+nothing. The credit of a tag taken from the queue is back at rename in the
+step of the take (decision 23). Each handler asserts what its state expects,
+so a message that arrives in the wrong state is an error (a drain with
+``drain_ready`` low, a return of an epoch that is not outstanding, a push
+without a credit, a credit beyond the limit).
 
 ============================== =====
 Size                           Value
@@ -73,7 +69,9 @@ program                        4 to 6 uops, one fixed program per case
                                (7 in the replay ``messages_latest_release``)
 architectural registers        2
 physical tags                  7 (5 in case (d), 6 in cases B-6 and
-                               B-6 waiting, 9 in that replay)
+                               B-6 waiting, 7 in case B-6 of the run
+                               ``messages_seven_tags``, 9 in the replay
+                               ``messages_latest_release``)
 epochs                         2
 store entries                  3
 checkpoint indices             1
@@ -90,9 +88,7 @@ the uops that rename has not yet reached stand for the correct path. The block
 clears a pushed tag's poison when it takes the tag, not one cycle after the
 push. No uop reads a pushed tag in between, because nothing names it. Without
 lanes, the comparison of a lane's old tag with the tags that earlier lanes of
-its group take (decision 21) is not checked, and neither is the credit return
-one cycle after a take, which the model keeps as a step of its own in which
-rename holds no credit.
+its group take (decision 21) is not checked.
 
 Pipeline model
 --------------
@@ -160,7 +156,7 @@ resource, so any bank write blocks every read of that cycle. Resets, the
 ring, the release bus and the store-queue fields are not modelled. The
 pipeline model keeps the interface's rule of the free-tag queue as written, so
 a released tag is pushed only after its pair, and it has none of decisions 19
-to 21 and 23, which the interface states for the revisions with the fix.
+to 21, which the interface states for the revisions with the fix.
 
 Properties
 ----------
@@ -245,10 +241,11 @@ B-5, M-5     L1 R0; A2 R0 = R0; L3 R0; A4 R0 = R1; A5 R1 = R0     both
 B-5, two     L1 R0; A2 R0 = R0; L3 R0; A4 R1 = R0; L5 R1;         message
 releases     A6 R0 = R0; A7 R1 = R0 (replay only)
 B-6          L1 R0; A2 R1 = R0; A3 R0 = R1; L4 R1; L5 R0; L6 R1;  message
-             six tags, a free-tag queue of one
+             six tags (seven in ``messages_seven_tags``), a
+             free-tag queue of one
 B-6 taken    L1 R0; A2 R1 = R0; A3 R0 = R1; A4 R0 = R0;           message
              A5 R0 = R1; a free-tag queue of one
-B-6 waiting  as B-6, with A5 R0 = R0 in place of L5 (replay only)     message
+B-6 waiting  as B-6, with A5 R0 = R0 in place of L5               message
 ============ ==================================================== =========
 
 DR-3 (a), a group drained ahead of an older uop, cannot arise because the issue
@@ -260,115 +257,120 @@ Results
 The runs below model commit ``c6b2d05`` with decisions 19 to 21 and 23 in the
 message model. They were made with ``make -C model/protocol THREADS=4`` on 4
 threads (the replays on one) with Rumur v2025.02.02. The whole make took
-12 min 23 s, of which the runs took 257 s and the compilation of the generated
-C the rest. The earlier states are those of the runs without decisions 19 to
-21.
+10 min 42 s, of which the runs took 258 s and the compilation of the generated
+C the rest. The earlier states are those of the runs with the free-tag credit
+in a step of its own, before decision 23.
 
-========================== ======== ======== ===== ======== ===============================
-Run                        Verdict  States   Time  Earlier  Constants changed
-                                                   states
-========================== ======== ======== ===== ======== ===============================
-messages                   pass     715,575  70 s  304,385  none
-pipeline                   pass     61,774   99 s  61,774   none
-messages_no_reserve        replayed 801      1 s   801      rename pushes no tag ahead of
-                                                            its allocations and keeps no
-                                                            reserve, case (d)
-messages_same_register     replayed 150      0 s   150      a released tag may go to a
-                                                            writer of its own register,
-                                                            case B-5
-messages_latest_release    replayed 5,234    46 s  5,234    rename remembers only the
-                                                            latest release of a tag,
-                                                            7 uops, 9 tags
-messages_tag_wait          replayed 83,062   21 s           rename pushes a released tag
-                                                            only after its pair, case B-6
-messages_taken_pair        replayed 16,349   4 s            the block sends the old tag as
-                                                            drained, case B-6 taken
-messages_waiting_consumer  replayed 32,590   8 s            none, case B-6 waiting
-pipeline_rotator_kill      replayed 2,685    7 s   2,685    kill filter at the rotator
-                                                            only, case (b)
-pipeline_read_end          replayed 332      1 s   332      pass ends at its last read,
-                                                            case (c)
-pipeline_read_first        replayed 121      0 s   121      the pass's read wins over the
-                                                            bank write, DR-5
-========================== ======== ======== ===== ======== ===============================
+=========================== ======== ======== ===== ======== ==============================
+Run                         Verdict  States   Time  Earlier  Constants changed
+                                                    states
+=========================== ======== ======== ===== ======== ==============================
+messages                    pass     405,032  33 s  715,575  none
+messages_seven_tags         pass     657,594  62 s           case B-6 with seven tags,
+                                                             without covers
+pipeline                    pass     61,774   93 s  61,774   none
+messages_no_reserve         replayed 793      0 s   801      rename pushes no tag ahead of
+                                                             its allocations, case (d)
+messages_same_register      replayed 150      0 s   150      a released tag may go to a
+                                                             writer of its own register,
+                                                             case B-5
+messages_latest_release     replayed 4,976    35 s  5,234    rename remembers only the
+                                                             latest release of a tag,
+                                                             7 uops, 9 tags
+messages_tag_wait           replayed 83,062   19 s  83,062   rename pushes a released tag
+                                                             only after its pair, and the
+                                                             credit returns in a step of
+                                                             its own, case B-6
+messages_taken_pair         replayed 9,344    1 s   16,349   the block sends the old tag as
+                                                             drained, case B-6 taken
+messages_waiting_consumer   replayed 32,590   7 s   32,590   the credit returns in a step
+                                                             of its own, case B-6 waiting
+pipeline_rotator_kill       replayed 2,685    7 s   2,685    kill filter at the rotator
+                                                             only, case (b)
+pipeline_read_end           replayed 332      1 s   332      pass ends at its last read,
+                                                             case (c)
+pipeline_read_first         replayed 121      0 s   121      the pass's read wins over the
+                                                             bank write, DR-5
+=========================== ======== ======== ===== ======== ==============================
 
-The message run fired 3,157,710 rules. Of its states, cases 1 to 9 give
-304,796, case B-6 gives 339,629 and case B-6 taken 71,150. Cases 1 to 9
-give 304,385 states without decisions 19 to 21, as before. With the decisions
-below, neither model finds a fault, and every cover is hit. Cases (c) and (d)
-do not deadlock. A pass waits for credits while reinserted uops that still
-wait on another epoch hold them, and goes on when that epoch returns. Each
-replay leaves out one decision and must fail with the property named below.
+The message run covers cases 1 to 12 and fired 1,521,159 rules. Its earlier
+states are those of cases 1 to 11, since case B-6 waiting deadlocked with the
+credit in a step of its own. Of its states, cases 1 to 9 give 155,508, case
+B-6 gives 126,755, case B-6 taken 45,421 and case B-6 waiting 77,348 (hand runs
+of those cases alone). With the decisions below, neither model finds a fault,
+and every cover is hit. Cases (c) and (d) do not deadlock. A pass waits for
+credits while reinserted uops that still wait on another epoch hold them, and
+goes on when that epoch returns.
+
+Each replay leaves out one rule and must fail with the property named below.
 ``messages_taken_pair`` keeps decisions 19 and 20 and leaves out 21.
-``messages_no_reserve`` leaves out decisions 1 and 23, because the reserve
-alone also clears case (d). ``messages_waiting_consumer`` leaves out nothing
-and must fail, because decisions 19 to 21 and the reserve of decision 23
-leave that wait open (decision 22). Every run gives the states that it gave
-without the reserve, which beside decision 1 holds back no hand-out.
+``messages_waiting_consumer`` leaves out only decision 23. The replay
+``messages_tag_wait`` leaves out decision 23 as well as decision 19, because
+with the credit returned at its take case B-6 passes without decision 19 (hand
+runs below). Rumur checks the liveness property only when every cover is hit,
+so ``messages_seven_tags``, which runs case B-6 alone, goes without covers.
+With the credit in a step of its own that run fails the liveness property
+(1,278,661 states, 133 s).
 
-The B-6 cases were also run by hand at slightly larger sizes, one case at a
-time and outside ``make``. Rumur checks the liveness property only when every
-cover is hit, so the covers were removed from these runs.
+The B-6 cases were also run by hand at slightly larger sizes and with the
+rules changed, one case at a time, outside ``make`` and without covers. The
+credit is either returned at its take (decision 23), returned in a step of its
+own, or returned in a step of its own while the reinserted uop that took the
+tag may not retire until that credit is back (window).
 
-================================== ======== ========= ===== ==========================
-Case and size                      Verdict  States    Time  Failure
-================================== ======== ========= ===== ==========================
-B-6, seven tags                    fail     1,278,661 163 s deadlock, as in case B-6
-                                                            waiting
-B-6, a free-tag queue of two       pass     34,843    3 s
-B-6 taken, eight tags              pass     117,535   12 s
-B-6 taken, six uops, eight tags    pass     595,446   72 s
-B-6 waiting, seven tags            fail     192,422   10 s  deadlock
-================================== ======== ========= ===== ==========================
+====================================== ======== ======== ========= ===== ========
+Case and size                          Credit   Verdict  States    Time  Failure
+====================================== ======== ======== ========= ===== ========
+B-6, a free-tag queue of two           take     pass     6,277     0 s
+B-6 taken, eight tags                  take     pass     83,242    7 s
+B-6 taken, six uops, eight tags        take     pass     391,297   36 s
+B-6 waiting, seven tags                take     pass     389,007   33 s
+B-6 without decision 19                take     pass     124,507   10 s
+B-6, seven tags, without decision 19   take     pass     581,216   54 s
+B-6, a free-tag queue of two           own step pass     34,843    3 s
+B-6 taken, eight tags                  own step pass     117,535   12 s
+B-6 taken, six uops, eight tags        own step pass     595,446   72 s
+B-6 waiting, seven tags                own step fail     192,422   10 s  deadlock
+cases 1 to 9                           window   pass     297,694   24 s
+B-6                                    window   pass     158,408   13 s
+B-6 taken                              window   pass     57,457    5 s
+B-6 waiting                            window   pass     96,834    8 s
+B-6 without decision 19                window   pass     155,064   14 s
+B-6, seven tags                        window   fail     820,202   84 s  deadlock
+B-6 waiting, seven tags                window   fail     543,465   49 s  deadlock
+====================================== ======== ======== ========= ===== ========
 
-The six uops of the second B-6 taken run are those of the case with A4 R1 = R0
-inserted after A3, so that a consumer of A3 waits in the issue queue.
+The six uops of the B-6 taken runs are those of the case with A4 R1 = R0
+inserted after A3, so that a consumer of A3 waits in the issue queue. The runs
+with the credit in its own step were made before decision 23, on the same
+model. The two window runs that fail wait as case B-6
+does at seven tags, with A2 at the head of a second pass and its released tag
+named by A3, which waits in the issue queue. The tag that rename hands out
+while the credit is on its way is the one that L1's retirement frees. In both
+traces A2 is reinserted in the pass of L4's epoch, and the credit of that take
+is still on its way while that pass completes, A2 drains again and L1's epoch
+returns. The block returns the credit in the cycle after the take, so neither
+trace is one of the block.
 
 The checks of the tags property that decision 21 keeps were each seen to fail
-once by hand, with the check of the other writer of the register removed. Case
-B-5 with ``PAIR_BEFORE_REUSE`` false fails with "pair rewrites no map entry of
-another producer" (150 states), and the six uops of case B-6 taken, with L6 R0 as
-the last one, eight tags and ``TAKEN_TAG_PAIR`` false fail with
-"pair rewrites no consumer of another producer" (83,000 states).
+once by hand, with the check of the other writer of the register removed and
+the credit in a step of its own. Case B-5 with ``PAIR_BEFORE_REUSE`` false
+fails with "pair rewrites no map entry of another producer" (150 states), and
+the six uops of case B-6 taken, with L6 R0 as the last one, eight tags and
+``TAKEN_TAG_PAIR`` false fail with "pair rewrites no consumer of another
+producer" (83,000 states).
 
-The reserve was checked by hand on 4 threads, the runs of one case without
-covers and with deadlock detection. An invariant that the reserve allows
-every hand-out that decision 1 allows holds in all 715,575 states of the
-message run's cases (100 s), and fails in the third state of case B-6 with a
-reserve of two tags. The B-6 runs above were made before the reserve, which
-changes none of them. The other runs below leave out decision 1, or change
-the reserve's size, its count or the timing of the free-tag credit. None of
-these changes is a rule of the interface.
+The interface kept a reserve of four tags for the block for a time, and the
+message model kept it as one tag, a reinsertion being one uop. Under
+decisions 1 and 19 rename hands out a tag only when it holds no credit, so it
+counts a full queue, and a reserve no larger than the queue holds back
+nothing. An invariant that the reserve allowed every hand-out that decision 1
+allows held in all 715,575 states of cases 1 to 11 with the credit in a step
+of its own, and ``messages_waiting_consumer`` deadlocked with it in the same
+32,590 states. The interface has withdrawn the reserve, and the model no
+longer has it.
 
-============================================ ======== ========= ===== ========
-Case and setting                             Verdict  States    Time  Failure
-============================================ ======== ========= ===== ========
-B-6 waiting, five tags                       pass     24,678    3 s
-B-6 waiting, seven tags                      fail     133,164   5 s   deadlock
-B-6, seven tags                              fail     601,909   29 s  deadlock
-\(d), without decision 1                     pass     2,993     0 s
-cases 1 to 11, without decision 1            pass     2,405,365 207 s
-B-6 waiting, without decision 1              fail     46,932    1 s   deadlock
-B-6 waiting, reserve of two                  pass     96,322    11 s
-B-6 waiting, seven tags, reserve of two      pass     553,190   57 s
-B-6, seven tags, reserve of two              pass     1,039,909 112 s
-cases 1 to 11, reserve of two, no covers     pass     495,225   43 s
-B-6 waiting, taken tags not counted          pass     191,538   25 s
-B-6 waiting, seven tags, the same            pass     783,908   74 s
-B-6, seven tags, the same                    pass     1,264,295 139 s
-cases 1 to 11, the same                      pass     697,859   63 s
-B-6 waiting, credit returned at the take     pass     77,348    6 s
-B-6 waiting, seven tags, the same            pass     389,007   39 s
-B-6, seven tags, the same                    pass     657,594   70 s
-============================================ ======== ========= ===== ========
-
-A reserve of two is larger than the queue of one in the B-6 cases. With it,
-the cover of decision 21 is never hit in cases 1 to 11, so that run went
-without covers. The count without taken tags leaves out of the queue's tags
-those that the block has taken and whose credits are on their way. Every
-cover of its run of cases 1 to 11 is hit.
-
-The pipeline run takes 99 of the 300 s that a run is allowed. It took 191 s
+The pipeline run takes 93 of the 300 s that a run is allowed. It took 191 s
 while the runs kept Rumur's scalarset schedules, which only serve the traces
 of a failing run and take most of the time at seven tags or more. The runs
 that must pass now go without them. Its state grew with the release and reuse
@@ -501,7 +503,11 @@ Tag wait (B-6, property deadlock freedom)
    the state of random seed 36 at its smallest size, in which every free tag of
    rename was released by a stored writer whose pair is still to come. With
    decision 19, rename pushes t3, A3 takes it as its new tag and the pass
-   completes.
+   completes. The replay returns the free-tag credit in a step of its own.
+   With the credit returned at its take, rename holds it when A2's retirement
+   frees t1 and pushes t1 ahead of L6, and the case passes even without
+   decision 19. The model reaches this wait only through the credit's step,
+   while the bench reaches it with the block's timing.
 
    Bench test: the same program with a queue of one, in which the bench's
    rename model hands out the tags in this order. Rename must push t3 once no
@@ -511,10 +517,10 @@ Tag wait (B-6, property deadlock freedom)
 Taken tag (B-6 taken, property tags)
    Rename pushes t5 and hands t2 to L1, t4 to A2, t3 to A3 and t6 to A4. L1
    misses, and A2, A3 and A4 drain, which releases t4 for R1 and t3 and t6 for
-   R0. The epoch returns and the pass reinserts A2 with t5, and its pair frees
-   t4, which A5, a writer of R0, takes. No map names t6 now, so with decision
-   19 rename pushes it as soon as the credit is back. A3 takes t6, and rename
-   pushes t3, A3's old tag. A4 takes t3, and its old tag t6 now belongs to A3,
+   R0. The epoch returns, and L1 retires and frees t0, which A5, a writer of
+   R0, takes. No map names t6 now. The pass reinserts A2 with t5, and with
+   decision 19 rename pushes t6 against the credit of that take. A3 takes t6,
+   and rename pushes t3, A3's old tag. A4 takes t3, and its old tag t6 now belongs to A3,
    a writer of the same register. The pair R0, t6 to t3 would rewrite A3's
    consumers and map entries. With decision 21 the block sends t3 as A4's old
    tag, and the pair rewrites nothing.
@@ -523,33 +529,31 @@ Taken tag (B-6 taken, property tags)
    A4 drains. A4's pair at the west pins must carry its new tag as its old tag,
    and A3's consumer must keep t6.
 
-Consumer waiting on a stored writer (B-6 waiting, property deadlock freedom, open)
-   This case runs with decisions 19 to 21 and 23. Rename pushes t5 and hands t2 to
-   L1, t3 to A2 and t4 to A3. L1 misses, and A2 and A3 drain, which releases t3
-   for R1 and t4 for R0. The epoch returns and the pass starts. L1 retires and
-   frees t0, which L4, a writer of R1, takes. A5, a writer of R0 that reads A3,
-   takes t3. Its source names t4, and it waits in the issue queue, because
-   ``drain_ready`` is low while the pass runs. The pass reinserts A2 with t5.
-   A2 issues and retires, and L6 takes the tag t1 that A2's retirement frees,
-   while the credit is still on its way back. The reserve allows it, because
-   rename counts one tag in the queue while it holds no credit, although A2
-   has taken that tag, and t1 as a tag that it may push, so one tag is left
-   after the hand-out. A3 needs a tag, the queue is
-   empty, and rename's only released tag, t4, is named by A5's waiting source,
-   so decision 19 does not let rename push it. Every other tag belongs to a
-   uop that cannot retire before A3. A5
-   waits for A3, and A3 waits for a tag. The same wait is reached in case B-6
-   with seven tags, through a second epoch, when A3 stays in the issue queue
-   on A2's released tag while A2 is reinserted and drains again. There too the
-   last hand-out falls before the credit of the block's last take is back.
-   Six tags is the least number with which the case fails.
+Consumer waiting on a stored writer (B-6 waiting, property deadlock freedom)
+   This replay keeps decisions 19 to 21 and returns the free-tag credit in a
+   step of its own. Rename pushes t4 and hands t2 to L1, t5 to A2 and t3 to
+   A3. L1 misses, and A2 and A3 drain, which releases t5 for R1 and t3 for R0.
+   The epoch returns and the pass starts. L1 retires and frees t0, which L4, a
+   writer of R1, takes. A5, a writer of R0 that reads A3, takes t5. Its source
+   names t3, and it waits in the issue queue, because ``drain_ready`` is low
+   while the pass runs. The pass reinserts A2 with t4. A2 issues and retires,
+   and L6 takes the tag t1 that A2's retirement frees, while the credit of
+   A2's take is still on its way back. A3 needs a tag, the queue is empty, and
+   rename's only released tag, t3, is named by A5's waiting source, so
+   decision 19 does not let rename push it. Every other tag belongs to a uop
+   that cannot retire before A3. A5 waits for A3, and A3 waits for a tag. The
+   same wait is reached in case B-6 with seven tags, through a second epoch,
+   when A3 stays in the issue queue on A2's released tag while A2 is
+   reinserted and drains again. There too the last hand-out falls before the
+   credit of the block's last take is back. With the credit in a step of its
+   own, six tags is the least number with which the case fails.
 
-   In the block a credit is back at rename two cycles after its take, long
-   before the reinserted uop can retire, and decision 1 would then push t1.
-   The model has no time, so whether a hand-out within those two cycles can
-   leave a pass without tags is not checked.
+   With decision 23 the credit is back when A2 frees t1, rename pushes t1
+   ahead of L6, and A3 takes it. Both cases pass (runs ``messages`` and
+   ``messages_seven_tags``).
 
-   Bench test: none yet. The case is open (decision 22).
+   Bench test: none. The case rests on the block's credit timing, in which
+   ``free_credit`` returns each take's credit in the next cycle.
 
 Decisions for the specification
 -------------------------------
@@ -632,29 +636,26 @@ The models take these decisions. The specification should state each of them.
     ``reinsert_new_tag``. The tag was pushed while nothing named it, so the
     stored uop's value has no reader outside the store, and its pair would
     otherwise rewrite the consumers of the tag's new owner (B-5).
-22. Decisions 19 to 21 do not remove every wait on tags. A consumer of a stored
-    writer that is renamed during the pass waits in the issue queue and names
-    the writer's released tag, so that tag cannot be pushed, and the pass can
-    still wait for ever (replay ``messages_waiting_consumer``). The reserve of
-    decision 23 does not close that wait, and the case is open. In the replay
-    rename hands out its last free tag while the credit of the block's last
-    take is on its way back, and the interface's count takes that credit for a
-    tag in the queue. The case passes with a reserve larger than the queue,
-    with a count that leaves out the taken tags, or with each credit returned
-    at its take (hand runs above). The specification has chosen none of these.
-23. Rename keeps a reserve for the block. It hands a tag to a new uop, or
-    lends a released tag, only when at least one tag that the block may take is
-    left after the hand-out, counted as the queue's depth less rename's credits
-    and the free tags that rename may push. The interface's reserve is one
-    group's destinations, four tags, and a reinsertion in the message model is
-    one uop, so the model's reserve is one tag. Under decisions 1 and 19
-    rename may push every tag that it may hand out, so it hands out a tag only
-    when it holds no credit. The count is then at least the queue's depth, and
-    a reserve no larger than the queue holds back nothing. The same holds in the block, with 16 tags in
-    the queue against four. In a cycle in which rename pushes fewer than four
-    tags it has no credit left or no tag left that it may push, and after four
-    pushes it holds at most 12 credits, so it counts at least four tags in the
-    queue. Without decision 1 the reserve alone clears case (d).
+22. Decisions 19 to 21 alone do not remove every wait on tags. A consumer of
+    a stored writer that is renamed during the pass waits in the issue queue
+    and names the writer's released tag, so that tag cannot be pushed. When
+    rename then hands a tag that a reinserted uop freed at its retirement to a
+    new uop before the credit of that uop's take is back, the pass waits for
+    ever (replay ``messages_waiting_consumer``). Decision 23 closes this wait
+    in the modelled cases, B-6 waiting and B-6 at seven tags. Design review
+    R-2, in which a group of four needs four tags after an earlier pass has
+    spent them, is not modelled, because a reinsertion in the message model is
+    one uop and the pipeline model has none of decisions 19 to 21. It stays
+    open (specification, section Tag liveness).
+23. The block returns the credit of each tag taken from its queue in the next
+    cycle, in which the reinserted uop is at the west pins, so the credit is
+    back at rename before that uop can reach the issue queue. Rename holds the
+    credit when the uop frees a tag at its retirement, and decision 1 pushes
+    that tag ahead of its own allocations. The message model returns the
+    credit in the step of the take (``CREDIT_AT_TAKE``). Without lanes and
+    time it does not check the return of up to four credits in one cycle for
+    a group, nor a tag that another uop frees in the cycle between a take and
+    its credit and that rename hands out in that cycle.
 
 Store-queue positions (revision slb_sqr)
 ----------------------------------------
@@ -662,9 +663,9 @@ Store-queue positions (revision slb_sqr)
 The drop's message model is the message model with ``eco/sqr/protocol.patch``
 applied, which adds stores, loads that carry a predicted store-queue position,
 and the traffic of positions between the block and the load-store unit. The
-base's model is not changed, and ``make sqr-model`` runs the drop's. The base cases run unchanged in the drop's model
-and give the same 715,575 states, because a program without stores starts
-with the pool already pushed. The drop's cases are numbered after the base's,
+base's model is not changed, and ``make sqr-model`` runs the drop's. The base
+cases run unchanged in the drop's model and give the same 405,032 states,
+because a program without stores starts with the pool already pushed. The drop's cases are numbered after the base's,
 and the base's cases that only a replay runs after the drop's.
 
 The block keeps the store-queue kind and index of every stored uop, the
@@ -756,30 +757,32 @@ Results
 ~~~~~~~
 
 The runs were made with ``make sqr-model THREADS=4``, on 4 threads (the
-replays on one), with Rumur v2025.02.02. The whole make took 14 min 7 s with
+replays on one), with Rumur v2025.02.02. The whole make took 14 min 53 s with
 compilation. The last three replays break a rule on purpose. The runs of the
 base's replays give the base's outcomes and states.
 
 =========================== ======== ======== ====== ==================================
 Run                         Verdict  States   Time   Constants changed
 =========================== ======== ======== ====== ==================================
-messages, cases 1 to 16     pass     870,462  149 s  none
-messages_late_pool          replayed 1,944    1 s    the pool may be pushed after a
+messages, cases 1 to 17     pass     532,774  90 s   none
+messages_late_pool          replayed 1,983    1 s    the pool may be pushed after a
                                                      load drains, case (f)
 messages_early_position     replayed 56       0 s    the load-store unit frees a
                                                      store's position at the drain,
                                                      case (e)
-messages_stale_waiting_load replayed 6,047    2 s    the load-store unit does not
+messages_stale_waiting_load replayed 5,899    2 s    the load-store unit does not
                                                      rewrite its waiting loads, case (g)
 =========================== ======== ======== ====== ==================================
 
-The message run fired 4,632,264 rules. The drop's five cases add 154,887
-states to the base's 715,575. With decision 18 the model finds no fault, every
-cover is hit, and no pass waits for ever on positions. The message run takes
-149 of the 300 s that a run is allowed. The replay ``messages_latest_release``
-keeps its 5,234 states but takes 69 s, against 46 s for the base's model,
-because its rename rule also ranges over the positions. The pipeline model is
-unchanged, and its run took 95 s.
+The message run fired 2,682,536 rules. The drop's five cases add 127,742
+states to the base's 405,032 (hand runs of each part, without covers). With
+decision 18 the model finds no fault, every cover is hit, and no pass waits
+for ever on positions. The message run takes 90 of the 300 s that a run is
+allowed. The replay ``messages_latest_release`` keeps its 4,976 states but
+takes 61 s, against 35 s for the base's model, and ``messages_seven_tags``
+keeps its 657,594 states in 112 s, against 62 s, because the rename rule also
+ranges over the positions. The pipeline model is unchanged, and its run took
+97 s.
 
 Pool pushed after a drain (case (f), property load position)
    T1 takes position p2 and T3 takes p0. L4 is renamed with T1's position p2,

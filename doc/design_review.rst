@@ -355,19 +355,22 @@ Findings of the bench
        old-to-new links that it follows; without those links the three seeds
        pass on release 1.0.
      - serious
-     - Fixed in revisions ``slb_liveness`` and ``slb_sqr_liveness``
+     - Partly fixed in revisions ``slb_liveness`` and ``slb_sqr_liveness``
        (specification, section Tag liveness). Rename may push a held tag
        once it is free, and the block sends the stored writer of a tag that
        it has taken in the pass a pair that rewrites nothing. Revisions
        ``slb`` and ``slb_sqr`` keep the fault.
      - ``make liveness-case`` (the directed case stops on its watchdog on
-       release 1.0's RTL); message model replay ``messages_tag_wait``
-       (fails without the fix, passes with it); replay
-       ``messages_waiting_consumer``, which still deadlocks with the fix
-     - partly fixed: the exact state is cleared, but a consumer that waits
-       in the issue queue on a stored writer's released tag keeps that tag
-       from the queue, and the pass still waits (protocol models, decision
-       22); a further rule is open
+       release 1.0's RTL, 127 of 143 entries left); the fixed revisions'
+       run ``test=liveness``, in which the same case still stops (119 of 143
+       entries left, every tag named), listed in ``signoff/pending``; their
+       run ``test=credits`` (L-1, L-2 and waiting-consumer cases, which
+       pass); random seeds 1 to 120 pass on both; message model case 12 and
+       run ``messages_seven_tags`` pass, with the replays
+       ``messages_tag_wait`` and ``messages_waiting_consumer``
+     - partly fixed: the directed case still stops on the fixed RTL, and a
+       pass that starts after an earlier one spent the queue's tags can
+       wait for ever (R-2); open
    * - B-7
      - A pass that a return or a late drain asks for starts in the cycle of a
        restore-requested mispredict, and the checkpoint unit took the restore
@@ -568,7 +571,7 @@ One further fresh review read only the requirements and the changed
 specification and interface, after a reserve of four tags in rename was
 added, and worked concrete programs through the rules. The reserve was then
 withdrawn, because beside rename's push-first duty it holds back nothing
-(protocol models document, decision 23).
+(protocol models document, section Results).
 
 .. list-table::
    :header-rows: 1

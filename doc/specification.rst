@@ -826,7 +826,7 @@ Choice of the fix
      - No logic in the block. Rename already pushes a free tag ahead of its
        own allocations whenever it holds a credit, so it hands out a tag only
        with the queue full, and the reserve then holds back nothing
-       (protocol models document, decision 23).
+       (protocol models document, section Results).
      - rejected
 
 Record of taken tags
@@ -860,8 +860,14 @@ uop's take is back, and the pass then waits for a tag with none left. The
 block returns the credit one cycle after the take, before the uop can even
 reach the issue queue, so rename holds the credit when the tag is freed and
 pushes it ahead of its own allocations. With the credit returned at the
-take, as the block's timing gives, the model passes that case (protocol
-models document, decision 23).
+take, as the block's timing gives, the model passes that case and case B-6
+at seven tags (protocol models document, decision 23). At the model's sizes
+it then passes B-6 without the record as well, so the model no longer shows
+that the record is needed. The bench does, with the block's timing: on
+release 1.0's RTL the rules that let rename push a held tag once free give
+wrong pairs (bench cases ``liveness.taken_earlier_lane``,
+``taken_later_lane`` and ``taken_earlier_group``), which the record
+removes.
 
 The fix does not cover every case. A group leaves only with a tag for each
 of its destinations. A pass that reinserts writers whose released tags rename
@@ -869,7 +875,12 @@ has lent, and writers that drain again on another outstanding epoch, can
 spend the queue's tags, so that the next pass starts with fewer tags than its
 first group needs while every uop that could free one is younger than that
 group (design review, R-2). The block then waits for ever. This case is
-open. Closing it needs a further change, for example a group that sends its
+open. The directed bench case ``liveness.stored_writer_tags`` stops in the
+same way on both revisions with the fix, with 119 of its 143 entries left,
+the queue empty and every one of the 160 tags named by a waiting uop, a
+store entry or the map. On release 1.0's RTL it stops earlier, with 127
+entries left and eight free tags in rename that release 1.0's rules keep
+from the queue. Closing it needs a further change, for example a group that sends its
 leading lanes when the queue holds fewer tags than it needs, together with a
 rule that keeps tags for the oldest group. Neither is part of these
 revisions.

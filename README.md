@@ -124,16 +124,21 @@ array (red) stays in its fence in the north-east corner.
 Functional limitations of both revisions at release 1.0 (rows in
 `doc/design_review.rst`):
 
-- B-6 (serious): a pass can wait for ever on tags. The directed bench case
-  `liveness.stored_writer_tags` stops on its watchdog on release 1.0's RTL
-  (`make liveness-case`). Random seeds 36, 87 and 96 of the first 120 also
-  stop, but there the bench's rename model keeps tags that no rule names
-  (record "Random seeds on release 1.0" in `runs/runs.rst`). Revisions
-  `slb_liveness` and `slb_sqr_liveness` carry a fix that clears this state,
-  but the message model still deadlocks with it when a consumer waits in the
-  issue queue on a stored writer's released tag (replay
-  `messages_waiting_consumer`), so B-6 is not closed; `slb` and `slb_sqr`
-  keep the fault.
+- B-6 (serious, partly fixed after 1.0): a pass can wait for ever on tags.
+  The directed bench case `liveness.stored_writer_tags` stops on its
+  watchdog on release 1.0's RTL (`make liveness-case`, 127 of 143 entries
+  left). Random seeds 36, 87 and 96 of the first 120 also stop, but there
+  the bench's rename model kept tags that no rule names (record "Random
+  seeds on release 1.0" in `runs/runs.rst`). `slb` and `slb_sqr` keep the
+  fault. Revisions `slb_liveness` and `slb_sqr_liveness` carry a fix: random
+  seeds 1 to 120, the review's L-1 and L-2 cases and a consumer waiting on a
+  released tag pass, and the message model passes its B-6 cases. The
+  directed case itself still stops on both fixed revisions (119 of 143
+  entries left, every tag named by a waiting uop, a store entry or the map),
+  and the review of the fix found a pass that can wait after an earlier pass
+  spent the queue's tags (R-2). Both stay open, with rows in
+  `signoff/pending` for the run and for the coverage, mutant and gate-level
+  checks that it keeps from scoring.
 - S-2 and S-5 (serious, open): a pass stalls, with no drain, while a
   reinserted uop whose other epoch is still outstanding holds tags and
   reinsertion credits until that epoch returns. `tests/slb_open_cases_tb.sv`

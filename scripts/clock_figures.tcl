@@ -35,19 +35,14 @@ set spread_max 100
 set port_skew_max 50
 
 # registers on port paths, the scan ports aside
+# The sets are traced through the netlist, since a path search stops at its
+# path count and misses registers behind the widest ports.
 set port_registers [dict create]
 set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] {^scan_}]
-foreach path [find_timing_paths -path_delay max -from [get_ports $inputs] -group_path_count 100000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set pin [get_property $path endpoint]
-  if {[string first / [get_full_name $pin]] >= 0} {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-  }
-}
 set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_}]
-foreach path [find_timing_paths -path_delay max -to [get_ports $outputs] -group_path_count 100000 \
-    -endpoint_path_count 100000 -unique_paths_to_endpoint] {
-  set pin [get_property $path startpoint]
+set port_pins [concat [get_fanout -from [get_ports $inputs] -endpoints_only -flat] \
+  [get_fanin -to [get_ports $outputs] -startpoints_only -flat]]
+foreach pin $port_pins {
   if {[string first / [get_full_name $pin]] >= 0} {
     dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
   }

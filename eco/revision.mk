@@ -23,7 +23,7 @@ $(1)_PATCHES = $$(foreach dir,$(4),$$(sort $$(wildcard $$(dir)/*.patch)))
 $(1)_ROUTE_THREADS ?= $(SQR_ROUTE_THREADS)
 $(1)_ABS = $$(abspath $$($(1)_BUILD))
 $(1)_SRC_ABS = $$(abspath $$($(1)_SRC))
-$(1)_MAKE = $$(MAKE) --no-print-directory -C $$($(1)_SRC) BUILD=$$($(1)_ABS) ROUTE_THREADS=$$($(1)_ROUTE_THREADS)
+$(1)_MAKE = $$(MAKE) --no-print-directory -C $$($(1)_SRC) BUILD=$$($(1)_ABS) ROUTE_THREADS=$$($(1)_ROUTE_THREADS) REVISION_NESTED=1
 
 .PHONY: $(2)-src $(2)-synth $(2)-floorplan $(2)-check $(2)-signoff $(2)-function $$(addprefix $(2)-,$$(SQR_STAGES))
 
@@ -101,8 +101,14 @@ $(2)-signoff: $(2)-gds $(2)-views
 	exit $$$$status
 endef
 
+# The copy's own make must not see these rules, or a build folder given on
+# the command line would also name its targets there.
+ifndef REVISION_NESTED
+
 # the base with the liveness fix, for the first stepping
 $(eval $(call revision,LIVE,liveness,build/liveness,eco/liveness,,signoff/slb_liveness.toml,51))
 
 # the drop with the liveness fix, for the second stepping
 $(eval $(call revision,SQR_LIVE,sqr-liveness,build/sqr_liveness,eco/sqr eco/sqr_liveness,eco/sqr/design.json,signoff/slb_sqr_liveness.toml,56))
+
+endif

@@ -415,6 +415,13 @@ by ``scripts/clock_figures.tcl``, which ``make signoff`` runs. Registers on
 port paths are those that an input other than a scan port reaches or that
 reach an output other than a scan port.
 
+Port registers are not a local group, so they take no branch of their own.
+In the drop with the fix, 3,121 of its 6,848 registers are on port paths:
+940 behind the drain's input gate, 668 behind rename's output gate, and
+1,513 on the free tree across the block, most of them in the fan-out of
+``core_reset`` (runs record, Tree trials on the drop with the fix). Their
+distance from the mean follows from the tree's trunk and balancing.
+
 =================================== =========== ======================
 Figure                              Budget      Sign-off limit
 =================================== =========== ======================

@@ -96,7 +96,8 @@ $(2)-signoff: $(2)-gds $(2)-views
 	env DATABASE=$$($(1)_BUILD)/7_final.odb SYNTH=$$($(1)_BUILD)/1_synth.v SETTINGS=flow/settings.tcl \
 		$(if $(7),UTILIZATION_MAX=$(7)) BASE_DATABASE=$$(SQR_BASE_FLOORPLAN) \
 		$$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
-	env DATABASE=$$($(1)_BUILD)/7_final.odb SPEF=$$($(1)_BUILD)/7_final.spef \
+	env FLOW_BUILD=$$($(1)_ABS) SDC_FILE=$$($(1)_SRC_ABS)/$$(SDC) \
+		DATABASE=$$($(1)_BUILD)/7_final.odb SPEF=$$($(1)_BUILD)/7_final.spef \
 		$$(OPENROAD) -no_init -exit scripts/clock_figures.tcl || status=1; \
 	exit $$$$status
 endef

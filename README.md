@@ -70,11 +70,30 @@ frozen floorplan (specification and interface, sections Tag liveness):
 The fix adds 160 flip-flops and 2,833 mapped cells (5.5%), which change every
 scan chain, so each revision is rebuilt on the base's floorplan database
 rather than patched on the routed base (specification, Record of taken
-tags). Neither revision is signed off yet: run l01 (`slb_liveness`)
-was routed with no router violation (global route: no overflow, -39.3 ps), and `slb_sqr_liveness`
-is placed. `slb` and `slb_sqr` stay as released, keep the fault, and are
-built only to rebuild release 1.0 and as the floorplan that the later
-revisions start from.
+tags). `slb` and `slb_sqr` stay as released, keep the fault, and are built
+only to rebuild release 1.0 and as the floorplan that the later revisions
+start from.
+
+Neither revision is signed off. Run l02 (`slb_liveness`) ends `SIGNOFF OPEN
+slb_liveness: 25 passed; open: bench, coverage, mutants, gatesim`, every open
+item on a B-6 row of `signoff/pending`; setup and hold meet at every corner
+in both modes (+5.6 ps of setup at SS, +6.3 ps of hold at FF), and of its
+own checks only `check_floorplan` fails, on a starting utilization of 51.82%
+against the base's 51%. Run s01 (`slb_sqr_liveness`) is recorded in
+`runs/runs.rst` with the state that it reached.
+
+| | `slb_liveness`, run l02 |
+|---|---|
+| sign-off | `SIGNOFF OPEN` (B-6 rows only), commit 98b7acb's configuration |
+| layout | `runs/l02_route.png` |
+| cells | 65,362 final (62,187 LVT, 1,110 RVT, 2,065 SLVT, 3.16%); 54,345 synthesized, 2,833 over the base |
+| utilization, start and final | 51.82%, 58.3% |
+| setup WNS, func SS / TT / FF | +5.6 / +88.7 / +128.1 ps (shift +958.7 / +1,047.8 / +1,098.2), TNS 0 |
+| hold WNS, func and shift SS / TT / FF | +8.1 / +8.8 / +6.3 ps, TNS 0 |
+| IR drop, power | 2.29% (16.1 mV), 73.7 mW |
+| DRC, LVS | no marker beyond the stock cells', LVS passed |
+| clock | insertion 368.1 ps, spread 74.8 ps at SS, port registers 36.4 ps from the mean (2,934 registers), clock pin slew 51.4 ps |
+| worst endpoints | `runs/l02_paths.txt` |
 
 ## Revisions at release 1.0
 

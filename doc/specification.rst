@@ -488,9 +488,12 @@ requirements ask for the checkpoints and their restore, so both are built and
 tested, and the question is open in the design review (M-4).
 
 In release 1.0 a pass can wait for ever on tags (B-6). Revisions
-``slb_liveness`` and ``slb_sqr_liveness`` remove the cause, as the section
-below describes. Revisions ``slb`` and ``slb_sqr`` keep the fault and are kept
-only so that release 1.0 can be rebuilt.
+``slb_liveness`` and ``slb_sqr_liveness`` remove the state that the review
+found, as the section Tag liveness describes, but not every such wait: the
+directed bench case still stops on them, and a pass that starts after an
+earlier pass spent the queue's tags can wait for ever (R-2). Revisions
+``slb`` and ``slb_sqr`` keep the fault and are kept only so that release 1.0
+can be rebuilt.
 
 Store-queue index rewrite (revision slb_sqr)
 --------------------------------------------

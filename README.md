@@ -79,8 +79,14 @@ slb_liveness: 25 passed; open: bench, coverage, mutants, gatesim`, every open
 item on a B-6 row of `signoff/pending`; setup and hold meet at every corner
 in both modes (+5.6 ps of setup at SS, +6.3 ps of hold at FF), and of its
 own checks only `check_floorplan` fails, on a starting utilization of 51.82%
-against the base's 51%. Run s01 (`slb_sqr_liveness`) is recorded in
-`runs/runs.rst` with the state that it reached.
+against the base's 51%. Run s01 (`slb_sqr_liveness`, the drop's tree stage
+as released) did not converge: its tree spread 195.7 ps at SS, each routed
+ECO round moved hold by over 100 ps against its estimate, and the sign-off
+ends `SIGNOFF FAIL slb_sqr_liveness: 22 passed; failed: slack, clocks,
+electrical` (setup -44.0 ps at SS, hold -70.5 ps at FF, port-register skew
+108.8 ps against 62.5, 25 data pins over the slew limit). Run s02, with a
+trial tree (`eco/clockplan/`), reached global route with hold at -20.8 ps
+and setup at -91.5 ps (s01 -62.1 and -126.6) and was not routed.
 
 | | `slb_liveness`, run l02 |
 |---|---|
@@ -94,6 +100,19 @@ against the base's 51%. Run s01 (`slb_sqr_liveness`) is recorded in
 | DRC, LVS | no marker beyond the stock cells', LVS passed |
 | clock | insertion 368.1 ps, spread 74.8 ps at SS, port registers 36.4 ps from the mean (2,934 registers), clock pin slew 51.4 ps |
 | worst endpoints | `runs/l02_paths.txt` |
+
+| | `slb_sqr_liveness`, run s01 |
+|---|---|
+| sign-off | `SIGNOFF FAIL` (slack, clocks, electrical; B-6 rows open) |
+| layout | `runs/s01_route.png` |
+| cells | 76,204 final (release 1.0 drop q06: 71,107); 62,034 synthesized |
+| utilization, start and final | 54.46%, 62.3% |
+| setup WNS, func SS / TT / FF | -44.0 (TNS -1,502) / +78.0 / +140.0 ps; shift met |
+| hold WNS, func and shift SS / TT / FF | +6.3 / -26.3 (TNS -307.3) / -70.5 (TNS -2,166) ps |
+| IR drop, power | 2.31% (16.2 mV), 76.7 mW |
+| DRC, LVS | no marker beyond the stock cells', LVS passed |
+| clock | spread 241.1 ps at SS, port registers 108.8 ps from the mean, clock pin slew 49.0 ps |
+| worst endpoints | `runs/s01_paths.txt` |
 
 ## Revisions at release 1.0
 

@@ -114,6 +114,31 @@ and setup at -91.5 ps (s01 -62.1 and -126.6) and was not routed.
 | clock | spread 241.1 ps at SS, port registers 108.8 ps from the mean, clock pin slew 49.0 ps |
 | worst endpoints | `runs/s01_paths.txt` |
 
+### Open points after release 1.0
+
+- B-6 is partly fixed (functional limitations below); seed 36's directed
+  case still stops on both fixed revisions, and R-2 is open.
+- `slb_sqr_liveness` misses setup, hold, port-register skew and data slew
+  (run s01). Its tree is the cause as read; the trial tree of
+  `eco/clockplan/` is measured to global route only (run s02) and is not in
+  the revision's patch set.
+- `slb_liveness` starts at 51.82% utilization in the base's frozen outline,
+  above the base's 51% (`check_floorplan` fails on that item only).
+- The coverage, mutant and gate-level checks of both fixed revisions do not
+  score while the B-6 run fails; no mutant score exists for them.
+- The drop with the fix gave up `+test=sqr_random +seed=2` in its sign-off
+  run list for the twelve-run limit; it passes when run by hand.
+- The ECO route's retry after a pin-access stop (DRT-1231) was not
+  exercised: no route of l02 or s01 stopped on a pin.
+- `flow/cts.tcl`'s `repair_cells_added` is replaced by figures of what the
+  stage does only in the trial patch of `eco/clockplan/`.
+- `clock_figures` now finds every port register (3,121 against 2,421 on the
+  drop's tree); the released base and drop have not been measured again
+  with it.
+- Mutant 4 is proved only under an assumption on the macro's unread word;
+  the drop's equivalence target follows a changed trace script and was not
+  run again.
+
 ## Revisions at release 1.0
 
 | | `slb` (base) | `slb_sqr` (drop) |

@@ -669,6 +669,13 @@ of the free-tag queue above stand, with these changes:
   only a tag so recorded, and a stored writer that is killed never frees its
   released tag. The pair cannot serve here, because its old tag may equal
   its new tag;
+- rename frees the tag that a writer's register held before the writer (the
+  writer's previous tag) only once the writer has completed, and for a
+  writer that drained, only once its reinserted uop has completed. A rename
+  that frees previous tags at retirement meets this rule unchanged. With it,
+  each reinserted writer frees one tag when it completes, so a pass whose
+  epochs have all returned gets a tag back for every tag that it takes,
+  whatever rename has lent.
 
 The block records every tag that it takes from its queue in a pass, from
 the pass's first group until the next pass starts. When a reinserted uop
@@ -713,6 +720,10 @@ holds every tag that it pushed and the block has not sent as a new tag.
    * - A held tag is taken and the stored writer is killed by a mispredict
      - The writer is not reinserted and sends no pair. The hold ended when the
        tag was seen as a new tag.
+   * - A stored writer's previous tag has no reader left when the writer
+       drains
+     - Rename keeps the tag until the reinserted writer has completed, then
+       frees it and pushes it ahead of its own allocations.
    * - A reinserted uop retires and frees a tag while rename holds no
        credit
      - The uop's take returned a credit one cycle after it, before the uop

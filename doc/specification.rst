@@ -794,7 +794,10 @@ remove the cause. A held tag that nothing names has no reader, so the pair
 of its stored writer is needed by no consumer. Rename may push such a tag,
 and the block sends that writer's pair with its new tag as the old one when
 it has taken the old tag in the same pass, so that the pair rewrites nothing.
-The interface document gives the rules (section Tag liveness).
+Rename also keeps each writer's previous tag, the tag that its register held
+before it, until the writer has completed, so that every reinserted writer
+gives a tag back when it completes. The interface document gives the rules
+(section Tag liveness).
 
 Choice of the fix
 ~~~~~~~~~~~~~~~~~
@@ -830,6 +833,14 @@ Choice of the fix
        tag and one multiplexer in front of each ``reinsert_old_tag``
        register. No pin and no change in the rename loop. Rename may push
        more tags than before, and its holds end earlier.
+     - chosen
+   * - Rename frees a writer's previous tag only once the writer has
+       completed, beside the record
+     - No logic in the block. A rename that frees previous tags at
+       retirement already does so, and lends every released tag as before.
+       A rename that frees a tag at its last read keeps one more tag for
+       each writer that has not completed, and so one for each stored
+       writer, which for that rename is the cost of the first option.
      - chosen
    * - Rename keeps a reserve of four tags for the block, beside the
        record
@@ -879,20 +890,40 @@ wrong pairs (bench cases ``liveness.taken_earlier_lane``,
 ``taken_later_lane`` and ``taken_earlier_group``), which the record
 removes.
 
-The fix does not cover every case. A group leaves only with a tag for each
-of its destinations. A pass that reinserts writers whose released tags rename
-has lent, and writers that drain again on another outstanding epoch, can
-spend the queue's tags, so that the next pass starts with fewer tags than its
-first group needs while every uop that could free one is younger than that
-group (design review, R-2). The block then waits for ever. This case is
-open. The directed bench case ``liveness.stored_writer_tags`` stops in the
-same way on both revisions with the fix, with 119 of its 143 entries left,
-the queue empty and every one of the 160 tags named by a waiting uop, a
-store entry or the map. On release 1.0's RTL it stops earlier, with 127
-entries left and eight free tags in rename that release 1.0's rules keep
-from the queue. Closing it needs a further change, for example a group that sends its
-leading lanes when the queue holds fewer tags than it needs, together with a
-rule that keeps tags for the oldest group. Neither is part of these
-revisions.
+Previous tags
+~~~~~~~~~~~~~
+
+The record alone does not end B-6. With it, the directed bench case
+``liveness.stored_writer_tags`` stopped on both revisions with 119 of its 143
+entries left, the queue empty and every one of the 160 tags named by a
+waiting uop, a store entry or the map. The bench's rename had freed the
+previous tags of the stored writers as soon as nothing named them, and lent
+them, with the tags that the drains released, to writers that waited on the
+pass. The pass's first groups took the queue's 16 tags and the 8 that rename
+could push, and no completion freed another.
+
+Rename therefore keeps a writer's previous tag until the writer has
+completed. Once the epochs of a pass have all returned, every reinserted uop
+can complete, so the writers of each group free as many tags as the group
+took, a few cycles later, and rename pushes them ahead of its own
+allocations. The pass then goes on, slower while the queue is short,
+whatever rename has lent. A rename that frees previous tags at retirement
+keeps them at least as long and meets the rule unchanged. A rename that
+frees a tag at its last read pays one tag for each writer that has not
+completed.
+
+The rule does not cover a pass that starts short of tags (design review,
+R-2). A writer that a pass reinserts while another of its epochs is
+outstanding drains again after the pass. It keeps its previous tag, since it
+has not completed, and the tag that it took is released again while its
+consumers in the store name it, so rename may lend it but not push it. When
+a pass ends with enough such writers, the next pass can start with fewer
+tags in the queue than its first group needs, while every uop that could
+free one is younger than that group, and the block then waits for ever. A
+group leaves only with a tag for each of its destinations. Closing the case
+needs a further change, for example a group that sends its leading lanes
+when the queue holds fewer tags than it needs, together with a rule that
+keeps tags for the oldest group. Neither is part of these revisions.
+
 The stall of S-2 and S-5, on a reinserted uop whose other epoch is still
 outstanding, is not changed by the fix.

@@ -641,3 +641,93 @@ withdrawn, because beside rename's push-first duty it holds back nothing
        l02).
      - none needed
      - fixed in the specification
+
+
+Findings of the review of the previous-tag rule
+-----------------------------------------------
+
+A further fresh review read only the requirements and the specification and
+interface with the previous-tag rule (rename keeps a writer's previous tag
+until the writer has completed), and worked concrete programs through them.
+It found the claim sound for a pass that starts with at least as many tags
+as its largest group has destinations, in cases with lent tags, chains of
+writers of one register, held tags taken by an earlier lane or group, a
+mispredict in mid-pass, a reinserted load that misses again, and the
+reinsertion credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P-1
+     - W (r1) reads misses of epochs 1 and 2, X1 to X15 (r2 to r16) read
+       the miss of epoch 1. Epoch 1's pass takes all 16 tags. W waits on
+       epoch 2 and drains again, and the X complete but cannot retire
+       behind it, so a rename that frees at retirement frees nothing. W's
+       released tag is named by the map. When epoch 2 returns, W's group
+       needs a tag and the queue holds none. One waiting uop is enough, not
+       several writers that drain again, as the specification said.
+     - serious
+     - The specification's R-2 text states that every writer reinserted
+       after a uop that still waits when the pass ends keeps its tag. No
+       fix in these revisions.
+     - none
+     - open, with R-2
+   * - P-2
+     - The pass of P-1 with W, three stores, V1 to V4 (reading r1) and X1
+       to X9 leaves 2 tags. The next pass's first group [W S1 S2 S3] needs
+       one, but its second group [V1 to V4] needs four, and each group
+       gives back only what it took, so the pass stops there. Being short
+       for the first group is not the condition.
+     - serious
+     - R-2 is stated as a pass whose starting level is below the
+       destinations of some group. A change that sends leading lanes must
+       serve every group, not only the first.
+     - none
+     - open, with R-2
+   * - P-3
+     - The cost was given as one tag for each stored writer, the cost of
+       the first option. A writer whose earlier writer of the register
+       drained keeps no tag until its pass, so a store that rotates 1,024
+       writers over the registers keeps 31.
+     - minor
+     - The cost is given as at most one tag for each writer that has not
+       completed, and none for a writer whose earlier writer drained.
+     - none needed
+     - fixed in the specification
+   * - P-4
+     - A writer renamed after a drained writer of the same register has
+       the released tag as the tag that its register held before it. Kept
+       until the writer completes, it could not be lent, and freed then, it
+       could already belong to a writer of another register.
+     - minor
+     - The previous tag is the tag that the writer frees at retirement,
+       for such a writer the tag that rename records from the drained
+       writer's lane, and none before. A later record replaces an earlier
+       one, and released tags are not governed by the rule.
+     - none needed
+     - fixed in the interface
+   * - P-5
+     - The specification's open limitations said that the directed case
+       still stops on the fixed revisions, while the section Tag liveness
+       gives the rule as the answer to that case.
+     - minor
+     - The case is run again on both revisions with the rule, and the
+       text follows its outcome.
+     - run ``test=liveness`` of both revisions
+     - see B-6
+   * - P-6
+     - At ``core_reset`` the writers in the store are lost, so a previous
+       tag kept until their reinserted uops complete would be kept for
+       ever.
+     - minor
+     - Rename takes every writer that was in the store at ``core_reset``
+       as killed and keeps no previous tag for it.
+     - none in the block, which does not see rename's tags
+     - fixed in the interface

@@ -638,9 +638,11 @@ Tag liveness (revisions slb_liveness and slb_sqr_liveness)
 ----------------------------------------------------------
 
 Revisions ``slb_liveness`` (the base with the fix) and ``slb_sqr_liveness``
-(the drop with the fix) change the rules of the free-tag queue, so that a
-pass never waits on a tag that rename keeps (design review, B-6). The ports,
-their widths and their timing are those of the base and of ``slb_sqr``.
+(the drop with the fix) change the rules of the free-tag queue and of
+rename's tags, so that a pass whose epochs have all returned gets the tags
+that it needs (design review, B-6). A pass that starts short of tags can
+still wait for ever (specification, section Tag liveness). The ports, their
+widths and their timing are those of the base and of ``slb_sqr``.
 
 A tag is held for register ``a`` from the drain of a uop that writes ``a``
 with it until that uop's pair is seen on the reinsertion bus, or until the
@@ -669,13 +671,17 @@ of the free-tag queue above stand, with these changes:
   only a tag so recorded, and a stored writer that is killed never frees its
   released tag. The pair cannot serve here, because its old tag may equal
   its new tag;
-- rename frees the tag that a writer's register held before the writer (the
-  writer's previous tag) only once the writer has completed, and for a
-  writer that drained, only once its reinserted uop has completed. A rename
-  that frees previous tags at retirement meets this rule unchanged. With it,
-  each reinserted writer frees one tag when it completes, so a pass whose
-  epochs have all returned gets a tag back for every tag that it takes,
-  whatever rename has lent.
+- the tag that a writer frees at retirement is its previous tag. That is
+  the tag that its register held before it or, for a writer whose earlier
+  writer of the register drained, the tag recorded for it by the rule above,
+  and none until one is recorded. A later record replaces an earlier one.
+  Rename frees a writer's previous tag only once the writer has completed,
+  and for a writer that drained, only once its latest reinserted uop has
+  completed. The rule does not govern released tags, which rename lends as
+  before. A rename that frees previous tags at retirement meets it
+  unchanged. With it, each reinserted writer gives back a tag when it
+  completes or retires, so a pass whose epochs have all returned gets back
+  a tag for each tag that it takes, a few cycles later.
 
 The block records every tag that it takes from its queue in a pass, from
 the pass's first group until the next pass starts. When a reinserted uop
@@ -691,6 +697,8 @@ other field of the lane is as in the base.
 After ``core_reset`` the store is empty and every hold has ended. Tags in
 the block's queue are lost to it, and rename holds them as free again, as it
 holds every tag that it pushed and the block has not sent as a new tag.
+Rename takes every writer that was in the store as killed, so it keeps no
+previous tag for it.
 
 .. list-table::
    :header-rows: 1
@@ -728,7 +736,8 @@ holds every tag that it pushed and the block has not sent as a new tag.
        credit
      - The uop's take returned a credit one cycle after it, before the uop
        can retire, so rename pushes the freed tag ahead of its own
-       allocations.
+       allocations whenever it holds a credit. Without one, the queue is
+       full.
    * - A lane that the core squashes at the west pins after a mispredict
      - Its new tag ends the holds on that tag. Only uops younger than the
        branch could carry the tag as an old tag later in the pass, and they

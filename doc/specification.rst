@@ -838,9 +838,10 @@ Choice of the fix
        completed, beside the record
      - No logic in the block. A rename that frees previous tags at
        retirement already does so, and lends every released tag as before.
-       A rename that frees a tag at its last read keeps one more tag for
-       each writer that has not completed, and so one for each stored
-       writer, which for that rename is the cost of the first option.
+       A rename that frees a tag at its last read keeps at most one more tag
+       for each writer that has not completed, and nothing for a writer
+       whose earlier writer of the register drained. A store that rotates
+       its writers over every register keeps 31 such tags.
      - chosen
    * - Rename keeps a reserve of four tags for the block, beside the
        record
@@ -903,27 +904,33 @@ pass. The pass's first groups took the queue's 16 tags and the 8 that rename
 could push, and no completion freed another.
 
 Rename therefore keeps a writer's previous tag until the writer has
-completed. Once the epochs of a pass have all returned, every reinserted uop
-can complete, so the writers of each group free as many tags as the group
-took, a few cycles later, and rename pushes them ahead of its own
-allocations. The pass then goes on, slower while the queue is short,
+completed. The previous tag is the tag that the writer frees at retirement:
+the tag that its register held before it or, where its earlier writer of
+the register drained, the new tag that rename records from that writer's
+lane. Released tags are lent as before. Once the epochs of a pass have all
+returned, every reinserted uop can complete and retire, so the writers of
+each group free as many tags as the group took, a few cycles later, and
+rename pushes them ahead of its own allocations. The number of tags in the
+queue and in flight to it therefore stays at the pass's starting level,
 whatever rename has lent. A rename that frees previous tags at retirement
-keeps them at least as long and meets the rule unchanged. A rename that
-frees a tag at its last read pays one tag for each writer that has not
-completed.
+keeps them at least as long and meets the rule unchanged.
 
 The rule does not cover a pass that starts short of tags (design review,
-R-2). A writer that a pass reinserts while another of its epochs is
-outstanding drains again after the pass. It keeps its previous tag, since it
-has not completed, and the tag that it took is released again while its
-consumers in the store name it, so rename may lend it but not push it. When
-a pass ends with enough such writers, the next pass can start with fewer
-tags in the queue than its first group needs, while every uop that could
-free one is younger than that group, and the block then waits for ever. A
-group leaves only with a tag for each of its destinations. Closing the case
-needs a further change, for example a group that sends its leading lanes
-when the queue holds fewer tags than it needs, together with a rule that
-keeps tags for the oldest group. Neither is part of these revisions.
+R-2 and P-1). A pass runs on while an epoch is outstanding, and a uop that
+still waits on it when the pass ends drains again. Every writer that the
+pass reinserted after that uop keeps the tag that it took: a rename that
+frees at retirement cannot free its previous tag until the waiting uop has
+completed, and a writer that drains again keeps its previous tag while the
+tag that it took is released and named by its consumers or the map, so
+rename may lend it but not push it. The next pass then starts with fewer
+tags than before, and as each group gives back only what it took, the pass
+waits for ever at the first group that has more destinations than the
+queue holds, because every uop that could free a tag is younger than that
+group. One waiting uop at the end of a pass is enough when the writers
+after it take the queue's tags. Closing the case needs a further change, for example groups that
+send their leading lanes whenever the queue holds fewer tags than they
+need, at every group of the pass, together with a rule that keeps at least
+one tag for the oldest group. Neither is part of these revisions.
 
 The stall of S-2 and S-5, on a reinserted uop whose other epoch is still
 outstanding, is not changed by the fix.

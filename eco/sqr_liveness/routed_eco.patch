@@ -1,0 +1,208 @@
+--- a/flow/eco.tcl
++++ b/flow/eco.tcl
+@@ -44,6 +44,10 @@
+ remove_fillers
+ global_route -start_incremental
+ 
++# buffer chains on failing paths, rebuilt as trees
++set chains [rebuild_buffer_chains 4 12 BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L chain_tree]
++set chain_figures [timing_figures]
++
+ # slew and capacitance on extracted parasitics
+ # Nets that repair changes lose their SPEF and are estimated (EST-0027). In
+ # the trial on r10, a repair to the limits left 100 pins over them after
+@@ -64,8 +68,8 @@
+ set routed_figures [timing_figures]
+ 
+ set summary [open $reports/eco_summary.txt w]
+-foreach {prefix lines} [list before_ $before after_swaps_ $swap_figures after_repair_ $repair_figures \
+-    after_delay_cells_ $delay_figures] {
++foreach {prefix lines} [list before_ $before after_swaps_ $swap_figures after_chains_ $chain_figures \
++    after_repair_ $repair_figures after_delay_cells_ $delay_figures] {
+   foreach line $lines {
+     puts $summary "$prefix[lindex $line 0] [lindex $line 1]"
+   }
+@@ -78,7 +82,7 @@
+ puts $summary "clock_buffers_spread [llength $spread]"
+ puts $summary "clock_buffers_rail_peak_before $rail_peak_before"
+ puts $summary "clock_buffers_rail_peak_after $rail_peak_after"
+-dict for {key value} $route {
++dict for {key value} [dict merge $chains $route] {
+   puts $summary "$key $value"
+ }
+ foreach line $routed_figures {
+--- a/flow/swaps.tcl
++++ b/flow/swaps.tcl
+@@ -632,3 +632,172 @@
+   return [dict create cells_moved [llength $moving] nets_rerouted [dict size $touched] \
+     detailed_route_s $route_seconds route_retries $retries drc_violations $violations antenna_violations $antennas]
+ }
++
++# Buffer trees strung in series. The placement's slew repair can buffer a
++# net of many loads as a chain, each buffer driving a group of loads and the
++# next buffer (run s02: the clear of u_rename's record of taken tags, 160
++# loads behind seven buffers in series, 283 ps from the gate to the
++# registers). Such a tree on a failing path at SS is taken down and built
++# again in two levels: a leaf buffer at each group of up to size nearby
++# loads, and trunk buffers at groups of up to size leaf buffers.
++proc is_chain_buffer {inst} {
++  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]} {
++    return 0
++  }
++  foreach iterm [$inst getITerms] {
++    set net [$iterm getNet]
++    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
++      return 0
++    }
++  }
++  return 1
++}
++
++proc split_groups {items size} {
++  if {[llength $items] <= $size} {
++    return [list $items]
++  }
++  set xs [lmap item $items {lindex $item 1}]
++  set ys [lmap item $items {lindex $item 2}]
++  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
++  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
++  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
++  set half [expr {[llength $sorted] / 2}]
++  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
++    [split_groups [lrange $sorted $half end] $size]]
++}
++
++proc buffer_group {cell group name} {
++  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
++  set sum_x 0
++  set sum_y 0
++  set pins {}
++  foreach item $group {
++    lassign $item iterm x y
++    set sum_x [expr {$sum_x + $x}]
++    set sum_y [expr {$sum_y + $y}]
++    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
++  }
++  set x [expr {$sum_x / double([llength $group]) / $dbu}]
++  set y [expr {$sum_y / double([llength $group]) / $dbu}]
++  set made [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
++    -buffer_name $name -net_name ${name}_net]
++  return [sta::sta_to_db_inst $made]
++}
++
++proc rebuild_buffer_chains {chain_min size leaf_cell trunk_cell prefix} {
++  set block [ord::get_db_block]
++  sta::delays_invalid
++
++  # output pins of the gates that drive a chain on a failing path
++  set drivers [dict create]
++  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 \
++      -group_path_count 5000 -endpoint_path_count 1] {
++    set run 0
++    set last ""
++    set before ""
++    foreach point [get_property $path points] {
++      set pin [get_property $point pin]
++      if {[get_property $pin is_port]} {
++        set run 0
++        set before ""
++        continue
++      }
++      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
++      if {[is_chain_buffer $inst]} {
++        if {$inst ne $last} {
++          incr run
++        }
++        if {$run == $chain_min && $before ne ""} {
++          dict set drivers $before 1
++        }
++      } else {
++        set run 0
++        set before [get_full_name $pin]
++      }
++      set last $inst
++    }
++  }
++
++  set rebuilt 0
++  set removed 0
++  set added 0
++  foreach driver_name [dict keys $drivers] {
++    set driver_inst [$block findInst [regsub {/[^/]+$} $driver_name {}]]
++    set driver [$driver_inst findITerm [regsub {^.*/} $driver_name {}]]
++
++    # the tree below the driver, through buffers to its loads
++    set buffers {}
++    set leaves {}
++    set nets [list [$driver getNet]]
++    set ported 0
++    while {[llength $nets] > 0} {
++      set net [lindex $nets 0]
++      set nets [lrange $nets 1 end]
++      if {[llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
++        set ported 1
++      }
++      foreach iterm [$net getITerms] {
++        if {![$iterm isInputSignal]} {
++          continue
++        }
++        set inst [$iterm getInst]
++        if {[is_chain_buffer $inst]} {
++          lappend buffers [$inst getName]
++          foreach output [$inst getITerms] {
++            if {[$output isOutputSignal]} {
++              lappend nets [$output getNet]
++            }
++          }
++        } else {
++          lassign [$iterm getAvgXY] - x y
++          lappend leaves [list $iterm $x $y]
++        }
++      }
++    }
++    if {$ported || [llength $buffers] < $chain_min || [llength $leaves] < 2 * $size} {
++      continue
++    }
++
++    # remove_buffers with an empty or unmatched argument strips every
++    # buffer of the design, so the count is checked around it
++    set before [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^BUF}]]
++    remove_buffers {*}$buffers
++    set after [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^BUF}]]
++    if {$before - $after != [llength $buffers]} {
++      utl::error FLW 102 "removing the [llength $buffers] buffers below $driver_name removed [expr {$before - $after}]"
++    }
++    set net [$driver getNet]
++    set joined 1
++    foreach leaf $leaves {
++      if {[[lindex $leaf 0] getNet] ne $net} {
++        set joined 0
++      }
++    }
++    if {!$joined} {
++      utl::error FLW 103 "buffers of $driver_name removed, but its loads are not on one net"
++    }
++    incr removed [llength $buffers]
++
++    # leaf buffers, then trunk buffers on the driver's net
++    set trunk {}
++    set count 0
++    foreach group [split_groups $leaves $size] {
++      set inst [buffer_group $leaf_cell $group ${prefix}_${rebuilt}_leaf_$count]
++      lassign [[$inst findITerm A] getAvgXY] - x y
++      lappend trunk [list [$inst findITerm A] $x $y]
++      incr count
++    }
++    if {[llength $trunk] > $size} {
++      foreach group [split_groups $trunk $size] {
++        buffer_group $trunk_cell $group ${prefix}_${rebuilt}_trunk_$count
++        incr count
++      }
++    }
++    utl::info FLW 104 "$driver_name: [llength $buffers] buffers in series removed, [llength $leaves] loads\
++      behind $count buffers in two levels"
++    incr added $count
++    incr rebuilt
++  }
++  return [dict create chain_nets_rebuilt $rebuilt chain_buffers_removed $removed chain_buffers_added $added]
++}

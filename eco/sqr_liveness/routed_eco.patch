@@ -31,6 +31,41 @@
    puts $summary "$key $value"
  }
  foreach line $routed_figures {
+--- a/flow/route.tcl
++++ b/flow/route.tcl
+@@ -9,6 +9,24 @@
+ set_dont_use $dont_use_cells
+ set block [ord::get_db_block]
+ 
++# Clock buffers left without loads. The tree stage removes idle buffers
++# before it moves late leaves and port registers, and those moves can empty
++# a leaf buffer (run s02: clkbuf_leaf_81 and clkbuf_leaf_84, which stopped
++# the router with DRT-0222 on their outputs).
++set idle_clock_buffers 0
++foreach inst [$block getInsts] {
++  set output [$inst findITerm Y]
++  if {![string match clkbuf_* [$inst getName]] || $output eq "NULL" || [set net [$output getNet]] eq "NULL"} {
++    continue
++  }
++  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
++    utl::info FLW 105 "[$inst getName] drives nothing and is removed"
++    odb::dbInst_destroy $inst
++    odb::dbNet_destroy $net
++    incr idle_clock_buffers
++  }
++}
++
+ # antennas
+ # The kit's LEF has no antenna rules and no diode cell, so only jumpers
+ # could repair a violation.
+@@ -35,6 +53,7 @@
+ 
+ # Timing is read after extraction, in the final stage.
+ set summary [open $reports/route_summary.txt w]
++puts $summary "idle_clock_buffers_removed $idle_clock_buffers"
+ puts $summary "drc_violations $violations"
+ puts $summary "antenna_violations $antennas"
+ close $summary
 --- a/flow/swaps.tcl
 +++ b/flow/swaps.tcl
 @@ -632,3 +632,172 @@

@@ -1,5 +1,5 @@
 diff --git a/tb/slb_bench_pkg.sv b/tb/slb_bench_pkg.sv
-index 13354fb..41a420e 100644
+index 13354fb..1db3d2d 100644
 --- a/tb/slb_bench_pkg.sv
 +++ b/tb/slb_bench_pkg.sv
 @@ -107,6 +107,7 @@ package slb_bench_pkg;
@@ -18,7 +18,7 @@ index 13354fb..41a420e 100644
      int        state = 0;
      longint    ready_cycle = 0;
      longint    done_cycle = 0;
-@@ -125,8 +127,12 @@ package slb_bench_pkg;
+@@ -125,9 +127,17 @@ package slb_bench_pkg;
      bit        squash_pending = 0;
      bit        no_mispredict = 0;
      bit        credit_held = 0;
@@ -29,19 +29,25 @@ index 13354fb..41a420e 100644
 +    longint    reinsert_cycle = -1;
 +    bit [7:0]  pair_old_tag = 0;
      longint    last_drain_cycle = 0;
++    core_uop   previous_writer;
++    bit [7:0]  previous_tag = 0;
++    bit        keeps_previous = 0;
++    bit        written = 0;
    endclass
  
-@@ -291,6 +297,9 @@ package slb_bench_pkg;
+   function automatic uop_template alu(int dest, int src0, int src1 = -1, string label = "");
+@@ -291,6 +301,10 @@ package slb_bench_pkg;
      bit  lookup_after_drain = 1;
      bit  compare_new_epoch = 1;
      bit  lookup_sweep = 1;
 +    bit  holds_end_on_any_lane = 0;
 +    bit  pair_on_next_lanes = 0;
 +    bit  allocate_first = 0;
++    bit  early_free = 0;
      int  iq_limit = 1400;
      int  hot_registers = 8;
      int  window_limit = 1900;
-@@ -304,6 +313,7 @@ package slb_bench_pkg;
+@@ -304,6 +318,7 @@ package slb_bench_pkg;
  
      // rename
      bit [7:0]  map [32];
@@ -49,7 +55,15 @@ index 13354fb..41a420e 100644
      int        tag_state [256];
      bit        tag_ready [256];
      bit [7:0]  pool [$];
-@@ -364,9 +374,18 @@ package slb_bench_pkg;
+@@ -330,6 +345,7 @@ package slb_bench_pkg;
+     longint    epoch_return_at [4];
+     longint    epoch_returned_cycle [4];
+     bit [7:0]  epoch_tags [4][$];
++    core_uop   epoch_loads [4][$];
+     int        forced_return = -1;
+     longint    wake_at [4];
+     int        returns = 0;
+@@ -364,9 +380,18 @@ package slb_bench_pkg;
      bit        marks_any = 0;
      bit        wake_pending [256];
      bit        wakes_any = 0;
@@ -70,7 +84,19 @@ index 13354fb..41a420e 100644
      bit        release_wait [256];
      longint    allocated_cycle [256];
      bit        rewrites_any = 0;
-@@ -420,7 +439,15 @@ package slb_bench_pkg;
+@@ -378,6 +403,11 @@ package slb_bench_pkg;
+     int        drained = 0;
+     int        reinserted = 0;
+ 
++    // writers whose previous tags rename keeps until they complete
++    core_uop   keepers [$];
++    int        early_frees = 0;
++    int        released_lent = 0;
++
+     // load-store unit: positions lent to the block, those of its own stores, and the stores that hold them
+     int        position_state [64];
+     core_uop   position_owner [64];
+@@ -420,7 +450,15 @@ package slb_bench_pkg;
          tag_ready[t] = t < 32;
          if (t >= 32 && t < PHYS_REGS) pool.push_back(t[7:0]);
        end
@@ -87,7 +113,19 @@ index 13354fb..41a420e 100644
        push_credits = FREE_DEPTH;
        push_credits_next = 0;
        next_age = 0;
-@@ -444,12 +471,15 @@ package slb_bench_pkg;
+@@ -430,6 +468,7 @@ package slb_bench_pkg;
+       for (int e = 0; e < 4; e++) begin
+         epoch_out[e] = 0;
+         epoch_tags[e].delete();
++        epoch_loads[e].delete();
+         epoch_returned_cycle[e] = -100;
+         wake_at[e] = -1;
+       end
+@@ -441,15 +480,19 @@ package slb_bench_pkg;
+       recent_dest.delete();
+       chosen.delete();
+       live_branches.delete();
++      keepers.delete();
        for (int t = 0; t < 256; t++) begin
          mark_pending[t] = 0;
          wake_pending[t] = 0;
@@ -104,7 +142,7 @@ index 13354fb..41a420e 100644
        marks_any = 0;
        wakes_any = 0;
        rewrites_any = 0;
-@@ -664,6 +694,60 @@ package slb_bench_pkg;
+@@ -664,6 +707,67 @@ package slb_bench_pkg;
        end
      endfunction
  
@@ -127,11 +165,13 @@ index 13354fb..41a420e 100644
 +        bit waiting_source;
 +        bit saved;
 +        bit missed;
++        bit kept;
 +        mapped = 0;
 +        waiting_dest = 0;
 +        waiting_source = 0;
 +        saved = 0;
 +        missed = 0;
++        kept = 0;
 +        for (int r = 0; r < 32; r++) if (map[r] == t) mapped = 1;
 +        foreach (iq[i]) begin
 +          if (iq[i].state != STATE_SQUASHED && iq[i].dest_valid && iq[i].dest_tag == t) waiting_dest = 1;
@@ -140,6 +180,10 @@ index 13354fb..41a420e 100644
 +        foreach (executing[i]) if (executing[i].dest_valid && executing[i].dest_tag == t) waiting_dest = 1;
 +        foreach (live_branches[i]) for (int r = 0; r < 32; r++) if (live_branches[i].saved_map[r] == t) saved = 1;
 +        for (int e = 0; e < 4; e++) foreach (epoch_tags[e][i]) if (epoch_tags[e][i] == t) missed = 1;
++        foreach (keepers[i]) begin
++          bit [7:0] previous;
++          if (keeping(keepers[i]) && previous_tag(keepers[i], previous) && previous == t) kept = 1;
++        end
 +        if (queued[t]) where = "in the block's queue";
 +        else if (pooled[t]) where = "free in rename";
 +        else if (waiting_dest) where = "destination of a waiting uop";
@@ -149,6 +193,7 @@ index 13354fb..41a420e 100644
 +        else if (model.store_names(t[7:0])) where = "named by a store entry";
 +        else if (saved) where = "named by a saved map";
 +        else if (release_wait[t]) where = "not yet released";
++        else if (kept) where = "previous tag of a writer that has not completed";
 +        else if (held_any(t[7:0])) where = "held and not yet collected";
 +        else where = "free and not yet collected";
 +        if (!counts.exists(where)) counts[where] = 0;
@@ -165,7 +210,7 @@ index 13354fb..41a420e 100644
      function core_uop find(string label);
        if (labelled.exists(label)) return labelled[label];
        fail($sformatf("no uop labelled %s", label));
-@@ -690,17 +774,6 @@ package slb_bench_pkg;
+@@ -690,17 +794,6 @@ package slb_bench_pkg;
        end
        for (int e = 0; e < 4; e++) foreach (epoch_tags[e][i]) named[epoch_tags[e][i]] = 1;
        for (int t = 0; t < 256; t++) if (model.store_names(t[7:0])) named[t] = 1;
@@ -183,11 +228,70 @@ index 13354fb..41a420e 100644
      endfunction
  
      function void name_uop(core_uop u, ref bit named [256]);
-@@ -728,38 +801,70 @@ package slb_bench_pkg;
+@@ -722,44 +815,128 @@ package slb_bench_pkg;
+ 
+     int watch_tag = -1;
+ 
++    // The tag that a writer's register held before it. While the earlier writer waits in the store, its
++    // released tag follows the holds, and the writer keeps only the tag of the earlier writer's reinsertion.
++    function bit previous_tag(core_uop u, output bit [7:0] tag);
++      tag = u.previous_tag;
++      if (u.previous_writer == null) return 1;
++      if (u.previous_writer.state == STATE_STORE || u.previous_writer.state == STATE_SQUASHED) return 0;
++      tag = u.previous_writer.dest_tag;
++      return 1;
++    endfunction
++
++    function bit keeping(core_uop u);
++      return u.keeps_previous && !u.written && u.state != STATE_SQUASHED;
++    endfunction
++
++    function void kept_tags(ref bit kept [256]);
++      core_uop still [$];
++      for (int t = 0; t < 256; t++) kept[t] = 0;
++      foreach (keepers[i]) begin
++        bit [7:0] tag;
++        if (!keeping(keepers[i])) continue;
++        still.push_back(keepers[i]);
++        if (previous_tag(keepers[i], tag)) kept[tag] = 1;
++      end
++      keepers = still;
++    endfunction
++
++    // the writers that have not completed, found from where they wait rather than from the keepers
++    function void waiting_writers(ref core_uop writer [256]);
++      core_uop waiting [$];
++      for (int t = 0; t < 256; t++) writer[t] = null;
++      foreach (iq[i]) waiting.push_back(iq[i]);
++      foreach (executing[i]) waiting.push_back(executing[i]);
++      foreach (in_store[age]) waiting.push_back(in_store[age]);
++      for (int e = 0; e < 4; e++) foreach (epoch_loads[e][i]) waiting.push_back(epoch_loads[e][i]);
++      foreach (waiting[i]) begin
++        bit [7:0] tag;
++        if (!waiting[i].dest_valid || waiting[i].state == STATE_SQUASHED) continue;
++        if (previous_tag(waiting[i], tag)) writer[tag] = waiting[i];
++      end
++    endfunction
++
+     function void collect_free_tags();
+       bit named [256];
++      bit kept [256];
++      core_uop writer [256];
+       named_tags(named);
++      kept_tags(kept);
++      waiting_writers(writer);
        for (int t = 0; t < PHYS_REGS; t++)
-         if (tag_state[t] == TAG_USED && !named[t] && !release_wait[t]) begin
+-        if (tag_state[t] == TAG_USED && !named[t] && !release_wait[t]) begin
++        if (tag_state[t] == TAG_USED && !named[t] && !release_wait[t] && (early_free || !kept[t])) begin
            if (t == watch_tag) $display("watch %0d: core frees the tag", now);
 -          successor_valid[t] = 0;
++          // only +early_free frees a writer's previous tag before the writer has completed
++          if (writer[t] != null) begin
++            early_frees++;
++            if (!early_free)
++              fail($sformatf("rename frees tag %0d, the previous tag of the writer of age %0d (r%0d), which has not completed",
++                             t, writer[t].age, writer[t].dest_arch));
++          end
            tag_state[t] = TAG_FREE;
            if (pool_lifo) pool.push_front(t[7:0]);
            else pool.push_back(t[7:0]);
@@ -268,7 +372,7 @@ index 13354fb..41a420e 100644
      endfunction
  
      function void insert_iq(core_uop u);
-@@ -775,30 +880,51 @@ package slb_bench_pkg;
+@@ -775,30 +952,51 @@ package slb_bench_pkg;
  
      // reinserted pairs rewrite waiting sources, the live map and every saved map, each for its own register,
      // because the old tag may already belong to a younger writer of another register
@@ -323,7 +427,7 @@ index 13354fb..41a420e 100644
            u.src_tag[s] = rewrite_to[{u.src_arch[s], u.src_tag[s]}];
            u.src_mark[s] = 0;
          end
-@@ -875,12 +1001,13 @@ package slb_bench_pkg;
+@@ -875,12 +1073,13 @@ package slb_bench_pkg;
        mispredict_forced(in);
        issue();
        if ((now & 7) == 0) collect_free_tags();
@@ -339,7 +443,7 @@ index 13354fb..41a420e 100644
        return_credits(in);
        choose_lookups(in);
      endfunction
-@@ -892,6 +1019,11 @@ package slb_bench_pkg;
+@@ -892,6 +1091,11 @@ package slb_bench_pkg;
        // a drained destination becomes free to rename only once the block has released it
        for (int lane = 0; lane < 4; lane++)
          if (view.release_valid[lane]) release_wait[view.release_tag[lane*8 +: 8]] = 0;
@@ -351,7 +455,7 @@ index 13354fb..41a420e 100644
        for (int lane = 0; lane < 4; lane++) begin
          core_uop u;
          bit [11:0] age;
-@@ -941,12 +1073,14 @@ package slb_bench_pkg;
+@@ -941,12 +1145,14 @@ package slb_bench_pkg;
            u.sq_index = view.reinsert_sq_index[lane*6 +: 6];
          end
          u.sq_seen = view.reinsert_sq_index[lane*6 +: 6];
@@ -369,7 +473,7 @@ index 13354fb..41a420e 100644
            u.dest_tag = new_tag;
          end
          for (int s = 0; s < 2; s++) begin
-@@ -962,6 +1096,27 @@ package slb_bench_pkg;
+@@ -962,6 +1168,27 @@ package slb_bench_pkg;
          u.ready_cycle = now + 1;
          arrived.push_back(u);
        end
@@ -397,7 +501,41 @@ index 13354fb..41a420e 100644
        apply_rewrites();
        foreach (sq_rewrites_new[i]) rewrite_loads(sq_rewrites_old[i], sq_rewrites_new[i], arrived);
        foreach (arrived[i]) insert_iq(arrived[i]);
-@@ -1085,10 +1240,14 @@ package slb_bench_pkg;
+@@ -981,6 +1208,8 @@ package slb_bench_pkg;
+         if (wake_at[e] == now) begin
+           foreach (epoch_tags[e][i]) wake(epoch_tags[e][i]);
+           epoch_tags[e].delete();
++          foreach (epoch_loads[e][i]) epoch_loads[e][i].written = 1;
++          epoch_loads[e].delete();
+           wake_at[e] = -1;
+         end
+       if (epoch < 0) return;
+@@ -992,6 +1221,8 @@ package slb_bench_pkg;
+       if (wake_delay == 0) begin
+         foreach (epoch_tags[epoch][i]) wake(epoch_tags[epoch][i]);
+         epoch_tags[epoch].delete();
++        foreach (epoch_loads[epoch][i]) epoch_loads[epoch][i].written = 1;
++        epoch_loads[epoch].delete();
+       end else begin
+         wake_at[epoch] = now + wake_delay;
+       end
+@@ -1042,6 +1273,7 @@ package slb_bench_pkg;
+             epoch_return_at[epoch] = now + random.range(return_min, return_max);
+           end
+           epoch_tags[epoch].push_back(u.dest_tag);
++          epoch_loads[epoch].push_back(u);
+           misses++;
+           u.state = STATE_DONE;
+           continue;
+@@ -1053,6 +1285,7 @@ package slb_bench_pkg;
+         // a store's commit frees its position for the core's own stores
+         release_position(u);
+         u.state = STATE_DONE;
++        u.written = 1;
+       end
+       executing = still;
+ 
+@@ -1085,10 +1318,14 @@ package slb_bench_pkg;
        foreach (executing[i]) if (age_younger(executing[i].age, b.age)) squash(executing[i]);
        foreach (in_store[age]) if (age_younger(age, b.age)) ages.push_back(age);
        foreach (ages[i]) begin
@@ -413,7 +551,7 @@ index 13354fb..41a420e 100644
        for (int r = 0; r < 32; r++) if (map[r] == watch_tag) $display("watch %0d: map r%0d restored to the tag by branch %0d", now, r, b.age);
        next_age = b.age + 1;
        rename_stall_until = now + 2;
-@@ -1198,8 +1357,7 @@ package slb_bench_pkg;
+@@ -1198,8 +1435,7 @@ package slb_bench_pkg;
        bit [11:0] oldest;
        lanes = 0;
        if (!rename_enable || now <= rename_stall_until) return;
@@ -423,7 +561,7 @@ index 13354fb..41a420e 100644
        if (iq.size() >= iq_limit) return;
        if ((now & 15) == 0) oldest_known = oldest_live(oldest_cached);
        if (oldest_known) begin
-@@ -1235,6 +1393,7 @@ package slb_bench_pkg;
+@@ -1235,6 +1471,7 @@ package slb_bench_pkg;
            u.src_valid[s] = t.src_arch[s] >= 0;
            u.src_arch[s] = u.src_valid[s] ? t.src_arch[s][4:0] : 5'(random.below(32));
            u.src_tag[s] = u.src_valid[s] ? map[u.src_arch[s]] : 8'(random.below(256));
@@ -431,7 +569,7 @@ index 13354fb..41a420e 100644
            u.src_value[s] = 0;
            u.src_mark[s] = 0;
            u.value[s] = random.next();
-@@ -1247,13 +1406,14 @@ package slb_bench_pkg;
+@@ -1247,13 +1484,19 @@ package slb_bench_pkg;
            index = pool_index(u.dest_arch);
            u.dest_tag = pool[index];
            pool.delete(index);
@@ -439,6 +577,11 @@ index 13354fb..41a420e 100644
 +          pushable--;
            if (u.dest_tag == watch_tag) $display("watch %0d: core renames age %0d kind %0d arch %0d onto the tag", now, u.age, u.kind, t.dest_arch);
            check_reuse(u.dest_tag, u.dest_arch, "rename hands out");
++          if (held_any(u.dest_tag)) released_lent++;
++          u.previous_writer = map_writer[u.dest_arch];
++          u.previous_tag = map[u.dest_arch];
++          u.keeps_previous = 1;
++          keepers.push_back(u);
            tag_state[u.dest_tag] = TAG_USED;
            tag_ready[u.dest_tag] = 0;
            allocated_cycle[u.dest_tag] = now;
@@ -447,7 +590,7 @@ index 13354fb..41a420e 100644
            in.allocate_valid[lanes] = 1;
            in.allocate_tag[lanes*8 +: 8] = u.dest_tag;
            recent_dest.push_back(u.dest_arch);
-@@ -1264,7 +1424,10 @@ package slb_bench_pkg;
+@@ -1264,7 +1507,10 @@ package slb_bench_pkg;
          if (u.kind == KIND_BRANCH) begin
            u.owns_checkpoint = !t.plain;
            u.checkpoint = t.plain ? 6'(t.checkpoint) : 6'(branch_tags.pop_front());
@@ -459,7 +602,7 @@ index 13354fb..41a420e 100644
            live_branches.push_back(u);
          end else begin
            u.checkpoint = 6'(random.below(64));
-@@ -1489,6 +1652,7 @@ package slb_bench_pkg;
+@@ -1489,6 +1735,7 @@ package slb_bench_pkg;
            end
            chosen[j].state = STATE_STORE;
            in_store[chosen[j].age] = chosen[j];
@@ -468,10 +611,10 @@ index 13354fb..41a420e 100644
        if (accepted) foreach (group_dests[k]) lookup_due.push_back(group_dests[k]);
        group_dests.delete();
 diff --git a/tb/slb_tb.sv b/tb/slb_tb.sv
-index 8386801..b706951 100644
+index 8386801..49b47e7 100644
 --- a/tb/slb_tb.sv
 +++ b/tb/slb_tb.sv
-@@ -28,6 +28,10 @@ module slb_tb;
+@@ -28,6 +28,11 @@ module slb_tb;
    int     watch_age = -1;
    bit     trace_ring = 0;
    longint trace_to = -1;
@@ -479,20 +622,22 @@ index 8386801..b706951 100644
 +  bit     hold_any_lane = 0;
 +  bit     late_pair = 0;
 +  bit     allocate_first = 0;
++  bit     early_free = 0;
  
    logic         core_clk = 0;
    logic         ring_clk = 0;
-@@ -789,6 +793,9 @@ module slb_tb;
+@@ -789,6 +794,10 @@ module slb_tb;
      core.lookup_after_drain = 1;
      core.lookup_sweep = 1;
      core.compare_new_epoch = 0;
 +    core.holds_end_on_any_lane = hold_any_lane;
 +    core.pair_on_next_lanes = late_pair;
 +    core.allocate_first = allocate_first;
++    core.early_free = early_free;
      core.sq_store_percent = 0;
      core.sq_predict_percent = 0;
      core.sq_pool_budget = -1;
-@@ -2371,7 +2378,7 @@ module slb_tb;
+@@ -2371,7 +2380,7 @@ module slb_tb;
      begin
        bit spare;
        spare = 0;
@@ -501,7 +646,7 @@ index 8386801..b706951 100644
        core.pool.insert(spare ? 0 : 1, writer_old_tag);
      end
      mispredict("b", 1);
-@@ -2711,6 +2718,10 @@ module slb_tb;
+@@ -2711,6 +2720,10 @@ module slb_tb;
      check(core.find("u").src_tag[0] == core.find("p").dest_tag, "u was not rewritten to p's new tag");
      settle(2000);
      check_counters_quiet();
@@ -512,7 +657,53 @@ index 8386801..b706951 100644
    endtask
  
    // random traffic with every transfer mixed in
-@@ -2897,8 +2908,293 @@ module slb_tb;
+@@ -2818,17 +2831,23 @@ module slb_tb;
+   // them further back keeps its new tag until the end of the pass. The stores behind the misses of r31
+   // keep their loads' tags, so that rename has no free tag left but those of the stored writers, and the
+   // writers of r31 renamed after the return read r30, whose writer is the last of the writers.
++  // The program counts on the 31 tags of the reset's map, which rename frees that early only with
++  // +early_free. Otherwise they stay the previous tags of the first writers of r1 to r31 until those
++  // complete, so the last three loads of r31 and every uop behind them are renamed after the return, and
++  // those loads miss again on an epoch that the case never returns.
+   task automatic test_liveness();
+     int loads;
+     int entries;
+     int last_count;
+     int quiet;
+     int waited;
++    int lent;
+     longint return_cycle;
+ 
+     start_case("liveness.stored_writer_tags");
+-    // the free tags after the reset, less the queue's and those of the writers below, plus the 31 that
+-    // the reset's map frees
++    lent = core.released_lent;
++    // the free tags after the reset, less the queue's and those of the writers below, plus the 31 of
++    // the reset's map
+     loads = PHYS_REGS - FREE_DEPTH - 59;
+     add(load(1, 0, 0));
+     for (int r = 2; r <= 30; r++) add(alu(r, 1));
+@@ -2847,8 +2866,11 @@ module slb_tb;
+ 
+     // each keeps its tag while it waits, and the store behind the last miss keeps the tag that r31 held
+     for (int i = 0; i < 20; i++) add(alu(31, 30));
++    lent = core.released_lent - lent;
+     return_epoch(0);
+     return_cycle = cycle - 1;
++    $display("liveness: %0d entries at the return in cycle %0d, rename lent %0d released tags before it",
++             entries, return_cycle, lent);
+ 
+     last_count = model.reinserted;
+     quiet = 0;
+@@ -2870,6 +2892,7 @@ module slb_tb;
+       return;
+     end
+     check(waited < 4000, "the slice and the uops behind it did not complete within 4,000 cycles of the return");
++    if (waited < 4000) $display("liveness: the slice and the uops behind it completed %0d cycles after the return", waited);
+     settle(2000);
+     check_counters_quiet();
+   endtask
+@@ -2897,8 +2920,293 @@ module slb_tb;
      fail($sformatf("watchdog: the pass started by the return of epoch 0 in cycle %0d has reinserted nothing for %0d cycles, with %0d of its %0d entries left and age %0d at its head (a group with %0d destinations); the block's queue holds %0d tags, epochs outstanding %b%b%b%b, and rename holds %0d free tags, %0d of them released by stored writers:%s",
                     return_cycle, quiet, model.pass_count, entries, model.store[0].age, dests, model.free_queue.size(),
                     core.epoch_out[3], core.epoch_out[2], core.epoch_out[1], core.epoch_out[0], core.pool.size(), released, held));
@@ -806,26 +997,27 @@ index 8386801..b706951 100644
    // each reset alone in mid-traffic, and an access in the first cycle after it
    task automatic test_resets();
      bit [15:0] value;
-@@ -3621,6 +3917,8 @@ module slb_tb;
+@@ -3621,6 +3929,8 @@ module slb_tb;
      $display("core: %0d renamed, %0d drained, %0d reinserted, %0d misses, %0d returns, %0d mispredicts (%0d forced), %0d lookups after drains, %0d ring checks",
               core.renamed, core.drained, core.reinserted, core.misses, core.returns, core.mispredicts, core.restore_mispredicts,
               core.lookups_after_drain, ring_checks);
-+    $display("rename: %0d pairs with the new tag as the old one, %0d holds ended by a take",
-+             core.pairs_reclaimed, core.holds_ended_by_take);
++    $display("rename: %0d pairs with the new tag as the old one, %0d holds ended by a take, %0d released tags lent, %0d previous tags freed before their writers completed",
++             core.pairs_reclaimed, core.holds_ended_by_take, core.released_lent, core.early_frees);
      if (core.sq_enable)
        $display("load-store unit: %0d positions pushed, %0d stores reinserted (%0d killed at the pins), %0d load indices checked, %0d loads drained without a prediction",
                 core.sq_pushed, core.sq_stores_reinserted, core.sq_killed_at_pins, core.sq_loads_checked, core.sq_loads_unpredicted);
-@@ -3639,6 +3937,9 @@ module slb_tb;
+@@ -3639,6 +3949,10 @@ module slb_tb;
      void'($value$plusargs("watch_tag=%d", watch_tag));
      void'($value$plusargs("watch_age=%d", watch_age));
      trace_ring = $test$plusargs("trace_ring");
 +    hold_any_lane = $test$plusargs("hold_any_lane");
 +    late_pair = $test$plusargs("late_pair");
 +    allocate_first = $test$plusargs("allocate_first");
++    early_free = $test$plusargs("early_free");
      void'($value$plusargs("trace_to=%d", trace_to));
      random = new(64'(seed) + 64'd77);
      ring_registers = new();
-@@ -3655,6 +3956,9 @@ module slb_tb;
+@@ -3655,6 +3969,9 @@ module slb_tb;
        "recovery": test_recovery();
        "credits": test_credits();
        "liveness": test_liveness();

@@ -611,7 +611,7 @@ index 13354fb..1db3d2d 100644
        if (accepted) foreach (group_dests[k]) lookup_due.push_back(group_dests[k]);
        group_dests.delete();
 diff --git a/tb/slb_tb.sv b/tb/slb_tb.sv
-index 8386801..49b47e7 100644
+index 8386801..53c84bf 100644
 --- a/tb/slb_tb.sv
 +++ b/tb/slb_tb.sv
 @@ -28,6 +28,11 @@ module slb_tb;
@@ -657,14 +657,12 @@ index 8386801..49b47e7 100644
    endtask
  
    // random traffic with every transfer mixed in
-@@ -2818,17 +2831,23 @@ module slb_tb;
+@@ -2818,18 +2831,27 @@ module slb_tb;
    // them further back keeps its new tag until the end of the pass. The stores behind the misses of r31
    // keep their loads' tags, so that rename has no free tag left but those of the stored writers, and the
    // writers of r31 renamed after the return read r30, whose writer is the last of the writers.
-+  // The program counts on the 31 tags of the reset's map, which rename frees that early only with
-+  // +early_free. Otherwise they stay the previous tags of the first writers of r1 to r31 until those
-+  // complete, so the last three loads of r31 and every uop behind them are renamed after the return, and
-+  // those loads miss again on an epoch that the case never returns.
++  // without +early_free the reset map's 31 tags stay the previous tags of the first writers of r1 to
++  // r31 until those complete after the return, so the loads of r31 leave them out
    task automatic test_liveness();
      int loads;
      int entries;
@@ -672,38 +670,60 @@ index 8386801..49b47e7 100644
      int quiet;
      int waited;
 +    int lent;
++    int free_tags;
++    int released;
++    int pass_ended;
++    bit in_pass;
      longint return_cycle;
  
      start_case("liveness.stored_writer_tags");
 -    // the free tags after the reset, less the queue's and those of the writers below, plus the 31 that
 -    // the reset's map frees
 +    lent = core.released_lent;
-+    // the free tags after the reset, less the queue's and those of the writers below, plus the 31 of
-+    // the reset's map
++    // the free tags after the reset, less the queue's and those of the writers below, plus the reset
++    // map's 31 where rename frees them at their last read
      loads = PHYS_REGS - FREE_DEPTH - 59;
++    if (!early_free) loads -= 31;
      add(load(1, 0, 0));
      for (int r = 2; r <= 30; r++) add(alu(r, 1));
-@@ -2847,8 +2866,11 @@ module slb_tb;
+     for (int r = 2; r <= 30; r++) add(store(r, 1));
+@@ -2847,15 +2869,25 @@ module slb_tb;
  
      // each keeps its tag while it waits, and the store behind the last miss keeps the tag that r31 held
      for (int i = 0; i < 20; i++) add(alu(31, 30));
 +    lent = core.released_lent - lent;
++    free_tags = core.pool.size();
++    released = 0;
++    foreach (core.pool[i]) if (core.held_any(core.pool[i])) released++;
      return_epoch(0);
      return_cycle = cycle - 1;
-+    $display("liveness: %0d entries at the return in cycle %0d, rename lent %0d released tags before it",
-+             entries, return_cycle, lent);
++    $display("liveness: %0d entries at the return in cycle %0d, rename lent %0d released tags before it and holds %0d free tags, %0d of them released by stored writers",
++             entries, return_cycle, lent, free_tags, released);
  
      last_count = model.reinserted;
      quiet = 0;
-@@ -2870,6 +2892,7 @@ module slb_tb;
+     waited = 0;
++    pass_ended = 0;
++    in_pass = 0;
+     while (!(core.idle() && model.occupancy() == 0 && !model.pass_active()) && quiet < 400 && waited < 4000) begin
+       @(cycle_done);
+       waited++;
++      if (model.pass_active()) in_pass = 1;
++      else if (in_pass && pass_ended == 0) pass_ended = waited;
+       if (model.reinserted != last_count || model.pass_count == 0) begin
+         last_count = model.reinserted;
+         quiet = 0;
+@@ -2870,6 +2902,9 @@ module slb_tb;
        return;
      end
      check(waited < 4000, "the slice and the uops behind it did not complete within 4,000 cycles of the return");
-+    if (waited < 4000) $display("liveness: the slice and the uops behind it completed %0d cycles after the return", waited);
++    if (waited < 4000)
++      $display("liveness: the pass ended %0d cycles after the return, and the slice and the uops behind it completed %0d cycles after it",
++               pass_ended, waited);
      settle(2000);
      check_counters_quiet();
    endtask
-@@ -2897,8 +2920,293 @@ module slb_tb;
+@@ -2897,8 +2932,293 @@ module slb_tb;
      fail($sformatf("watchdog: the pass started by the return of epoch 0 in cycle %0d has reinserted nothing for %0d cycles, with %0d of its %0d entries left and age %0d at its head (a group with %0d destinations); the block's queue holds %0d tags, epochs outstanding %b%b%b%b, and rename holds %0d free tags, %0d of them released by stored writers:%s",
                     return_cycle, quiet, model.pass_count, entries, model.store[0].age, dests, model.free_queue.size(),
                     core.epoch_out[3], core.epoch_out[2], core.epoch_out[1], core.epoch_out[0], core.pool.size(), released, held));
@@ -997,7 +1017,7 @@ index 8386801..49b47e7 100644
    // each reset alone in mid-traffic, and an access in the first cycle after it
    task automatic test_resets();
      bit [15:0] value;
-@@ -3621,6 +3929,8 @@ module slb_tb;
+@@ -3621,6 +3941,8 @@ module slb_tb;
      $display("core: %0d renamed, %0d drained, %0d reinserted, %0d misses, %0d returns, %0d mispredicts (%0d forced), %0d lookups after drains, %0d ring checks",
               core.renamed, core.drained, core.reinserted, core.misses, core.returns, core.mispredicts, core.restore_mispredicts,
               core.lookups_after_drain, ring_checks);
@@ -1006,7 +1026,7 @@ index 8386801..49b47e7 100644
      if (core.sq_enable)
        $display("load-store unit: %0d positions pushed, %0d stores reinserted (%0d killed at the pins), %0d load indices checked, %0d loads drained without a prediction",
                 core.sq_pushed, core.sq_stores_reinserted, core.sq_killed_at_pins, core.sq_loads_checked, core.sq_loads_unpredicted);
-@@ -3639,6 +3949,10 @@ module slb_tb;
+@@ -3639,6 +3961,10 @@ module slb_tb;
      void'($value$plusargs("watch_tag=%d", watch_tag));
      void'($value$plusargs("watch_age=%d", watch_age));
      trace_ring = $test$plusargs("trace_ring");
@@ -1017,7 +1037,7 @@ index 8386801..49b47e7 100644
      void'($value$plusargs("trace_to=%d", trace_to));
      random = new(64'(seed) + 64'd77);
      ring_registers = new();
-@@ -3655,6 +3969,9 @@ module slb_tb;
+@@ -3655,6 +3981,9 @@ module slb_tb;
        "recovery": test_recovery();
        "credits": test_credits();
        "liveness": test_liveness();

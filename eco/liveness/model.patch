@@ -1,5 +1,5 @@
 diff --git a/model/slb_model.sv b/model/slb_model.sv
-index ab348cb..ecff34e 100644
+index ab348cb..13f8891 100644
 --- a/model/slb_model.sv
 +++ b/model/slb_model.sv
 @@ -173,6 +173,10 @@ package slb_model_pkg;
@@ -13,7 +13,15 @@ index ab348cb..ecff34e 100644
      // checkpoint rows
      bit         row_valid [CHECKPOINTS];
      bit         row_unknown [CHECKPOINTS];
-@@ -267,6 +271,7 @@ package slb_model_pkg;
+@@ -209,6 +213,7 @@ package slb_model_pkg;
+ 
+     // only a drain in the cycle of the return delays the pass, by one cycle
+     longint   expect_first_cycle = -1;
++    longint   late_start_cycle = -1;
+ 
+     // counters and their history
+     int       drained = 0;
+@@ -267,6 +272,7 @@ package slb_model_pkg;
        free_queue_cycle.delete();
        pushed_last.delete();
        allocated_last.delete();
@@ -21,7 +29,14 @@ index ab348cb..ecff34e 100644
        credits = REINSERT_CREDITS;
        credit_returned_last = 0;
        for (int c = 0; c < CHECKPOINTS; c++) begin
-@@ -287,6 +292,10 @@ package slb_model_pkg;
+@@ -281,12 +287,17 @@ package slb_model_pkg;
+       return_start_cycle = -100;
+       last_drain_cycle = -100;
+       expect_first_cycle = -1;
++      late_start_cycle = -1;
+       drained = 0;
+       reinserted = 0;
+       passes_min = 0;
        passes_max = 0;
      endfunction
  
@@ -32,7 +47,18 @@ index ab348cb..ecff34e 100644
      // queries for the bench
  
      function int occupancy();
-@@ -534,6 +543,8 @@ package slb_model_pkg;
+@@ -484,6 +495,10 @@ package slb_model_pkg;
+       if (s.free_sq_credit !== 4'b0) fail($sformatf("free_sq_credit %b is not 0 in the base revision", s.free_sq_credit));
+       apply_inputs(s);
+       resolve_pending();
++      if (late_start_cycle >= 0 && now >= late_start_cycle) begin
++        passes_min++;
++        late_start_cycle = -1;
++      end
+       note_history();
+     endfunction
+ 
+@@ -534,6 +549,8 @@ package slb_model_pkg;
        int count;
        int dests;
        bit packed_ok;
@@ -41,7 +67,7 @@ index ab348cb..ecff34e 100644
        count = 0;
        packed_ok = 1;
        for (int lane = 0; lane < 4; lane++)
-@@ -583,6 +594,7 @@ package slb_model_pkg;
+@@ -583,6 +600,7 @@ package slb_model_pkg;
                passes_max++;
              end
              pass_count = store.size();
@@ -49,7 +75,7 @@ index ab348cb..ecff34e 100644
              pass_pending = 0;
              pending_kind = 0;
              passes_min++;
-@@ -592,8 +604,11 @@ package slb_model_pkg;
+@@ -592,8 +610,11 @@ package slb_model_pkg;
            pass_count--;
          end
          reinsert_one(s, lane, entry, from_kill_window);
@@ -61,7 +87,7 @@ index ab348cb..ecff34e 100644
        if (count > 0) begin
          if (first_reinsert_cycle < 0) first_reinsert_cycle = now;
          last_reinsert_cycle = now;
-@@ -635,6 +650,28 @@ package slb_model_pkg;
+@@ -635,6 +656,28 @@ package slb_model_pkg;
        return credits - credit_returned_last >= group && tags >= dests;
      endfunction
  
@@ -90,7 +116,7 @@ index ab348cb..ecff34e 100644
      function void reinsert_one(slb_sample_t s, int lane, slb_uop entry, bit from_kill_window);
        logic [7:0] expected_tag;
        check_field("age", lane, s.reinsert_age[lane*12 +: 12], entry.age, entry);
-@@ -643,7 +680,6 @@ package slb_model_pkg;
+@@ -643,7 +686,6 @@ package slb_model_pkg;
        check_field("checkpoint", lane, s.reinsert_checkpoint[lane*6 +: 6], entry.checkpoint, entry);
        check_field("dest_valid", lane, s.reinsert_dest_valid[lane], entry.dest_valid, entry);
        check_field("dest_arch", lane, s.reinsert_dest_arch[lane*5 +: 5], entry.dest_arch, entry);
@@ -98,7 +124,7 @@ index ab348cb..ecff34e 100644
        for (int src = 0; src < 2; src++) begin
          check_field($sformatf("src_poisoned[%0d]", src), lane, s.reinsert_src_poisoned[2*lane + src], entry.src_poisoned[src], entry);
          if (entry.src_poisoned[src]) begin
-@@ -665,6 +701,7 @@ package slb_model_pkg;
+@@ -665,6 +707,7 @@ package slb_model_pkg;
        if (!(entry.src_poisoned[0] && entry.src_poisoned[1]))
          check_field("operand", lane, s.reinsert_operand[lane*64 +: 64], entry.operand, entry);
  
@@ -106,7 +132,25 @@ index ab348cb..ecff34e 100644
        if (entry.dest_valid) begin
          if (free_queue.size() == 0) begin
            fail($sformatf("reinsert lane %0d takes tag %0d from an empty free-tag queue", lane, s.reinsert_new_tag[lane*8 +: 8]));
-@@ -1062,6 +1099,7 @@ package slb_model_pkg;
+@@ -975,6 +1018,9 @@ package slb_model_pkg;
+         mispredict_cycle = now;
+         // passes wait for the recovery, so the return latency is not fixed around it
+         expect_first_cycle = -1;
++        // The pass of a return in the last cycle still waits when that return met a drain. The recovery
++        // then takes the pass path, and the pass starts and counts only after the recovery's four cycles.
++        if (late_start_cycle == now) late_start_cycle = now + 4;
+         while (store.size() > 0 && age_younger(store[store.size() - 1].age, mispredict_age))
+           killed.push_front(store.pop_back());
+         // a pass that the model has not seen start yet may have a killed group at the pins in the next cycle
+@@ -1056,12 +1102,14 @@ package slb_model_pkg;
+           request_pass(PENDING_DISABLED);
+         end else begin
+           // a pass starts, and counts, even when it finds the store empty
+-          passes_min++;
+           passes_max++;
++          if (last_drain_cycle == now) late_start_cycle = now + 1;
++          else passes_min++;
+           if (store.size() > 0) begin
              expect_first_cycle = now + (last_drain_cycle == now ? 6 : 5);
              if (kill_window.size() > 0 || restore_cycle >= now - 3 && restore_cycle <= now + 3) expect_first_cycle = -1;
              pass_count = store.size();
@@ -114,7 +158,7 @@ index ab348cb..ecff34e 100644
              return_start_cycle = now;
              pass_started_now = 1;
              pass_started_this_cycle = 1;
-@@ -1092,6 +1130,7 @@ package slb_model_pkg;
+@@ -1092,6 +1140,7 @@ package slb_model_pkg;
      function void report_counts();
        $display("model: %0d checks, %0d drained, %0d reinserted, passes %0d to %0d, sources rewritten %0d within a group and %0d across groups",
                 checks, drained, reinserted, passes_min, passes_max, rewrites_in_group, rewrites_from_map);

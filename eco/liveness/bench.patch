@@ -607,7 +607,7 @@ index b2c0b20..cc345a4 100644
        if (accepted) foreach (group_dests[k]) lookup_due.push_back(group_dests[k]);
        group_dests.delete();
 diff --git a/tb/slb_tb.sv b/tb/slb_tb.sv
-index d3daac3..fe0090e 100644
+index d3daac3..a75d921 100644
 --- a/tb/slb_tb.sv
 +++ b/tb/slb_tb.sv
 @@ -28,6 +28,11 @@ module slb_tb;
@@ -709,7 +709,7 @@ index d3daac3..fe0090e 100644
        if (model.reinserted != last_count || model.pass_count == 0) begin
          last_count = model.reinserted;
          quiet = 0;
-@@ -2831,6 +2863,9 @@ module slb_tb;
+@@ -2831,11 +2863,14 @@ module slb_tb;
        return;
      end
      check(waited < 4000, "the slice and the uops behind it did not complete within 4,000 cycles of the return");
@@ -719,14 +719,25 @@ index d3daac3..fe0090e 100644
      settle(2000);
      check_counters_quiet();
    endtask
-@@ -2858,8 +2893,293 @@ module slb_tb;
-     fail($sformatf("watchdog: the pass started by the return of epoch 0 in cycle %0d has reinserted nothing for %0d cycles, with %0d of its %0d entries left and age %0d at its head (a group with %0d destinations); the block's queue holds %0d tags, epochs outstanding %b%b%b%b, and rename holds %0d free tags, %0d of them released by stored writers:%s",
-                    return_cycle, quiet, model.pass_count, entries, model.store[0].age, dests, model.free_queue.size(),
+ 
+-  function void report_stalled_pass(longint return_cycle, int entries, int quiet);
++  function void report_stalled_pass(longint return_cycle, int entries, int quiet, int epoch = 0);
+     string held;
+     int released;
+     int dests;
+@@ -2855,11 +2890,381 @@ module slb_tb;
+     end
+     dests = 0;
+     for (int i = 0; i < 4 && i < model.store.size(); i++) if (model.store[i].dest_valid) dests++;
+-    fail($sformatf("watchdog: the pass started by the return of epoch 0 in cycle %0d has reinserted nothing for %0d cycles, with %0d of its %0d entries left and age %0d at its head (a group with %0d destinations); the block's queue holds %0d tags, epochs outstanding %b%b%b%b, and rename holds %0d free tags, %0d of them released by stored writers:%s",
+-                   return_cycle, quiet, model.pass_count, entries, model.store[0].age, dests, model.free_queue.size(),
++    fail($sformatf("watchdog: the pass started by the return of epoch %0d in cycle %0d has reinserted nothing for %0d cycles, with %0d of its %0d entries left and age %0d at its head (a group with %0d destinations); the block's queue holds %0d tags, epochs outstanding %b%b%b%b, and rename holds %0d free tags, %0d of them released by stored writers:%s",
++                   epoch, return_cycle, quiet, model.pass_count, entries, model.store[0].age, dests, model.free_queue.size(),
                     core.epoch_out[3], core.epoch_out[2], core.epoch_out[1], core.epoch_out[0], core.pool.size(), released, held));
 +    $display("  tags at the stall: %s", core.tag_census());
 +    core.dump(24);
-   endfunction
- 
++  endfunction
++
 +  // Tag liveness cases of revisions slb_liveness and slb_sqr_liveness. In each, a load of r1 misses on
 +  // epoch 0 and 16 writers of r10 to r25 lead the slice, so that they take the 16 tags that rename pushed
 +  // after the reset, and the next dest lanes of the pass take the tags that rename pushes in pool order.
@@ -744,8 +755,8 @@ index d3daac3..fe0090e 100644
 +    end
 +    fail("no spare tag in rename's pool");
 +    return 0;
-+  endfunction
-+
+   endfunction
+ 
 +  // the given tags go to the front of rename's pool in this order, so that they are pushed or handed out first
 +  task automatic pool_front(bit [7:0] tags [$]);
 +    foreach (tags[i]) `WAIT_UNTIL(pool_holds(tags[i]), 100, $sformatf("tag %0d to be free", tags[i]))
@@ -1010,10 +1021,95 @@ index d3daac3..fe0090e 100644
 +    check_counters_quiet();
 +  endtask
 +
++  // P-1: w waits on epoch 2 when the pass of epoch 1 ends, and the writers of r2 to r16 after it take
++  // the queue's tags. A writer of each of those registers that waits on w keeps the new tag as its
++  // previous tag, and a branch that waits on w names the older tags in its saved map, so the pass of
++  // epoch 2 starts with fewer tags than w's group needs. The case stops on its watchdog while R-2 is
++  // open, so it is in no run list.
++  task automatic test_short_start();
++    int loads;
++    int entries;
++    int last_count;
++    int quiet;
++    int waited;
++    bit [11:0] oldest;
++    longint return_cycle;
++
++    start_case("short_start.waiting_uop");
++    add(load(30, 0, 1));
++    add(load(31, 0, 2));
++    add(alu(1, 30, 31, "w"));
++    for (int r = 17; r <= 19; r++) add(alu(r, 1));
++    add(branch(1));
++    for (int r = 2; r <= 16; r++) add(alu(r, 30));
++    // two stores behind each writer that waits on w, so that no group of the first pass needs more
++    // tags than the pairs before it freed
++    for (int r = 2; r <= 16; r++) begin
++      add(alu(r, 1));
++      repeat (2) begin
++        add(load(31, 0, 2));
++        add(store(31));
++      end
++    end
++    drains_after_misses(32);
++    `WAIT_UNTIL(model.occupancy() == 65, 1000, "the slice to drain")
++
++    // every free tag goes to a load that misses on epoch 2
++    loads = 0;
++    for (int round = 0; round < 8 && (core.pool.size() > 0 || round == 0); round++) begin
++      wait_cycles(10);
++      repeat (core.pool.size()) begin
++        add(load(31, 0, 2));
++        add(store(31));
++        loads++;
++      end
++      drains_after_misses(32 + loads);
++    end
++    `WAIT_UNTIL(model.occupancy() == 65 + loads, 1000, "the stores of epoch 2 to drain")
++    wait_cycles(10);
++    check(core.pool.size() == 0, $sformatf("rename keeps %0d free tags after %0d loads", core.pool.size(), loads));
++
++    return_epoch(1);
++    `WAIT_UNTIL(!model.pass_active() && model.occupancy() == 50 + loads && core.iq.size() == 0, 2000,
++                "the pass of epoch 1 to end and w to drain again")
++    wait_cycles(10);
++    entries = model.occupancy();
++    $display("short_start: %0d entries after the pass of epoch 1, the block's queue holds %0d tags and rename %0d free tags",
++             entries, model.free_queue.size(), core.pool.size());
++
++    return_epoch(2);
++    return_cycle = cycle - 1;
++    last_count = model.reinserted;
++    quiet = 0;
++    waited = 0;
++    while (model.pass_active() && quiet < 400 && waited < 4000) begin
++      @(cycle_done);
++      waited++;
++      if (model.reinserted != last_count || model.pass_count == 0) begin
++        last_count = model.reinserted;
++        quiet = 0;
++      end else begin
++        quiet++;
++      end
++    end
++    if (quiet >= 400) begin
++      void'(core.oldest_live(oldest));
++      $display("short_start: age %0d heads the store, the oldest uop that has not completed is age %0d, and rename holds %0d free tags",
++               model.store[0].age, oldest, core.pool.size());
++      report_stalled_pass(return_cycle, entries, quiet, 2);
++      core.plan.delete();
++      reset_core(3);
++      return;
++    end
++    $display("short_start: the pass of epoch 2 ended %0d cycles after the return", waited);
++    settle(3000);
++    check_counters_quiet();
++  endtask
++
    // each reset alone in mid-traffic, and an access in the first cycle after it
    task automatic test_resets();
      bit [15:0] value;
-@@ -3088,6 +3408,8 @@ module slb_tb;
+@@ -3088,6 +3493,8 @@ module slb_tb;
      $display("core: %0d renamed, %0d drained, %0d reinserted, %0d misses, %0d returns, %0d mispredicts (%0d forced), %0d lookups after drains, %0d ring checks",
               core.renamed, core.drained, core.reinserted, core.misses, core.returns, core.mispredicts, core.restore_mispredicts,
               core.lookups_after_drain, ring_checks);
@@ -1022,7 +1118,7 @@ index d3daac3..fe0090e 100644
      if (errors + model.errors + core.errors == 0 && model.checks > 0) $display("BENCH PASS");
      else begin
        $display("%0d bench errors, %0d model errors, %0d core errors", errors, model.errors, core.errors);
-@@ -3103,6 +3425,10 @@ module slb_tb;
+@@ -3103,6 +3510,10 @@ module slb_tb;
      void'($value$plusargs("watch_tag=%d", watch_tag));
      void'($value$plusargs("watch_age=%d", watch_age));
      trace_ring = $test$plusargs("trace_ring");
@@ -1033,13 +1129,14 @@ index d3daac3..fe0090e 100644
      void'($value$plusargs("trace_to=%d", trace_to));
      random = new(64'(seed) + 64'd77);
      ring_registers = new();
-@@ -3119,6 +3445,9 @@ module slb_tb;
+@@ -3119,6 +3530,10 @@ module slb_tb;
        "recovery": test_recovery();
        "credits": test_credits();
        "liveness": test_liveness();
 +      "liveness_taken": test_liveness_taken();
 +      "liveness_no_dest": test_liveness_no_dest();
 +      "liveness_waiting": test_liveness_waiting();
++      "short_start": test_short_start();
        "resets": test_resets();
        "ring": test_ring();
        "random": test_random();

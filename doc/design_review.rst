@@ -355,22 +355,24 @@ Findings of the bench
        old-to-new links that it follows; without those links the three seeds
        pass on release 1.0.
      - serious
-     - Partly fixed in revisions ``slb_liveness`` and ``slb_sqr_liveness``
-       (specification, section Tag liveness). Rename may push a held tag
-       once it is free, and the block sends the stored writer of a tag that
-       it has taken in the pass a pair that rewrites nothing. Revisions
-       ``slb`` and ``slb_sqr`` keep the fault.
+     - Fixed in revisions ``slb_liveness`` and ``slb_sqr_liveness`` for a
+       pass whose epochs have all returned (specification, section Tag
+       liveness). Rename may push a held tag once it is free, the block
+       sends the stored writer of a tag that it has taken in the pass a pair
+       that rewrites nothing, and rename keeps each writer's previous tag
+       until the writer has completed, so that every reinserted writer gives
+       a tag back. Revisions ``slb`` and ``slb_sqr`` keep the fault.
      - ``make liveness-case`` (the directed case stops on its watchdog on
        release 1.0's RTL, 127 of 143 entries left); the fixed revisions'
-       run ``test=liveness``, in which the same case still stops (119 of 143
-       entries left, every tag named), listed in ``signoff/pending``; their
-       run ``test=credits`` (L-1, L-2 and waiting-consumer cases, which
-       pass); random seeds 1 to 120 pass on both; message model case 12 and
-       run ``messages_seven_tags`` pass, with the replays
-       ``messages_tag_wait`` and ``messages_waiting_consumer``
-     - partly fixed: the directed case still stops on the fixed RTL, and a
-       pass that starts after an earlier one spent the queue's tags can
-       wait for ever (R-2); open
+       run ``test=liveness``, in which the case passes with the previous-tag
+       rule (54 loads, the pass ends 32 cycles after the return) and stops
+       with ``+early_free`` (85 loads, 119 of 143 entries left); their run
+       ``test=credits`` (L-1, L-2 and waiting-consumer cases, which pass);
+       random seeds 1 to 120 pass on both; message model case 12 and run
+       ``messages_seven_tags`` pass, with the replays ``messages_tag_wait``
+       and ``messages_waiting_consumer``
+     - fixed for a pass whose epochs have all returned; a pass that starts
+       short of tags can still wait for ever (R-2, P-1, P-2); open
    * - B-7
      - A pass that a return or a late drain asks for starts in the cycle of a
        restore-requested mispredict, and the checkpoint unit took the restore
@@ -610,7 +612,8 @@ withdrawn, because beside rename's push-first duty it holds back nothing
        fixed reserve in rename serves, since the block's takes spend it, and
        counting every lent tag against one would make lending gain the core
        nothing, the option rejected in the specification.
-     - none yet
+     - bench case ``short_start.waiting_uop``, which stops on both fixed
+       revisions
      - open, listed in the specification, section Tag liveness
    * - R-3
      - A uop renamed in the cycle before a pair and still in a dispatch stage
@@ -677,7 +680,9 @@ reinsertion credits.
      - The specification's R-2 text states that every writer reinserted
        after a uop that still waits when the pass ends keeps its tag. No
        fix in these revisions.
-     - none
+     - bench case ``short_start.waiting_uop`` (run ``test=short_start``,
+       not in the sign-off's run lists), which stops on both revisions with
+       the queue at 3 tags and a group of 4 destinations at the head
      - open, with R-2
    * - P-2
      - The pass of P-1 with W, three stores, V1 to V4 (reading r1) and X1
@@ -720,8 +725,8 @@ reinsertion credits.
      - minor
      - The case is run again on both revisions with the rule, and the
        text follows its outcome.
-     - run ``test=liveness`` of both revisions
-     - see B-6
+     - run ``test=liveness`` of both revisions, which passes
+     - fixed in the specification
    * - P-6
      - At ``core_reset`` the writers in the store are lost, so a previous
        tag kept until their reinserted uops complete would be kept for

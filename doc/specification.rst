@@ -488,10 +488,12 @@ requirements ask for the checkpoints and their restore, so both are built and
 tested, and the question is open in the design review (M-4).
 
 In release 1.0 a pass can wait for ever on tags (B-6). Revisions
-``slb_liveness`` and ``slb_sqr_liveness`` remove the state that the review
-found, as the section Tag liveness describes, but not every such wait: the
-directed bench case still stops on them, and a pass that starts after an
-earlier pass spent the queue's tags can wait for ever (R-2). Revisions
+``slb_liveness`` and ``slb_sqr_liveness`` remove that wait for a pass whose
+epochs have all returned, as the section Tag liveness describes, and the
+directed bench case passes on them. A pass that starts with fewer tags than
+one of its groups needs, after an earlier pass ended with a uop that still
+waited on another epoch, can still wait for ever (R-2, P-1 and P-2). Its
+bench case ``short_start.waiting_uop`` stops on both revisions. Revisions
 ``slb`` and ``slb_sqr`` keep the fault and are kept only so that release 1.0
 can be rebuilt.
 
@@ -903,6 +905,14 @@ them, with the tags that the drains released, to writers that waited on the
 pass. The pass's first groups took the queue's 16 tags and the 8 that rename
 could push, and no completion freed another.
 
+With the rule below the bench's rename keeps those 31 previous tags, so the
+case's program holds 31 loads fewer (54 in place of 85) to reach the same
+state at the return: the queue full, rename with no free tag but the 28 that
+stored writers released, and the writers of r31 taking released tags. The
+pass then ends 32 cycles after the return and never waits on a tag. The
+case's program with 85 loads and a rename that frees at the last read
+(plusarg ``+early_free``) stops as before.
+
 Rename therefore keeps a writer's previous tag until the writer has
 completed. The previous tag is the tag that the writer frees at retirement:
 the tag that its register held before it or, where its earlier writer of
@@ -931,6 +941,9 @@ after it take the queue's tags. Closing the case needs a further change, for exa
 send their leading lanes whenever the queue holds fewer tags than they
 need, at every group of the pass, together with a rule that keeps at least
 one tag for the oldest group. Neither is part of these revisions.
+The bench case ``short_start.waiting_uop`` (run ``test=short_start``,
+outside the sign-off's run list) stops so on both revisions, with the queue
+at three tags and a first group of four destinations.
 
 The stall of S-2 and S-5, on a reinserted uop whose other epoch is still
 outstanding, is not changed by the fix.

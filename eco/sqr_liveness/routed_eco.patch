@@ -68,7 +68,7 @@
  close $summary
 --- a/flow/swaps.tcl
 +++ b/flow/swaps.tcl
-@@ -632,3 +632,172 @@
+@@ -632,3 +632,179 @@
    return [dict create cells_moved [llength $moving] nets_rerouted [dict size $touched] \
      detailed_route_s $route_seconds route_retries $retries drc_violations $violations antenna_violations $antennas]
  }
@@ -107,22 +107,27 @@
 +    [split_groups [lrange $sorted $half end] $size]]
 +}
 +
-+proc buffer_group {cell group name} {
-+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
++proc buffer_group {master group name input_net} {
++  set block [ord::get_db_block]
 +  set sum_x 0
 +  set sum_y 0
-+  set pins {}
 +  foreach item $group {
-+    lassign $item iterm x y
++    lassign $item - x y
 +    set sum_x [expr {$sum_x + $x}]
 +    set sum_y [expr {$sum_y + $y}]
-+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 +  }
-+  set x [expr {$sum_x / double([llength $group]) / $dbu}]
-+  set y [expr {$sum_y / double([llength $group]) / $dbu}]
-+  set made [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-+    -buffer_name $name -net_name ${name}_net]
-+  return [sta::sta_to_db_inst $made]
++  set inst [odb::dbInst_create $block $master $name]
++  $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
++  $inst setPlacementStatus PLACED
++  set net [odb::dbNet_create $block ${name}_net]
++  [$inst findITerm A] connect $input_net
++  [$inst findITerm Y] connect $net
++  foreach item $group {
++    set iterm [lindex $item 0]
++    $iterm disconnect
++    $iterm connect $net
++  }
++  return $inst
 +}
 +
 +proc rebuild_buffer_chains {chain_min size leaf_cell trunk_cell prefix} {
@@ -170,10 +175,12 @@
 +    set buffers {}
 +    set leaves {}
 +    set nets [list [$driver getNet]]
++    set tree_nets {}
 +    set ported 0
 +    while {[llength $nets] > 0} {
 +      set net [lindex $nets 0]
 +      set nets [lrange $nets 1 end]
++      lappend tree_nets $net
 +      if {[llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
 +        set ported 1
 +      }
@@ -199,38 +206,38 @@
 +      continue
 +    }
 +
-+    # remove_buffers with an empty or unmatched argument strips every
-+    # buffer of the design, so the count is checked around it
-+    set before [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^BUF}]]
-+    remove_buffers {*}$buffers
-+    set after [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^BUF}]]
-+    if {$before - $after != [llength $buffers]} {
-+      utl::error FLW 102 "removing the [llength $buffers] buffers below $driver_name removed [expr {$before - $after}]"
-+    }
-+    set net [$driver getNet]
-+    set joined 1
++    # The tree is taken down and built again on new nets. Merged or extended
++    # by remove_buffers and insert_buffer, a routed net's global route
++    # misses the pins that it takes over, and the incremental global route
++    # stops on them (GRT-0703, run s03). New nets are routed from scratch.
 +    foreach leaf $leaves {
-+      if {[[lindex $leaf 0] getNet] ne $net} {
-+        set joined 0
-+      }
++      [lindex $leaf 0] disconnect
 +    }
-+    if {!$joined} {
-+      utl::error FLW 103 "buffers of $driver_name removed, but its loads are not on one net"
++    foreach name $buffers {
++      odb::dbInst_destroy [$block findInst $name]
++    }
++    $driver disconnect
++    foreach net $tree_nets {
++      odb::dbNet_destroy $net
 +    }
 +    incr removed [llength $buffers]
++    set root [odb::dbNet_create $block ${prefix}_${rebuilt}_root]
++    $driver connect $root
 +
-+    # leaf buffers, then trunk buffers on the driver's net
++    # leaf buffers, then trunk buffers
++    set leaf_master [[ord::get_db] findMaster $leaf_cell]
++    set trunk_master [[ord::get_db] findMaster $trunk_cell]
 +    set trunk {}
 +    set count 0
 +    foreach group [split_groups $leaves $size] {
-+      set inst [buffer_group $leaf_cell $group ${prefix}_${rebuilt}_leaf_$count]
++      set inst [buffer_group $leaf_master $group ${prefix}_${rebuilt}_leaf_$count $root]
 +      lassign [[$inst findITerm A] getAvgXY] - x y
 +      lappend trunk [list [$inst findITerm A] $x $y]
 +      incr count
 +    }
 +    if {[llength $trunk] > $size} {
 +      foreach group [split_groups $trunk $size] {
-+        buffer_group $trunk_cell $group ${prefix}_${rebuilt}_trunk_$count
++        buffer_group $trunk_master $group ${prefix}_${rebuilt}_trunk_$count $root
 +        incr count
 +      }
 +    }

@@ -26,7 +26,7 @@ slb_liveness,exceptions,12
 slb_liveness,hold_slack_ns,0.006258
 slb_liveness,max_delays_ns,7.5
 slb_liveness,period_ns,1.25
-slb_liveness,power_mw,73.7329
+slb_liveness,power_mw,73.7336
 slb_liveness,setup_slack_ns,0.005615
 slb_liveness,synth_cells,54345
 slb_liveness,synth_cells_over_base,1.05514

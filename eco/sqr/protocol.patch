@@ -1,6 +1,6 @@
 --- a/model/protocol/Makefile
 +++ b/model/protocol/Makefile
-@@ -8,11 +8,13 @@
+@@ -8,13 +8,15 @@
  
  # Each run is a model, edits to its constants, rumur options and the outcome it
  # must give. A run that must fail replays a counterexample of the
@@ -11,13 +11,17 @@
 +# case that is still open, and passes only when that exact failure is found. A
 +# run that must pass keeps no scalarset schedules, which only serve its traces
 +# and take most of its time.
- RUNS := messages messages_seven_tags pipeline messages_no_reserve messages_same_register \
-   messages_latest_release messages_tag_wait messages_taken_pair messages_waiting_consumer \
+ RUNS := messages messages_seven_tags messages_five_tags pipeline messages_no_reserve \
+   messages_same_register messages_latest_release messages_tag_wait messages_taken_pair \
+-  messages_waiting_consumer messages_previous_tag messages_short_pass pipeline_rotator_kill \
+-  pipeline_read_end pipeline_read_first
++  messages_waiting_consumer messages_previous_tag messages_short_pass \
 +  messages_late_pool messages_early_position messages_stale_waiting_load \
-   pipeline_rotator_kill pipeline_read_end pipeline_read_first
++  pipeline_rotator_kill pipeline_read_end pipeline_read_first
  
  # Rumur checks the liveness property only when every cover is hit, so a run of
-@@ -44,9 +46,9 @@
+ # one case that must pass goes without covers.
+@@ -54,9 +56,9 @@
  messages_same_register_EXPECT := pair rewrites no other writer of its register
  
  messages_latest_release_MODEL := slb_messages
@@ -29,9 +33,18 @@
  messages_latest_release_EXPECT := pair rewrites no other writer of its register
  
  messages_tag_wait_MODEL := slb_messages
-@@ -65,6 +67,21 @@
- messages_waiting_consumer_EDITS := -e 's/^  CREDIT_AT_TAKE: true;/  CREDIT_AT_TAKE: false;/'
- messages_waiting_consumer_EXPECT := deadlock
+@@ -84,7 +86,7 @@
+ # that a store entry names out of the queue. The run keeps no scalarset
+ # schedules, which would take it past the time limit.
+ messages_short_pass_MODEL := slb_messages
+-messages_short_pass_CASE := 14
++messages_short_pass_CASE := 19
+ messages_short_pass_EDITS := -e 's/^  GROUP_DRAINS: false;/  GROUP_DRAINS: true;/' \
+   -e 's/^  PUSH_PAST_STORE: true;/  PUSH_PAST_STORE: false;/' \
+   -e 's/^  UOPS: 6;/  UOPS: 7;/' -e 's/^  PHYS_REGS: 7;/  PHYS_REGS: 8;/' \
+@@ -92,6 +94,21 @@
+ messages_short_pass_OPTIONS := --threads 1 --deadlock-detection stuck --scalarset-schedules off
+ messages_short_pass_EXPECT := deadlock
  
 +messages_late_pool_MODEL := slb_messages
 +messages_late_pool_CASE := 14
@@ -72,9 +85,9 @@
  
    -- Rename fills the block's free-tag queue before it hands a tag to a new uop.
    -- Set to false for the open case, in which the pass can wait for ever.
-@@ -44,7 +47,21 @@
-   -- between can leave the pass without a tag.
-   CREDIT_AT_TAKE: true;
+@@ -64,7 +67,21 @@
+   -- does.
+   PUSH_PAST_STORE: true;
  
 -  CASES: 12;
 +  -- Until the load-store unit has pushed its whole pool after the reset, a
@@ -95,7 +108,7 @@
    FIRST_CASE: 1;
    LAST_CASE: CASES;
  
-@@ -63,8 +80,15 @@
+@@ -83,8 +100,15 @@
    depth_t: 0..FREE_DEPTH;
    credit_t: 0..REINSERT_CREDITS;
    queue_slot_t: 0..FREE_DEPTH-1;
@@ -112,26 +125,26 @@
    place_t: enum {FETCH, QUEUE, STORE, MISSING, DONE, RETIRED, SQUASHED};
  
    instruction_t: record
-@@ -73,6 +97,8 @@
-     dest: arch_t;
-     reads: array[source_t] of boolean;
-     source: array[source_t] of arch_t;
+@@ -96,6 +120,8 @@
+     hits: boolean;
+     misses: boolean;
+     mispredicts: boolean;
 +    predicted: boolean;
 +    predicts: age_t;
    end;
  
    operand_t: record
-@@ -89,6 +115,9 @@
-     epoch: epoch_t;
+@@ -113,6 +139,9 @@
      checkpoint: checkpoint_t;
      resolved: boolean;
+     previous_freed: boolean;
 +    sq_valid: boolean;
 +    sq: position_t;
 +    predicted: age_t;
    end;
  
    poison_t: record
-@@ -114,6 +143,9 @@
+@@ -139,6 +168,9 @@
      tag: tag_t;
      epoch: epoch_t;
      source: array[source_t] of entry_source_t;
@@ -141,7 +154,7 @@
    end;
  
    masks_t: array[epoch_t] of array[arch_t] of boolean;
-@@ -133,6 +165,11 @@
+@@ -158,6 +190,11 @@
      tag: tag_t;
    end;
  
@@ -153,7 +166,7 @@
  var
    -- program and its uops
    program: array[uop_t] of instruction_t;
-@@ -154,6 +191,11 @@
+@@ -179,6 +216,11 @@
    free_credits_in_flight: depth_t;
    reinsert_credits_in_flight: credit_t;
    load_outstanding: array[epoch_t] of boolean;
@@ -165,7 +178,7 @@
  
    -- slice buffer
    poison: array[tag_t] of poison_t;
-@@ -175,6 +217,9 @@
+@@ -200,6 +242,9 @@
    credits: credit_t;
    rows: array[checkpoint_t] of row_t;
    restored: boolean;
@@ -175,7 +188,7 @@
  
  -- store pointers
  
-@@ -263,6 +308,94 @@
+@@ -288,6 +333,94 @@
    return kill & u > kill_age;
  end;
  
@@ -270,17 +283,17 @@
  -- A tag that rename frees or hands out again must be named by no map,
  -- checkpoint, waiting source, live destination, store source or pending
  -- pass-map entry. Store sources that name a stored uop are left out, because
-@@ -493,6 +626,9 @@
-   undefine uops[u].checkpoint;
+@@ -568,6 +701,9 @@
    uops[u].reserved := false;
    uops[u].resolved := false;
+   uops[u].previous_freed := false;
 +  uops[u].sq_valid := false;
 +  undefine uops[u].sq;
 +  uops[u].predicted := 0;
  end;
  
  procedure clear_poison(t: tag_t);
-@@ -505,6 +641,14 @@
+@@ -580,6 +716,14 @@
  
  -- slice buffer
  
@@ -295,7 +308,7 @@
  procedure start_pass();
  begin
    running := true;
-@@ -517,6 +661,7 @@
+@@ -592,6 +736,7 @@
    for t: tag_t do
      taken[t] := false;
    end;
@@ -303,7 +316,7 @@
  end;
  
  -- the block drops a slice map entry whose tag is handed out again
-@@ -619,6 +764,31 @@
+@@ -695,6 +840,31 @@
      end;
      tail := advance(tail);
  
@@ -335,7 +348,7 @@
      if i.writes then
        poison[x.tag].set := true;
        poison[x.tag].epoch := e.epoch;
-@@ -732,6 +902,7 @@
+@@ -808,6 +978,7 @@
  procedure squash_younger(b: uop_t);
  var squashed: array[uop_t] of boolean;
    stored: array[uop_t] of boolean;
@@ -343,7 +356,7 @@
  begin
    for v: uop_t do
      squashed[v] := v > b & renamed(v);
-@@ -749,7 +920,17 @@
+@@ -825,7 +996,17 @@
        elsif program[v].writes then
          free_tag(uops[v].tag);
        end;
@@ -362,7 +375,7 @@
      end;
    end;
  end;
-@@ -769,6 +950,8 @@
+@@ -845,6 +1026,8 @@
    else
      undefine program[u].source[1];
    end;
@@ -371,10 +384,10 @@
  end;
  
  procedure set_load(u: uop_t; d: arch_t);
-@@ -779,6 +962,36 @@
-   program[u].reads[0] := false;
-   program[u].reads[1] := false;
+@@ -857,6 +1040,38 @@
    undefine program[u].source;
+   program[u].hits := true;
+   program[u].misses := true;
 +  program[u].predicted := false;
 +  undefine program[u].predicts;
 +end;
@@ -392,6 +405,8 @@
 +  undefine program[u].source[1];
 +  program[u].predicted := true;
 +  program[u].predicts := p;
++  program[u].hits := true;
++  program[u].misses := true;
 +end;
 +
 +procedure set_store(u: uop_t; a: arch_t);
@@ -408,16 +423,16 @@
  end;
  
  procedure set_branch(u: uop_t; reads: boolean; a: arch_t);
-@@ -794,6 +1007,8 @@
-   end;
+@@ -873,6 +1088,8 @@
    program[u].reads[1] := false;
    undefine program[u].source[1];
+   program[u].mispredicts := true;
 +  program[u].predicted := false;
 +  undefine program[u].predicts;
  end;
  
  procedure reset();
-@@ -859,6 +1074,28 @@
+@@ -938,6 +1155,28 @@
      clear_row(c);
    end;
    restored := false;
@@ -446,7 +461,7 @@
  end;
  
  -- take away tags so that only n are left for this case
-@@ -1002,9 +1239,57 @@
+@@ -1081,9 +1320,57 @@
      free_limit := 1;
      rename_credits := 1;
  
@@ -505,8 +520,17 @@
      set_load(1, 0);
      set_alu(2, 0, 0, false, 0);
      set_load(3, 0);
-@@ -1016,6 +1301,10 @@
-     tags := 9;
+@@ -1098,7 +1385,7 @@
+   -- one tag for its two writers. B4 compares R1 and R0 and resolves as
+   -- predicted, L1 and L5 miss, and L6 and L7 hit (7 uops and 8 tags, with
+   -- groups of two, in its replay only).
+-  case 14:
++  case 19:
+     set_load(1, 0);
+     set_alu(2, 1, 0, false, 0);
+     set_alu(3, 0, 0, false, 0);
+@@ -1117,6 +1404,10 @@
+     tags := 8;
    end;
    keep_tags(tags);
 +
@@ -516,7 +540,7 @@
  end;
  
  ruleset k: case_t do
-@@ -1027,12 +1316,13 @@
+@@ -1128,12 +1419,13 @@
  
  -- rename
  
@@ -531,7 +555,7 @@
      & (!TAG_RESERVE | !program[next_fetch()].writes | rename_credits = 0
         | !exists k: tag_t do pushable(k) end)
    ==>
-@@ -1059,6 +1349,29 @@
+@@ -1160,6 +1452,29 @@
        if i.kind = BRANCH then
          x.checkpoint := c;
        end;
@@ -560,10 +584,10 @@
 +      end;
        x.place := QUEUE;
      end;
-   end;
-@@ -1101,6 +1414,14 @@
-     r := program[u].dest;
-     free_tag(producer_tag(producer_of(u, r), r));
+     free_previous_tags();
+@@ -1201,11 +1516,33 @@
+   if program[u].writes & !uops[u].previous_freed then
+     free_tag(previous_tag(u));
    end;
 +
 +  if program[u].kind = STORE_UOP then
@@ -573,27 +597,47 @@
 +      undefine uops[u].sq;
 +    end;
 +  end;
+   free_previous_tags();
  end;
  
  -- issue queue
-@@ -1171,6 +1492,16 @@
-     & forall s: source_t do poisoned_source(u, s) | ready(u, s) end
+ 
++procedure drop_queued_position(u: uop_t);
++begin
++  if program[u].kind = LOAD & uops[u].sq_valid
++     & (lending[uops[u].sq] = PUSHED | POOL_FIRST & pool_left > 0) then
++    cover "a load drains without a predicted position that is queued"
++      lending[uops[u].sq] = PUSHED;
++    cover "a load drains without its predicted position before the pool is pushed"
++      pool_left > 0;
++    uops[u].sq_valid := false;
++    undefine uops[u].sq;
++    uops[u].predicted := 0;
++  end;
++end;
++
+ ruleset u: uop_t do
+   rule "issue"
+     renamed(u) & uops[u].place = QUEUE & program[u].kind != LOAD
+@@ -1273,6 +1610,7 @@
+     drainable(u) & drain_ready() & youngest_stored() < u
    ==>
    begin
-+    if program[u].kind = LOAD & uops[u].sq_valid
-+       & (lending[uops[u].sq] = PUSHED | POOL_FIRST & pool_left > 0) then
-+      cover "a load drains without a predicted position that is queued"
-+        lending[uops[u].sq] = PUSHED;
-+      cover "a load drains without its predicted position before the pool is pushed"
-+        pool_left > 0;
-+      uops[u].sq_valid := false;
-+      undefine uops[u].sq;
-+      uops[u].predicted := 0;
-+    end;
++    drop_queued_position(u);
      receive_drain(u);
+     free_previous_tags();
    end;
- end;
-@@ -1187,14 +1518,28 @@
+@@ -1284,7 +1622,9 @@
+     & !running & occupancy() + 2 <= store_limit & youngest_stored() < u
+   ==>
+   begin
++    drop_queued_position(u);
+     receive_drain(u);
++    drop_queued_position(v);
+     receive_drain(v);
+     store[position((tail + 2 * STORE_ENTRIES - 1) % (2 * STORE_ENTRIES))].joined := true;
+     free_previous_tags();
+@@ -1303,14 +1643,28 @@
  
  -- load unit
  
@@ -613,7 +657,7 @@
 +
  ruleset u: uop_t do
    rule "load hit"
-     renamed(u) & uops[u].place = QUEUE & program[u].kind = LOAD
+     renamed(u) & uops[u].place = QUEUE & program[u].kind = LOAD & program[u].hits
 +    & forall s: source_t do ready(u, s) end
    ==>
    begin
@@ -624,10 +668,10 @@
      written[uops[u].tag] := true;
    end;
  end;
-@@ -1202,11 +1547,11 @@
+@@ -1318,11 +1672,11 @@
  ruleset u: uop_t; e: epoch_t do
    rule "load miss"
-     renamed(u) & uops[u].place = QUEUE & program[u].kind = LOAD
+     renamed(u) & uops[u].place = QUEUE & program[u].kind = LOAD & program[u].misses
 +    & forall s: source_t do ready(u, s) end
    ==>
    begin
@@ -638,13 +682,12 @@
      uops[u].epoch := e;
      load_outstanding[e] := true;
      receive_miss(uops[u].tag, e);
-@@ -1235,18 +1580,23 @@
+@@ -1375,17 +1729,23 @@
+ 
  rule "reinsert"
-   running & head != finish
-   & (kill & store[position(head)].uop > kill_age
--     | credits > 0 & (!store[position(head)].writes | free_count > 0))
-+     | credits > 0 & (!store[position(head)].writes | free_count > 0)
-+       & (store[position(head)].sq_kind != STORE_FIELD | sq_count > 0))
+   running & head != finish & group_ready()
++  & (killed(store[position(head)].uop)
++     | store[position(head)].sq_kind != STORE_FIELD | sq_count > 0)
  ==>
  var t: tag_t;
    old: tag_t;
@@ -663,7 +706,7 @@
      else
        assert "reinserted uop is in the store once" uops[u].place = STORE;
        assert "reinsertion in program order" last_age < u;
-@@ -1337,6 +1687,46 @@
+@@ -1476,6 +1836,46 @@
          uops[u].tag := t;
        end;
  
@@ -710,7 +753,7 @@
        if e.branch & rows[e.checkpoint].valid & rows[e.checkpoint].age = u then
          clear_row(e.checkpoint);
        end;
-@@ -1381,6 +1771,41 @@
+@@ -1521,9 +1921,44 @@
    head := 0;
    tail := 0;
    undefine finish;
@@ -718,8 +761,9 @@
 +  -- The table is cleared here as well, so that idle states do not differ in
 +  -- the entries of the last pass.
 +  clear_table();
-+end;
-+
+   free_previous_tags();
+ end;
+ 
 +-- load-store unit
 +
 +ruleset p: position_t do
@@ -749,10 +793,12 @@
 +  assert "unexpected position credit" sq_credits < SQ_FREE_DEPTH;
 +  sq_credits_in_flight := sq_credits_in_flight - 1;
 +  sq_credits := sq_credits + 1;
- end;
- 
++end;
++
  -- a finished program idles, so that a stuck state is a deadlock
-@@ -1462,6 +1887,22 @@
+ rule "idle"
+   forall u: uop_t do u > length | uops[u].place = RETIRED | uops[u].place = SQUASHED end
+@@ -1603,6 +2038,22 @@
      | uops[v].place = STORE & holder[uops[v].tag] != v
    end end;
  

@@ -11,9 +11,10 @@ OUT := $(BUILD)/model
 # specification as written, or of a case that is still open, and passes only
 # when that exact failure is found. A run that must pass keeps no scalarset
 # schedules, which only serve its traces and take most of its time.
-RUNS := messages messages_seven_tags pipeline messages_no_reserve messages_same_register \
-  messages_latest_release messages_tag_wait messages_taken_pair messages_waiting_consumer \
-  pipeline_rotator_kill pipeline_read_end pipeline_read_first
+RUNS := messages messages_seven_tags messages_five_tags pipeline messages_no_reserve \
+  messages_same_register messages_latest_release messages_tag_wait messages_taken_pair \
+  messages_waiting_consumer messages_previous_tag messages_short_pass pipeline_rotator_kill \
+  pipeline_read_end pipeline_read_first
 
 # Rumur checks the liveness property only when every cover is hit, so a run of
 # one case that must pass goes without covers.
@@ -28,6 +29,15 @@ messages_seven_tags_CASE := 10
 messages_seven_tags_EDITS := -e '/^  case 10:/,/^  case 11:/s/tags := 6;/tags := 7;/' $(NO_COVERS)
 messages_seven_tags_OPTIONS := $(messages_OPTIONS)
 messages_seven_tags_EXPECT := No error found
+
+# case B-6 cut to its first five uops and five tags
+FIVE_TAGS := -e '/^  case 10:/,/^  case 11:/{/set_load(6, 1);/d;s/length := 6;/length := 5;/;s/tags := 6;/tags := 5;/}'
+
+messages_five_tags_MODEL := slb_messages
+messages_five_tags_CASE := 10
+messages_five_tags_EDITS := $(FIVE_TAGS) $(NO_COVERS)
+messages_five_tags_OPTIONS := --threads $(THREADS) --deadlock-detection stuck --scalarset-schedules off
+messages_five_tags_EXPECT := No error found
 
 pipeline_MODEL := slb_pipeline
 pipeline_OPTIONS := --threads $(THREADS) --deadlock-detection off --scalarset-schedules off
@@ -64,6 +74,23 @@ messages_waiting_consumer_MODEL := slb_messages
 messages_waiting_consumer_CASE := 12
 messages_waiting_consumer_EDITS := -e 's/^  CREDIT_AT_TAKE: true;/  CREDIT_AT_TAKE: false;/'
 messages_waiting_consumer_EXPECT := deadlock
+
+messages_previous_tag_MODEL := slb_messages
+messages_previous_tag_CASE := 10
+messages_previous_tag_EDITS := -e 's/^  PREVIOUS_AT_COMPLETION: true;/  PREVIOUS_AT_COMPLETION: false;/' $(FIVE_TAGS)
+messages_previous_tag_EXPECT := deadlock
+
+# Open case R-2, with groups of two and the interface's rule that keeps a tag
+# that a store entry names out of the queue. The run keeps no scalarset
+# schedules, which would take it past the time limit.
+messages_short_pass_MODEL := slb_messages
+messages_short_pass_CASE := 14
+messages_short_pass_EDITS := -e 's/^  GROUP_DRAINS: false;/  GROUP_DRAINS: true;/' \
+  -e 's/^  PUSH_PAST_STORE: true;/  PUSH_PAST_STORE: false;/' \
+  -e 's/^  UOPS: 6;/  UOPS: 7;/' -e 's/^  PHYS_REGS: 7;/  PHYS_REGS: 8;/' \
+  -e 's/^  REINSERT_CREDITS: 2;/  REINSERT_CREDITS: 3;/'
+messages_short_pass_OPTIONS := --threads 1 --deadlock-detection stuck --scalarset-schedules off
+messages_short_pass_EXPECT := deadlock
 
 pipeline_rotator_kill_MODEL := slb_pipeline
 pipeline_rotator_kill_CASE := 3

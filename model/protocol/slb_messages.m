@@ -44,6 +44,26 @@ const
   -- between can leave the pass without a tag.
   CREDIT_AT_TAKE: true;
 
+  -- Rename frees a writer's previous tag, the tag that its register held
+  -- before it, when the writer retires, which for a drained writer is after
+  -- its reinserted uop has completed. Set to false to free it at its last
+  -- reference, as soon as the previous writer has retired and nothing names
+  -- the tag, which release 1.0 allows. Rename can then lend the tag while the
+  -- writer waits on the pass, and the writer gives no tag back (B-6).
+  PREVIOUS_AT_COMPLETION: true;
+
+  -- The issue queue drains one uop at a time, and the block reinserts each
+  -- stored uop on its own. Set to true to let two uops drain in one step as
+  -- a group, which the pass reinserts only with a tag and a credit for each
+  -- of its lanes (design review, R-2).
+  GROUP_DRAINS: false;
+
+  -- Rename may push a released tag that a store entry still names, since the
+  -- pass rewrites that source from its pass map. Set to false to keep such a
+  -- tag out of the block's queue, as the interface's section Tag liveness
+  -- does.
+  PUSH_PAST_STORE: true;
+
   CASES: 12;
   FIRST_CASE: 1;
   LAST_CASE: CASES;
@@ -73,6 +93,9 @@ type
     dest: arch_t;
     reads: array[source_t] of boolean;
     source: array[source_t] of arch_t;
+    hits: boolean;
+    misses: boolean;
+    mispredicts: boolean;
   end;
 
   operand_t: record
@@ -89,6 +112,7 @@ type
     epoch: epoch_t;
     checkpoint: checkpoint_t;
     resolved: boolean;
+    previous_freed: boolean;
   end;
 
   poison_t: record
@@ -107,6 +131,7 @@ type
 
   entry_t: record
     uop: uop_t;
+    joined: boolean;
     branch: boolean;
     checkpoint: checkpoint_t;
     writes: boolean;
@@ -324,6 +349,29 @@ begin
   free[t] := true;
 end;
 
+function previous_tag(u: uop_t): tag_t;
+begin
+  return producer_tag(producer_of(u, program[u].dest), program[u].dest);
+end;
+
+-- Without PREVIOUS_AT_COMPLETION, every step that can drop the last name of a
+-- previous tag ends here.
+procedure free_previous_tags();
+var p: age_t;
+begin
+  if !PREVIOUS_AT_COMPLETION then
+    for u: uop_t do
+      if renamed(u) & program[u].writes & uops[u].place != RETIRED & !uops[u].previous_freed then
+        p := producer_of(u, program[u].dest);
+        if (p = 0 | uops[p].place = RETIRED) & !named_tag(previous_tag(u)) then
+          free_tag(previous_tag(u));
+          uops[u].previous_freed := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
 -- rename's own view of the names of a tag: its maps, the maps of its
 -- checkpoints and the sources that wait in the issue queue
 function rename_names(t: tag_t): boolean;
@@ -366,9 +414,28 @@ begin
   return available(t) & (!PAIR_BEFORE_REUSE | !pending_pair[t][r]);
 end;
 
+function store_names(t: tag_t): boolean;
+var p: pointer_t;
+begin
+  p := head;
+  while held_entry(p) do
+    alias e: store[position(p)] do
+      if !killed(e.uop) then
+        for s: source_t do
+          if e.source[s].poisoned & e.source[s].tag = t then
+            return true;
+          end;
+        end;
+      end;
+    end;
+    p := advance(p);
+  end;
+  return false;
+end;
+
 function pushable(t: tag_t): boolean;
 begin
-  return available(t)
+  return available(t) & (PUSH_PAST_STORE | !store_names(t))
          & (!PAIR_BEFORE_REUSE | PUSH_BEFORE_PAIR | forall r: arch_t do !pending_pair[t][r] end);
 end;
 
@@ -451,6 +518,13 @@ begin
   return !running & occupancy() < store_limit;
 end;
 
+function drainable(u: uop_t): boolean;
+begin
+  return renamed(u) & uops[u].place = QUEUE
+         & (exists s: source_t do poisoned_source(u, s) end)
+         & forall s: source_t do poisoned_source(u, s) | ready(u, s) end;
+end;
+
 function slice_valid(r: arch_t): boolean;
 begin
   return exists e: epoch_t do masks[e][r] end;
@@ -493,6 +567,7 @@ begin
   undefine uops[u].checkpoint;
   uops[u].reserved := false;
   uops[u].resolved := false;
+  uops[u].previous_freed := false;
 end;
 
 procedure clear_poison(t: tag_t);
@@ -602,6 +677,7 @@ begin
     assert "drained uop has a poisoned source" found;
 
     e.uop := u;
+    e.joined := false;
     e.branch := i.kind = BRANCH;
     if e.branch then
       e.checkpoint := x.checkpoint;
@@ -779,6 +855,8 @@ begin
   program[u].reads[0] := false;
   program[u].reads[1] := false;
   undefine program[u].source;
+  program[u].hits := true;
+  program[u].misses := true;
 end;
 
 procedure set_branch(u: uop_t; reads: boolean; a: arch_t);
@@ -794,6 +872,7 @@ begin
   end;
   program[u].reads[1] := false;
   undefine program[u].source[1];
+  program[u].mispredicts := true;
 end;
 
 procedure reset();
@@ -1014,6 +1093,28 @@ begin
     set_alu(7, 1, 0, false, 0);
     length := 7;
     tags := 9;
+
+  -- R-2 a reinserted group drains again on L1, and the next pass starts with
+  -- one tag for its two writers. B4 compares R1 and R0 and resolves as
+  -- predicted, L1 and L5 miss, and L6 and L7 hit (7 uops and 8 tags, with
+  -- groups of two, in its replay only).
+  case 14:
+    set_load(1, 0);
+    set_alu(2, 1, 0, false, 0);
+    set_alu(3, 0, 0, false, 0);
+    set_branch(4, true, 1);
+    program[4].reads[1] := true;
+    program[4].source[1] := 0;
+    program[4].mispredicts := false;
+    set_load(5, 0);
+    set_load(6, 1);
+    set_load(7, 0);
+    program[1].hits := false;
+    program[5].hits := false;
+    program[6].misses := false;
+    program[7].misses := false;
+    length := 7;
+    tags := 8;
   end;
   keep_tags(tags);
 end;
@@ -1061,6 +1162,7 @@ ruleset t: tag_t; c: checkpoint_t do
       end;
       x.place := QUEUE;
     end;
+    free_previous_tags();
   end;
 end;
 
@@ -1093,14 +1195,13 @@ rule "retire"
   next_retire() != 0 & uops[next_retire()].place = DONE
 ==>
 var u: uop_t;
-  r: arch_t;
 begin
   u := next_retire();
   uops[u].place := RETIRED;
-  if program[u].writes then
-    r := program[u].dest;
-    free_tag(producer_tag(producer_of(u, r), r));
+  if program[u].writes & !uops[u].previous_freed then
+    free_tag(previous_tag(u));
   end;
+  free_previous_tags();
 end;
 
 -- issue queue
@@ -1130,10 +1231,12 @@ ruleset u: uop_t do
       uops[u].resolved := true;
       undefine uops[u].checkpoint;
     end;
+    free_previous_tags();
   end;
 
   rule "mispredict"
-    renamed(u) & uops[u].place = QUEUE & program[u].kind = BRANCH & !uops[u].resolved
+    renamed(u) & uops[u].place = QUEUE & program[u].kind = BRANCH & program[u].mispredicts
+    & !uops[u].resolved
     & forall s: source_t do ready(u, s) end
   ==>
   var c: checkpoint_t;
@@ -1152,6 +1255,7 @@ ruleset u: uop_t do
     undefine uops[u].checkpoint;
     squash_younger(u);
     receive_mispredict(u, c);
+    free_previous_tags();
   end;
 
   rule "flush at a stored branch"
@@ -1162,16 +1266,28 @@ ruleset u: uop_t do
     uops[u].resolved := true;
     squash_younger(u);
     receive_mispredict(u, uops[u].checkpoint);
+    free_previous_tags();
   end;
 
   rule "drain"
-    renamed(u) & uops[u].place = QUEUE & drain_ready()
-    & youngest_stored() < u
-    & (exists s: source_t do poisoned_source(u, s) end)
-    & forall s: source_t do poisoned_source(u, s) | ready(u, s) end
+    drainable(u) & drain_ready() & youngest_stored() < u
   ==>
   begin
     receive_drain(u);
+    free_previous_tags();
+  end;
+end;
+
+ruleset u: uop_t; v: uop_t do
+  rule "drain two"
+    GROUP_DRAINS & u < v & drainable(u) & drainable(v)
+    & !running & occupancy() + 2 <= store_limit & youngest_stored() < u
+  ==>
+  begin
+    receive_drain(u);
+    receive_drain(v);
+    store[position((tail + 2 * STORE_ENTRIES - 1) % (2 * STORE_ENTRIES))].joined := true;
+    free_previous_tags();
   end;
 end;
 
@@ -1189,7 +1305,7 @@ end;
 
 ruleset u: uop_t do
   rule "load hit"
-    renamed(u) & uops[u].place = QUEUE & program[u].kind = LOAD
+    renamed(u) & uops[u].place = QUEUE & program[u].kind = LOAD & program[u].hits
   ==>
   begin
     return_reinsert_credit(u);
@@ -1201,7 +1317,7 @@ end;
 
 ruleset u: uop_t; e: epoch_t do
   rule "load miss"
-    renamed(u) & uops[u].place = QUEUE & program[u].kind = LOAD
+    renamed(u) & uops[u].place = QUEUE & program[u].kind = LOAD & program[u].misses
   ==>
   begin
     return_reinsert_credit(u);
@@ -1232,10 +1348,33 @@ end;
 
 -- reinsertion pass
 
+-- A group leaves only with a credit and a tag for each of its lanes that is
+-- not killed. Its second lane follows with what the first one found.
+function group_ready(): boolean;
+var lanes: 0..2;
+  writers: 0..2;
+  p: pointer_t;
+begin
+  lanes := 0;
+  writers := 0;
+  p := head;
+  for lane: 0..1 do
+    if lane = 0 | GROUP_DRAINS & !store[position(head)].joined & p != finish
+                  & store[position(p)].joined then
+      if !killed(store[position(p)].uop) then
+        lanes := lanes + 1;
+        if store[position(p)].writes then
+          writers := writers + 1;
+        end;
+      end;
+      p := advance(p);
+    end;
+  end;
+  return credits >= lanes & free_count >= writers;
+end;
+
 rule "reinsert"
-  running & head != finish
-  & (kill & store[position(head)].uop > kill_age
-     | credits > 0 & (!store[position(head)].writes | free_count > 0))
+  running & head != finish & group_ready()
 ==>
 var t: tag_t;
   old: tag_t;
@@ -1351,6 +1490,7 @@ begin
     clear_entry(head);
     head := advance(head);
   end;
+  free_previous_tags();
 end;
 
 rule "pass complete"
@@ -1381,6 +1521,7 @@ begin
   head := 0;
   tail := 0;
   undefine finish;
+  free_previous_tags();
 end;
 
 -- a finished program idles, so that a stuck state is a deadlock

@@ -33,16 +33,23 @@
  messages_latest_release_EXPECT := pair rewrites no other writer of its register
  
  messages_tag_wait_MODEL := slb_messages
-@@ -84,7 +86,7 @@
+@@ -82,16 +84,34 @@
+ 
+ # Open case R-2, with groups of two and the interface's rule that keeps a tag
  # that a store entry names out of the queue. The run keeps no scalarset
- # schedules, which would take it past the time limit.
+-# schedules, which would take it past the time limit.
++# schedules, which would take it past the time limit. The case has no stores,
++# so two positions, both in the pool, leave its states as they are and save a
++# third of the time.
  messages_short_pass_MODEL := slb_messages
 -messages_short_pass_CASE := 14
 +messages_short_pass_CASE := 19
  messages_short_pass_EDITS := -e 's/^  GROUP_DRAINS: false;/  GROUP_DRAINS: true;/' \
    -e 's/^  PUSH_PAST_STORE: true;/  PUSH_PAST_STORE: false;/' \
    -e 's/^  UOPS: 6;/  UOPS: 7;/' -e 's/^  PHYS_REGS: 7;/  PHYS_REGS: 8;/' \
-@@ -92,6 +94,21 @@
+-  -e 's/^  REINSERT_CREDITS: 2;/  REINSERT_CREDITS: 3;/'
++  -e 's/^  REINSERT_CREDITS: 2;/  REINSERT_CREDITS: 3;/' \
++  -e 's/^  SQ_POSITIONS: 4;/  SQ_POSITIONS: 2;/'
  messages_short_pass_OPTIONS := --threads 1 --deadlock-detection stuck --scalarset-schedules off
  messages_short_pass_EXPECT := deadlock
  

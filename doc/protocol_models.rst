@@ -11,6 +11,8 @@ younger than a registered mispredict. The message model also takes by default
 the rules of the interface document's section Tag liveness for design review
 B-6 as they stand at commit ``c68d30a`` (decisions 19 to 21 below), and returns
 each free-tag credit with its take, as the block's timing gives (decision 23).
+Its rename keeps a writer's previous tag until the writer retires, which meets
+the rule that the interface document adds at commit ``cef5816`` (decision 24).
 The message model (``model/protocol/slb_messages.m``) treats every transfer
 at the ports as one atomic step and checks the rules of the interface
 document. The pipeline model (``model/protocol/slb_pipeline.m``) steps the
@@ -35,11 +37,13 @@ them:
 
 - rename renames a fixed program in order, sends each allocation on
   ``allocate_``, pushes free tags against its credits, rewrites its maps on the
-  register and the old and new tags of each reinserted uop, and frees a tag
-  when the next writer of its register retires or when its uop is squashed;
+  register and the old and new tags of each reinserted uop, frees the tag
+  that a register held before a writer (the writer's previous tag) when that
+  writer retires, and frees a uop's own tag when the uop is squashed;
 - rename takes a drained uop's destination tag as released. It hands the tag
   out again, or pushes it into the block's queue, once none of its maps, saved
-  maps or waiting sources names it. It does not hand the tag to a writer of a
+  maps or waiting sources names it, even while a store entry names it
+  (decision 25). It does not hand the tag to a writer of a
   register for which a pair naming the tag is still to come. That hold lifts
   when the pair is seen, when the tag comes back as a new tag on the
   reinsertion bus, or when the stored uop is squashed;
@@ -62,26 +66,48 @@ so a message that arrives in the wrong state is an error (a drain with
 ``drain_ready`` low, a return of an epoch that is not outstanding, a push
 without a credit, a credit beyond the limit).
 
+A retired writer's previous tag is named by nothing, so rename frees it in
+the step of the retirement. Retirement is in program order after the uop has
+issued, and a drained writer issues only as a reinserted uop, so the model
+keeps every previous tag until its writer, or the writer's reinserted uop, has
+completed. Three switches change the model for the replays and hand runs:
+
+- with ``PREVIOUS_AT_COMPLETION`` false, rename frees a previous tag at its
+  last reference instead, in the first step in which the previous writer has
+  retired and nothing names the tag, as release 1.0's interface allows;
+- with ``GROUP_DRAINS`` true, the issue queue may also drain two uops in one
+  step, which the block stores as one group. The pass reinserts a group only
+  when it holds a credit and a tag for each lane that is not killed;
+- with ``PUSH_PAST_STORE`` false, rename keeps a released tag out of the
+  block's queue while a store entry names it, as the interface document does.
+
 ============================== =====
 Size                           Value
 ============================== =====
 program                        4 to 6 uops, one fixed program per case
-                               (7 in the replay ``messages_latest_release``)
+                               (5 in the runs ``messages_five_tags`` and
+                               ``messages_previous_tag``, 7 in the replays
+                               ``messages_latest_release`` and
+                               ``messages_short_pass``)
 architectural registers        2
-physical tags                  7 (5 in case (d), 6 in cases B-6 and
+physical tags                  7 (5 in case (d) and in the runs
+                               ``messages_five_tags`` and
+                               ``messages_previous_tag``, 6 in cases B-6 and
                                B-6 waiting, 7 in case B-6 of the run
-                               ``messages_seven_tags``, 9 in the replay
+                               ``messages_seven_tags``, 8 in the replay
+                               ``messages_short_pass``, 9 in the replay
                                ``messages_latest_release``)
 epochs                         2
 store entries                  3
 checkpoint indices             1
 free-tag queue                 2 (1 in the B-6 cases)
-reinsertion credits            2
+reinsertion credits            2 (3 in the replay ``messages_short_pass``)
 issue-queue entries            3, besides the reserved ones
 ============================== =====
 
-The model leaves out time and lanes. A drain, a reinsertion and a lookup each
-take one uop at a time, and a lookup is made when the uop drains, so no drain
+The model leaves out time, and lanes beyond the groups of two of
+``GROUP_DRAINS``. Otherwise a drain, a reinsertion and a lookup each take one
+uop at a time, and a lookup is made when the uop drains, so no drain
 carries a stale lookup. The release bus, the register ring, resets and the
 store-queue fields are not modelled. Squashed uops are not fetched again, and
 the uops that rename has not yet reached stand for the correct path. The block
@@ -246,6 +272,11 @@ B-6          L1 R0; A2 R1 = R0; A3 R0 = R1; L4 R1; L5 R0; L6 R1;  message
 B-6 taken    L1 R0; A2 R1 = R0; A3 R0 = R1; A4 R0 = R0;           message
              A5 R0 = R1; a free-tag queue of one
 B-6 waiting  as B-6, with A5 R0 = R0 in place of L5               message
+B-6, five    L1 R0; A2 R1 = R0; A3 R0 = R1; L4 R1; L5 R0; five    message
+             tags, a free-tag queue of one
+R-2          L1 R0; A2 R1 = R0; A3 R0 = R0; B4 on R1 and R0;      message
+             L5 R0; L6 R1; L7 R0; groups of two, eight tags,
+             three reinsertion credits (replay only)
 ============ ==================================================== =========
 
 DR-3 (a), a group drained ahead of an older uop, cannot arise because the issue
@@ -254,38 +285,50 @@ queue drains in program order, and the block asserts it in every case.
 Results
 -------
 
-The runs below model commit ``c6b2d05`` with decisions 19 to 21 and 23 in the
-message model. They were made with ``make -C model/protocol THREADS=4`` on 4
-threads (the replays on one) with Rumur v2025.02.02. The whole make took
-10 min 42 s, of which the runs took 258 s and the compilation of the generated
+The runs below model commit ``c6b2d05`` with decisions 19 to 21, 23 and 24 in
+the message model. They were made with ``make -C model/protocol THREADS=2`` on
+2 threads (the replays on one) with Rumur v2025.02.02. The whole make took
+17 min 10 s, of which the runs took 515 s and the compilation of the generated
 C the rest. The earlier states are those of the runs with the free-tag credit
-in a step of its own, before decision 23.
+in a step of its own, before decision 23. The switches of decisions 24 and 25
+left every earlier run at its states.
 
 =========================== ======== ======== ===== ======== ==============================
 Run                         Verdict  States   Time  Earlier  Constants changed
                                                     states
 =========================== ======== ======== ===== ======== ==============================
-messages                    pass     405,032  33 s  715,575  none
-messages_seven_tags         pass     657,594  62 s           case B-6 with seven tags,
+messages                    pass     405,032  51 s  715,575  none
+messages_seven_tags         pass     657,594  95 s           case B-6 with seven tags,
                                                              without covers
-pipeline                    pass     61,774   93 s  61,774   none
+messages_five_tags          pass     2,542    1 s            case B-6 with five uops and
+                                                             five tags, without covers,
+                                                             stuck states are errors
+pipeline                    pass     61,774   127 s 61,774   none
 messages_no_reserve         replayed 793      0 s   801      rename pushes no tag ahead of
                                                              its allocations, case (d)
 messages_same_register      replayed 150      0 s   150      a released tag may go to a
                                                              writer of its own register,
                                                              case B-5
-messages_latest_release     replayed 4,976    35 s  5,234    rename remembers only the
+messages_latest_release     replayed 4,976    42 s  5,234    rename remembers only the
                                                              latest release of a tag,
                                                              7 uops, 9 tags
-messages_tag_wait           replayed 83,062   19 s  83,062   rename pushes a released tag
+messages_tag_wait           replayed 83,062   23 s  83,062   rename pushes a released tag
                                                              only after its pair, and the
                                                              credit returns in a step of
                                                              its own, case B-6
-messages_taken_pair         replayed 9,344    1 s   16,349   the block sends the old tag as
+messages_taken_pair         replayed 9,344    2 s   16,349   the block sends the old tag as
                                                              drained, case B-6 taken
-messages_waiting_consumer   replayed 32,590   7 s   32,590   the credit returns in a step
+messages_waiting_consumer   replayed 32,590   8 s   32,590   the credit returns in a step
                                                              of its own, case B-6 waiting
-pipeline_rotator_kill       replayed 2,685    7 s   2,685    kill filter at the rotator
+messages_previous_tag       replayed 60,458   20 s           rename frees a previous tag at
+                                                             its last reference, case B-6
+                                                             with five uops and five tags
+messages_short_pass         replayed 629,520  137 s          groups of two, the interface's
+                                                             rule on store entries, case
+                                                             R-2, 7 uops, 8 tags, 3
+                                                             credits, no scalarset
+                                                             schedules
+pipeline_rotator_kill       replayed 2,685    8 s   2,685    kill filter at the rotator
                                                              only, case (b)
 pipeline_read_end           replayed 332      1 s   332      pass ends at its last read,
                                                              case (c)
@@ -311,6 +354,17 @@ runs below). Rumur checks the liveness property only when every cover is hit,
 so ``messages_seven_tags``, which runs case B-6 alone, goes without covers.
 With the credit in a step of its own that run fails the liveness property
 (1,278,661 states, 133 s).
+
+``messages_previous_tag`` leaves out decision 24, and ``messages_five_tags``
+runs the same case and size with it, with stuck states as errors besides the
+invariants and the liveness property. ``messages_short_pass`` leaves out no
+rule of the interface document. It replays the open case R-2 (decision 25)
+in 137 s, within the limit only because it runs without scalarset schedules,
+so its trace names the tags afresh in each step. With them it finds the same
+state in 820 s. Its case is cut down so that the run ends within the limit:
+B4 resolves as predicted, L1 and L5 always miss, and L6 and L7 always hit.
+With the loads free and B4 still predicted the run takes 394 s (2,422,628
+states), and with nothing cut it gives no result within 400 s.
 
 The B-6 cases were also run by hand at slightly larger sizes and with the
 rules changed, one case at a time, outside ``make`` and without covers. The
@@ -352,6 +406,49 @@ is still on its way while that pass completes, A2 drains again and L1's epoch
 returns. The block returns the credit in the cycle after the take, so neither
 trace is one of the block.
 
+Decision 24 and the open case R-2 were explored by hand in the same way, on 2
+threads without scalarset schedules and with stuck states as errors. A
+failing run counts the states explored up to the error, which vary with the
+threads. Rename frees previous tags either at retirement or at their last
+reference (``PREVIOUS_AT_COMPLETION`` false), and the store rule is
+``PUSH_PAST_STORE`` false. The R-2 runs drain in groups of two.
+
+====================================== ============== ======== ========= ===== ========
+Case and size                          Rule           Verdict  States    Time  Failure
+====================================== ============== ======== ========= ===== ========
+B-6                                    last reference fail     549,972   49 s  deadlock
+B-6, five tags                         last reference fail     203,839   18 s  deadlock
+B-6, four tags                         last reference pass     6,926     1 s
+B-6, five uops, five tags              last reference fail     31,048    2 s   deadlock
+B-6, five uops, four tags              last reference pass     3,177     1 s
+B-6, four uops, five tags              last reference pass     23,292    3 s
+B-6, five tags                         retirement     pass     6,276     1 s
+B-6 taken                              last reference pass     550,799   89 s
+B-6 waiting                            last reference none               300 s no result
+B-6 waiting, five tags                 last reference pass     288,253   54 s
+B-6                                    store rule     pass     104,341   14 s
+B-6 taken                              store rule     pass     31,076    3 s
+B-6 waiting                            store rule     pass     63,604    8 s
+B-6, seven tags                        store rule     pass     522,561   77 s
+R-2, cut as in its replay              store rule     fail     752,423   76 s  deadlock
+R-2, cut as in its replay              retirement     pass     1,793,813 316 s
+R-2, cut, one uop per drain            store rule     pass     1,693,953 291 s
+R-2, nothing cut                       store rule     fail     3,948,486 359 s deadlock
+R-2, two branches, eight uops          store rule     fail     5,011,747 797 s deadlock
+R-2, two branches, seven uops          store rule     pass     705,771   195 s
+====================================== ============== ======== ========= ===== ========
+
+The five and four uops of case B-6 are its first ones. The B-6 runs at
+retirement with the store rule show that the interface's rule on store
+entries costs nothing in the B-6 cases. The R-2 run at retirement keeps the
+model's own push rule. The runs with two branches replace B4 by B4 on R1 and
+B5 on R0, with two checkpoint indices, four reinsertion credits and four store
+entries, and branches that resolve as predicted. With eight uops (L8 R0 added)
+and eight tags they reach the state of the replay. Without L8, at seven tags,
+they pass, and so does a program of five uops with a group of two writers
+(L1 R0; A2 R1 = R0; A3 R0 = R0; L4 R1; L5 R0) at five to seven tags with the
+model's own push rule, since no consumer names the writers' tags.
+
 The checks of the tags property that decision 21 keeps were each seen to fail
 once by hand, with the check of the other writer of the register removed and
 the credit in a step of its own. Case B-5 with ``PAIR_BEFORE_REUSE`` false
@@ -370,12 +467,13 @@ of its own, and ``messages_waiting_consumer`` deadlocked with it in the same
 32,590 states. The interface has withdrawn the reserve, and the model no
 longer has it.
 
-The pipeline run takes 93 of the 300 s that a run is allowed. It took 191 s
-while the runs kept Rumur's scalarset schedules, which only serve the traces
-of a failing run and take most of the time at seven tags or more. The runs
-that must pass now go without them. Its state grew with the release and reuse
-bookkeeping and the B-5 case, so a further case or a third epoch would need the
-model to be cut down first. The replay
+The pipeline run takes 127 of the 300 s that a run is allowed on 2 threads,
+and 93 s on 4. It took 191 s on 4 threads while the runs kept Rumur's
+scalarset schedules, which only serve the traces of a failing run and take
+most of the time at seven tags or more. The runs that must pass now go
+without them. Its state grew with the release and reuse bookkeeping and the
+B-5 case, so a further case or a third epoch would need the model to be cut
+down first. The replay
 ``pipeline_read_end`` now fails where rename hands the stale tag out again
 (property tags, "reused tag is named by nothing") rather than where it frees
 it, because the pair no longer frees the old tag.
@@ -555,6 +653,49 @@ Consumer waiting on a stored writer (B-6 waiting, property deadlock freedom)
    Bench test: none. The case rests on the block's credit timing, in which
    ``free_credit`` returns each take's credit in the next cycle.
 
+Previous tag lent (B-6 with five uops and five tags, property deadlock freedom)
+   Rename pushes t4 into its queue of one and hands t3 to L1. Nothing names
+   t0, R0's tag before L1, so a rename that frees a previous tag at its last
+   reference frees it at once. A2 takes t0, which frees t1, and A3 takes t1.
+   L1 misses and L4 takes t2. A2 and A3 drain, which releases t0 for R1 and t1
+   for R0, and L5, a writer of R0, takes t0. L4 hits and L5 misses in the
+   other epoch, which returns first. Its pass reinserts A2 with t4, and A3 with
+   t1, which rename pushes once nothing names it. A2 still waits on L1 and
+   drains again after the pass, which releases t4, while A3 waits in the issue
+   queue on t4. L1's epoch returns and L1 retires, but its previous tag has
+   gone to L5, so it frees nothing. A2 needs a tag, the queue is empty, and
+   rename's only released tag, t4, is named by A3's waiting source. L4 and L5
+   hold t2 and t0 and wait to retire behind A2. Every epoch has returned and
+   every credit is back.
+
+   With decision 24, t0 and t1 stay with L1 and A2 until they retire, L5
+   waits for a tag, and L1's retirement frees t0, which rename pushes and A2
+   takes (run ``messages_five_tags``).
+
+   Bench test: the bench's rename model asserts at each free of a previous
+   tag that the writer, or for a drained writer its reinserted uop, has
+   completed.
+
+Pass short of tags (R-2, property deadlock freedom)
+   The queue holds two tags, t6 and t2. L1 takes t5, A2 (R1) takes t3 and A3
+   (R0) takes t7, both reading L1. L1 misses, B4 reads A2 and A3, and A2 and
+   A3 drain as one group, which releases t3 for R1 and t7 for R0. L5, a writer
+   of R0, takes t4, and B4 drains. L5 misses in the other epoch, which returns
+   first. Its pass reinserts the group, A2 with t6 and A3 with t2, and after
+   each take rename holds a credit, but B4's store entry still names t3 and
+   t7, so rename may lend them and not push them. L6 (R1) takes t3 and L7
+   (R0) takes t7, and both hit. B4 is reinserted on t6 and t2 and waits in the
+   issue queue. A2 and A3 still wait on L1 and drain again as a group, which
+   releases t6 and t2. L1's epoch returns, its pass starts with the group, and
+   L1's retirement frees t0, which rename pushes. The group needs two tags and
+   the queue holds one. B4's waiting sources name t6 and t2, A2 and A3 keep
+   their previous tags t1 and t5 until they complete, and L5 to L7 wait to
+   retire behind the group. It is design review R-2 with a group of two and
+   a queue of two, and it stays open.
+
+   Bench test: none, since the block has no fix for the case. Design review
+   R-2 gives it with groups of four.
+
 Decisions for the specification
 -------------------------------
 
@@ -643,10 +784,7 @@ The models take these decisions. The specification should state each of them.
     new uop before the credit of that uop's take is back, the pass waits for
     ever (replay ``messages_waiting_consumer``). Decision 23 closes this wait
     in the modelled cases, B-6 waiting and B-6 at seven tags. Design review
-    R-2, in which a group of four needs four tags after an earlier pass has
-    spent them, is not modelled, because a reinsertion in the message model is
-    one uop and the pipeline model has none of decisions 19 to 21. It stays
-    open (specification, section Tag liveness).
+    R-2 stays open (decision 25).
 23. The block returns the credit of each tag taken from its queue in the next
     cycle, in which the reinserted uop is at the west pins, so the credit is
     back at rename before that uop can reach the issue queue. Rename holds the
@@ -656,6 +794,37 @@ The models take these decisions. The specification should state each of them.
     time it does not check the return of up to four credits in one cycle for
     a group, nor a tag that another uop frees in the cycle between a take and
     its credit and that rename hands out in that cycle.
+24. Rename frees a writer's previous tag only once the writer has completed,
+    and for a drained writer once its reinserted uop has completed. The
+    message model frees it at the writer's retirement, so it has kept this
+    rule from the start, and with decision 23 the freed tag goes to the
+    block's queue ahead of rename's own allocations. A rename that frees the
+    tag at its last reference, as release 1.0 allows, lends it while the
+    writer waits on the pass, and the writer's completion then frees nothing.
+    Case B-6 then waits for ever with every epoch returned at five tags, with
+    its first five uops (replay ``messages_previous_tag``) as with all six,
+    and passes at that size under the rule (run ``messages_five_tags``). At
+    four tags, or with its first four uops, it passes either way. Case B-6
+    taken at its seven tags and case B-6 waiting at five tags pass without
+    the rule, and case B-6 waiting at six tags gives no result within the
+    limit (hand runs above). This is the cause that the specification gives
+    for the wait of the bench case ``liveness.stored_writer_tags`` (section
+    Previous tags).
+25. Design review R-2 is open. With groups of two, a pass that reinserts a
+    group whose writers still wait on another epoch lets them drain again,
+    and the next pass can start with one tag for the group's two. The
+    message model reaches the wait with seven uops and eight tags (replay
+    ``messages_short_pass``) under decisions 19 to 24 and the interface's
+    rule that keeps a tag out of the queue while a store entry names it. A
+    reinsertion of one uop needs one tag, which the retirement of the oldest
+    load of the returning epoch frees, so without groups the model cannot
+    reach the case, and the same run with one uop per drain passes. Rename in
+    the message model pushes a tag that only store entries name, because the
+    pass rewrites those sources from its pass map, and the tags and data
+    properties hold with it in every run. With that rule the replay's case
+    passes (hand runs above), but whether it closes R-2 for groups of four,
+    or for consumers that wait in the issue queue, is not checked. No fix is
+    modelled.
 
 Store-queue positions (revision slb_sqr)
 ----------------------------------------
@@ -756,15 +925,15 @@ Case  Program and setting
 Results
 ~~~~~~~
 
-The runs were made with ``make sqr-model THREADS=4``, on 4 threads (the
-replays on one), with Rumur v2025.02.02. The whole make took 14 min 53 s with
-compilation. The last three replays break a rule on purpose. The runs of the
+The runs were made with ``make sqr-model THREADS=2``, on 2 threads (the
+replays on one), with Rumur v2025.02.02. The whole make took 23 min 10 s with
+compilation, of which the runs took 767 s. The last three replays break a rule on purpose. The runs of the
 base's replays give the base's outcomes and states.
 
 =========================== ======== ======== ====== ==================================
 Run                         Verdict  States   Time   Constants changed
 =========================== ======== ======== ====== ==================================
-messages, cases 1 to 17     pass     532,774  90 s   none
+messages, cases 1 to 17     pass     532,774  135 s  none
 messages_late_pool          replayed 1,983    1 s    the pool may be pushed after a
                                                      load drains, case (f)
 messages_early_position     replayed 56       0 s    the load-store unit frees a
@@ -777,12 +946,14 @@ messages_stale_waiting_load replayed 5,899    2 s    the load-store unit does no
 The message run fired 2,682,536 rules. The drop's five cases add 127,742
 states to the base's 405,032 (hand runs of each part, without covers). With
 decision 18 the model finds no fault, every cover is hit, and no pass waits
-for ever on positions. The message run takes 90 of the 300 s that a run is
-allowed. The replay ``messages_latest_release`` keeps its 4,976 states but
-takes 61 s, against 35 s for the base's model, and ``messages_seven_tags``
-keeps its 657,594 states in 112 s, against 62 s, because the rename rule also
-ranges over the positions. The pipeline model is unchanged, and its run took
-97 s.
+for ever on positions. The message run takes 135 of the 300 s that a run is
+allowed. The base's runs keep their states but take longer, because the
+rename rule also ranges over the positions: ``messages_latest_release`` takes
+63 s against 42 s for the base's model, ``messages_seven_tags`` 167 s against
+95 s and ``messages_previous_tag`` 29 s against 20 s. The replay
+``messages_short_pass`` took 250 s with the four positions, so its case, which
+has no stores, runs with two, both in the pool, and keeps its 629,520 states
+in 179 s. The pipeline model is unchanged, and its run took 133 s.
 
 Pool pushed after a drain (case (f), property load position)
    T1 takes position p2 and T3 takes p0. L4 is renamed with T1's position p2,
@@ -813,7 +984,9 @@ unit (design review, D-5).
 The drop's model leaves out the following:
 
 - lanes and groups, so the same-group compare, the order of takes within a
-  group and the wait of a group as a whole are not checked;
+  group and the wait of a group as a whole are not checked. The groups of
+  ``GROUP_DRAINS`` wait for tags and credits only, and their replay has no
+  stores;
 - time. A pushed position can be taken at once and a credit returns in its own
   step, so a pass can wait for a returned position, which the four-cycle round
   trip with 16 positions rules out. That claim of the specification is not

@@ -368,9 +368,11 @@ Findings of the bench
        rule (54 loads, the pass ends 32 cycles after the return) and stops
        with ``+early_free`` (85 loads, 119 of 143 entries left); their run
        ``test=credits`` (L-1, L-2 and waiting-consumer cases, which pass);
-       random seeds 1 to 120 pass on both; message model case 12 and run
-       ``messages_seven_tags`` pass, with the replays ``messages_tag_wait``
-       and ``messages_waiting_consumer``
+       random seeds 1 to 120 pass on both; message model case 12 and runs
+       ``messages_seven_tags`` and ``messages_five_tags`` pass, with the
+       replays ``messages_tag_wait``, ``messages_waiting_consumer`` and
+       ``messages_previous_tag`` (previous tags freed at their last
+       reference), which deadlock
      - fixed for a pass whose epochs have all returned; a pass that starts
        short of tags can still wait for ever (R-2, P-1, P-2); open
    * - B-7
@@ -613,7 +615,8 @@ withdrawn, because beside rename's push-first duty it holds back nothing
        counting every lent tag against one would make lending gain the core
        nothing, the option rejected in the specification.
      - bench case ``short_start.waiting_uop``, which stops on both fixed
-       revisions
+       revisions; message model replay ``messages_short_pass`` (groups of
+       two), which deadlocks
      - open, listed in the specification, section Tag liveness
    * - R-3
      - A uop renamed in the cycle before a pair and still in a dispatch stage

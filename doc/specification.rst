@@ -887,7 +887,11 @@ pushes it ahead of its own allocations. With the credit returned at the
 take, as the block's timing gives, the model passes that case and case B-6
 at seven tags (protocol models document, decision 23). At the model's sizes
 it then passes B-6 without the record as well, so the model no longer shows
-that the record is needed. The bench does, with the block's timing: on
+that the record is needed. With a rename that frees a previous tag at its
+last reference, the model deadlocks on B-6 at five tags (replay
+``messages_previous_tag``), and with the previous-tag rule the same size
+passes (run ``messages_five_tags``, decision 24). With groups of two it
+reaches R-2 at eight tags (replay ``messages_short_pass``, decision 25). The bench does, with the block's timing: on
 release 1.0's RTL the rules that let rename push a held tag once free give
 wrong pairs (bench cases ``liveness.taken_earlier_lane``,
 ``taken_later_lane`` and ``taken_earlier_group``), which the record

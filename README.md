@@ -70,68 +70,84 @@ frozen floorplan (specification and interface, sections Tag liveness):
 The fix adds 160 flip-flops and 2,833 mapped cells (5.5%), which change every
 scan chain, so each revision is rebuilt on the base's floorplan database
 rather than patched on the routed base (specification, Record of taken
-tags). `slb` and `slb_sqr` stay as released, keep the fault, and are built
-only to rebuild release 1.0 and as the floorplan that the later revisions
-start from.
+tags). The fix also gives rename a duty, with no logic in the block: it
+keeps each writer's previous tag until the writer has completed (interface,
+Tag liveness), which a rename that frees at retirement already does. `slb`
+and `slb_sqr` stay as released, keep the fault, and are built only to
+rebuild release 1.0 and as the floorplan that the later revisions start
+from.
 
-Neither revision is signed off. Run l02 (`slb_liveness`) ends `SIGNOFF OPEN
-slb_liveness: 25 passed; open: bench, coverage, mutants, gatesim`, every open
-item on a B-6 row of `signoff/pending`; setup and hold meet at every corner
-in both modes (+5.6 ps of setup at SS, +6.3 ps of hold at FF), and of its
-own checks only `check_floorplan` fails, on a starting utilization of 51.82%
-against the base's 51%. Run s01 (`slb_sqr_liveness`, the drop's tree stage
-as released) did not converge: its tree spread 195.7 ps at SS, each routed
-ECO round moved hold by over 100 ps against its estimate, and the sign-off
-ends `SIGNOFF FAIL slb_sqr_liveness: 22 passed; failed: slack, clocks,
-electrical` (setup -44.0 ps at SS, hold -70.5 ps at FF, port-register skew
-108.8 ps against 62.5, 25 data pins over the slew limit). Run s02, with a
-trial tree (`eco/clockplan/`), reached global route with hold at -20.8 ps
-and setup at -91.5 ps (s01 -62.1 and -126.6) and was not routed.
+`slb_liveness` is signed off: run l03 (run l02's layout, signed off again
+with the bench whose rename keeps previous tags) ends `SIGNOFF PASS
+slb_liveness: 29 passed`, and of the own checks only `check_floorplan`
+fails, on a starting utilization of 51.82% against the base's 51% (own row
+in `signoff/pending`). `slb_sqr_liveness` is not signed off: run s03 (the
+trial tree of s02 in the revision's patch set, routed, with buffer chains
+rebuilt as trees in the ECO stage) ends `SIGNOFF FAIL slb_sqr_liveness (not
+signed off): 27 passed; failed: slack, electrical`, on setup at SS (-20.9 ps,
+29 endpoints, from `core_reset` into `u_rename.masks`) and 9 pins over the
+slew limit on one net; both misses stand in `signoff/pending` with their
+cause as read. Hold, the clocks and every other item pass. Of the own
+checks, `clock_figures` misses the register spread at SS (112.4 ps against
+100) and the rest pass, the port registers now within their budget. Run s01, with the
+drop's tree stage as released, had missed setup, hold, port-register skew
+and slew (records in `runs/runs.rst`).
 
-| | `slb_liveness`, run l02 |
+| | `slb_liveness`, run l03 (l02's layout) |
 |---|---|
-| sign-off | `SIGNOFF OPEN` (B-6 rows only), commit 98b7acb's configuration |
+| sign-off | `SIGNOFF PASS slb_liveness: 29 passed`, commit 1abb5be |
 | layout | `runs/l02_route.png` |
-| cells | 65,362 final (62,187 LVT, 1,110 RVT, 2,065 SLVT, 3.16%); 54,345 synthesized, 2,833 over the base |
-| utilization, start and final | 51.82%, 58.3% |
+| cells | 65,362 final, 125 under release 1.0's base (62,187 LVT, 1,110 RVT, 2,065 SLVT, 3.16%); 54,345 synthesized, 2,833 over the base |
+| utilization, start and final | 51.82% (the base's 51% missed), 58.3% |
 | setup WNS, func SS / TT / FF | +5.6 / +88.7 / +128.1 ps (shift +958.7 / +1,047.8 / +1,098.2), TNS 0 |
 | hold WNS, func and shift SS / TT / FF | +8.1 / +8.8 / +6.3 ps, TNS 0 |
 | IR drop, power | 2.29% (16.1 mV), 73.7 mW |
-| DRC, LVS | no marker beyond the stock cells', LVS passed |
-| clock | insertion 368.1 ps, spread 74.8 ps at SS, port registers 36.4 ps from the mean (2,934 registers), clock pin slew 51.4 ps |
+| DRC, LVS | no marker beyond the stock cells' 48,434, LVS passed |
+| [frozen] | 20,710 cells added, 44,652 moved, 13,060 removed, 67,243 nets routed; outline, pins, macros, grid and fence equal to the base's |
+| clock | insertion 368.1 ps, spread 74.8 ps at SS, port registers 36.4 / 32.7 / 30.4 ps from the mean at SS / TT / FF, clock pin slew 51.4 ps |
+| coverage, mutants | 99.5% of lines, 98.6% of branches; 96.7% of mutants (control 90.0%), survivors 4, 98 and 107 as in the base |
 | worst endpoints | `runs/l02_paths.txt` |
 
-| | `slb_sqr_liveness`, run s01 |
+| | `slb_sqr_liveness`, run s03 |
 |---|---|
-| sign-off | `SIGNOFF FAIL` (slack, clocks, electrical; B-6 rows open) |
-| layout | `runs/s01_route.png` |
-| cells | 76,204 final (release 1.0 drop q06: 71,107); 62,034 synthesized |
-| utilization, start and final | 54.46%, 62.3% |
-| setup WNS, func SS / TT / FF | -44.0 (TNS -1,502) / +78.0 / +140.0 ps; shift met |
-| hold WNS, func and shift SS / TT / FF | +6.3 / -26.3 (TNS -307.3) / -70.5 (TNS -2,166) ps |
-| IR drop, power | 2.31% (16.2 mV), 76.7 mW |
-| DRC, LVS | no marker beyond the stock cells', LVS passed |
-| clock | spread 241.1 ps at SS, port registers 108.8 ps from the mean, clock pin slew 49.0 ps |
-| worst endpoints | `runs/s01_paths.txt` |
+| sign-off | `SIGNOFF FAIL` (slack, electrical), commit 17b040a's flow, signed off at 9652e12's sources |
+| layout | `runs/s03_route.png` |
+| cells | 73,108 final, 2,001 over release 1.0's drop (71,107); 62,034 synthesized |
+| utilization, start and final | 54.46%, 61.6% |
+| setup WNS, func SS / TT / FF | -20.9 (TNS -421.2, 29 endpoints) / +86.0 / +136.7 ps; shift +890.2 / +999.9 / +1,062.8 ps |
+| hold WNS, func and shift SS / TT / FF | +17.1 / +15.9 / +6.3 ps, TNS 0 |
+| IR drop, power | 2.21% (15.5 mV), 76.0 mW |
+| DRC, LVS | no marker beyond the stock cells' 48,188, LVS passed, 0 router violations |
+| [frozen] | 28,889 cells added, 44,219 moved, 13,493 removed, 75,092 nets routed; outline, pins, macros, grid and fence equal to the base's |
+| clock | port-register skew 55.9 ps (limit 62.5), clock pin slew 46.2 ps; `clock_figures`: insertion 394.4 ps, spread 112.4 ps at SS (budget 100 missed, own row in `signoff/pending`), port registers 32.3 / 25.7 / 22.4 ps from the mean at SS / TT / FF (budget 50 met, 3,121 registers) |
+| electrical | 9 pins over 320 ps, all loads of one net, worst 481.9 ps at SS |
+| coverage, mutants | 99.6% of lines, 98.8% of branches; 96.7% of mutants (control 90.0%) |
+| worst endpoints | `runs/s03_paths.txt` |
 
 ### Open points after release 1.0
 
-- B-6 is partly fixed (functional limitations below); seed 36's directed
-  case still stops on both fixed revisions, and R-2 is open.
-- `slb_sqr_liveness` misses setup, hold, port-register skew and data slew
-  (run s01). Its tree is the cause as read; the trial tree of
-  `eco/clockplan/` is measured to global route only (run s02) and is not in
-  the revision's patch set.
+- R-2 (functional limitations below): a pass that starts short of tags can
+  still wait for ever in both fixed revisions. Its bench case stops, and the
+  message model reaches it with groups of two.
+- `slb_sqr_liveness` misses setup at SS by 20.9 ps and has 9 data pins over
+  the slew limit (run s03). The `core_reset` distribution into rename is the
+  cause as read: two long wires from the port, then short chains of buffers.
+- Each routed ECO round of the drop with the fix moves hold by 65 to 100 ps
+  against its estimate (runs s01 and s03). In s03 the worst endpoints hung
+  on a clock net of rename's stage clock that read 92.8 ps of wire delay
+  after the round. The second round mends it, but the cause is not fixed.
 - `slb_liveness` starts at 51.82% utilization in the base's frozen outline,
   above the base's 51% (`check_floorplan` fails on that item only).
-- The coverage, mutant and gate-level checks of both fixed revisions do not
-  score while the B-6 run fails; no mutant score exists for them.
+- The tree stage of the drop with the fix leaves clock buffers without
+  loads, which the route stage removes (two in s03).
 - The drop with the fix gave up `+test=sqr_random +seed=2` in its sign-off
   run list for the twelve-run limit; it passes when run by hand.
 - The ECO route's retry after a pin-access stop (DRT-1231) was not
-  exercised: no route of l02 or s01 stopped on a pin.
+  exercised: no route of l02, s01 or s03 stopped on a pin.
 - `flow/cts.tcl`'s `repair_cells_added` is replaced by figures of what the
-  stage does only in the trial patch of `eco/clockplan/`.
+  stage does only in the drop with the fix (`eco/sqr_liveness/clock.patch`);
+  the base with the fix reports it as before, since a change would rebuild
+  its tree.
 - `clock_figures` now finds every port register (3,121 against 2,421 on the
   drop's tree); the released base and drop have not been measured again
   with it.
@@ -187,21 +203,28 @@ array (red) stays in its fence in the north-east corner.
 Functional limitations of both revisions at release 1.0 (rows in
 `doc/design_review.rst`):
 
-- B-6 (serious, partly fixed after 1.0): a pass can wait for ever on tags.
-  The directed bench case `liveness.stored_writer_tags` stops on its
-  watchdog on release 1.0's RTL (`make liveness-case`, 127 of 143 entries
-  left). Random seeds 36, 87 and 96 of the first 120 also stop, but there
-  the bench's rename model kept tags that no rule names (record "Random
-  seeds on release 1.0" in `runs/runs.rst`). `slb` and `slb_sqr` keep the
-  fault. Revisions `slb_liveness` and `slb_sqr_liveness` carry a fix: random
-  seeds 1 to 120, the review's L-1 and L-2 cases and a consumer waiting on a
-  released tag pass, and the message model passes its B-6 cases. The
-  directed case itself still stops on both fixed revisions (119 of 143
-  entries left, every tag named by a waiting uop, a store entry or the map),
-  and the review of the fix found a pass that can wait after an earlier pass
-  spent the queue's tags (R-2). Both stay open, with rows in
-  `signoff/pending` for the run and for the coverage, mutant and gate-level
-  checks that it keeps from scoring.
+- B-6 (serious, fixed after 1.0 for a pass whose epochs have all
+  returned): a pass can wait for ever on tags. The directed bench case
+  `liveness.stored_writer_tags` stops on its watchdog on release 1.0's RTL
+  (`make liveness-case`, 127 of 143 entries left). Random seeds 36, 87 and
+  96 of the first 120 also stop, but there the bench's rename model kept
+  tags that no rule names (record "Random seeds on release 1.0" in
+  `runs/runs.rst`). `slb` and `slb_sqr` keep the fault. Revisions
+  `slb_liveness` and `slb_sqr_liveness` carry the fix: a record of taken
+  tags in the block, and a rule that rename keeps each writer's previous tag
+  until the writer has completed (interface, Tag liveness). The directed
+  case passes on both (the pass ends 32 cycles after the return), and stops
+  again with a rename that frees previous tags at their last read
+  (`+early_free`); random seeds 1 to 120 pass.
+- R-2 (serious, open in the fixed revisions): a pass that starts with
+  fewer tags than one of its groups needs waits for ever. It follows a pass
+  that ended while a uop still waited on another epoch, since the writers
+  reinserted after that uop keep the tags that they took (design review
+  R-2, P-1, P-2). The bench case `short_start.waiting_uop`
+  (`+test=short_start`, not in the sign-off's run lists) stops on both fixed
+  revisions with the queue at 3 tags and a group of 4 at the head. Closing
+  it needs an RTL change, for example groups that send their leading lanes,
+  and a rule that keeps a tag for the oldest group.
 - S-2 and S-5 (serious, open): a pass stalls, with no drain, while a
   reinserted uop whose other epoch is still outstanding holds tags and
   reinsertion credits until that epoch returns. `tests/slb_open_cases_tb.sv`

@@ -110,7 +110,7 @@ and slew (records in `runs/runs.rst`).
 
 | | `slb_sqr_liveness`, run s03 |
 |---|---|
-| sign-off | `SIGNOFF FAIL` (slack, electrical), commit 17b040a's flow, signed off at 9652e12's sources |
+| sign-off | `SIGNOFF FAIL` (slack, electrical), commit 17b040a's flow, signed off at 570241b's sources |
 | layout | `runs/s03_route.png` |
 | cells | 73,108 final, 2,001 over release 1.0's drop (71,107); 62,034 synthesized |
 | utilization, start and final | 54.46%, 61.6% |

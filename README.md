@@ -132,7 +132,7 @@ and slew (records in `runs/runs.rst`).
 - `slb_sqr_liveness` misses setup at SS by 20.9 ps and has 9 data pins over
   the slew limit (run s03). The `core_reset` distribution into rename is the
   cause as read: two long wires from the port, then short chains of buffers.
-- Each routed ECO round of the drop with the fix moves hold by 65 to 100 ps
+- Each routed ECO round of the drop with the fix moves hold by 75 ps or more
   against its estimate (runs s01 and s03). In s03 the worst endpoints hung
   on a clock net of rename's stage clock that read 92.8 ps of wire delay
   after the round. The second round mends it, but the cause is not fixed.

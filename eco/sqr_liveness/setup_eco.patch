@@ -1,0 +1,182 @@
+--- a/flow/backend.mk
++++ b/flow/backend.mk
+@@ -15,7 +15,7 @@
+ 	asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+ CORNER_LIBS := $(addprefix $(LIB_DIR)/,$(CORNER_LIB_NAMES))
+ 
+-.PHONY: scan cts groute route eco eco_hold swap final views gds
++.PHONY: scan cts groute route eco eco_hold swap eco_setup final views gds
+ 
+ scan: $(BUILD)/3b_scan.odb
+ cts: $(BUILD)/5_cts.odb
+@@ -24,6 +24,7 @@
+ eco: $(BUILD)/6_eco_route.odb
+ eco_hold: $(BUILD)/6_eco_hold_route.odb
+ swap: $(BUILD)/6_eco.odb
++eco_setup: $(BUILD)/6_eco_setup.odb
+ final: $(BUILD)/7_final.odb
+ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/slb_$(corner).lib) $(VIEWS)/slb_shift.sdc
+ gds: $(BUILD)/7_final.gds
+@@ -52,6 +53,9 @@
+ $(STAMPS)/swap: FORCE
+ 	$(call digest,flow/settings.tcl flow/corners.tcl flow/balance.tcl flow/swaps.tcl flow/swap.tcl $(CONSTRAINTS),$(SDC))
+ 
++$(STAMPS)/eco_setup: FORCE
++	$(call digest,flow/settings.tcl flow/corners.tcl flow/balance.tcl flow/swaps.tcl flow/eco_setup.tcl $(CONSTRAINTS),$(SDC) $(ROUTE_THREADS))
++
+ $(STAMPS)/final: FORCE
+ 	$(call digest,flow/settings.tcl flow/corners.tcl flow/final.tcl $(CONSTRAINTS),$(SDC))
+ 
+@@ -91,7 +95,12 @@
+ $(BUILD)/6_eco.odb: $(BUILD)/6_eco_hold_route.odb $(STAMPS)/swap
+ 	$(call run_stage,swap,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/swap.tcl)
+ 
+-$(BUILD)/7_final.odb: $(BUILD)/6_eco.odb $(STAMPS)/final
++# The last setup and slew misses are mended on the swap stage's extraction,
++# and only the changed cells' nets are routed again.
++$(BUILD)/6_eco_setup.odb: $(BUILD)/6_eco.odb $(STAMPS)/eco_setup
++	$(call run_stage,eco_setup,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco_setup.tcl)
++
++$(BUILD)/7_final.odb: $(BUILD)/6_eco_setup.odb $(STAMPS)/final
+ 	$(call run_stage,final,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/final.tcl)
+ 
+ $(BUILD)/7_final.def $(BUILD)/7_final.v $(BUILD)/7_final.spef $(VIEWS)/slb_func_model.sdc: $(BUILD)/7_final.odb ;
+--- a/flow/eco_setup.tcl
++++ b/flow/eco_setup.tcl
+@@ -0,0 +1,125 @@
++source [file dirname [info script]]/settings.tcl
++source [file dirname [info script]]/corners.tcl
++source [file dirname [info script]]/balance.tcl
++source [file dirname [info script]]/swaps.tcl
++
++# Last setup and slew misses, on the swap stage's extraction. In run s03
++# every failing path at SS ran from core_reset through buffer chains of two
++# and three into u_rename.masks, which the first round's chain step (four or
++# more in series) leaves, and one OR3x1 drove nine loads 22 um away at
++# 482 ps of slew. Only the new and resized cells move, and only their nets
++# are routed again.
++
++set_thread_count $threads
++read_corner_views {SS FF}
++read_db $build/6_eco.odb
++set_parasitics
++foreach corner {SS FF} {
++  read_spef -corner $corner $build/6_eco.spef
++}
++read_built_sdc
++set_dont_use $dont_use_cells
++set block [ord::get_db_block]
++set fence [$block findRegion lookup_fence]
++set group [$block findGroup lookup_fence]
++set before [timing_figures]
++set routed [routed_cells]
++
++remove_fillers
++global_route -start_incremental
++
++# buffer chains of two or more on failing paths
++set chains [rebuild_buffer_chains 2 12 BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L setup_tree]
++set chain_figures [timing_figures]
++
++# slew drivers
++# The driver of each net with a load over the limit at SS is resized up its
++# own function's drive strengths until every load reads under 272 ps (15%
++# below the limit), or to the largest one.
++sta::delays_invalid
++utl::teeStringBegin
++report_check_types -max_slew -violators
++set slew_report [utl::teeStringEnd]
++set slew_drivers [dict create]
++foreach line [split $slew_report "\n"] {
++  if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
++    set net [get_nets -of_objects [get_pins $pin]]
++    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
++      dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
++    }
++  }
++}
++set slew_resized 0
++dict for {name net_name} $slew_drivers {
++  set master [[[$block findInst $name] getMaster] getName]
++  if {![regexp {^([A-Z0-9]+)x([0-9p]+)f?_ASAP7_75t_(L|R|SL)$} $master -> function drive vt]} {
++    utl::error FLW 110 "$name ($master) drives net $net_name over the slew limit and has no known larger drive"
++  }
++  set sizes {}
++  foreach lib [[ord::get_db] getLibs] {
++    foreach other [$lib getMasters] {
++      if {[regexp "^${function}x(\[0-9p\]+)f?_ASAP7_75t_${vt}\$" [$other getName] -> other_drive]
++          && [string map {p .} $other_drive] > [string map {p .} $drive]} {
++        lappend sizes [list [string map {p .} $other_drive] [$other getName]]
++      }
++    }
++  }
++  set chosen $master
++  set worst 0.0
++  foreach size [lsort -real -index 0 $sizes] {
++    set chosen [lindex $size 1]
++    replace_cell [sta::find_instance $name] $chosen
++    sta::delays_invalid
++    set worst 0.0
++    foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
++      set worst [expr {max($worst, [get_property $load slew_max])}]
++    }
++    if {$worst < 272} {
++      break
++    }
++  }
++  utl::info FLW 111 "$name: $master to $chosen for net $net_name, loads at [format %.1f $worst] ps"
++  incr slew_resized
++}
++set slew_figures [timing_figures]
++
++# setup repair
++# The margin covers the new wires' drift from their estimates: in run s03
++# the first round's estimate of -13.9 ps read -20.9 ps once routed.
++repair_timing -setup -setup_margin 25 -skip_gate_cloning
++set repair_figures [timing_figures]
++
++set route [eco_route $routed {} 6_eco_setup]
++set routed_figures [timing_figures]
++
++# Hold after the route. Endpoints that the new routes take under 0 ps get a
++# delay cell each, and only the new cells' nets are routed again.
++set delay_cells 0
++set hold_route {}
++set hold_figures {}
++if {min([sta::worst_slack -min -corner FF], [sta::worst_slack -min -corner SS]) < 0} {
++  set routed [routed_cells]
++  remove_fillers
++  global_route -start_incremental
++  set delay_cells [hold_delay_cells HB1xp67_ASAP7_75t_R 5 60 1 eco_setup_hold]
++  set hold_route [eco_route $routed {} 6_eco_setup]
++  set hold_figures [timing_figures]
++}
++
++set summary [open $reports/eco_setup_summary.txt w]
++foreach {prefix lines} [list before_ $before after_chains_ $chain_figures after_slew_ $slew_figures \
++    after_repair_ $repair_figures after_route_ $routed_figures after_hold_route_ $hold_figures] {
++  foreach line $lines {
++    puts $summary "$prefix[lindex $line 0] [lindex $line 1]"
++  }
++}
++puts $summary "slew_drivers_resized $slew_resized"
++puts $summary "hold_delay_cells $delay_cells"
++dict for {key value} [dict merge $chains $route] {
++  puts $summary "$key $value"
++}
++dict for {key value} $hold_route {
++  puts $summary "hold_$key $value"
++}
++close $summary
++report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_setup_electrical.txt
+--- a/flow/final.tcl
++++ b/flow/final.tcl
+@@ -3,7 +3,7 @@
+ 
+ set_thread_count $threads
+ read_corner_views {SS FF}
+-read_db $build/6_eco.odb
++read_db $build/6_eco_setup.odb
+ set_parasitics
+ set db [ord::get_db]
+ set views $build/views

@@ -43,18 +43,23 @@
  $(BUILD)/7_final.def $(BUILD)/7_final.v $(BUILD)/7_final.spef $(VIEWS)/slb_func_model.sdc: $(BUILD)/7_final.odb ;
 --- a/flow/eco_setup.tcl
 +++ b/flow/eco_setup.tcl
-@@ -0,0 +1,125 @@
+@@ -0,0 +1,182 @@
 +source [file dirname [info script]]/settings.tcl
 +source [file dirname [info script]]/corners.tcl
 +source [file dirname [info script]]/balance.tcl
 +source [file dirname [info script]]/swaps.tcl
 +
 +# Last setup and slew misses, on the swap stage's extraction. In run s03
-+# every failing path at SS ran from core_reset through buffer chains of two
-+# and three into u_rename.masks, which the first round's chain step (four or
-+# more in series) leaves, and one OR3x1 drove nine loads 22 um away at
-+# 482 ps of slew. Only the new and resized cells move, and only their nets
-+# are routed again.
++# every failing path at SS ran from core_reset into u_rename.masks, whose
++# leaf clocks arrive early in the tree, and whose own paths out keep over
++# 150 ps of setup slack. A leaf whose registers have room on their paths out
++# and on the hold of their data inputs gets two clock buffers ahead of its
++# driver, so that they capture about 38 ps later at SS. The stage's first
++# form rebuilt the paths' buffer chains as trees and repaired setup, which
++# read +17 ps on estimates and -46 ps once routed, the new leaf buffers
++# driving loads 40 um apart. One OR3x1 also drove nine loads 22 um
++# away at 482 ps of slew. Only the new and resized cells move, and only
++# their nets are routed again.
 +
 +set_thread_count $threads
 +read_corner_views {SS FF}
@@ -74,9 +79,58 @@
 +remove_fillers
 +global_route -start_incremental
 +
-+# buffer chains of two or more on failing paths
-+set chains [rebuild_buffer_chains 2 12 BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L setup_tree]
-+set chain_figures [timing_figures]
++# late capture for the failing registers
++set setup_target 10
++set launch_room 60
++set hold_room 25
++set skew_stages 2
++set skew_buffers 0
++set skewed_leaves 0
++set leaves [dict create]
++foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $setup_target -group_path_count 5000 \
++    -endpoint_path_count 1] {
++  set end [get_property $path endpoint]
++  if {[get_property $end is_port]} {
++    continue
++  }
++  set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_clock == 1"]
++  if {[llength $clock_pin] == 1} {
++    dict set leaves [get_full_name [get_nets -of_objects $clock_pin]] 1
++  }
++}
++foreach net_name [dict keys $leaves] {
++  set net [$block findNet $net_name]
++  set driver [$net getFirstOutput]
++  set room 1
++  foreach sink [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
++    set register [get_cells -of_objects $sink]
++    foreach pin [get_pins -of_objects $register] {
++      set direction [get_property $pin direction]
++      set name [get_property $pin lib_pin_name]
++      if {($direction eq "output" && [get_property $pin slack_max] < $launch_room)
++          || ($direction eq "input" && $name eq "D" && [get_property $pin slack_min] < $hold_room)} {
++        set room 0
++      }
++    }
++  }
++  if {$driver eq "NULL" || !$room} {
++    utl::info FLW 112 "$net_name: no room for a later capture"
++    continue
++  }
++  set leaf [$driver getInst]
++  lassign [$leaf getLocation] x y
++  set dbu [$block getDbUnitsPerMicron]
++  for {set stage 0} {$stage < $skew_stages} {incr stage} {
++    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$leaf getName]/A] \
++      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
++      -buffer_name eco_skew_$skew_buffers -net_name eco_skew_net_$skew_buffers
++    [[$leaf findITerm A] getNet] setSigType CLOCK
++    incr skew_buffers
++  }
++  incr skewed_leaves
++}
++utl::info FLW 113 "$skew_buffers skew buffers ahead of $skewed_leaves leaf drivers"
++set skew_figures [timing_figures]
 +
 +# slew drivers
 +# The driver of each net with a load over the limit at SS is resized up its
@@ -129,39 +183,42 @@
 +}
 +set slew_figures [timing_figures]
 +
-+# setup repair
-+# The margin covers the new wires' drift from their estimates: in run s03
-+# the first round's estimate of -13.9 ps read -20.9 ps once routed.
-+repair_timing -setup -setup_margin 25 -skip_gate_cloning
-+set repair_figures [timing_figures]
++# hold delay cells
++# The later capture takes hold at FF into the skewed registers' scan inputs
++# under 0 ps, since their chain neighbours on other leaves keep their edge.
++set delay_cells [hold_delay_cells HB1xp67_ASAP7_75t_R 10 60 3 eco_setup_hold]
++set delay_figures [timing_figures]
 +
 +set route [eco_route $routed {} 6_eco_setup]
 +set routed_figures [timing_figures]
 +
 +# Hold after the route. Endpoints that the new routes take under 0 ps get a
 +# delay cell each, and only the new cells' nets are routed again.
-+set delay_cells 0
++set last_delay_cells 0
 +set hold_route {}
 +set hold_figures {}
 +if {min([sta::worst_slack -min -corner FF], [sta::worst_slack -min -corner SS]) < 0} {
 +  set routed [routed_cells]
 +  remove_fillers
 +  global_route -start_incremental
-+  set delay_cells [hold_delay_cells HB1xp67_ASAP7_75t_R 5 60 1 eco_setup_hold]
++  set last_delay_cells [hold_delay_cells HB1xp67_ASAP7_75t_R 5 60 1 eco_setup_last_hold]
 +  set hold_route [eco_route $routed {} 6_eco_setup]
 +  set hold_figures [timing_figures]
 +}
 +
 +set summary [open $reports/eco_setup_summary.txt w]
-+foreach {prefix lines} [list before_ $before after_chains_ $chain_figures after_slew_ $slew_figures \
-+    after_repair_ $repair_figures after_route_ $routed_figures after_hold_route_ $hold_figures] {
++foreach {prefix lines} [list before_ $before after_skew_ $skew_figures after_slew_ $slew_figures \
++    after_delay_cells_ $delay_figures after_route_ $routed_figures after_hold_route_ $hold_figures] {
 +  foreach line $lines {
 +    puts $summary "$prefix[lindex $line 0] [lindex $line 1]"
 +  }
 +}
++puts $summary "skewed_leaves $skewed_leaves"
++puts $summary "skew_buffers $skew_buffers"
 +puts $summary "slew_drivers_resized $slew_resized"
 +puts $summary "hold_delay_cells $delay_cells"
-+dict for {key value} [dict merge $chains $route] {
++puts $summary "last_hold_delay_cells $last_delay_cells"
++dict for {key value} $route {
 +  puts $summary "$key $value"
 +}
 +dict for {key value} $hold_route {

@@ -43,7 +43,7 @@
  $(BUILD)/7_final.def $(BUILD)/7_final.v $(BUILD)/7_final.spef $(VIEWS)/slb_func_model.sdc: $(BUILD)/7_final.odb ;
 --- a/flow/eco_setup.tcl
 +++ b/flow/eco_setup.tcl
-@@ -0,0 +1,182 @@
+@@ -0,0 +1,220 @@
 +source [file dirname [info script]]/settings.tcl
 +source [file dirname [info script]]/corners.tcl
 +source [file dirname [info script]]/balance.tcl
@@ -184,9 +184,46 @@
 +set slew_figures [timing_figures]
 +
 +# hold delay cells
-+# The later capture takes hold at FF into the skewed registers' scan inputs
-+# under 0 ps, since their chain neighbours on other leaves keep their edge.
++# The later capture takes hold at FF into the skewed registers under 0 ps.
++# A data input whose own setup slack is small, such as a u_rename.masks
++# input that core_reset reaches, gets its delay cell on the hold path's own
++# branch: at the last input pin of the path that keeps guard ps of setup.
++proc hold_branch_cells {cell margin guard prefix} {
++  unset_dont_use $cell
++  set paths {}
++  foreach scene {FF SS} {
++    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
++        -group_path_count 5000 -endpoint_path_count 1] {
++      lappend paths [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
++    }
++  }
++  set pins [dict create]
++  foreach names $paths {
++    for {set index [expr {[llength $names] - 2}]} {$index > 0} {incr index -1} {
++      set name [lindex $names $index]
++      if {[string first / $name] < 0} {
++        continue
++      }
++      set pin [get_pins $name]
++      if {[get_property $pin direction] eq "input" && [get_property $pin slack_max] >= $guard} {
++        dict set pins $name 1
++        break
++      }
++    }
++  }
++  set count 0
++  foreach pin [dict keys $pins] {
++    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name ${prefix}_$count \
++      -net_name ${prefix}_net_$count
++    incr count
++  }
++  set_dont_use $cell
++  utl::info FLW 114 "$count delay cells on hold branches within $margin ps"
++  return $count
++}
++
 +set delay_cells [hold_delay_cells HB1xp67_ASAP7_75t_R 10 60 3 eco_setup_hold]
++incr delay_cells [hold_branch_cells HB1xp67_ASAP7_75t_R 10 60 eco_setup_branch]
 +set delay_figures [timing_figures]
 +
 +set route [eco_route $routed {} 6_eco_setup]
@@ -202,6 +239,7 @@
 +  remove_fillers
 +  global_route -start_incremental
 +  set last_delay_cells [hold_delay_cells HB1xp67_ASAP7_75t_R 5 60 1 eco_setup_last_hold]
++  incr last_delay_cells [hold_branch_cells HB1xp67_ASAP7_75t_R 5 60 eco_setup_last_branch]
 +  set hold_route [eco_route $routed {} 6_eco_setup]
 +  set hold_figures [timing_figures]
 +}

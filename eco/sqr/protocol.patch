@@ -1,6 +1,6 @@
 --- a/model/protocol/Makefile
 +++ b/model/protocol/Makefile
-@@ -8,13 +8,15 @@
+@@ -8,12 +8,14 @@
  
  # Each run is a model, edits to its constants, rumur options and the outcome it
  # must give. A run that must fail replays a counterexample of the
@@ -13,14 +13,11 @@
 +# and take most of its time.
  RUNS := messages messages_seven_tags messages_five_tags pipeline messages_no_reserve \
    messages_same_register messages_latest_release messages_tag_wait messages_taken_pair \
--  messages_waiting_consumer messages_previous_tag messages_short_pass pipeline_rotator_kill \
--  pipeline_read_end pipeline_read_first
-+  messages_waiting_consumer messages_previous_tag messages_short_pass \
+   messages_waiting_consumer messages_previous_tag messages_short_pass messages_leading_lanes \
 +  messages_late_pool messages_early_position messages_stale_waiting_load \
-+  pipeline_rotator_kill pipeline_read_end pipeline_read_first
+   pipeline_rotator_kill pipeline_read_end pipeline_read_first
  
  # Rumur checks the liveness property only when every cover is hit, so a run of
- # one case that must pass goes without covers.
 @@ -54,9 +56,9 @@
  messages_same_register_EXPECT := pair rewrites no other writer of its register
  
@@ -33,25 +30,34 @@
  messages_latest_release_EXPECT := pair rewrites no other writer of its register
  
  messages_tag_wait_MODEL := slb_messages
-@@ -82,16 +84,34 @@
- 
- # Open case R-2, with groups of two and the interface's rule that keeps a tag
- # that a store entry names out of the queue. The run keeps no scalarset
--# schedules, which would take it past the time limit.
-+# schedules, which would take it past the time limit. The case has no stores,
-+# so two positions, both in the pool, leave its states as they are and save a
-+# third of the time.
- messages_short_pass_MODEL := slb_messages
--messages_short_pass_CASE := 14
-+messages_short_pass_CASE := 19
- messages_short_pass_EDITS := -e 's/^  GROUP_DRAINS: false;/  GROUP_DRAINS: true;/' \
+@@ -83,24 +85,42 @@
+ # Case R-2, with groups of two and the interface's rule that keeps a tag that
+ # a store entry names out of the queue. Groups that leave only as a whole wait
+ # for ever, and groups that send their leading lanes pass. The replay keeps no
+-# scalarset schedules, which would take it past the time limit.
++# scalarset schedules, which would take it past the time limit. The case has
++# no stores, so two positions, both in the pool, leave its states as they are
++# and save a third of the time.
+ SHORT_PASS := -e 's/^  GROUP_DRAINS: false;/  GROUP_DRAINS: true;/' \
    -e 's/^  PUSH_PAST_STORE: true;/  PUSH_PAST_STORE: false;/' \
    -e 's/^  UOPS: 6;/  UOPS: 7;/' -e 's/^  PHYS_REGS: 7;/  PHYS_REGS: 8;/' \
 -  -e 's/^  REINSERT_CREDITS: 2;/  REINSERT_CREDITS: 3;/'
 +  -e 's/^  REINSERT_CREDITS: 2;/  REINSERT_CREDITS: 3;/' \
 +  -e 's/^  SQ_POSITIONS: 4;/  SQ_POSITIONS: 2;/'
+ 
+ messages_short_pass_MODEL := slb_messages
+-messages_short_pass_CASE := 14
++messages_short_pass_CASE := 19
+ messages_short_pass_EDITS := $(SHORT_PASS) -e 's/^  LEADING_LANES: true;/  LEADING_LANES: false;/'
  messages_short_pass_OPTIONS := --threads 1 --deadlock-detection stuck --scalarset-schedules off
  messages_short_pass_EXPECT := deadlock
+ 
+ messages_leading_lanes_MODEL := slb_messages
+-messages_leading_lanes_CASE := 14
++messages_leading_lanes_CASE := 19
+ messages_leading_lanes_EDITS := $(SHORT_PASS) $(NO_COVERS)
+ messages_leading_lanes_OPTIONS := --threads $(THREADS) --deadlock-detection stuck --scalarset-schedules off
+ messages_leading_lanes_EXPECT := No error found
  
 +messages_late_pool_MODEL := slb_messages
 +messages_late_pool_CASE := 14
@@ -92,9 +98,9 @@
  
    -- Rename fills the block's free-tag queue before it hands a tag to a new uop.
    -- Set to false for the open case, in which the pass can wait for ever.
-@@ -64,7 +67,21 @@
-   -- does.
-   PUSH_PAST_STORE: true;
+@@ -70,7 +73,21 @@
+   -- false to send a group only as a whole.
+   LEADING_LANES: true;
  
 -  CASES: 12;
 +  -- Until the load-store unit has pushed its whole pool after the reset, a
@@ -115,7 +121,7 @@
    FIRST_CASE: 1;
    LAST_CASE: CASES;
  
-@@ -83,8 +100,15 @@
+@@ -89,8 +106,15 @@
    depth_t: 0..FREE_DEPTH;
    credit_t: 0..REINSERT_CREDITS;
    queue_slot_t: 0..FREE_DEPTH-1;
@@ -132,7 +138,7 @@
    place_t: enum {FETCH, QUEUE, STORE, MISSING, DONE, RETIRED, SQUASHED};
  
    instruction_t: record
-@@ -96,6 +120,8 @@
+@@ -102,6 +126,8 @@
      hits: boolean;
      misses: boolean;
      mispredicts: boolean;
@@ -141,7 +147,7 @@
    end;
  
    operand_t: record
-@@ -113,6 +139,9 @@
+@@ -119,6 +145,9 @@
      checkpoint: checkpoint_t;
      resolved: boolean;
      previous_freed: boolean;
@@ -151,7 +157,7 @@
    end;
  
    poison_t: record
-@@ -139,6 +168,9 @@
+@@ -145,6 +174,9 @@
      tag: tag_t;
      epoch: epoch_t;
      source: array[source_t] of entry_source_t;
@@ -161,7 +167,7 @@
    end;
  
    masks_t: array[epoch_t] of array[arch_t] of boolean;
-@@ -158,6 +190,11 @@
+@@ -164,6 +196,11 @@
      tag: tag_t;
    end;
  
@@ -173,7 +179,7 @@
  var
    -- program and its uops
    program: array[uop_t] of instruction_t;
-@@ -179,6 +216,11 @@
+@@ -185,6 +222,11 @@
    free_credits_in_flight: depth_t;
    reinsert_credits_in_flight: credit_t;
    load_outstanding: array[epoch_t] of boolean;
@@ -185,7 +191,7 @@
  
    -- slice buffer
    poison: array[tag_t] of poison_t;
-@@ -200,6 +242,9 @@
+@@ -206,6 +248,9 @@
    credits: credit_t;
    rows: array[checkpoint_t] of row_t;
    restored: boolean;
@@ -195,7 +201,7 @@
  
  -- store pointers
  
-@@ -288,6 +333,94 @@
+@@ -294,6 +339,94 @@
    return kill & u > kill_age;
  end;
  
@@ -290,7 +296,7 @@
  -- A tag that rename frees or hands out again must be named by no map,
  -- checkpoint, waiting source, live destination, store source or pending
  -- pass-map entry. Store sources that name a stored uop are left out, because
-@@ -568,6 +701,9 @@
+@@ -574,6 +707,9 @@
    uops[u].reserved := false;
    uops[u].resolved := false;
    uops[u].previous_freed := false;
@@ -300,7 +306,7 @@
  end;
  
  procedure clear_poison(t: tag_t);
-@@ -580,6 +716,14 @@
+@@ -586,6 +722,14 @@
  
  -- slice buffer
  
@@ -315,7 +321,7 @@
  procedure start_pass();
  begin
    running := true;
-@@ -592,6 +736,7 @@
+@@ -598,6 +742,7 @@
    for t: tag_t do
      taken[t] := false;
    end;
@@ -323,7 +329,7 @@
  end;
  
  -- the block drops a slice map entry whose tag is handed out again
-@@ -695,6 +840,31 @@
+@@ -701,6 +846,31 @@
      end;
      tail := advance(tail);
  
@@ -355,7 +361,7 @@
      if i.writes then
        poison[x.tag].set := true;
        poison[x.tag].epoch := e.epoch;
-@@ -808,6 +978,7 @@
+@@ -814,6 +984,7 @@
  procedure squash_younger(b: uop_t);
  var squashed: array[uop_t] of boolean;
    stored: array[uop_t] of boolean;
@@ -363,7 +369,7 @@
  begin
    for v: uop_t do
      squashed[v] := v > b & renamed(v);
-@@ -825,7 +996,17 @@
+@@ -831,7 +1002,17 @@
        elsif program[v].writes then
          free_tag(uops[v].tag);
        end;
@@ -382,7 +388,7 @@
      end;
    end;
  end;
-@@ -845,6 +1026,8 @@
+@@ -851,6 +1032,8 @@
    else
      undefine program[u].source[1];
    end;
@@ -391,7 +397,7 @@
  end;
  
  procedure set_load(u: uop_t; d: arch_t);
-@@ -857,6 +1040,38 @@
+@@ -863,6 +1046,38 @@
    undefine program[u].source;
    program[u].hits := true;
    program[u].misses := true;
@@ -430,7 +436,7 @@
  end;
  
  procedure set_branch(u: uop_t; reads: boolean; a: arch_t);
-@@ -873,6 +1088,8 @@
+@@ -879,6 +1094,8 @@
    program[u].reads[1] := false;
    undefine program[u].source[1];
    program[u].mispredicts := true;
@@ -439,7 +445,7 @@
  end;
  
  procedure reset();
-@@ -938,6 +1155,28 @@
+@@ -944,6 +1161,28 @@
      clear_row(c);
    end;
    restored := false;
@@ -468,7 +474,7 @@
  end;
  
  -- take away tags so that only n are left for this case
-@@ -1081,9 +1320,57 @@
+@@ -1087,9 +1326,57 @@
      free_limit := 1;
      rename_credits := 1;
  
@@ -527,7 +533,7 @@
      set_load(1, 0);
      set_alu(2, 0, 0, false, 0);
      set_load(3, 0);
-@@ -1098,7 +1385,7 @@
+@@ -1104,7 +1391,7 @@
    -- one tag for its two writers. B4 compares R1 and R0 and resolves as
    -- predicted, L1 and L5 miss, and L6 and L7 hit (7 uops and 8 tags, with
    -- groups of two, in its replay only).
@@ -536,7 +542,7 @@
      set_load(1, 0);
      set_alu(2, 1, 0, false, 0);
      set_alu(3, 0, 0, false, 0);
-@@ -1117,6 +1404,10 @@
+@@ -1123,6 +1410,10 @@
      tags := 8;
    end;
    keep_tags(tags);
@@ -547,7 +553,7 @@
  end;
  
  ruleset k: case_t do
-@@ -1128,12 +1419,13 @@
+@@ -1134,12 +1425,13 @@
  
  -- rename
  
@@ -562,7 +568,7 @@
      & (!TAG_RESERVE | !program[next_fetch()].writes | rename_credits = 0
         | !exists k: tag_t do pushable(k) end)
    ==>
-@@ -1160,6 +1452,29 @@
+@@ -1166,6 +1458,29 @@
        if i.kind = BRANCH then
          x.checkpoint := c;
        end;
@@ -592,7 +598,7 @@
        x.place := QUEUE;
      end;
      free_previous_tags();
-@@ -1201,11 +1516,33 @@
+@@ -1207,11 +1522,33 @@
    if program[u].writes & !uops[u].previous_freed then
      free_tag(previous_tag(u));
    end;
@@ -626,7 +632,7 @@
  ruleset u: uop_t do
    rule "issue"
      renamed(u) & uops[u].place = QUEUE & program[u].kind != LOAD
-@@ -1273,6 +1610,7 @@
+@@ -1279,6 +1616,7 @@
      drainable(u) & drain_ready() & youngest_stored() < u
    ==>
    begin
@@ -634,7 +640,7 @@
      receive_drain(u);
      free_previous_tags();
    end;
-@@ -1284,7 +1622,9 @@
+@@ -1290,7 +1628,9 @@
      & !running & occupancy() + 2 <= store_limit & youngest_stored() < u
    ==>
    begin
@@ -644,7 +650,7 @@
      receive_drain(v);
      store[position((tail + 2 * STORE_ENTRIES - 1) % (2 * STORE_ENTRIES))].joined := true;
      free_previous_tags();
-@@ -1303,14 +1643,28 @@
+@@ -1309,14 +1649,28 @@
  
  -- load unit
  
@@ -675,7 +681,7 @@
      written[uops[u].tag] := true;
    end;
  end;
-@@ -1318,11 +1672,11 @@
+@@ -1324,11 +1678,11 @@
  ruleset u: uop_t; e: epoch_t do
    rule "load miss"
      renamed(u) & uops[u].place = QUEUE & program[u].kind = LOAD & program[u].misses
@@ -689,7 +695,7 @@
      uops[u].epoch := e;
      load_outstanding[e] := true;
      receive_miss(uops[u].tag, e);
-@@ -1375,17 +1729,23 @@
+@@ -1382,17 +1736,23 @@
  
  rule "reinsert"
    running & head != finish & group_ready()
@@ -713,7 +719,7 @@
      else
        assert "reinserted uop is in the store once" uops[u].place = STORE;
        assert "reinsertion in program order" last_age < u;
-@@ -1476,6 +1836,46 @@
+@@ -1483,6 +1843,46 @@
          uops[u].tag := t;
        end;
  
@@ -760,7 +766,7 @@
        if e.branch & rows[e.checkpoint].valid & rows[e.checkpoint].age = u then
          clear_row(e.checkpoint);
        end;
-@@ -1521,9 +1921,44 @@
+@@ -1528,9 +1928,44 @@
    head := 0;
    tail := 0;
    undefine finish;
@@ -805,7 +811,7 @@
  -- a finished program idles, so that a stuck state is a deadlock
  rule "idle"
    forall u: uop_t do u > length | uops[u].place = RETIRED | uops[u].place = SQUASHED end
-@@ -1603,6 +2038,22 @@
+@@ -1610,6 +2045,22 @@
      | uops[v].place = STORE & holder[uops[v].tag] != v
    end end;
  

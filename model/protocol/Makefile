@@ -13,8 +13,8 @@ OUT := $(BUILD)/model
 # schedules, which only serve its traces and take most of its time.
 RUNS := messages messages_seven_tags messages_five_tags pipeline messages_no_reserve \
   messages_same_register messages_latest_release messages_tag_wait messages_taken_pair \
-  messages_waiting_consumer messages_previous_tag messages_short_pass pipeline_rotator_kill \
-  pipeline_read_end pipeline_read_first
+  messages_waiting_consumer messages_previous_tag messages_short_pass messages_leading_lanes \
+  pipeline_rotator_kill pipeline_read_end pipeline_read_first
 
 # Rumur checks the liveness property only when every cover is hit, so a run of
 # one case that must pass goes without covers.
@@ -80,17 +80,26 @@ messages_previous_tag_CASE := 10
 messages_previous_tag_EDITS := -e 's/^  PREVIOUS_AT_COMPLETION: true;/  PREVIOUS_AT_COMPLETION: false;/' $(FIVE_TAGS)
 messages_previous_tag_EXPECT := deadlock
 
-# Open case R-2, with groups of two and the interface's rule that keeps a tag
-# that a store entry names out of the queue. The run keeps no scalarset
-# schedules, which would take it past the time limit.
-messages_short_pass_MODEL := slb_messages
-messages_short_pass_CASE := 14
-messages_short_pass_EDITS := -e 's/^  GROUP_DRAINS: false;/  GROUP_DRAINS: true;/' \
+# Case R-2, with groups of two and the interface's rule that keeps a tag that
+# a store entry names out of the queue. Groups that leave only as a whole wait
+# for ever, and groups that send their leading lanes pass. The replay keeps no
+# scalarset schedules, which would take it past the time limit.
+SHORT_PASS := -e 's/^  GROUP_DRAINS: false;/  GROUP_DRAINS: true;/' \
   -e 's/^  PUSH_PAST_STORE: true;/  PUSH_PAST_STORE: false;/' \
   -e 's/^  UOPS: 6;/  UOPS: 7;/' -e 's/^  PHYS_REGS: 7;/  PHYS_REGS: 8;/' \
   -e 's/^  REINSERT_CREDITS: 2;/  REINSERT_CREDITS: 3;/'
+
+messages_short_pass_MODEL := slb_messages
+messages_short_pass_CASE := 14
+messages_short_pass_EDITS := $(SHORT_PASS) -e 's/^  LEADING_LANES: true;/  LEADING_LANES: false;/'
 messages_short_pass_OPTIONS := --threads 1 --deadlock-detection stuck --scalarset-schedules off
 messages_short_pass_EXPECT := deadlock
+
+messages_leading_lanes_MODEL := slb_messages
+messages_leading_lanes_CASE := 14
+messages_leading_lanes_EDITS := $(SHORT_PASS) $(NO_COVERS)
+messages_leading_lanes_OPTIONS := --threads $(THREADS) --deadlock-detection stuck --scalarset-schedules off
+messages_leading_lanes_EXPECT := No error found
 
 pipeline_rotator_kill_MODEL := slb_pipeline
 pipeline_rotator_kill_CASE := 3

@@ -64,6 +64,12 @@ const
   -- does.
   PUSH_PAST_STORE: true;
 
+  -- A group whose queue holds fewer tags than it has writers sends its
+  -- leading lanes that have tags, and the rest follow as tags come, so that
+  -- a pass that starts short of tags still moves (design review, R-2). Set to
+  -- false to send a group only as a whole.
+  LEADING_LANES: true;
+
   CASES: 12;
   FIRST_CASE: 1;
   LAST_CASE: CASES;
@@ -1348,8 +1354,9 @@ end;
 
 -- reinsertion pass
 
--- A group leaves only with a credit and a tag for each of its lanes that is
--- not killed. Its second lane follows with what the first one found.
+-- A group leaves only with a credit for each of its lanes that is not
+-- killed, and a tag for each of them or, with LEADING_LANES, for its first
+-- lane. Its second lane follows with what it finds then.
 function group_ready(): boolean;
 var lanes: 0..2;
   writers: 0..2;
@@ -1363,7 +1370,7 @@ begin
                   & store[position(p)].joined then
       if !killed(store[position(p)].uop) then
         lanes := lanes + 1;
-        if store[position(p)].writes then
+        if store[position(p)].writes & (lane = 0 | !LEADING_LANES) then
           writers := writers + 1;
         end;
       end;

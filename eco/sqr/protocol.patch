@@ -30,14 +30,15 @@
  messages_latest_release_EXPECT := pair rewrites no other writer of its register
  
  messages_tag_wait_MODEL := slb_messages
-@@ -83,24 +85,42 @@
+@@ -83,24 +85,44 @@
  # Case R-2, with groups of two and the interface's rule that keeps a tag that
  # a store entry names out of the queue. Groups that leave only as a whole wait
  # for ever, and groups that send their leading lanes pass. The replay keeps no
 -# scalarset schedules, which would take it past the time limit.
 +# scalarset schedules, which would take it past the time limit. The case has
 +# no stores, so two positions, both in the pool, leave its states as they are
-+# and save a third of the time.
++# and save a third of the time. The run that must pass keeps one position, with
++# which it takes the base's time.
  SHORT_PASS := -e 's/^  GROUP_DRAINS: false;/  GROUP_DRAINS: true;/' \
    -e 's/^  PUSH_PAST_STORE: true;/  PUSH_PAST_STORE: false;/' \
    -e 's/^  UOPS: 6;/  UOPS: 7;/' -e 's/^  PHYS_REGS: 7;/  PHYS_REGS: 8;/' \
@@ -54,8 +55,10 @@
  
  messages_leading_lanes_MODEL := slb_messages
 -messages_leading_lanes_CASE := 14
+-messages_leading_lanes_EDITS := $(SHORT_PASS) $(NO_COVERS)
 +messages_leading_lanes_CASE := 19
- messages_leading_lanes_EDITS := $(SHORT_PASS) $(NO_COVERS)
++messages_leading_lanes_EDITS := $(SHORT_PASS) -e 's/^  SQ_POSITIONS: 2;/  SQ_POSITIONS: 1;/' \
++  -e 's/^  SQ_FREE_DEPTH: 2;/  SQ_FREE_DEPTH: 1;/' $(NO_COVERS)
  messages_leading_lanes_OPTIONS := --threads $(THREADS) --deadlock-detection stuck --scalarset-schedules off
  messages_leading_lanes_EXPECT := No error found
  

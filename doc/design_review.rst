@@ -609,15 +609,18 @@ withdrawn, because beside rename's push-first duty it holds back nothing
        rename hold 3 tags, A1's group needs 4, and every uop that could free
        a tag is younger than A1.
      - serious
-     - A group that sends its leading lanes when the queue holds fewer tags
-       than it needs, and a rule that keeps tags for the oldest group. No
-       fixed reserve in rename serves, since the block's takes spend it, and
-       counting every lent tag against one would make lending gain the core
-       nothing, the option rejected in the specification.
-     - bench case ``short_start.waiting_uop``, which stops on both fixed
-       revisions; message model replay ``messages_short_pass`` (groups of
-       two), which deadlocks
-     - open, listed in the specification, section Tag liveness
+     - Planned for the next revision: a group whose destinations outnumber
+       the queue's tags sends its leading lanes that the queue covers, and
+       the rest follow as tags arrive (specification, section Tag liveness,
+       Groups short of tags; interface, the section of the same name). The
+       load of the returning epoch frees a tag when it retires, so no rule
+       that keeps a tag for the oldest group is needed. No fixed reserve,
+       in rename or in the block, serves.
+     - message model run ``messages_leading_lanes`` (groups of two), which
+       passes, and replay ``messages_short_pass`` without the rule, which
+       deadlocks; bench case ``short_start.waiting_uop``, which stops on
+       both fixed revisions and must pass on the next
+     - open until the next revision's RTL and bench
    * - R-3
      - A uop renamed in the cycle before a pair and still in a dispatch stage
        at the start of the pair's cycle reads the released tag, is not in
@@ -681,12 +684,14 @@ reinsertion credits.
        several writers that drain again, as the specification said.
      - serious
      - The specification's R-2 text states that every writer reinserted
-       after a uop that still waits when the pass ends keeps its tag. No
-       fix in these revisions.
+       after a uop that still waits when the pass ends keeps its tag. The
+       next revision's groups that leave in parts (R-2) let W leave with
+       one tag.
      - bench case ``short_start.waiting_uop`` (run ``test=short_start``,
        not in the sign-off's run lists), which stops on both revisions with
-       the queue at 3 tags and a group of 4 destinations at the head
-     - open, with R-2
+       the queue at 3 tags and a group of 4 destinations at the head; the
+       message model runs of R-2
+     - open until the next revision's RTL and bench
    * - P-2
      - The pass of P-1 with W, three stores, V1 to V4 (reading r1) and X1
        to X9 leaves 2 tags. The next pass's first group [W S1 S2 S3] needs
@@ -695,10 +700,13 @@ reinsertion credits.
        for the first group is not the condition.
      - serious
      - R-2 is stated as a pass whose starting level is below the
-       destinations of some group. A change that sends leading lanes must
-       serve every group, not only the first.
-     - none
-     - open, with R-2
+       destinations of some group. The next revision's groups that leave in
+       parts (R-2) act at every group: each lane past the queue's tags
+       leaves with the tag that the retirement of a lane before it frees.
+     - none yet; the message model cannot reach the case at its sizes, so
+       the bench needs a case like ``short_start.waiting_uop`` with the
+       short group second
+     - open until the next revision's RTL and bench
    * - P-3
      - The cost was given as one tag for each stored writer, the cost of
        the first option. A writer whose earlier writer of the register

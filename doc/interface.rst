@@ -280,7 +280,9 @@ such a source is rewritten. A source poisoned by a load miss keeps its tag.
 Every uop with a destination takes the next tag of the free-tag queue as its new
 tag. Its poison was cleared one cycle after rename pushed it. Each reinserted uop takes one
 reinsertion credit. A group waits, and the pass with it, until the queue holds a
-tag for each of its destinations and a credit for each of its uops.
+tag for each of its destinations and a credit for each of its uops. The next
+revision is planned to let a group short of tags leave in parts (section Tag
+liveness, Groups short of tags).
 
 For each reinserted uop with a destination, the issue queue rewrites every
 waiting source that names architectural register ``reinsert_dest_arch`` with
@@ -742,3 +744,46 @@ previous tag for it.
      - Its new tag ends the holds on that tag. Only uops younger than the
        branch could carry the tag as an old tag later in the pass, and they
        are killed.
+
+Groups short of tags (next revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision after ``slb_liveness`` and ``slb_sqr_liveness`` is planned to
+change how a group leaves when the free-tag queue holds fewer tags than the
+group has destinations (design review, R-2). The ports, their widths and
+their timing stay as they are, and so do rename's duties above. The two
+revisions named here do not have the change.
+
+A group then leaves in parts. In each cycle the block sends the group's
+oldest lanes still held whose destinations the queue covers, each taking
+the next tag in lane order, together with any lane without a destination
+that follows them, provided the reinsertion credits cover every lane still
+held. The other lanes wait and leave in later cycles as tags arrive. A
+group whose destinations the queue covers leaves whole, as in the base.
+
+``reinsert_valid`` changes as follows:
+
+- the valid lanes of a cycle are contiguous and in program order, and every
+  lane of a cycle is younger than every lane of an earlier cycle;
+- a cycle that carries the rest of a group starts at the group's oldest
+  lane still held, on that lane's own number, so its valid lanes need not
+  start at lane 0. Every other cycle starts at lane 0.
+
+Each lane's pair is applied as in the base. A later part's sources that
+name an earlier lane of its group carry that lane's new tag, as the sources
+of a later group do, so the pairs of the earlier part do not rewrite them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - The queue holds three tags and the group has four destinations
+     - Lanes 0 to 2 leave together. Lane 3 leaves alone, on lane 3, in the
+       second cycle after rename pushes a tag.
+   * - The group's first lane has no destination and the queue is empty
+     - That lane leaves, and the rest wait.
+   * - A mispredict while part of a group is held
+     - In the cycle after it, the held lanes younger than the branch are
+       dropped and the group holds for that cycle, as a whole group does.

@@ -13,6 +13,8 @@ B-6 as they stand at commit ``c68d30a`` (decisions 19 to 21 below), and returns
 each free-tag credit with its take, as the block's timing gives (decision 23).
 Its rename keeps a writer's previous tag until the writer retires, which meets
 the rule that the interface document adds at commit ``cef5816`` (decision 24).
+Its groups, which only some runs have, leave in parts when short of tags, as
+the design for the next revision plans (decision 26).
 The message model (``model/protocol/slb_messages.m``) treats every transfer
 at the ports as one atomic step and checks the rules of the interface
 document. The pipeline model (``model/protocol/slb_pipeline.m``) steps the
@@ -70,7 +72,7 @@ A retired writer's previous tag is named by nothing, so rename frees it in
 the step of the retirement. Retirement is in program order after the uop has
 issued, and a drained writer issues only as a reinserted uop, so the model
 keeps every previous tag until its writer, or the writer's reinserted uop, has
-completed. Three switches change the model for the replays and hand runs:
+completed. Four switches change the model for the replays and hand runs:
 
 - with ``PREVIOUS_AT_COMPLETION`` false, rename frees a previous tag at its
   last reference instead, in the first step in which the previous writer has
@@ -79,7 +81,11 @@ completed. Three switches change the model for the replays and hand runs:
   step, which the block stores as one group. The pass reinserts a group only
   when it holds a credit and a tag for each lane that is not killed;
 - with ``PUSH_PAST_STORE`` false, rename keeps a released tag out of the
-  block's queue while a store entry names it, as the interface document does.
+  block's queue while a store entry names it, as the interface document does;
+- with ``LEADING_LANES`` false, a group leaves only as a whole, as in the
+  RTL of every revision so far. With it true, the first lane leaves with its
+  own tag and the group's credits, and the second lane follows when it finds
+  a tag (decision 26).
 
 ============================== =====
 Size                           Value
@@ -88,20 +94,23 @@ program                        4 to 6 uops, one fixed program per case
                                (5 in the runs ``messages_five_tags`` and
                                ``messages_previous_tag``, 7 in the replays
                                ``messages_latest_release`` and
-                               ``messages_short_pass``)
+                               ``messages_short_pass`` and the run
+                               ``messages_leading_lanes``)
 architectural registers        2
 physical tags                  7 (5 in case (d) and in the runs
                                ``messages_five_tags`` and
                                ``messages_previous_tag``, 6 in cases B-6 and
                                B-6 waiting, 7 in case B-6 of the run
-                               ``messages_seven_tags``, 8 in the replay
-                               ``messages_short_pass``, 9 in the replay
+                               ``messages_seven_tags``, 8 in the runs
+                               ``messages_short_pass`` and
+                               ``messages_leading_lanes``, 9 in the replay
                                ``messages_latest_release``)
 epochs                         2
 store entries                  3
 checkpoint indices             1
 free-tag queue                 2 (1 in the B-6 cases)
-reinsertion credits            2 (3 in the replay ``messages_short_pass``)
+reinsertion credits            2 (3 in ``messages_short_pass`` and
+                               ``messages_leading_lanes``)
 issue-queue entries            3, besides the reserved ones
 ============================== =====
 
@@ -276,7 +285,7 @@ B-6, five    L1 R0; A2 R1 = R0; A3 R0 = R1; L4 R1; L5 R0; five    message
              tags, a free-tag queue of one
 R-2          L1 R0; A2 R1 = R0; A3 R0 = R0; B4 on R1 and R0;      message
              L5 R0; L6 R1; L7 R0; groups of two, eight tags,
-             three reinsertion credits (replay only)
+             three reinsertion credits (its two runs only)
 ============ ==================================================== =========
 
 DR-3 (a), a group drained ahead of an older uop, cannot arise because the issue
@@ -285,56 +294,60 @@ queue drains in program order, and the block asserts it in every case.
 Results
 -------
 
-The runs below model commit ``c6b2d05`` with decisions 19 to 21, 23 and 24 in
-the message model. They were made with ``make -C model/protocol THREADS=2`` on
-2 threads (the replays on one) with Rumur v2025.02.02. The whole make took
-17 min 10 s, of which the runs took 515 s and the compilation of the generated
-C the rest. The earlier states are those of the runs with the free-tag credit
-in a step of its own, before decision 23. The switches of decisions 24 and 25
-left every earlier run at its states.
+The runs below model commit ``c6b2d05`` with decisions 19 to 21, 23, 24 and
+26 in the message model. They were made with ``make -C model/protocol
+THREADS=4`` on 4 threads (the replays on one) with Rumur v2025.02.02. The
+whole make took 17 min 9 s, of which the runs took 598 s and the compilation
+of the generated C the rest. The earlier states are those of the runs with
+the free-tag credit in a step of its own, before decision 23. The switches of
+decisions 24 to 26 left every earlier run at its states.
 
-=========================== ======== ======== ===== ======== ==============================
-Run                         Verdict  States   Time  Earlier  Constants changed
-                                                    states
-=========================== ======== ======== ===== ======== ==============================
-messages                    pass     405,032  51 s  715,575  none
-messages_seven_tags         pass     657,594  95 s           case B-6 with seven tags,
-                                                             without covers
-messages_five_tags          pass     2,542    1 s            case B-6 with five uops and
-                                                             five tags, without covers,
-                                                             stuck states are errors
-pipeline                    pass     61,774   127 s 61,774   none
-messages_no_reserve         replayed 793      0 s   801      rename pushes no tag ahead of
-                                                             its allocations, case (d)
-messages_same_register      replayed 150      0 s   150      a released tag may go to a
-                                                             writer of its own register,
-                                                             case B-5
-messages_latest_release     replayed 4,976    42 s  5,234    rename remembers only the
-                                                             latest release of a tag,
-                                                             7 uops, 9 tags
-messages_tag_wait           replayed 83,062   23 s  83,062   rename pushes a released tag
-                                                             only after its pair, and the
-                                                             credit returns in a step of
-                                                             its own, case B-6
-messages_taken_pair         replayed 9,344    2 s   16,349   the block sends the old tag as
-                                                             drained, case B-6 taken
-messages_waiting_consumer   replayed 32,590   8 s   32,590   the credit returns in a step
-                                                             of its own, case B-6 waiting
-messages_previous_tag       replayed 60,458   20 s           rename frees a previous tag at
-                                                             its last reference, case B-6
-                                                             with five uops and five tags
-messages_short_pass         replayed 629,520  137 s          groups of two, the interface's
-                                                             rule on store entries, case
-                                                             R-2, 7 uops, 8 tags, 3
-                                                             credits, no scalarset
-                                                             schedules
-pipeline_rotator_kill       replayed 2,685    8 s   2,685    kill filter at the rotator
-                                                             only, case (b)
-pipeline_read_end           replayed 332      1 s   332      pass ends at its last read,
-                                                             case (c)
-pipeline_read_first         replayed 121      0 s   121      the pass's read wins over the
-                                                             bank write, DR-5
-=========================== ======== ======== ===== ======== ==============================
+=========================== ======== ========= ===== ======== ==============================
+Run                         Verdict  States    Time  Earlier  Constants changed
+                                                     states
+=========================== ======== ========= ===== ======== ==============================
+messages                    pass     405,032   32 s  715,575  none
+messages_seven_tags         pass     657,594   64 s           case B-6 with seven tags,
+                                                              without covers
+messages_five_tags          pass     2,542     0 s            case B-6 with five uops and
+                                                              five tags, without covers,
+                                                              stuck states are errors
+pipeline                    pass     61,774    88 s  61,774   none
+messages_no_reserve         replayed 793       0 s   801      rename pushes no tag ahead of
+                                                              its allocations, case (d)
+messages_same_register      replayed 150       0 s   150      a released tag may go to a
+                                                              writer of its own register,
+                                                              case B-5
+messages_latest_release     replayed 4,976     35 s  5,234    rename remembers only the
+                                                              latest release of a tag,
+                                                              7 uops, 9 tags
+messages_tag_wait           replayed 83,062    20 s  83,062   rename pushes a released tag
+                                                              only after its pair, and the
+                                                              credit returns in a step of
+                                                              its own, case B-6
+messages_taken_pair         replayed 9,344     1 s   16,349   the block sends the old tag as
+                                                              drained, case B-6 taken
+messages_waiting_consumer   replayed 32,590    7 s   32,590   the credit returns in a step
+                                                              of its own, case B-6 waiting
+messages_previous_tag       replayed 60,458    17 s           rename frees a previous tag at
+                                                              its last reference, case B-6
+                                                              with five uops and five tags
+messages_short_pass         replayed 629,520   121 s          groups of two, the interface's
+                                                              rule on store entries, case
+                                                              R-2, 7 uops, 8 tags, 3
+                                                              credits, no scalarset
+                                                              schedules
+messages_leading_lanes      pass     1,703,284 205 s          groups short of tags leave in
+                                                              parts, otherwise as
+                                                              ``messages_short_pass``,
+                                                              without covers
+pipeline_rotator_kill       replayed 2,685     7 s   2,685    kill filter at the rotator
+                                                              only, case (b)
+pipeline_read_end           replayed 332       1 s   332      pass ends at its last read,
+                                                              case (c)
+pipeline_read_first         replayed 121       0 s   121      the pass's read wins over the
+                                                              bank write, DR-5
+=========================== ======== ========= ===== ======== ==============================
 
 The message run covers cases 1 to 12 and fired 1,521,159 rules. Its earlier
 states are those of cases 1 to 11, since case B-6 waiting deadlocked with the
@@ -448,6 +461,36 @@ and eight tags they reach the state of the replay. Without L8, at seven tags,
 they pass, and so does a program of five uops with a group of two writers
 (L1 R0; A2 R1 = R0; A3 R0 = R0; L4 R1; L5 R0) at five to seven tags with the
 model's own push rule, since no consumer names the writers' tags.
+
+Decision 26 was explored by hand on 4 threads without scalarset schedules.
+Groups either leave in parts (``LEADING_LANES``) or only whole. The R-2
+runs have stuck states as errors and no covers. The runs of cases 1 to 12
+drain in groups of two and otherwise run as ``messages`` does, with every
+cover hit.
+
+====================================== ============== ======== ========== ===== ========
+Case and size                          Rule           Verdict  States     Time  Failure
+====================================== ============== ======== ========== ===== ========
+R-2, cut, the model's own push rule    leading lanes  pass     1,796,203  217 s
+R-2, nothing cut, store rule           leading lanes  none     18,390,000 977 s no result
+cases 1 to 12, groups of two           leading lanes  pass     407,827    34 s
+cases 1 to 12, groups of two           whole          pass     407,706    36 s
+P-2 attempt, eight uops, nine tags     whole          fail     11,555,288 731 s deadlock
+====================================== ============== ======== ========== ===== ========
+
+The run of R-2 with nothing cut explored about 18.4 million states in
+935 s (its table entry is the last count it printed) and found no stuck
+state and no broken invariant, but it was stopped
+with 13.2 million liveness constraints still to prove, so its liveness
+property is not decided. The P-2 attempt runs L1 R0; A2 R1 = R0; A3 R0 =
+R0; A4 R1 = R1; B5 on R1 and R0; L6 R0; L7 R1; L8 R0, with L1 and L6
+missing, L7 and L8 hitting, B5 predicted, four store entries and four
+reinsertion credits. It was meant to leave A2 alone at the head of the next
+pass and the group of A3 and A4 short behind it, but its first trace drains
+all three alone and then A2 and A3 again as one group, which waits at the
+head with one tag, as in R-2. The same case with leading lanes was not run,
+since its exploration alone would take longer than the limit, so P-2's
+shape, a pass short only at a later group, is not checked by the model.
 
 The checks of the tags property that decision 21 keeps were each seen to fail
 once by hand, with the check of the other writer of the register removed and
@@ -691,10 +734,17 @@ Pass short of tags (R-2, property deadlock freedom)
    the queue holds one. B4's waiting sources name t6 and t2, A2 and A3 keep
    their previous tags t1 and t5 until they complete, and L5 to L7 wait to
    retire behind the group. It is design review R-2 with a group of two and
-   a queue of two, and it stays open.
+   a queue of two.
 
-   Bench test: none, since the block has no fix for the case. Design review
-   R-2 gives it with groups of four.
+   With leading lanes (decision 26), A2 takes t0 and leaves alone. It
+   completes and retires, which frees its previous tag t1, and A3 takes it.
+   Every uop behind the group then retires, and the case passes (run
+   ``messages_leading_lanes``).
+
+   Bench test: ``short_start.waiting_uop``, the same state with a group of
+   four at a queue of three. On the next revision W's first three lanes must
+   leave at once and the fourth after a tag that a retirement frees, and the
+   pass must end.
 
 Decisions for the specification
 -------------------------------
@@ -823,8 +873,42 @@ The models take these decisions. The specification should state each of them.
     pass rewrites those sources from its pass map, and the tags and data
     properties hold with it in every run. With that rule the replay's case
     passes (hand runs above), but whether it closes R-2 for groups of four,
-    or for consumers that wait in the issue queue, is not checked. No fix is
-    modelled.
+    or for consumers that wait in the issue queue, is not checked. Decision
+    26 closes the case at the model's sizes.
+26. A group whose destinations outnumber the tags in the free-tag queue
+    sends its leading lanes that the queue covers, and the rest follow as
+    tags arrive (the specification's design for the next revision, section
+    Tag liveness). The message model sends the first lane of a group with
+    its own tag and the group's credits (``LEADING_LANES``), and the second
+    lane follows with what it finds then. The block's send of several lanes
+    in one cycle is a run of steps of the model with nothing between them.
+    Case R-2 at the replay's size, under the interface's store rule, passes
+    with the rule in 1,703,284 states (run ``messages_leading_lanes``) and
+    deadlocks without it (replay ``messages_short_pass``). Leading lanes
+    need no rule that keeps a tag for the oldest group: in the trace the
+    tag that L1's retirement frees starts A2, and A2's retirement starts
+    A3. The model has groups of two. A group of three needs at least one
+    more uop and one more tag than case R-2, whose replay with nothing cut
+    already takes 359 s to fail, and a case of eight uops and nine tags
+    takes 731 s to fail (hand runs above), so groups of three or four do
+    not fit the limit. The bench case ``short_start.waiting_uop`` tests
+    them. Case R-2 with nothing cut finds no stuck state with the rule, but
+    its liveness property is not decided within 977 s, and P-2's shape is
+    not reached (hand runs above).
+27. Two other fixes were rejected without a model run. A rename that pushes
+    a released tag named only by store entries (decision 25) frees the tags
+    of the replay but none in the bench's stop of
+    ``short_start.waiting_uop``, whose tags are held by loads that have
+    completed behind the waiting uop. A block that keeps four tags in its
+    queue while an epoch is outstanding misses a reinserted load that misses
+    again, because the miss is reported only after the groups behind the
+    load have taken the queue's tags, and a reserve in every pass stops the
+    next pass's own first group (specification, section Tag liveness).
+    Neither was run. The model's loads read no register, so no load drains
+    and is reinserted. A case that defeats decision 25's rule with groups of
+    two needs two writers behind the group whose released tags were lent
+    before the pass, besides the group's own consumers. Worked out by hand,
+    it has eleven uops and twelve tags, far beyond the limit.
 
 Store-queue positions (revision slb_sqr)
 ----------------------------------------
@@ -925,15 +1009,16 @@ Case  Program and setting
 Results
 ~~~~~~~
 
-The runs were made with ``make sqr-model THREADS=2``, on 2 threads (the
-replays on one), with Rumur v2025.02.02. The whole make took 23 min 10 s with
-compilation, of which the runs took 767 s. The last three replays break a rule on purpose. The runs of the
+The runs were made with the drop's model at commit ``9f6be2a`` and
+``make THREADS=4`` in its source copy, on 4 threads (the replays on one), with
+Rumur v2025.02.02. The whole make took 25 min 4 s with compilation, of which
+the runs took 863 s. The last three replays break a rule on purpose. The runs of the
 base's replays give the base's outcomes and states.
 
 =========================== ======== ======== ====== ==================================
 Run                         Verdict  States   Time   Constants changed
 =========================== ======== ======== ====== ==================================
-messages, cases 1 to 17     pass     532,774  135 s  none
+messages, cases 1 to 17     pass     532,774  94 s   none
 messages_late_pool          replayed 1,983    1 s    the pool may be pushed after a
                                                      load drains, case (f)
 messages_early_position     replayed 56       0 s    the load-store unit frees a
@@ -946,14 +1031,18 @@ messages_stale_waiting_load replayed 5,899    2 s    the load-store unit does no
 The message run fired 2,682,536 rules. The drop's five cases add 127,742
 states to the base's 405,032 (hand runs of each part, without covers). With
 decision 18 the model finds no fault, every cover is hit, and no pass waits
-for ever on positions. The message run takes 135 of the 300 s that a run is
+for ever on positions. The message run takes 94 of the 300 s that a run is
 allowed. The base's runs keep their states but take longer, because the
 rename rule also ranges over the positions: ``messages_latest_release`` takes
-63 s against 42 s for the base's model, ``messages_seven_tags`` 167 s against
-95 s and ``messages_previous_tag`` 29 s against 20 s. The replay
+65 s against 35 s for the base's model, ``messages_seven_tags`` 117 s against
+64 s and ``messages_previous_tag`` 27 s against 17 s. The replay
 ``messages_short_pass`` took 250 s with the four positions, so its case, which
 has no stores, runs with two, both in the pool, and keeps its 629,520 states
-in 179 s. The pipeline model is unchanged, and its run took 133 s.
+in 172 s. The run ``messages_leading_lanes`` took 260 s with two positions
+when run alone and gave no result within the limit in a whole make, so it
+runs with one position and a position queue of one, and keeps its 1,703,284
+states and the base's 6,861,144 rules fired in 230 s. The pipeline model is
+unchanged, and its run took 101 s.
 
 Pool pushed after a drain (case (f), property load position)
    T1 takes position p2 and T3 takes p0. L4 is renamed with T1's position p2,

@@ -493,7 +493,9 @@ epochs have all returned, as the section Tag liveness describes, and the
 directed bench case passes on them. A pass that starts with fewer tags than
 one of its groups needs, after an earlier pass ended with a uop that still
 waited on another epoch, can still wait for ever (R-2, P-1 and P-2). Its
-bench case ``short_start.waiting_uop`` stops on both revisions. Revisions
+bench case ``short_start.waiting_uop`` stops on both revisions. The design
+for the next revision lets such a group leave in parts (section Tag
+liveness, Groups short of tags). Revisions
 ``slb`` and ``slb_sqr`` keep the fault and are kept only so that release 1.0
 can be rebuilt.
 
@@ -891,7 +893,9 @@ that the record is needed. With a rename that frees a previous tag at its
 last reference, the model deadlocks on B-6 at five tags (replay
 ``messages_previous_tag``), and with the previous-tag rule the same size
 passes (run ``messages_five_tags``, decision 24). With groups of two it
-reaches R-2 at eight tags (replay ``messages_short_pass``, decision 25). The bench does, with the block's timing: on
+reaches R-2 at eight tags (replay ``messages_short_pass``, decision 25), and
+passes it when groups short of tags leave in parts (run
+``messages_leading_lanes``, decision 26). The bench does, with the block's timing: on
 release 1.0's RTL the rules that let rename push a held tag once free give
 wrong pairs (bench cases ``liveness.taken_earlier_lane``,
 ``taken_later_lane`` and ``taken_earlier_group``), which the record
@@ -941,13 +945,106 @@ tags than before, and as each group gives back only what it took, the pass
 waits for ever at the first group that has more destinations than the
 queue holds, because every uop that could free a tag is younger than that
 group. One waiting uop at the end of a pass is enough when the writers
-after it take the queue's tags. Closing the case needs a further change, for example groups that
-send their leading lanes whenever the queue holds fewer tags than they
-need, at every group of the pass, together with a rule that keeps at least
-one tag for the oldest group. Neither is part of these revisions.
-The bench case ``short_start.waiting_uop`` (run ``test=short_start``,
-outside the sign-off's run list) stops so on both revisions, with the queue
-at three tags and a first group of four destinations.
+after it take the queue's tags. The bench case ``short_start.waiting_uop``
+(run ``test=short_start``, outside the sign-off's run list) stops so on both
+revisions, with the queue at three tags and a first group of four
+destinations. The next revision closes the case with groups that leave in
+parts (below).
 
 The stall of S-2 and S-5, on a reinserted uop whose other epoch is still
 outstanding, is not changed by the fix.
+
+Groups short of tags (next revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the design for the revision after ``slb_liveness`` and
+``slb_sqr_liveness``. Their RTL and layouts do not have it.
+
+A group in the rename stage whose destinations outnumber the tags in the
+free-tag queue sends its leading lanes. In each cycle, every lane whose
+destination and those of the lanes before it are covered by the queue
+leaves, provided the reinsertion credits cover every lane still held. A lane
+without a destination leaves with the lanes before it. The lanes that have
+left are dropped from the group, and the rest wait in the stage and leave
+in later cycles as tags arrive, each on its own lane. The group's store
+entries are released, and the next group enters the stage, when the last
+lane has left, so the lanes of a pass still leave in program order. A group
+whose destinations the queue covers leaves whole, as before.
+
+The rule closes R-2. Let H be the oldest destination lane of a pass that has
+not left. Every earlier lane of the pass that took a tag frees a previous
+tag when it retires. So does the load whose miss H's uop waited on at its
+drain, which is older than H and retires only after its epoch returns, and
+so after the pass that holds H has started. Once every epoch has returned,
+every uop older than H is outside the store and can complete, so all of
+them retire. Rename pushes the freed tags ahead of its own allocations, and
+only the pass takes from the queue, so the queue gets at least one tag more
+than the earlier lanes took, and H leaves. A reinserted load that misses
+again only postpones this until its own return. The pass therefore moves at
+every group, not only the first, as P-2 asks, and a group of four needs one
+tag at a time rather than four at once. No rule that keeps a tag for the
+oldest group is needed beside it, because the load's retirement gives that
+tag. A pass that the queue covers leaves as before, so B-6 stays closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Fix
+     - Cost and failing case
+     - Outcome
+   * - Rename pushes a released tag that only store entries name
+     - No logic in the block. It frees the two tags that a store entry
+       holds in the message model's replay. In ``short_start.waiting_uop``
+       no tag is of that kind. The tags that the stored writers released
+       are named by the map, and the 91 tags that store entries name belong
+       to loads of epoch 2 that have completed and wait to retire behind
+       W.
+     - rejected
+   * - A group does not leave when it would leave fewer than four tags in
+       the queue while an epoch is outstanding
+     - Four tags withheld from the core while misses are outstanding, and
+       one more compare beside ``fire``. A reinserted load that misses
+       again is reported on ``miss_`` only after its L2 lookup, and in a
+       pass with no epoch outstanding the groups behind it take the
+       queue's tags meanwhile, as the writers after W do in
+       ``short_start.waiting_uop``. With W's second source such a load,
+       the next pass starts with W's group of four at the head and the
+       tag that the load's retirement frees.
+     - rejected
+   * - As above in every pass
+     - The next pass's first group needs the reserve itself and never
+       leaves. Letting the first group of a pass use it fails on P-2,
+       where the second group is short, and the block cannot tell which
+       group holds the oldest uop.
+     - rejected
+   * - Groups leave in parts when short of tags
+     - No tag withheld. Where a pass used to wait for ever, each lane past
+       the queue's tags waits for the retirement of a lane before it. About
+       80 cells in the rename stage, with ``fire`` and ``group_ready``
+       unchanged. The reinsertion bus carries a group's later lanes on
+       their own lane numbers, which the interface must allow.
+     - chosen
+
+In the rename stage the change is confined to the group's lane mask and its
+counts. A lane leaves when the queue count is at least its destination rank
+plus its own destination and the credits cover the group's remaining uops.
+The lanes that leave replace ``fire`` at the pass map's write enables, the
+output registers and the queue's pop count, which becomes the smaller of the
+queue count and the group's destination count. When part of a group leaves,
+the lane mask, the uop count and the destination count are written with
+the lanes left. The earlier-lane bypass reads only the lanes still held,
+and the lanes that have left are already in the pass map and in the record
+of taken tags. ``fire`` means that the last lane leaves, with the same
+compare as before, so the store's pass pointer and bank reads keep their
+timing. In the drop, the positions for the group's remaining stores are
+counted as a whole, as the credits are, because the load-store unit
+pushes a reinserted store's old position without waiting for a retirement,
+and the lanes that leave write the old-to-new table. Packing the later lanes down to lane 0 would instead put a
+multiplexer of up to four inputs in front of each of the 159 bits of every
+output lane, about 950 cells, so the lanes keep their numbers.
+
+The message model passes case R-2 with the rule and stops without it (runs
+``messages_leading_lanes`` and ``messages_short_pass``, protocol models
+document, decision 26). It has groups of two, and the bench case
+``short_start.waiting_uop`` is the test for groups of four.

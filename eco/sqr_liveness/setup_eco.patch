@@ -43,7 +43,7 @@
  $(BUILD)/7_final.def $(BUILD)/7_final.v $(BUILD)/7_final.spef $(VIEWS)/slb_func_model.sdc: $(BUILD)/7_final.odb ;
 --- a/flow/eco_setup.tcl
 +++ b/flow/eco_setup.tcl
-@@ -0,0 +1,220 @@
+@@ -0,0 +1,244 @@
 +source [file dirname [info script]]/settings.tcl
 +source [file dirname [info script]]/corners.tcl
 +source [file dirname [info script]]/balance.tcl
@@ -53,8 +53,8 @@
 +# every failing path at SS ran from core_reset into u_rename.masks, whose
 +# leaf clocks arrive early in the tree, and whose own paths out keep over
 +# 150 ps of setup slack. A leaf whose registers have room on their paths out
-+# and on the hold of their data inputs gets two clock buffers ahead of its
-+# driver, so that they capture about 38 ps later at SS. The stage's first
++# and on the hold of their data inputs gets one or two clock buffers ahead
++# of its driver, so that they capture up to about 38 ps later at SS. The stage's first
 +# form rebuilt the paths' buffer chains as trees and repaired setup, which
 +# read +17 ps on estimates and -46 ps once routed, the new leaf buffers
 +# driving loads 40 um apart. One OR3x1 also drove nine loads 22 um
@@ -80,12 +80,26 @@
 +global_route -start_incremental
 +
 +# late capture for the failing registers
++# Each leaf gets as many buffers as bring its worst endpoint to the target
++# (about 19 ps each at SS, two at most), and no more than keep its latest
++# register within port_room ps of the mean arrival, the port registers'
++# budget less a margin: in the stage's third form two buffers on every such
++# leaf took u_rename.masks[3][31] 54.1 ps from the mean.
 +set setup_target 10
 +set launch_room 60
 +set hold_room 25
-+set skew_stages 2
++set stage_delay 19
++set port_room 45
 +set skew_buffers 0
 +set skewed_leaves 0
++set arrivals [dict create]
++set total 0.0
++dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
++  set time [expr {[dict get $corners SS] * 1e12}]
++  dict set arrivals [get_full_name [get_cells -of_objects $pin]] $time
++  set total [expr {$total + $time}]
++}
++set mean_arrival [expr {$total / [dict size $arrivals]}]
 +set leaves [dict create]
 +foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $setup_target -group_path_count 5000 \
 +    -endpoint_path_count 1] {
@@ -93,17 +107,25 @@
 +  if {[get_property $end is_port]} {
 +    continue
 +  }
++  set slack [expr {[get_property $path slack]}]
 +  set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_clock == 1"]
 +  if {[llength $clock_pin] == 1} {
-+    dict set leaves [get_full_name [get_nets -of_objects $clock_pin]] 1
++    set net_name [get_full_name [get_nets -of_objects $clock_pin]]
++    if {![dict exists $leaves $net_name] || [dict get $leaves $net_name] > $slack} {
++      dict set leaves $net_name $slack
++    }
 +  }
 +}
-+foreach net_name [dict keys $leaves] {
++dict for {net_name worst} $leaves {
 +  set net [$block findNet $net_name]
 +  set driver [$net getFirstOutput]
 +  set room 1
++  set latest 0.0
 +  foreach sink [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
 +    set register [get_cells -of_objects $sink]
++    if {[dict exists $arrivals [get_full_name $register]]} {
++      set latest [expr {max($latest, [dict get $arrivals [get_full_name $register]])}]
++    }
 +    foreach pin [get_pins -of_objects $register] {
 +      set direction [get_property $pin direction]
 +      set name [get_property $pin lib_pin_name]
@@ -113,14 +135,16 @@
 +      }
 +    }
 +  }
-+  if {$driver eq "NULL" || !$room} {
++  set stages [expr {min(2, int(ceil(($setup_target - $worst) / $stage_delay)),
++    int(floor(($mean_arrival + $port_room - $latest) / $stage_delay)))}]
++  if {$driver eq "NULL" || !$room || $stages < 1} {
 +    utl::info FLW 112 "$net_name: no room for a later capture"
 +    continue
 +  }
 +  set leaf [$driver getInst]
 +  lassign [$leaf getLocation] x y
 +  set dbu [$block getDbUnitsPerMicron]
-+  for {set stage 0} {$stage < $skew_stages} {incr stage} {
++  for {set stage 0} {$stage < $stages} {incr stage} {
 +    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$leaf getName]/A] \
 +      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
 +      -buffer_name eco_skew_$skew_buffers -net_name eco_skew_net_$skew_buffers

@@ -747,3 +747,122 @@ reinsertion credits.
        as killed and keeps no previous tag for it.
      - none in the block, which does not see rename's tags
      - fixed in the interface
+
+
+Findings of the review of groups that leave in parts
+----------------------------------------------------
+
+A further fresh review read only the requirements and the specification and
+interface with the next revision's groups that leave in parts (R-2), and
+worked concrete cases through them by hand. It found the design sound for
+mispredicts that kill held lanes, a new pass that meets a group partly sent,
+the record of taken tags once its compare is masked, the drop's table writes
+and recycled positions, the reinsertion credits, and the order and packing of
+the lanes on the bus, apart from the rows below. Rows L-1 and L-2 break the
+argument by which the oldest held lane always gets a tag: when the pass
+starts with an empty queue, that tag comes from the retirement of the load
+whose miss the lane waited on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L-1
+     - M (r10) misses on epoch 1, L (r11) and a younger L2 on epoch 2. W
+       (r12 = r10 + r11) and A1 to A16 (reading r10) drain. Epoch 1's pass
+       gives W a tag and holds A16 for one. W waits on epoch 2. L's data
+       returns while L2 keeps epoch 2 outstanding, L retires, and the tag
+       that it frees goes to A16. W drains again, and when epoch 2 returns
+       the next pass starts with W at the head, an empty queue, and every
+       uop that could free a tag younger than W. The specification's claim
+       that the load retires only after its epoch returns was stated
+       nowhere in the interface.
+     - serious
+     - A duty of the core: a load that missed on epoch ``e`` retires, and
+       has its previous tag freed, only after ``e``'s return is at the east
+       pins (interface, Groups short of tags). The specification's argument
+       cites it.
+     - none yet; the message model does not reach the case at a size that
+       fits its limit (protocol models document, decision 28), so the next
+       revision's bench needs a case with two misses on one epoch
+     - open until the next revision's RTL and bench
+   * - L-2
+     - As L-1 with L alone on epoch 2, which returns while the pass still
+       holds A16. W's source was marked poisoned at an earlier lookup, and
+       the interface lets the mark stand, so W waits for ``drain_ready``
+       instead of issuing. L retires, A16 takes its tag, and W drains after
+       the pass, which starts a pass of its own with an empty queue. In a
+       second form, a uop older than L is marked on a new miss during the
+       pass and keeps its mark after that miss returns, so neither L nor any
+       lane before the held one can retire.
+     - serious
+     - A duty of the issue queue: while ``drain_ready`` is low, a waiting
+       uop looks its marked sources up again and drops the marks once they
+       all read clear. A late drain can then come only in the last cycles
+       of a pass, after its last take.
+     - none yet; the message model reads the poison array at every step,
+       so it keeps the duty by construction and has no stale marks
+     - open until the next revision's RTL and bench
+   * - L-3
+     - After a reset, W leaves pass 1 with tag 40 from slot 0 and drains
+       again, and pass 2 starts with one tag, in slot 15. W leaves with it,
+       and Y, held in W's group, reads the stale slot 0, which holds 40,
+       W's old tag. A compare with every other lane of the group gives W
+       the pair 55 to 55, and the map keeps r12 at 40, which nothing will
+       write. The interface's Tag liveness text asked for the same wrong
+       pair, while its case of a tag still in the queue gave the right one.
+     - serious
+     - The old-tag compare is masked by the lanes that leave, and a lane's
+       old tag becomes its new tag only for a tag taken in an earlier cycle
+       of the pass or by another lane at the west pins in the same cycle.
+       Tag liveness and its cases say so.
+     - none yet; the next revision's bench needs a held lane whose rank
+       reads a stale slot that holds a leaving lane's old tag
+     - open until the next revision's RTL and bench
+   * - L-4
+     - W drains again after pass 1 and is reinserted in pass 2, so a lane
+       of a later cycle can be older than a lane of an earlier cycle,
+       against the new ordering rule of ``reinsert_valid``.
+     - minor
+     - The rule is stated within one pass.
+     - none needed
+     - fixed in the interface
+   * - L-5
+     - The specification counts the positions for all of a group's held
+       stores as a whole, while the interface named only tags and credits
+       and its store-queue fields still said that a group leaves as a whole.
+       With one tag, one position and a group of store, writer, store,
+       writer, the specification sends nothing and the interface lanes 0
+       and 1.
+     - minor
+     - The interface's subsection adds the position condition, with that
+       case, and the store-queue fields refer to it.
+     - none needed
+     - fixed in the interface
+   * - L-6
+     - Only the lane mask and the counts of uops and destinations were
+       rewritten after a part leaves. A lane 3 that keeps rank 3 after lanes
+       0 to 2 leave reads head + 3 while the pop takes the head, and a held
+       store that keeps store rank 1 takes the position that the pop gives
+       to no one. An unchanged store count can pop the group's first count
+       again.
+     - minor
+     - Destination and store ranks are counted over the lanes still held,
+       and the store count is written with the other counts.
+     - bench case ``short_start.waiting_uop`` on the next revision, where
+       lane 3 leaves alone after lanes 0 to 2; none yet for stores
+     - open until the next revision's RTL and bench
+   * - L-7
+     - With the last group's lanes 0 to 2 at the pins in cycle t and lane 3
+       in t + 5, "a pass ends when its last group is at the west pins" lets
+       one reader raise ``drain_ready`` at t + 1.
+     - minor
+     - A pass ends when its last lane is at the west pins.
+     - none needed
+     - fixed in the interface and the specification

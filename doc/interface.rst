@@ -257,7 +257,7 @@ and the pass takes that group too.
 
 With no pass running and no drain in flight, the first reinserted group of a
 return in cycle 0 is at the west pins in cycle 5. A pass ends when its last
-group is at the west pins, and drains are accepted again from the next
+lane is at the west pins, and drains are accepted again from the next
 cycle. A drain accepted in the cycle
 of the return delays the pass by one cycle, because its bank write goes
 first.
@@ -511,7 +511,9 @@ so the load-store unit finds a wrong prediction by comparing ages.
 
 No rewrite crosses from one pass to the next. A group waits, and the pass with it, until the block's queue holds a
 position for each of its stores, a tag for each of its destinations and a
-credit for each of its uops, and then leaves as a whole.
+credit for each of its uops, and then leaves as a whole. In the next
+revision a group short of tags leaves in parts once the positions and the
+credits are there (section Groups short of tags).
 
 Position queue
 ~~~~~~~~~~~~~~
@@ -688,8 +690,9 @@ of the free-tag queue above stand, with these changes:
 The block records every tag that it takes from its queue in a pass, from
 the pass's first group until the next pass starts. When a reinserted uop
 with a destination has an old tag that the block has taken in the same
-pass, in an earlier group or in any other lane of its own group, the block
-sends ``reinsert_old_tag`` equal to ``reinsert_new_tag``. Such a pair
+pass, in an earlier cycle or in another lane at the west pins in the same
+cycle, the block sends ``reinsert_old_tag`` equal to
+``reinsert_new_tag``. Such a pair
 rewrites nothing. The tag was pushed while free, so the stored uop's value
 has no reader, and its real pair would rewrite the consumers of the tag's
 new owner. In these two revisions ``reinsert_old_tag`` is therefore the
@@ -714,15 +717,17 @@ previous tag for it.
        pair, later in the pass, has its new tag as the old one.
    * - A held tag is pushed and taken by a writer of another register
      - As above. The stored writer's pair rewrites nothing.
-   * - A held tag is taken in the same group as its stored writer, by an
-       earlier or a later lane
+   * - A held tag is taken in the same cycle as its stored writer leaves,
+       by an earlier or a later lane of its group
      - The stored writer's pair has its new tag as the old one. The lanes
        that read the taken tag are renamed by the block.
    * - A held tag is pushed and is still in the queue when its stored
        writer is reinserted
      - The writer's pair is sent as in the base and rewrites only sources
        renamed before its cycle, which do not name the tag. The hold ended
-       with the pair, and the tag is taken later.
+       with the pair, and the tag is taken later, also when a lane of the
+       writer's own group that leaves in a later cycle takes it (next
+       revision).
    * - A tag taken in one pass, and a stored writer with that old tag in the
        next pass
      - The record is clear from the cycle after the next pass starts, so the
@@ -752,26 +757,53 @@ The revision after ``slb_liveness`` and ``slb_sqr_liveness`` is planned to
 change how a group leaves when the free-tag queue holds fewer tags than the
 group has destinations (design review, R-2). The ports, their widths and
 their timing stay as they are, and so do rename's duties above. The two
-revisions named here do not have the change.
+revisions named here do not have the change, and their core needs neither
+of the duties below.
 
-A group then leaves in parts. In each cycle the block sends the group's
-oldest lanes still held whose destinations the queue covers, each taking
-the next tag in lane order, together with any lane without a destination
-that follows them, provided the reinsertion credits cover every lane still
-held. The other lanes wait and leave in later cycles as tags arrive. A
-group whose destinations the queue covers leaves whole, as in the base.
+A group then leaves in parts. A group leaves only when the reinsertion
+credits cover every lane still held and, in the drop, the block's position
+queue holds a position for every store still held. In each such cycle the
+block sends the group's oldest lanes still held whose destinations the
+queue covers, each taking the next tag in lane order, together with any
+lane without a destination that follows them. The stores among them take
+the next positions in lane order. The other lanes wait and leave in later
+cycles as tags arrive, and the tags and positions that a later part takes
+are counted from the head of each queue as it then stands. A group whose
+destinations the queue covers leaves whole, as in the base.
 
 ``reinsert_valid`` changes as follows:
 
 - the valid lanes of a cycle are contiguous and in program order, and every
-  lane of a cycle is younger than every lane of an earlier cycle;
+  lane of a cycle is younger than every lane of an earlier cycle of the same
+  pass;
 - a cycle that carries the rest of a group starts at the group's oldest
   lane still held, on that lane's own number, so its valid lanes need not
   start at lane 0. Every other cycle starts at lane 0.
 
-Each lane's pair is applied as in the base. A later part's sources that
-name an earlier lane of its group carry that lane's new tag, as the sources
-of a later group do, so the pairs of the earlier part do not rewrite them.
+A pass ends when its last lane is at the west pins, which is the last part
+of its last group. Each lane's pair is applied as in the base. A later
+part's sources that name an earlier lane of its group carry that lane's new
+tag, as the sources of a later group do, so the pairs of the earlier part do
+not rewrite them.
+
+The change relies on two duties of the core toward the block:
+
+- a load that missed on epoch ``e`` retires, and rename frees its previous
+  tag, only after ``e``'s return is at the east pins. This holds also when
+  the load's own data came back earlier while another miss kept ``e``
+  outstanding, because the tag that the load frees must reach a pass that
+  holds a lane that waited on ``e``;
+- while ``drain_ready`` is low, the issue queue looks up again the marked
+  sources of every uop that waits with a poisoned mark, and drops the marks
+  of a uop once all of its marked sources read clear. Otherwise a uop whose
+  epoch returned during a pass drains when the pass ends and starts a pass
+  of its own with the queue empty, while the uops that could free tags wait
+  behind it.
+
+The first duty costs the load unit a bit for each load that missed, cleared
+by the return of the load's epoch, and can hold a load's retirement until
+the other misses of its epoch return. The second takes lookup ports from
+new uops while a pass runs, at most for the uops that wait with marks.
 
 .. list-table::
    :header-rows: 1
@@ -784,6 +816,15 @@ of a later group do, so the pairs of the earlier part do not rewrite them.
        second cycle after rename pushes a tag.
    * - The group's first lane has no destination and the queue is empty
      - That lane leaves, and the rest wait.
+   * - The queue holds one tag, the group is a store, a writer, a store and
+       a writer, and the position queue holds one position (drop)
+     - No lane leaves, since the position queue does not cover the group's
+       two stores. Once it holds two, lanes 0 to 2 leave, and lane 3 waits
+       for a tag.
+   * - A lane leaves with tag T, and a held lane of its group later takes
+       the lane's old tag
+     - The leaving lane's pair is sent as in the base. The held lane's
+       later take of the old tag does not change it.
    * - A mispredict while part of a group is held
      - In the cycle after it, the held lanes younger than the branch are
        dropped and the group holds for that cycle, as a whole group does.

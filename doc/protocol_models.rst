@@ -52,9 +52,11 @@ them:
 - the issue queue drains in program order, only uops with a poisoned source
   whose other source is ready, holds reinserted uops in reserved entries,
   rewrites waiting sources by register and old tag, and returns a credit when
-  a reserved entry frees;
+  a reserved entry frees. It issues a uop only when no source reads
+  poisoned, and it reads the poison array afresh at every step, so it keeps
+  no mark of an epoch that has returned (decision 29);
 - the load unit lets a load hit or miss into any epoch, and returns outstanding
-  epochs in any order;
+  epochs in any order. A missed load completes when its epoch returns;
 - the branch unit resolves a branch when it issues, and in the DR-8 case may
   also report a mispredict of a branch that is still in the store.
 
@@ -72,7 +74,7 @@ A retired writer's previous tag is named by nothing, so rename frees it in
 the step of the retirement. Retirement is in program order after the uop has
 issued, and a drained writer issues only as a reinserted uop, so the model
 keeps every previous tag until its writer, or the writer's reinserted uop, has
-completed. Four switches change the model for the replays and hand runs:
+completed. Six switches change the model for the replays and hand runs:
 
 - with ``PREVIOUS_AT_COMPLETION`` false, rename frees a previous tag at its
   last reference instead, in the first step in which the previous writer has
@@ -85,7 +87,12 @@ completed. Four switches change the model for the replays and hand runs:
 - with ``LEADING_LANES`` false, a group leaves only as a whole, as in the
   RTL of every revision so far. With it true, the first lane leaves with its
   own tag and the group's credits, and the second lane follows when it finds
-  a tag (decision 26).
+  a tag (decision 26);
+- with ``SHARED_EPOCH_DATA`` true, a missed load's data can come back while
+  another miss keeps its epoch outstanding, which writes its tag but leaves
+  the tag poisoned until the return. With ``RETIRE_AFTER_RETURN`` true, the
+  default, such a load still retires only after the return, and with it
+  false it retires as soon as its data is back (decision 28).
 
 ============================== =====
 Size                           Value
@@ -286,6 +293,9 @@ B-6, five    L1 R0; A2 R1 = R0; A3 R0 = R1; L4 R1; L5 R0; five    message
 R-2          L1 R0; A2 R1 = R0; A3 R0 = R0; B4 on R1 and R0;      message
              L5 R0; L6 R1; L7 R0; groups of two, eight tags,
              three reinsertion credits (its two runs only)
+shared epoch L1 R0; L2 R1; A3 R0 = R0, R1; A4 R1 = R0; A5 R1 = R0;   message
+             L6 R0; the loads always miss, eight tags, a free-tag
+             queue of one (hand runs only)
 ============ ==================================================== =========
 
 DR-3 (a), a group drained ahead of an older uop, cannot arise because the issue

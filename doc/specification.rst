@@ -495,9 +495,14 @@ one of its groups needs, after an earlier pass ended with a uop that still
 waited on another epoch, can still wait for ever (R-2, P-1 and P-2). Its
 bench case ``short_start.waiting_uop`` stops on both revisions. The design
 for the next revision lets such a group leave in parts (section Tag
-liveness, Groups short of tags). Revisions
-``slb`` and ``slb_sqr`` keep the fault and are kept only so that release 1.0
-can be rebuilt.
+liveness, Groups short of tags). It needs two duties of the core that the
+current revisions do not ask for: a load that missed retires only after its
+epoch has returned, and the issue queue drops a poisoned mark that reads
+clear while a pass runs. The message model keeps both duties but reaches no
+case that needs them (protocol models document, decisions 28 and 29), and
+the design, its RTL and its bench are open (design review, L-1 to L-7).
+Revisions ``slb`` and ``slb_sqr`` keep the fault and are kept only so that
+release 1.0 can be rebuilt.
 
 Store-queue index rewrite (revision slb_sqr)
 --------------------------------------------
@@ -865,7 +870,9 @@ of tag that the poison array uses. A pass start and a core reset clear the
 record. In the rename stage each lane's old tag reads its bit through a
 multiplexer, and a compare with the new tags of the other lanes of the
 group covers a tag taken in the same cycle. The result selects the lane's new
-tag or its old tag for the ``reinsert_old_tag`` register.
+tag or its old tag for the ``reinsert_old_tag`` register. In the next
+revision the compare covers only the lanes that leave in the cycle (Groups
+short of tags below).
 
 A pair rewrites only the sources that wait at the start of its cycle
 (interface, Tag liveness), so a lane of a later group that reads a taken tag
@@ -968,16 +975,25 @@ without a destination leaves with the lanes before it. The lanes that have
 left are dropped from the group, and the rest wait in the stage and leave
 in later cycles as tags arrive, each on its own lane. The group's store
 entries are released, and the next group enters the stage, when the last
-lane has left, so the lanes of a pass still leave in program order. A group
-whose destinations the queue covers leaves whole, as before.
+lane has left, so the lanes of a pass still leave in program order. The
+pass ends when its last lane is at the west pins. A group whose
+destinations the queue covers leaves whole, as before.
 
-The rule closes R-2. Let H be the oldest destination lane of a pass that has
-not left. Every earlier lane of the pass that took a tag frees a previous
-tag when it retires. So does the load whose miss H's uop waited on at its
-drain, which is older than H and retires only after its epoch returns, and
-so after the pass that holds H has started. Once every epoch has returned,
-every uop older than H is outside the store and can complete, so all of
-them retire. Rename pushes the freed tags ahead of its own allocations, and
+The rule closes R-2 with two duties of the core (interface, Groups short of
+tags). Let H be the oldest destination lane of a pass that has not left.
+Every earlier lane of the pass that took a tag frees a previous tag when it
+retires. So does the load whose miss H's uop waited on at its drain, which
+is older than H. By the first duty that load retires, and its previous tag
+is freed, only after its epoch's return is at the east pins, and so after
+the pass that holds H has started, even when another miss kept the epoch
+outstanding after the load's data came back. By the second, a uop that
+waits in the issue queue with a poisoned mark looks its sources up again
+while ``drain_ready`` is low and drops the mark once they read clear, so no
+uop older than H is held until the pass ends by an epoch that has returned.
+A uop whose epoch returns in the last cycles of a pass can still drain as a
+late drain, but the pass has then made its last take, so the load's tag
+reaches the next pass. Once every epoch has returned, every uop older than H
+is outside the store and can complete, so all of them retire. Rename pushes the freed tags ahead of its own allocations, and
 only the pass takes from the queue, so the queue gets at least one tag more
 than the earlier lanes took, and H leaves. A reinserted load that misses
 again only postpones this until its own return. The pass therefore moves at
@@ -1023,28 +1039,47 @@ tag. A pass that the queue covers leaves as before, so B-6 stays closed.
        the queue's tags waits for the retirement of a lane before it. About
        80 cells in the rename stage, with ``fire`` and ``group_ready``
        unchanged. The reinsertion bus carries a group's later lanes on
-       their own lane numbers, which the interface must allow.
+       their own lane numbers, which the interface must allow. The core
+       must hold a missed load's retirement until its epoch returns and
+       look marked sources up again during a pass.
      - chosen
 
 In the rename stage the change is confined to the group's lane mask and its
 counts. A lane leaves when the queue count is at least its destination rank
 plus its own destination and the credits cover the group's remaining uops.
 The lanes that leave replace ``fire`` at the pass map's write enables, the
-output registers and the queue's pop count, which becomes the smaller of the
-queue count and the group's destination count. When part of a group leaves,
-the lane mask, the uop count and the destination count are written with
-the lanes left. The earlier-lane bypass reads only the lanes still held,
-and the lanes that have left are already in the pass map and in the record
-of taken tags. ``fire`` means that the last lane leaves, with the same
-compare as before, so the store's pass pointer and bank reads keep their
-timing. In the drop, the positions for the group's remaining stores are
-counted as a whole, as the credits are, because the load-store unit
-pushes a reinserted store's old position without waiting for a retirement,
-and the lanes that leave write the old-to-new table. Packing the later lanes down to lane 0 would instead put a
-multiplexer of up to four inputs in front of each of the 159 bits of every
-output lane, about 950 cells, so the lanes keep their numbers.
+output registers, the queue's pop count, which becomes the smaller of the
+queue count and the group's destination count, and the old-tag compare of
+the record of taken tags. That compare is masked by the lanes that leave,
+so a lane's old tag matches only the new tag of another lane that leaves in
+the same cycle. A held lane reads the queue slot of its rank whether or not
+that slot holds a tag, and an unmasked compare with such a stale read would
+give a leaving lane a pair that rewrites nothing.
+
+When part of a group leaves, the lane mask and the counts of uops,
+destinations and, in the drop, stores are written with the lanes left. The
+destination and store ranks are counted over the lanes still held, so the
+oldest held lane with a destination reads the queue's head in the next
+cycle, and the oldest held store the head of the position queue. The
+earlier-lane bypass reads only the lanes still held, and the lanes that
+have left are already in the pass map and in the record of taken tags.
+``fire`` means that the last lane leaves, with the same compare as before,
+so the store's pass pointer and bank reads keep their timing. In the drop,
+the positions for the group's remaining stores are counted as a whole, as
+the credits are, and no lane leaves until they are there, because the
+load-store unit pushes a reinserted store's old position without waiting
+for a retirement, and the lanes that leave write the old-to-new table.
+Packing the later lanes down to lane 0 would instead put a multiplexer of
+up to four inputs in front of each of the 159 bits of every output lane,
+about 950 cells, so the lanes keep their numbers.
 
 The message model passes case R-2 with the rule and stops without it (runs
 ``messages_leading_lanes`` and ``messages_short_pass``, protocol models
 document, decision 26). It has groups of two, and the bench case
-``short_start.waiting_uop`` is the test for groups of four.
+``short_start.waiting_uop`` is the test for groups of four. A review of the
+text, given only the requirements, this specification and the interface,
+found the faults that the design review lists as L-1 to L-7, which the text
+above answers. Of them, the model cannot reach the waits of L-1 and L-2 at
+a size that fits its limit (decisions 28 and 29), so the next revision's
+bench needs cases with two misses on one epoch and with an epoch that
+returns while a pass holds a lane for a tag.

@@ -101,11 +101,10 @@
  
    -- Rename fills the block's free-tag queue before it hands a tag to a new uop.
    -- Set to false for the open case, in which the pass can wait for ever.
-@@ -70,7 +73,21 @@
+@@ -70,6 +73,20 @@
    -- false to send a group only as a whole.
    LEADING_LANES: true;
  
--  CASES: 12;
 +  -- Until the load-store unit has pushed its whole pool after the reset, a
 +  -- load drains without its predicted position. Set to false to let the pool
 +  -- go in at any time, so that it can take a position that a drained load
@@ -120,11 +119,19 @@
 +  -- reinserted. Set to false to rewrite only its store map.
 +  REWRITE_WAITING_LOADS: true;
 +
+   -- A missed load's data can come back while another miss keeps its epoch
+   -- outstanding. Off by default, since it adds states to every case.
+   SHARED_EPOCH_DATA: false;
+@@ -79,7 +96,7 @@
+   -- that its previous tag can be freed before the pass that needs it starts.
+   RETIRE_AFTER_RETURN: true;
+ 
+-  CASES: 12;
 +  CASES: 17;
    FIRST_CASE: 1;
    LAST_CASE: CASES;
  
-@@ -89,8 +106,15 @@
+@@ -98,8 +115,15 @@
    depth_t: 0..FREE_DEPTH;
    credit_t: 0..REINSERT_CREDITS;
    queue_slot_t: 0..FREE_DEPTH-1;
@@ -141,7 +148,7 @@
    place_t: enum {FETCH, QUEUE, STORE, MISSING, DONE, RETIRED, SQUASHED};
  
    instruction_t: record
-@@ -102,6 +126,8 @@
+@@ -111,6 +135,8 @@
      hits: boolean;
      misses: boolean;
      mispredicts: boolean;
@@ -150,7 +157,7 @@
    end;
  
    operand_t: record
-@@ -119,6 +145,9 @@
+@@ -128,6 +154,9 @@
      checkpoint: checkpoint_t;
      resolved: boolean;
      previous_freed: boolean;
@@ -160,7 +167,7 @@
    end;
  
    poison_t: record
-@@ -145,6 +174,9 @@
+@@ -154,6 +183,9 @@
      tag: tag_t;
      epoch: epoch_t;
      source: array[source_t] of entry_source_t;
@@ -170,7 +177,7 @@
    end;
  
    masks_t: array[epoch_t] of array[arch_t] of boolean;
-@@ -164,6 +196,11 @@
+@@ -173,6 +205,11 @@
      tag: tag_t;
    end;
  
@@ -182,7 +189,7 @@
  var
    -- program and its uops
    program: array[uop_t] of instruction_t;
-@@ -185,6 +222,11 @@
+@@ -194,6 +231,11 @@
    free_credits_in_flight: depth_t;
    reinsert_credits_in_flight: credit_t;
    load_outstanding: array[epoch_t] of boolean;
@@ -194,7 +201,7 @@
  
    -- slice buffer
    poison: array[tag_t] of poison_t;
-@@ -206,6 +248,9 @@
+@@ -215,6 +257,9 @@
    credits: credit_t;
    rows: array[checkpoint_t] of row_t;
    restored: boolean;
@@ -204,7 +211,7 @@
  
  -- store pointers
  
-@@ -294,6 +339,94 @@
+@@ -303,6 +348,94 @@
    return kill & u > kill_age;
  end;
  
@@ -299,7 +306,7 @@
  -- A tag that rename frees or hands out again must be named by no map,
  -- checkpoint, waiting source, live destination, store source or pending
  -- pass-map entry. Store sources that name a stored uop are left out, because
-@@ -574,6 +707,9 @@
+@@ -583,6 +716,9 @@
    uops[u].reserved := false;
    uops[u].resolved := false;
    uops[u].previous_freed := false;
@@ -309,7 +316,7 @@
  end;
  
  procedure clear_poison(t: tag_t);
-@@ -586,6 +722,14 @@
+@@ -595,6 +731,14 @@
  
  -- slice buffer
  
@@ -324,7 +331,7 @@
  procedure start_pass();
  begin
    running := true;
-@@ -598,6 +742,7 @@
+@@ -607,6 +751,7 @@
    for t: tag_t do
      taken[t] := false;
    end;
@@ -332,7 +339,7 @@
  end;
  
  -- the block drops a slice map entry whose tag is handed out again
-@@ -701,6 +846,31 @@
+@@ -710,6 +855,31 @@
      end;
      tail := advance(tail);
  
@@ -364,7 +371,7 @@
      if i.writes then
        poison[x.tag].set := true;
        poison[x.tag].epoch := e.epoch;
-@@ -814,6 +984,7 @@
+@@ -823,6 +993,7 @@
  procedure squash_younger(b: uop_t);
  var squashed: array[uop_t] of boolean;
    stored: array[uop_t] of boolean;
@@ -372,7 +379,7 @@
  begin
    for v: uop_t do
      squashed[v] := v > b & renamed(v);
-@@ -831,7 +1002,17 @@
+@@ -840,7 +1011,17 @@
        elsif program[v].writes then
          free_tag(uops[v].tag);
        end;
@@ -391,7 +398,7 @@
      end;
    end;
  end;
-@@ -851,6 +1032,8 @@
+@@ -860,6 +1041,8 @@
    else
      undefine program[u].source[1];
    end;
@@ -400,7 +407,7 @@
  end;
  
  procedure set_load(u: uop_t; d: arch_t);
-@@ -863,6 +1046,38 @@
+@@ -872,6 +1055,38 @@
    undefine program[u].source;
    program[u].hits := true;
    program[u].misses := true;
@@ -439,7 +446,7 @@
  end;
  
  procedure set_branch(u: uop_t; reads: boolean; a: arch_t);
-@@ -879,6 +1094,8 @@
+@@ -888,6 +1103,8 @@
    program[u].reads[1] := false;
    undefine program[u].source[1];
    program[u].mispredicts := true;
@@ -448,7 +455,7 @@
  end;
  
  procedure reset();
-@@ -944,6 +1161,28 @@
+@@ -953,6 +1170,28 @@
      clear_row(c);
    end;
    restored := false;
@@ -477,7 +484,7 @@
  end;
  
  -- take away tags so that only n are left for this case
-@@ -1087,9 +1326,57 @@
+@@ -1096,9 +1335,57 @@
      free_limit := 1;
      rename_credits := 1;
  
@@ -536,7 +543,7 @@
      set_load(1, 0);
      set_alu(2, 0, 0, false, 0);
      set_load(3, 0);
-@@ -1104,7 +1391,7 @@
+@@ -1113,7 +1400,7 @@
    -- one tag for its two writers. B4 compares R1 and R0 and resolves as
    -- predicted, L1 and L5 miss, and L6 and L7 hit (7 uops and 8 tags, with
    -- groups of two, in its replay only).
@@ -545,8 +552,17 @@
      set_load(1, 0);
      set_alu(2, 1, 0, false, 0);
      set_alu(3, 0, 0, false, 0);
-@@ -1123,6 +1410,10 @@
-     tags := 8;
+@@ -1134,7 +1421,7 @@
+   -- shared epoch: A3 reads both misses, A4 and A5 hold in the first pass,
+   -- and L6 keeps L2's epoch outstanding after L2's data is back (8 tags, in
+   -- hand runs only)
+-  case 15:
++  case 20:
+     set_load(1, 0);
+     set_load(2, 1);
+     set_alu(3, 0, 0, true, 1);
+@@ -1150,6 +1437,10 @@
+     rename_credits := 1;
    end;
    keep_tags(tags);
 +
@@ -556,7 +572,7 @@
  end;
  
  ruleset k: case_t do
-@@ -1134,12 +1425,13 @@
+@@ -1161,12 +1452,13 @@
  
  -- rename
  
@@ -571,7 +587,7 @@
      & (!TAG_RESERVE | !program[next_fetch()].writes | rename_credits = 0
         | !exists k: tag_t do pushable(k) end)
    ==>
-@@ -1166,6 +1458,29 @@
+@@ -1193,6 +1485,29 @@
        if i.kind = BRANCH then
          x.checkpoint := c;
        end;
@@ -601,7 +617,7 @@
        x.place := QUEUE;
      end;
      free_previous_tags();
-@@ -1207,11 +1522,33 @@
+@@ -1234,11 +1549,33 @@
    if program[u].writes & !uops[u].previous_freed then
      free_tag(previous_tag(u));
    end;
@@ -635,7 +651,7 @@
  ruleset u: uop_t do
    rule "issue"
      renamed(u) & uops[u].place = QUEUE & program[u].kind != LOAD
-@@ -1279,6 +1616,7 @@
+@@ -1306,6 +1643,7 @@
      drainable(u) & drain_ready() & youngest_stored() < u
    ==>
    begin
@@ -643,7 +659,7 @@
      receive_drain(u);
      free_previous_tags();
    end;
-@@ -1290,7 +1628,9 @@
+@@ -1317,7 +1655,9 @@
      & !running & occupancy() + 2 <= store_limit & youngest_stored() < u
    ==>
    begin
@@ -653,7 +669,7 @@
      receive_drain(v);
      store[position((tail + 2 * STORE_ENTRIES - 1) % (2 * STORE_ENTRIES))].joined := true;
      free_previous_tags();
-@@ -1309,14 +1649,28 @@
+@@ -1336,14 +1676,28 @@
  
  -- load unit
  
@@ -684,7 +700,7 @@
      written[uops[u].tag] := true;
    end;
  end;
-@@ -1324,11 +1678,11 @@
+@@ -1351,11 +1705,11 @@
  ruleset u: uop_t; e: epoch_t do
    rule "load miss"
      renamed(u) & uops[u].place = QUEUE & program[u].kind = LOAD & program[u].misses
@@ -698,7 +714,7 @@
      uops[u].epoch := e;
      load_outstanding[e] := true;
      receive_miss(uops[u].tag, e);
-@@ -1382,17 +1736,23 @@
+@@ -1427,17 +1781,23 @@
  
  rule "reinsert"
    running & head != finish & group_ready()
@@ -722,7 +738,7 @@
      else
        assert "reinserted uop is in the store once" uops[u].place = STORE;
        assert "reinsertion in program order" last_age < u;
-@@ -1483,6 +1843,46 @@
+@@ -1528,6 +1888,46 @@
          uops[u].tag := t;
        end;
  
@@ -769,7 +785,7 @@
        if e.branch & rows[e.checkpoint].valid & rows[e.checkpoint].age = u then
          clear_row(e.checkpoint);
        end;
-@@ -1528,9 +1928,44 @@
+@@ -1573,9 +1973,44 @@
    head := 0;
    tail := 0;
    undefine finish;
@@ -814,7 +830,7 @@
  -- a finished program idles, so that a stuck state is a deadlock
  rule "idle"
    forall u: uop_t do u > length | uops[u].place = RETIRED | uops[u].place = SQUASHED end
-@@ -1610,6 +2045,22 @@
+@@ -1655,6 +2090,22 @@
      | uops[v].place = STORE & holder[uops[v].tag] != v
    end end;
  

@@ -70,6 +70,15 @@ const
   -- false to send a group only as a whole.
   LEADING_LANES: true;
 
+  -- A missed load's data can come back while another miss keeps its epoch
+  -- outstanding. Off by default, since it adds states to every case.
+  SHARED_EPOCH_DATA: false;
+
+  -- A load that missed on an epoch retires only after that epoch has
+  -- returned. Set to false to let it retire once its own data is back, so
+  -- that its previous tag can be freed before the pass that needs it starts.
+  RETIRE_AFTER_RETURN: true;
+
   CASES: 12;
   FIRST_CASE: 1;
   LAST_CASE: CASES;
@@ -1121,6 +1130,24 @@ begin
     program[7].misses := false;
     length := 7;
     tags := 8;
+
+  -- shared epoch: A3 reads both misses, A4 and A5 hold in the first pass,
+  -- and L6 keeps L2's epoch outstanding after L2's data is back (8 tags, in
+  -- hand runs only)
+  case 15:
+    set_load(1, 0);
+    set_load(2, 1);
+    set_alu(3, 0, 0, true, 1);
+    set_alu(4, 1, 0, false, 0);
+    set_alu(5, 1, 0, false, 0);
+    set_load(6, 0);
+    program[1].hits := false;
+    program[2].hits := false;
+    program[6].hits := false;
+    length := 6;
+    tags := 8;
+    free_limit := 1;
+    rename_credits := 1;
   end;
   keep_tags(tags);
 end;
@@ -1215,7 +1242,7 @@ end;
 ruleset u: uop_t do
   rule "issue"
     renamed(u) & uops[u].place = QUEUE & program[u].kind != LOAD
-    & forall s: source_t do ready(u, s) end
+    & forall s: source_t do ready(u, s) & !poisoned_source(u, s) end
   ==>
   begin
     for s: source_t do
@@ -1243,7 +1270,7 @@ ruleset u: uop_t do
   rule "mispredict"
     renamed(u) & uops[u].place = QUEUE & program[u].kind = BRANCH & program[u].mispredicts
     & !uops[u].resolved
-    & forall s: source_t do ready(u, s) end
+    & forall s: source_t do ready(u, s) & !poisoned_source(u, s) end
   ==>
   var c: checkpoint_t;
   begin
@@ -1332,6 +1359,24 @@ ruleset u: uop_t; e: epoch_t do
     uops[u].epoch := e;
     load_outstanding[e] := true;
     receive_miss(uops[u].tag, e);
+  end;
+end;
+
+-- Without RETIRE_AFTER_RETURN the load completes here. With it the load
+-- waits for its epoch's return, and only its tag is written.
+ruleset u: uop_t do
+  rule "load data"
+    SHARED_EPOCH_DATA & renamed(u) & uops[u].place = MISSING & !written[uops[u].tag]
+    & exists v: uop_t do
+        v != u & renamed(v) & uops[v].place = MISSING & uops[v].epoch = uops[u].epoch
+      end
+  ==>
+  begin
+    written[uops[u].tag] := true;
+    if !RETIRE_AFTER_RETURN then
+      uops[u].place := DONE;
+      undefine uops[u].epoch;
+    end;
   end;
 end;
 

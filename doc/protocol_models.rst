@@ -14,7 +14,8 @@ each free-tag credit with its take, as the block's timing gives (decision 23).
 Its rename keeps a writer's previous tag until the writer retires, which meets
 the rule that the interface document adds at commit ``cef5816`` (decision 24).
 Its groups, which only some runs have, leave in parts when short of tags, as
-the design for the next revision plans (decision 26).
+the design for the next revision plans (decision 26), and it keeps the two
+duties of the core that the design adds (decisions 28 and 29).
 The message model (``model/protocol/slb_messages.m``) treats every transfer
 at the ports as one atomic step and checks the rules of the interface
 document. The pipeline model (``model/protocol/slb_pipeline.m``) steps the
@@ -502,6 +503,34 @@ head with one tag, as in R-2. The same case with leading lanes was not run,
 since its exploration alone would take longer than the limit, so P-2's
 shape, a pass short only at a later group, is not checked by the model.
 
+Decision 28 was explored by hand on one thread without scalarset schedules,
+with stuck states as errors, without covers and with ``SHARED_EPOCH_DATA``
+true. A missed load either retires only after its epoch's return
+(``RETIRE_AFTER_RETURN``, the duty) or as soon as its data is back
+(early). The shared-epoch runs use that case with the edits named, and the
+R-2 runs are ``messages_leading_lanes`` with the edits named, so with
+groups of two and leading lanes. The second run was made on 3 threads. The
+same size as the second run, early and with the covers kept, so without the
+liveness property, found no stuck state in 2,233,877 states (439 s). The
+R-2 runs were stopped, and their states are the last counts that they
+printed. The first had explored its states without a stuck state or a
+broken invariant and was proving its liveness property. The second still
+had 930,215 states in its queue.
+
+============ ===== ======== ========= ===== ======================================
+Case         Load  Verdict  States    Time  Edits
+============ ===== ======== ========= ===== ======================================
+shared epoch early pass     1,496,669 433 s L4 R1 after A3 in place of L6, A6
+                                            reading R1, nine tags, three
+                                            credits, store rule
+shared epoch duty  pass     1,851,246 268 s L4 R1 after A3 in place of L6, nine
+                                            tags
+shared epoch early pass     2,468,651 620 s three credits, store rule
+R-2          early none     3,250,000 900 s L6 may also miss
+R-2          early none     2,680,000 706 s L6 may also miss, A4 R1 = R1, R0 in
+                                            place of B4, nine tags
+============ ===== ======== ========= ===== ======================================
+
 The checks of the tags property that decision 21 keeps were each seen to fail
 once by hand, with the check of the other writer of the register removed and
 the credit in a step of its own. Case B-5 with ``PAIR_BEFORE_REUSE`` false
@@ -919,6 +948,37 @@ The models take these decisions. The specification should state each of them.
     two needs two writers behind the group whose released tags were lent
     before the pass, besides the group's own consumers. Worked out by hand,
     it has eleven uops and twelve tags, far beyond the limit.
+28. A load that missed on epoch ``e`` retires, and rename frees its
+    previous tag, only after ``e``'s return (the interface's duty for the
+    next revision, design review L-1). That tag is the one that the oldest
+    held lane of a pass gets when the pass starts with an empty queue. The
+    model completes a missed load at its epoch's return, so it has kept the
+    duty from the start. With ``SHARED_EPOCH_DATA`` a load's data can come
+    back while another miss keeps the epoch outstanding, which writes its
+    tag but leaves it poisoned, and with ``RETIRE_AFTER_RETURN`` false the
+    load then retires. The issue queue issues a uop only when no source reads
+    poisoned, which changes nothing without the new step, since no tag was
+    both written and poisoned before it. No case tried reaches the wait of
+    L-1 without the duty (hand runs above). An early retirement only moves a
+    tag from the load to the lane that takes it in the first pass, so the
+    next pass starts with an empty queue only when nothing else frees a tag
+    meanwhile. But each lane's old tag is free once its pair and the
+    consumers in the store have left, and goes to the queue for the next
+    pass, unless it was lent to a younger writer before the first pass. A
+    case that reaches L-1 thus needs a lent old tag for every lane of the
+    first pass, each with a younger writer that displaces its map entry and
+    another that takes it, besides the third miss, and the tag that each
+    lane takes must still be named when the lane drains again. No such case
+    fits the sizes above, so the duty is stated from the review's trace and
+    the model does not show that it is needed.
+29. While ``drain_ready`` is low, a uop that waits with poisoned marks looks
+    its marked sources up again and drops the marks once they all read
+    clear (the interface's duty for the next revision, design review L-2).
+    The model reads the poison array at every step, so it has no stale mark
+    and keeps the duty by construction. A stale mark would need a mark and
+    an epoch for each source of each uop, and its late pass starts short
+    only under the same conditions on lent tags as decision 28, so it was
+    not modelled.
 
 Store-queue positions (revision slb_sqr)
 ----------------------------------------

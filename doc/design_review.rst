@@ -789,8 +789,10 @@ whose miss the lane waited on.
        pins (interface, Groups short of tags). The specification's argument
        cites it.
      - none yet; the message model does not reach the case at a size that
-       fits its limit (protocol models document, decision 28), so the next
-       revision's bench needs a case with two misses on one epoch
+       fits its limit, since the wait also needs the old tags of the first
+       pass lent to younger writers (protocol models document, decision
+       28), so the next revision's bench needs a case with two misses on
+       one epoch
      - open until the next revision's RTL and bench
    * - L-2
      - As L-1 with L alone on epoch 2, which returns while the pass still

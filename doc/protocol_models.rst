@@ -294,9 +294,9 @@ B-6, five    L1 R0; A2 R1 = R0; A3 R0 = R1; L4 R1; L5 R0; five    message
 R-2          L1 R0; A2 R1 = R0; A3 R0 = R0; B4 on R1 and R0;      message
              L5 R0; L6 R1; L7 R0; groups of two, eight tags,
              three reinsertion credits (its two runs only)
-shared epoch L1 R0; L2 R1; A3 R0 = R0, R1; A4 R1 = R0; A5 R1 = R0;   message
-             L6 R0; the loads always miss, eight tags, a free-tag
-             queue of one (hand runs only)
+shared epoch L1 R0; L2 R1; A3 R0 = R0, R1; A4 R1 = R0;               message
+             A5 R1 = R0; L6 R0; the loads always miss, eight
+             tags, a free-tag queue of one (hand runs only)
 ============ ==================================================== =========
 
 DR-3 (a), a group drained ahead of an older uop, cannot arise because the issue

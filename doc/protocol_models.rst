@@ -305,50 +305,51 @@ queue drains in program order, and the block asserts it in every case.
 Results
 -------
 
-The runs below model commit ``c6b2d05`` with decisions 19 to 21, 23, 24 and
-26 in the message model. They were made with ``make -C model/protocol
-THREADS=4`` on 4 threads (the replays on one) with Rumur v2025.02.02. The
-whole make took 17 min 9 s, of which the runs took 598 s and the compilation
-of the generated C the rest. The earlier states are those of the runs with
-the free-tag credit in a step of its own, before decision 23. The switches of
-decisions 24 to 26 left every earlier run at its states.
+The runs below model commit ``c6b2d05`` with decisions 19 to 21, 23, 24,
+26, 28 and 29 in the message model. They were made with ``make -C
+model/protocol THREADS=4`` on 4 threads (the replays on one) with Rumur
+v2025.02.02. The whole make took 18 min 45 s, of which the runs took 662 s
+and the compilation of the generated C the rest. The earlier states are
+those of the runs with the free-tag credit in a step of its own, before
+decision 23. The switches of decisions 24 to 28 and the issue rule of
+decision 28 left every earlier run at its states.
 
 =========================== ======== ========= ===== ======== ==============================
 Run                         Verdict  States    Time  Earlier  Constants changed
                                                      states
 =========================== ======== ========= ===== ======== ==============================
-messages                    pass     405,032   32 s  715,575  none
-messages_seven_tags         pass     657,594   64 s           case B-6 with seven tags,
+messages                    pass     405,032   36 s  715,575  none
+messages_seven_tags         pass     657,594   69 s           case B-6 with seven tags,
                                                               without covers
 messages_five_tags          pass     2,542     0 s            case B-6 with five uops and
                                                               five tags, without covers,
                                                               stuck states are errors
-pipeline                    pass     61,774    88 s  61,774   none
+pipeline                    pass     61,774    95 s  61,774   none
 messages_no_reserve         replayed 793       0 s   801      rename pushes no tag ahead of
                                                               its allocations, case (d)
 messages_same_register      replayed 150       0 s   150      a released tag may go to a
                                                               writer of its own register,
                                                               case B-5
-messages_latest_release     replayed 4,976     35 s  5,234    rename remembers only the
+messages_latest_release     replayed 4,976     38 s  5,234    rename remembers only the
                                                               latest release of a tag,
                                                               7 uops, 9 tags
-messages_tag_wait           replayed 83,062    20 s  83,062   rename pushes a released tag
+messages_tag_wait           replayed 83,062    21 s  83,062   rename pushes a released tag
                                                               only after its pair, and the
                                                               credit returns in a step of
                                                               its own, case B-6
-messages_taken_pair         replayed 9,344     1 s   16,349   the block sends the old tag as
+messages_taken_pair         replayed 9,344     2 s   16,349   the block sends the old tag as
                                                               drained, case B-6 taken
 messages_waiting_consumer   replayed 32,590    7 s   32,590   the credit returns in a step
                                                               of its own, case B-6 waiting
-messages_previous_tag       replayed 60,458    17 s           rename frees a previous tag at
+messages_previous_tag       replayed 60,458    19 s           rename frees a previous tag at
                                                               its last reference, case B-6
                                                               with five uops and five tags
-messages_short_pass         replayed 629,520   121 s          groups of two, the interface's
+messages_short_pass         replayed 629,520   133 s          groups of two, the interface's
                                                               rule on store entries, case
                                                               R-2, 7 uops, 8 tags, 3
                                                               credits, no scalarset
                                                               schedules
-messages_leading_lanes      pass     1,703,284 205 s          groups short of tags leave in
+messages_leading_lanes      pass     1,703,284 234 s          groups short of tags leave in
                                                               parts, otherwise as
                                                               ``messages_short_pass``,
                                                               without covers

@@ -1083,7 +1083,9 @@ Results
 The runs were made with the drop's model at commit ``9f6be2a`` and
 ``make THREADS=4`` in its source copy, on 4 threads (the replays on one), with
 Rumur v2025.02.02. The whole make took 25 min 4 s with compilation, of which
-the runs took 863 s. The last three replays break a rule on purpose. The runs of the
+the runs took 863 s. With the base model of decisions 28 and 29 and the
+patch rebased, every run gives the same outcome and states, and the make
+took 23 min 47 s, of which the runs took 838 s (the message run 84 s). The last three replays break a rule on purpose. The runs of the
 base's replays give the base's outcomes and states.
 
 =========================== ======== ======== ====== ==================================

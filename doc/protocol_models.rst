@@ -14,7 +14,8 @@ each free-tag credit with its take, as the block's timing gives (decision 23).
 Its rename keeps a writer's previous tag until the writer retires, which meets
 the rule that the interface document adds at commit ``cef5816`` (decision 24).
 Its groups, which only some runs have, leave in parts when short of tags, as
-the design for the next revision plans (decision 26).
+the design for the next revision plans (decision 26), and it keeps the two
+duties of the core that the design adds (decisions 28 and 29).
 The message model (``model/protocol/slb_messages.m``) treats every transfer
 at the ports as one atomic step and checks the rules of the interface
 document. The pipeline model (``model/protocol/slb_pipeline.m``) steps the
@@ -52,9 +53,11 @@ them:
 - the issue queue drains in program order, only uops with a poisoned source
   whose other source is ready, holds reinserted uops in reserved entries,
   rewrites waiting sources by register and old tag, and returns a credit when
-  a reserved entry frees;
+  a reserved entry frees. It issues a uop only when no source reads
+  poisoned, and it reads the poison array afresh at every step, so it keeps
+  no mark of an epoch that has returned (decision 29);
 - the load unit lets a load hit or miss into any epoch, and returns outstanding
-  epochs in any order;
+  epochs in any order. A missed load completes when its epoch returns;
 - the branch unit resolves a branch when it issues, and in the DR-8 case may
   also report a mispredict of a branch that is still in the store.
 
@@ -72,7 +75,7 @@ A retired writer's previous tag is named by nothing, so rename frees it in
 the step of the retirement. Retirement is in program order after the uop has
 issued, and a drained writer issues only as a reinserted uop, so the model
 keeps every previous tag until its writer, or the writer's reinserted uop, has
-completed. Four switches change the model for the replays and hand runs:
+completed. Six switches change the model for the replays and hand runs:
 
 - with ``PREVIOUS_AT_COMPLETION`` false, rename frees a previous tag at its
   last reference instead, in the first step in which the previous writer has
@@ -85,7 +88,12 @@ completed. Four switches change the model for the replays and hand runs:
 - with ``LEADING_LANES`` false, a group leaves only as a whole, as in the
   RTL of every revision so far. With it true, the first lane leaves with its
   own tag and the group's credits, and the second lane follows when it finds
-  a tag (decision 26).
+  a tag (decision 26);
+- with ``SHARED_EPOCH_DATA`` true, a missed load's data can come back while
+  another miss keeps its epoch outstanding, which writes its tag but leaves
+  the tag poisoned until the return. With ``RETIRE_AFTER_RETURN`` true, the
+  default, such a load still retires only after the return, and with it
+  false it retires as soon as its data is back (decision 28).
 
 ============================== =====
 Size                           Value
@@ -286,6 +294,9 @@ B-6, five    L1 R0; A2 R1 = R0; A3 R0 = R1; L4 R1; L5 R0; five    message
 R-2          L1 R0; A2 R1 = R0; A3 R0 = R0; B4 on R1 and R0;      message
              L5 R0; L6 R1; L7 R0; groups of two, eight tags,
              three reinsertion credits (its two runs only)
+shared epoch L1 R0; L2 R1; A3 R0 = R0, R1; A4 R1 = R0;               message
+             A5 R1 = R0; L6 R0; the loads always miss, eight
+             tags, a free-tag queue of one (hand runs only)
 ============ ==================================================== =========
 
 DR-3 (a), a group drained ahead of an older uop, cannot arise because the issue
@@ -294,50 +305,51 @@ queue drains in program order, and the block asserts it in every case.
 Results
 -------
 
-The runs below model commit ``c6b2d05`` with decisions 19 to 21, 23, 24 and
-26 in the message model. They were made with ``make -C model/protocol
-THREADS=4`` on 4 threads (the replays on one) with Rumur v2025.02.02. The
-whole make took 17 min 9 s, of which the runs took 598 s and the compilation
-of the generated C the rest. The earlier states are those of the runs with
-the free-tag credit in a step of its own, before decision 23. The switches of
-decisions 24 to 26 left every earlier run at its states.
+The runs below model commit ``c6b2d05`` with decisions 19 to 21, 23, 24,
+26, 28 and 29 in the message model. They were made with ``make -C
+model/protocol THREADS=4`` on 4 threads (the replays on one) with Rumur
+v2025.02.02. The whole make took 18 min 45 s, of which the runs took 662 s
+and the compilation of the generated C the rest. The earlier states are
+those of the runs with the free-tag credit in a step of its own, before
+decision 23. The switches of decisions 24 to 28 and the issue rule of
+decision 28 left every earlier run at its states.
 
 =========================== ======== ========= ===== ======== ==============================
 Run                         Verdict  States    Time  Earlier  Constants changed
                                                      states
 =========================== ======== ========= ===== ======== ==============================
-messages                    pass     405,032   32 s  715,575  none
-messages_seven_tags         pass     657,594   64 s           case B-6 with seven tags,
+messages                    pass     405,032   36 s  715,575  none
+messages_seven_tags         pass     657,594   69 s           case B-6 with seven tags,
                                                               without covers
 messages_five_tags          pass     2,542     0 s            case B-6 with five uops and
                                                               five tags, without covers,
                                                               stuck states are errors
-pipeline                    pass     61,774    88 s  61,774   none
+pipeline                    pass     61,774    95 s  61,774   none
 messages_no_reserve         replayed 793       0 s   801      rename pushes no tag ahead of
                                                               its allocations, case (d)
 messages_same_register      replayed 150       0 s   150      a released tag may go to a
                                                               writer of its own register,
                                                               case B-5
-messages_latest_release     replayed 4,976     35 s  5,234    rename remembers only the
+messages_latest_release     replayed 4,976     38 s  5,234    rename remembers only the
                                                               latest release of a tag,
                                                               7 uops, 9 tags
-messages_tag_wait           replayed 83,062    20 s  83,062   rename pushes a released tag
+messages_tag_wait           replayed 83,062    21 s  83,062   rename pushes a released tag
                                                               only after its pair, and the
                                                               credit returns in a step of
                                                               its own, case B-6
-messages_taken_pair         replayed 9,344     1 s   16,349   the block sends the old tag as
+messages_taken_pair         replayed 9,344     2 s   16,349   the block sends the old tag as
                                                               drained, case B-6 taken
 messages_waiting_consumer   replayed 32,590    7 s   32,590   the credit returns in a step
                                                               of its own, case B-6 waiting
-messages_previous_tag       replayed 60,458    17 s           rename frees a previous tag at
+messages_previous_tag       replayed 60,458    19 s           rename frees a previous tag at
                                                               its last reference, case B-6
                                                               with five uops and five tags
-messages_short_pass         replayed 629,520   121 s          groups of two, the interface's
+messages_short_pass         replayed 629,520   133 s          groups of two, the interface's
                                                               rule on store entries, case
                                                               R-2, 7 uops, 8 tags, 3
                                                               credits, no scalarset
                                                               schedules
-messages_leading_lanes      pass     1,703,284 205 s          groups short of tags leave in
+messages_leading_lanes      pass     1,703,284 234 s          groups short of tags leave in
                                                               parts, otherwise as
                                                               ``messages_short_pass``,
                                                               without covers
@@ -491,6 +503,34 @@ all three alone and then A2 and A3 again as one group, which waits at the
 head with one tag, as in R-2. The same case with leading lanes was not run,
 since its exploration alone would take longer than the limit, so P-2's
 shape, a pass short only at a later group, is not checked by the model.
+
+Decision 28 was explored by hand on one thread without scalarset schedules,
+with stuck states as errors, without covers and with ``SHARED_EPOCH_DATA``
+true. A missed load either retires only after its epoch's return
+(``RETIRE_AFTER_RETURN``, the duty) or as soon as its data is back
+(early). The shared-epoch runs use that case with the edits named, and the
+R-2 runs are ``messages_leading_lanes`` with the edits named, so with
+groups of two and leading lanes. The second run was made on 3 threads. The
+same size as the second run, early and with the covers kept, so without the
+liveness property, found no stuck state in 2,233,877 states (439 s). The
+R-2 runs were stopped, and their states are the last counts that they
+printed. The first had explored its states without a stuck state or a
+broken invariant and was proving its liveness property. The second still
+had 930,215 states in its queue.
+
+============ ===== ======== ========= ===== ======================================
+Case         Load  Verdict  States    Time  Edits
+============ ===== ======== ========= ===== ======================================
+shared epoch early pass     1,496,669 433 s L4 R1 after A3 in place of L6, A6
+                                            reading R1, nine tags, three
+                                            credits, store rule
+shared epoch duty  pass     1,851,246 268 s L4 R1 after A3 in place of L6, nine
+                                            tags
+shared epoch early pass     2,468,651 620 s three credits, store rule
+R-2          early none     3,250,000 900 s L6 may also miss
+R-2          early none     2,680,000 706 s L6 may also miss, A4 R1 = R1, R0 in
+                                            place of B4, nine tags
+============ ===== ======== ========= ===== ======================================
 
 The checks of the tags property that decision 21 keeps were each seen to fail
 once by hand, with the check of the other writer of the register removed and
@@ -909,6 +949,37 @@ The models take these decisions. The specification should state each of them.
     two needs two writers behind the group whose released tags were lent
     before the pass, besides the group's own consumers. Worked out by hand,
     it has eleven uops and twelve tags, far beyond the limit.
+28. A load that missed on epoch ``e`` retires, and rename frees its
+    previous tag, only after ``e``'s return (the interface's duty for the
+    next revision, design review L-1). That tag is the one that the oldest
+    held lane of a pass gets when the pass starts with an empty queue. The
+    model completes a missed load at its epoch's return, so it has kept the
+    duty from the start. With ``SHARED_EPOCH_DATA`` a load's data can come
+    back while another miss keeps the epoch outstanding, which writes its
+    tag but leaves it poisoned, and with ``RETIRE_AFTER_RETURN`` false the
+    load then retires. The issue queue issues a uop only when no source reads
+    poisoned, which changes nothing without the new step, since no tag was
+    both written and poisoned before it. No case tried reaches the wait of
+    L-1 without the duty (hand runs above). An early retirement only moves a
+    tag from the load to the lane that takes it in the first pass, so the
+    next pass starts with an empty queue only when nothing else frees a tag
+    meanwhile. But each lane's old tag is free once its pair and the
+    consumers in the store have left, and goes to the queue for the next
+    pass, unless it was lent to a younger writer before the first pass. A
+    case that reaches L-1 thus needs a lent old tag for every lane of the
+    first pass, each with a younger writer that displaces its map entry and
+    another that takes it, besides the third miss, and the tag that each
+    lane takes must still be named when the lane drains again. No such case
+    fits the sizes above, so the duty is stated from the review's trace and
+    the model does not show that it is needed.
+29. While ``drain_ready`` is low, a uop that waits with poisoned marks looks
+    its marked sources up again and drops the marks once they all read
+    clear (the interface's duty for the next revision, design review L-2).
+    The model reads the poison array at every step, so it has no stale mark
+    and keeps the duty by construction. A stale mark would need a mark and
+    an epoch for each source of each uop, and its late pass starts short
+    only under the same conditions on lent tags as decision 28, so it was
+    not modelled.
 
 Store-queue positions (revision slb_sqr)
 ----------------------------------------
@@ -1012,7 +1083,9 @@ Results
 The runs were made with the drop's model at commit ``9f6be2a`` and
 ``make THREADS=4`` in its source copy, on 4 threads (the replays on one), with
 Rumur v2025.02.02. The whole make took 25 min 4 s with compilation, of which
-the runs took 863 s. The last three replays break a rule on purpose. The runs of the
+the runs took 863 s. With the base model of decisions 28 and 29 and the
+patch rebased, every run gives the same outcome and states, and the make
+took 23 min 47 s, of which the runs took 838 s (the message run 84 s). The last three replays break a rule on purpose. The runs of the
 base's replays give the base's outcomes and states.
 
 =========================== ======== ======== ====== ==================================

@@ -81,17 +81,15 @@ from.
 with the bench whose rename keeps previous tags) ends `SIGNOFF PASS
 slb_liveness: 29 passed`, and of the own checks only `check_floorplan`
 fails, on a starting utilization of 51.82% against the base's 51% (own row
-in `signoff/pending`). `slb_sqr_liveness` is not signed off: run s03 (the
-trial tree of s02 in the revision's patch set, routed, with buffer chains
-rebuilt as trees in the ECO stage) ends `SIGNOFF FAIL slb_sqr_liveness (not
-signed off): 27 passed; failed: slack, electrical`, on setup at SS (-20.9 ps,
-29 endpoints, from `core_reset` into `u_rename.masks`) and 9 pins over the
-slew limit on one net; both misses stand in `signoff/pending` with their
-cause as read. Hold, the clocks and every other item pass. Of the own
-checks, `clock_figures` misses the register spread at SS (112.4 ps against
-100) and the rest pass, the port registers now within their budget. Run s01, with the
-drop's tree stage as released, had missed setup, hold, port-register skew
-and slew (records in `runs/runs.rst`).
+in `signoff/pending`). `slb_sqr_liveness` is signed off: run s04 (run s03's layout to its swap
+stage, then a new routed ECO stage that captures the failing `u_rename.masks`
+registers later by clock buffers ahead of their leaf drivers, mends the hold
+that this costs with delay cells on the hold paths' own branches, and resizes
+one slow driver) ends `SIGNOFF PASS slb_sqr_liveness: 28 passed`. Of the own
+checks, `clock_figures` misses the register spread at SS (112.6 ps against
+100, own row in `signoff/pending`); the port registers are within their
+budget (49.9 ps) and the rest pass. Runs s01 and s03 missed setup and slew
+(records in `runs/runs.rst`).
 
 | | `slb_liveness`, run l03 (l02's layout) |
 |---|---|
@@ -108,32 +106,38 @@ and slew (records in `runs/runs.rst`).
 | coverage, mutants | 99.5% of lines, 98.6% of branches; 96.7% of mutants (control 90.0%), survivors 4, 98 and 107 as in the base |
 | worst endpoints | `runs/l02_paths.txt` |
 
-| | `slb_sqr_liveness`, run s03 |
+| | `slb_sqr_liveness`, run s04 |
 |---|---|
-| sign-off | `SIGNOFF FAIL` (slack, electrical), commit 17b040a's flow, signed off at 570241b's sources |
-| layout | `runs/s03_route.png` |
-| cells | 73,108 final, 2,001 over release 1.0's drop (71,107); 62,034 synthesized |
-| utilization, start and final | 54.46%, 61.6% |
-| setup WNS, func SS / TT / FF | -20.9 (TNS -421.2, 29 endpoints) / +86.0 / +136.7 ps; shift +890.2 / +999.9 / +1,062.8 ps |
-| hold WNS, func and shift SS / TT / FF | +17.1 / +15.9 / +6.3 ps, TNS 0 |
-| IR drop, power | 2.21% (15.5 mV), 76.0 mW |
-| DRC, LVS | no marker beyond the stock cells' 48,188, LVS passed, 0 router violations |
-| [frozen] | 28,889 cells added, 44,219 moved, 13,493 removed, 75,092 nets routed; outline, pins, macros, grid and fence equal to the base's |
-| clock | port-register skew 55.9 ps (limit 62.5), clock pin slew 46.2 ps; `clock_figures`: insertion 394.4 ps, spread 112.4 ps at SS (budget 100 missed, own row in `signoff/pending`), port registers 32.3 / 25.7 / 22.4 ps from the mean at SS / TT / FF (budget 50 met, 3,121 registers) |
-| electrical | 9 pins over 320 ps, all loads of one net, worst 481.9 ps at SS |
+| sign-off | `SIGNOFF PASS slb_sqr_liveness: 28 passed`, commit d5708ef |
+| layout | `runs/s04_route.png` |
+| cells | 73,180 final, 2,073 over release 1.0's drop (71,107); 62,034 synthesized |
+| utilization, start and final | 54.46%, 61.7% |
+| setup WNS, func SS / TT / FF | +5.3 / +102.5 / +151.1 ps (shift +890.2 / +999.9 / +1,062.8), TNS 0 |
+| hold WNS, func and shift SS / TT / FF | +19.9 / +11.5 / +5.2 ps, TNS 0 |
+| IR drop, power | 2.28% (16.0 mV), 76.2 mW |
+| DRC, LVS | no marker beyond the stock cells' 48,230, LVS passed, 0 router violations |
+| [frozen] | 28,961 cells added, 44,219 moved, 13,493 removed, 75,164 nets routed; outline, pins, macros, grid and fence equal to the base's |
+| clock | port-register skew 55.0 ps (limit 62.5), clock pin slew 46.2 ps; `clock_figures`: insertion 395.3 ps, spread 112.6 ps at SS (budget 100 missed, own row in `signoff/pending`), port registers 49.9 / 38.8 / 32.5 ps from the mean at SS / TT / FF (budget 50 met, 3,121 registers) |
 | coverage, mutants | 99.6% of lines, 98.8% of branches; 96.7% of mutants (control 90.0%) |
-| worst endpoints | `runs/s03_paths.txt` |
+| worst endpoints | `runs/s04_paths.txt` |
 
 ### Open points after release 1.0
 
 - R-2 (functional limitations below): a pass that starts short of tags can
   still wait for ever in both fixed revisions. Its bench case stops, and the
-  message model reaches it with groups of two.
-- `slb_sqr_liveness` misses setup at SS by 20.9 ps and has 9 data pins over
-  the slew limit (run s03). The `core_reset` distribution into rename is the
-  cause as read: two long wires from the port, then short chains of buffers.
+  message model reaches it with groups of two. The fix is designed for the
+  next revision (groups short of tags leave in parts, with two duties of
+  the core; specification and interface, Groups short of tags), modelled
+  with groups of two, and reviewed (design review, L-1 to L-7). Its RTL and
+  bench are not part of any revision yet, and neither layout is rebuilt.
+- `slb_sqr_liveness` closes setup at SS by a later capture of the
+  `u_rename.masks` registers (run s04), which leaves +5.3 ps of setup at SS
+  and 49.9 ps of port-register distance from the mean, against the plan's
+  50. The `core_reset` distribution into rename (two long wires from the
+  port, then short chains of buffers) is unchanged.
 - Each routed ECO round of the drop with the fix moves hold by 75 ps or more
-  against its estimate (runs s01 and s03). In s03 the worst endpoints hung
+  against its estimate (runs s01 and s03; in s04 the setup stage's route
+  moved it by up to 12 ps, mended by a second small route). In s03 the worst endpoints hung
   on a clock net of rename's stage clock that read 92.8 ps of wire delay
   after the round. The second round mends it, but the cause is not fixed.
 - `slb_liveness` starts at 51.82% utilization in the base's frozen outline,
@@ -143,7 +147,7 @@ and slew (records in `runs/runs.rst`).
 - The drop with the fix gave up `+test=sqr_random +seed=2` in its sign-off
   run list for the twelve-run limit; it passes when run by hand.
 - The ECO route's retry after a pin-access stop (DRT-1231) was not
-  exercised: no route of l02, s01 or s03 stopped on a pin.
+  exercised: no route of l02, s01, s03 or s04 stopped on a pin.
 - `flow/cts.tcl`'s `repair_cells_added` is replaced by figures of what the
   stage does only in the drop with the fix (`eco/sqr_liveness/clock.patch`);
   the base with the fix reports it as before, since a change would rebuild

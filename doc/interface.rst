@@ -88,9 +88,9 @@ Port                        Dir Width   Meaning
 ``reinsert_checkpoint``     out 4x6     as drained
 ``reinsert_sq_kind``        out 4x2     store-queue fields (0 in the base revision)
 ``reinsert_sq_index``       out 4x6     store-queue index (0 in the base revision)
-``reinsert_operand``        out 4x64    the ready source's value as drained
+``reinsert_operand``        out 4x64    the ready source's value as drained, else 0
 ``reinsert_src_poisoned``   out 8       source was poisoned at the drain and is named by tag
-``reinsert_src_tag``        out 8x8     source tag after the rewrite
+``reinsert_src_tag``        out 8x8     poisoned source's tag after the rewrite, else 0
 ``reinsert_dest_valid``     out 4       uop writes a register
 ``reinsert_dest_arch``      out 4x5     architectural destination
 ``reinsert_old_tag``        out 4x8     destination tag at the drain (but see Tag liveness)
@@ -199,7 +199,9 @@ The issue queue must keep these rules, and the block asserts the first three:
 - A source is marked poisoned when its lookup in this cycle or earlier read
   poisoned, or when it names the destination of a poisoned uop that drains or
   misses in the same cycle (the issue queue makes that compare itself, because
-  a lookup sees the poison state at the start of the cycle).
+  a lookup sees the poison state at the start of the cycle). A uop with a
+  poisoned mark may wait in the issue queue instead of draining, for example
+  until its other source is ready.
 - When both sources are poisoned, the operand is not used. Otherwise the
   operand is the value of the source that is not poisoned.
 
@@ -253,10 +255,15 @@ arrives while a pass runs is served by that pass. A uop that drains while one of
 its poisoned sources' epochs is neither outstanding nor missed in the same cycle
 starts the next pass once the store is free. Such a late drain lowers
 ``drain_ready`` from the second cycle after it, so one more group may drain,
-and the pass takes that group too.
+and the pass takes that group too. A return or a pass-path mispredict while a
+pass is due, or while a running pass reads only killed entries, may be served
+by that pass or start one more pass on the empty store, which ``PASSES``
+counts.
 
 With no pass running and no drain in flight, the first reinserted group of a
-return in cycle 0 is at the west pins in cycle 5. A pass ends when its last
+return in cycle 0 is at the west pins in cycle 5. A mispredict from the cycle
+of the return to the cycle of its first group delays that group by up to three
+cycles. A pass ends when its last
 lane is at the west pins, and drains are accepted again from the next
 cycle. A drain accepted in the cycle
 of the return delays the pass by one cycle, because its bank write goes
@@ -276,6 +283,8 @@ was poisoned at the drain:
 The producer test is exact: the block records at the drain whether each
 poisoned source names the destination of a uop that is in the store, and only
 such a source is rewritten. A source poisoned by a load miss keeps its tag.
+A source that was not poisoned at the drain has tag 0, and the operand is 0
+when both sources were poisoned.
 
 Every uop with a destination takes the next tag of the free-tag queue as its new
 tag. Its poison was cleared one cycle after rename pushed it. Each reinserted uop takes one
@@ -377,17 +386,19 @@ Register ring
 -------------
 
 The ring node is on ``ring_clk``. A packet takes one ``ring_clk`` cycle through
-the node. A packet whose node equals ``RING_NODE`` is served: a write sets the
-register, and a read returns the register in ``ring_out_data``. Every other
-packet is forwarded unchanged.
+the node. A packet whose node equals ``RING_NODE`` is served and forwarded: a
+write sets the register and is forwarded unchanged, and a read is forwarded
+with the register in ``ring_out_data``. Every other packet is forwarded
+unchanged.
 
 ========= =============== ==== ======== ============================================
 Address   Register        Type Reset    Fields
 ========= =============== ==== ======== ============================================
 0         ``CONTROL``     RW   0x0003   bit 0 drain enable, bit 1 pass enable
 1         ``WATERMARK``   RW   0x0004   free entries needed to accept a group, 4 to
-                                        1,024 (a smaller value acts as 4; a larger
-                                        one is stored as 1,024)
+                                        1,024 (a smaller value reads back as written
+                                        and acts as 4; a larger one is stored as
+                                        1,024)
 2         ``SAMPLE``      RW   0x0000   a write requests a snapshot of the counters;
                                         bit 0 reads 1 until the snapshot is taken
 3         ``DRAINED``     RO   0x0000   uops drained, modulo 65,536
@@ -402,7 +413,11 @@ Registers 3 to 7 read the last snapshot. They read 0 while a snapshot is
 pending and until the first snapshot after a ring reset, so that the ring never
 samples them while they change. A ``SAMPLE`` write while a snapshot is pending
 joins it. The counters count in ``core_clk``
-and are reset by ``core_reset``. Writes to ``CONTROL`` and ``WATERMARK`` reach
+and are reset by ``core_reset``. A snapshot takes the registers at one
+``core_clk`` edge. ``DRAINED`` counts a group from the second cycle after its
+drain, ``REINSERTED`` counts a lane from the cycle after it is at the west
+pins, and ``STATUS`` bit 0 is 0 from the cycle in which the pass's last lane is
+at the west pins. Writes to ``CONTROL`` and ``WATERMARK`` reach
 ``core_clk`` through a synchronized update strobe, two to three ``core_clk``
 cycles after the ``ring_clk`` edge that takes the write. Other addresses read 0
 and ignore writes.
@@ -435,8 +450,9 @@ Reset            Effect
 ``ring_reset``   The ring registers take their reset values and
                  ``ring_out_valid`` is 0 while it is high. The core side of each
                  crossing returns to its idle value: the copies of ``CONTROL`` and
-                 ``WATERMARK`` take their reset values and a pending snapshot is
-                 dropped. The core keeps running.
+                 ``WATERMARK`` take their reset values two to three ``core_clk``
+                 cycles after ``ring_reset`` rises at the pin, and a pending
+                 snapshot is dropped. The core keeps running.
 ================ ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset.

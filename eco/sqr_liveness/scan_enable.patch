@@ -26,3 +26,25 @@
  set enable_net [[$block findBTerm scan_enable] getNet]
  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$enable_net getName]] \
    -location [port_location scan_enable] -buffer_name scan_enable_buffer -net_name scan_enable_buffered
+@@ -433,6 +433,21 @@
+ estimate_parasitics -placement
+ repair_design
+ set_case_analysis 0 [get_ports scan_enable]
++
++# Mode shift times the enable from the mean clock arrival, and its shortest
++# branches reach the flip-flops near the port before their clock at FF (7.4 ps
++# short in run l04's tree stage). Two delay cells and a driver after the port
++# buffer hold it back about 80 ps at FF, against more than 4 ns of setup.
++set enable_driver [[lindex [[[$block findBTerm scan_enable] getNet] getITerms] 0] getInst]
++foreach {cell name} {BUFx12_ASAP7_75t_L scan_enable_drive HB4xp67_ASAP7_75t_L scan_enable_delay HB4xp67_ASAP7_75t_L scan_enable_delay} {
++  foreach term [$enable_driver getITerms] {
++    if {[$term isOutputSignal]} {
++      set driven [[$term getNet] getName]
++    }
++  }
++  insert_buffer -buffer_cell $cell -net [get_nets $driven] -location [port_location scan_enable] \
++    -buffer_name $name -net_name ${name}_out
++}
+ 
+ # Buffers that repair puts inside the lookup fence join it, or legalization
+ # fails on them (run r12, DPL-0036).

@@ -167,9 +167,14 @@ Cases of the second reading
      - serious
      - Reinsertion credits on ``reinsert_credit`` count every uop and back
        each with an issue-queue entry reserved for reinsertion. A pass whose
-       reinserted uops drain again while drains wait is not resolved.
-     - bench ``test=credits``; message model case (c)
-     - credits pass, the stall is open
+       reinserted uops drain again while drains wait is not resolved. It
+       stalls until their epoch returns, and in ``slb_liveness`` and
+       ``slb_sqr_liveness`` no longer after that (C-1).
+     - bench ``test=credits``; message model case (c);
+       ``tests/slb_open_cases_tb.sv``, which stalls as expected on
+       ``slb_liveness`` too (0 credits, 16 of 604 entries out, an epoch
+       outstanding)
+     - credits pass, the stall while an epoch is outstanding is open
    * - S-3
      - Restoring the row of a branch that was already reinserted brings back
        a stale tail and re-poisons a returned tag.
@@ -373,8 +378,9 @@ Findings of the bench
        replays ``messages_tag_wait``, ``messages_waiting_consumer`` and
        ``messages_previous_tag`` (previous tags freed at their last
        reference), which deadlock
-     - fixed for a pass whose epochs have all returned; a pass that starts
-       short of tags can still wait for ever (R-2, P-1, P-2); open
+     - fixed in ``slb_liveness`` and ``slb_sqr_liveness`` for a pass whose
+       epochs have all returned, with R-2 and C-1; open in ``slb`` and
+       ``slb_sqr``
    * - B-7
      - A pass that a return or a late drain asks for starts in the cycle of a
        restore-requested mispredict, and the checkpoint unit took the restore
@@ -609,18 +615,21 @@ withdrawn, because beside rename's push-first duty it holds back nothing
        rename hold 3 tags, A1's group needs 4, and every uop that could free
        a tag is younger than A1.
      - serious
-     - Planned for the next revision: a group whose destinations outnumber
-       the queue's tags sends its leading lanes that the queue covers, and
-       the rest follow as tags arrive (specification, section Tag liveness,
-       Groups short of tags; interface, the section of the same name). The
-       load of the returning epoch frees a tag when it retires, so no rule
-       that keeps a tag for the oldest group is needed. No fixed reserve,
-       in rename or in the block, serves.
-     - message model run ``messages_leading_lanes`` (groups of two), which
-       passes, and replay ``messages_short_pass`` without the rule, which
-       deadlocks; bench case ``short_start.waiting_uop``, which stops on
-       both fixed revisions and must pass on the next
-     - open until the next revision's RTL and bench
+     - In ``slb_liveness`` and ``slb_sqr_liveness`` a group sends its
+       oldest lanes that the queue's tags, the credits and the positions
+       cover, and the rest follow (specification, section Tag liveness,
+       Groups that leave in parts; interface, the section of the same
+       name). The load of the returning epoch frees a tag when it retires,
+       so no rule that keeps a tag for the oldest group is needed. No fixed
+       reserve, in rename or in the block, serves.
+     - bench cases ``lanes.tags_waiting_writer`` (this program) and
+       ``short_start.waiting_uop`` in run ``test=liveness``, which stop on
+       their watchdogs without the change and pass with it (A1 to A4 at the
+       west pins 5 to 9 cycles after the return); message model run
+       ``messages_leading_lanes`` (groups of two), which passes, and replay
+       ``messages_short_pass`` without the rule, which deadlocks
+     - fixed in ``slb_liveness`` and ``slb_sqr_liveness``; open in ``slb``
+       and ``slb_sqr``
    * - R-3
      - A uop renamed in the cycle before a pair and still in a dispatch stage
        at the start of the pair's cycle reads the released tag, is not in
@@ -684,14 +693,14 @@ reinsertion credits.
        several writers that drain again, as the specification said.
      - serious
      - The specification's R-2 text states that every writer reinserted
-       after a uop that still waits when the pass ends keeps its tag. The
-       next revision's groups that leave in parts (R-2) let W leave with
-       one tag.
-     - bench case ``short_start.waiting_uop`` (run ``test=short_start``,
-       not in the sign-off's run lists), which stops on both revisions with
-       the queue at 3 tags and a group of 4 destinations at the head; the
+       after a uop that still waits when the pass ends keeps its tag.
+       Groups that leave in parts (R-2) let W leave with one tag.
+     - bench case ``short_start.waiting_uop`` in run ``test=liveness``,
+       which stops on its watchdog without groups that leave in parts (the
+       queue at 2 tags and a group of 4 destinations at the head) and
+       passes with them (the pass ends 42 cycles after the return); the
        message model runs of R-2
-     - open until the next revision's RTL and bench
+     - fixed in ``slb_liveness`` and ``slb_sqr_liveness``
    * - P-2
      - The pass of P-1 with W, three stores, V1 to V4 (reading r1) and X1
        to X9 leaves 2 tags. The next pass's first group [W S1 S2 S3] needs
@@ -700,13 +709,13 @@ reinsertion credits.
        for the first group is not the condition.
      - serious
      - R-2 is stated as a pass whose starting level is below the
-       destinations of some group. The next revision's groups that leave in
-       parts (R-2) act at every group: each lane past the queue's tags
-       leaves with the tag that the retirement of a lane before it frees.
-     - none yet; the message model cannot reach the case at its sizes, so
-       the bench needs a case like ``short_start.waiting_uop`` with the
-       short group second
-     - open until the next revision's RTL and bench
+       destinations of some group. Groups that leave in parts (R-2) act at
+       every group: each lane past the queue's tags leaves with the tag
+       that the retirement of a lane before it frees.
+     - none; the message model cannot reach the case at its sizes, and no
+       bench case has the short group second
+     - fixed in the RTL of ``slb_liveness`` and ``slb_sqr_liveness``, not
+       tested
    * - P-3
      - The cost was given as one tag for each stored writer, the cost of
        the first option. A writer whose earlier writer of the register
@@ -753,7 +762,7 @@ Findings of the review of groups that leave in parts
 ----------------------------------------------------
 
 A further fresh review read only the requirements and the specification and
-interface with the next revision's groups that leave in parts (R-2), and
+interface with groups that leave in parts when short of tags (R-2), and
 worked concrete cases through them by hand. It found the design sound for
 mispredicts that kill held lanes, a new pass that meets a group partly sent,
 the record of taken tags once its compare is masked, the drop's table writes
@@ -788,12 +797,12 @@ whose miss the lane waited on.
        has its previous tag freed, only after ``e``'s return is at the east
        pins (interface, Groups short of tags). The specification's argument
        cites it.
-     - none yet; the message model does not reach the case at a size that
-       fits its limit, since the wait also needs the old tags of the first
-       pass lent to younger writers (protocol models document, decision
-       28), so the next revision's bench needs a case with two misses on
-       one epoch
-     - open until the next revision's RTL and bench
+     - none; the bench's core keeps the duty, but no case has two misses on
+       one epoch, and the message model does not reach the case at a size
+       that fits its limit, since the wait also needs the old tags of the
+       first pass lent to younger writers (protocol models document,
+       decision 28)
+     - duty stated in the interface, not tested
    * - L-2
      - As L-1 with L alone on epoch 2, which returns while the pass still
        holds A16. W's source was marked poisoned at an earlier lookup, and
@@ -808,9 +817,11 @@ whose miss the lane waited on.
        uop looks its marked sources up again and drops the marks once they
        all read clear. A late drain can then come only in the last cycles
        of a pass, after its last take.
-     - none yet; the message model reads the poison array at every step,
-       so it keeps the duty by construction and has no stale marks
-     - open until the next revision's RTL and bench
+     - none directed; the bench's core keeps the duty in every case but
+       ``recovery.pass_start_late_drain``, which needs a core that keeps
+       its mark, and the message model reads the poison array at every
+       step, so it keeps the duty by construction
+     - duty stated in the interface, not tested on its own
    * - L-3
      - After a reset, W leaves pass 1 with tag 40 from slot 0 and drains
        again, and pass 2 starts with one tag, in slot 15. W leaves with it,
@@ -824,9 +835,9 @@ whose miss the lane waited on.
        old tag becomes its new tag only for a tag taken in an earlier cycle
        of the pass or by another lane at the west pins in the same cycle.
        Tag liveness and its cases say so.
-     - none yet; the next revision's bench needs a held lane whose rank
-       reads a stale slot that holds a leaving lane's old tag
-     - open until the next revision's RTL and bench
+     - bench case ``lanes.stale_slot`` in run ``test=liveness``, which
+       fails on the RTL with an unmasked compare
+     - fixed in the RTL and the interface
    * - L-4
      - W drains again after pass 1 and is reinserted in pass 2, so a lane
        of a later cycle can be older than a lane of an earlier cycle,
@@ -857,9 +868,10 @@ whose miss the lane waited on.
      - minor
      - Destination and store ranks are counted over the lanes still held,
        and the store count is written with the other counts.
-     - bench case ``short_start.waiting_uop`` on the next revision, where
-       lane 3 leaves alone after lanes 0 to 2; none yet for stores
-     - open until the next revision's RTL and bench
+     - bench cases ``lanes.held_ranks`` and, in the drop,
+       ``lanes.held_ranks_positions``, in run ``test=liveness``; the first
+       fails on the RTL with ranks from the group's original lanes
+     - fixed in the RTL
    * - L-7
      - With the last group's lanes 0 to 2 at the pins in cycle t and lane 3
        in t + 5, "a pass ends when its last group is at the west pins" lets
@@ -868,3 +880,44 @@ whose miss the lane waited on.
      - A pass ends when its last lane is at the west pins.
      - none needed
      - fixed in the interface and the specification
+
+
+Findings on reinsertion credits
+-------------------------------
+
+A program worked from the interface's rules for reinsertion credits showed
+that a pass can also wait for ever on credits once every epoch has returned,
+in release 1.0 and with groups that leave in parts when short of tags only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C-1
+     - Y and P read misses of epochs 1 and 2, W reads epochs 1 and 3, and C1
+       to C13 read P's register and W's. Epoch 1's pass reinserts all 16,
+       which take every credit. Epoch 3 returns and W issues. Y and P drain
+       again, then Z1 and Z2, younger, while W still executes, so C1 to C13
+       can no longer drain and hold 13 credits while they wait for P. When
+       epoch 2 returns, the group [Y, P, Z1, Z2] needs four credits with
+       three free, and ``reinsert_valid`` stays 0.
+     - serious
+     - A lane needs one credit, counted with the lanes before it, as tags
+       and positions are, so Y, P and Z1 leave, P completes, C1 to C13
+       issue, and Z2 follows. A uop that waits for ever on a stored uop
+       holds a credit only through a source that a pass rewrote, and that
+       stored uop freed its own credit when it drained again
+       (specification, section Tag liveness, Groups that leave in parts).
+     - bench case ``lanes.credits_redrained`` in run ``test=liveness``,
+       which stops on its watchdog on the RTL without the change and on the
+       RTL that counts credits for the whole group, and passes with it (Y,
+       P and Z1 at the west pins 5 cycles after the return, Z2 4 cycles
+       later)
+     - fixed in ``slb_liveness`` and ``slb_sqr_liveness``; open in ``slb``
+       and ``slb_sqr``

@@ -210,6 +210,14 @@ shifted at 10 ns on both clocks. Capture uses mode ``func``, in which
 ``scan_enable`` must be held low. ``scan_enable`` is also the test enable of
 the clock gates, so they are open while shifting.
 
+In revisions ``slb_liveness`` and ``slb_sqr_liveness`` mode ``shift`` times
+``scan_enable`` into the SE pin of every scan flip-flop and the test enable of
+every clock gate, at SS, TT and FF. Its budget is that of the scan inputs: it
+may change from the mean core_clk arrival at the registers and must be
+stable 5 ns after it, with both clocks at 10 ns, so it changes only in shift
+cycles. In release 1.0 the shift constraints hold it high by case analysis,
+and neither mode times it.
+
 =============== === ====== =========================================================
 Port            Dir Width  Use
 =============== === ====== =========================================================
@@ -243,6 +251,12 @@ full in the interface document.
   mispredict and the one after (section Recovery).
 - The core keeps fewer than 2,048 uops between its oldest and youngest in
   flight (section Conventions).
+- In ``slb_liveness`` and ``slb_sqr_liveness``, rename keeps each writer's
+  previous tag until the writer has completed, a load that missed retires
+  only after its epoch's return, and while ``drain_ready`` is low the issue
+  queue looks marked sources up again and drops the marks that read clear.
+  The core takes the later lanes of a group on their own lane numbers
+  (sections Tag liveness and Groups that leave in parts).
 
 Revisions
 ---------

@@ -272,7 +272,9 @@ first.
 Reinsertion
 -----------
 
-``reinsert_valid`` lanes are packed from lane 0 and come in program order.
+``reinsert_valid`` lanes are packed from lane 0 and come in program order
+(in revisions ``slb_liveness`` and ``slb_sqr_liveness``, see Groups that
+leave in parts).
 Every field but the sources and the new tag is as drained. For each source that
 was poisoned at the drain:
 
@@ -289,9 +291,9 @@ when both sources were poisoned.
 Every uop with a destination takes the next tag of the free-tag queue as its new
 tag. Its poison was cleared one cycle after rename pushed it. Each reinserted uop takes one
 reinsertion credit. A group waits, and the pass with it, until the queue holds a
-tag for each of its destinations and a credit for each of its uops. The next
-revision is planned to let a group short of tags leave in parts (section Tag
-liveness, Groups short of tags).
+tag for each of its destinations and a credit for each of its uops. In
+revisions ``slb_liveness`` and ``slb_sqr_liveness`` a group short of either
+leaves in parts (section Tag liveness, Groups that leave in parts).
 
 For each reinserted uop with a destination, the issue queue rewrites every
 waiting source that names architectural register ``reinsert_dest_arch`` with
@@ -527,9 +529,9 @@ so the load-store unit finds a wrong prediction by comparing ages.
 
 No rewrite crosses from one pass to the next. A group waits, and the pass with it, until the block's queue holds a
 position for each of its stores, a tag for each of its destinations and a
-credit for each of its uops, and then leaves as a whole. In the next
-revision a group short of tags leaves in parts once the positions and the
-credits are there (section Groups short of tags).
+credit for each of its uops, and then leaves as a whole. In
+``slb_sqr_liveness`` a group short of any of the three leaves in parts
+(section Groups that leave in parts).
 
 Position queue
 ~~~~~~~~~~~~~~
@@ -660,8 +662,8 @@ Tag liveness (revisions slb_liveness and slb_sqr_liveness)
 Revisions ``slb_liveness`` (the base with the fix) and ``slb_sqr_liveness``
 (the drop with the fix) change the rules of the free-tag queue and of
 rename's tags, so that a pass whose epochs have all returned gets the tags
-that it needs (design review, B-6). A pass that starts short of tags can
-still wait for ever (specification, section Tag liveness). The ports, their
+that it needs (design review, B-6), and they send a group short of tags or
+credits in parts (Groups that leave in parts below). The ports, their
 widths and their timing are those of the base and of ``slb_sqr``.
 
 A tag is held for register ``a`` from the drain of a uop that writes ``a``
@@ -742,8 +744,7 @@ previous tag for it.
      - The writer's pair is sent as in the base and rewrites only sources
        renamed before its cycle, which do not name the tag. The hold ended
        with the pair, and the tag is taken later, also when a lane of the
-       writer's own group that leaves in a later cycle takes it (next
-       revision).
+       writer's own group that leaves in a later cycle takes it.
    * - A tag taken in one pass, and a stored writer with that old tag in the
        next pass
      - The record is clear from the cycle after the next pass starts, so the
@@ -766,28 +767,22 @@ previous tag for it.
        branch could carry the tag as an old tag later in the pass, and they
        are killed.
 
-Groups short of tags (next revision)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Groups that leave in parts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The revision after ``slb_liveness`` and ``slb_sqr_liveness`` is planned to
-change how a group leaves when the free-tag queue holds fewer tags than the
-group has destinations (design review, R-2). The ports, their widths and
-their timing stay as they are, and so do rename's duties above. The two
-revisions named here do not have the change, and their core needs neither
-of the duties below.
+In these two revisions a group that the free-tag queue, the reinsertion
+credits or, in ``slb_sqr_liveness``, the position queue do not cover leaves
+in parts (design review, R-2 and C-1). The ports, their widths and their
+timing stay as they are, and so do rename's duties above.
 
-A group then leaves in parts. A group leaves only when the reinsertion
-credits cover every lane still held and, in the drop, the block's position
-queue holds a position for every store still held. In each such cycle the
-block sends the group's oldest lanes still held whose destinations the
-queue covers, each taking the next tag in lane order, together with any
-lane without a destination that follows them. The stores among them take
-the next positions in lane order. The other lanes wait and leave in later
-cycles as tags arrive, and the tags and positions that a later part takes
-are counted from the head of each queue as it then stands. A group whose
-destinations the queue covers leaves whole, as in the base.
-
-``reinsert_valid`` changes as follows:
+In each cycle the block sends the group's oldest lanes still held that the
+queue's tags, the credits and the positions cover together, each lane
+counting one credit, one tag if it has a destination and one position if it
+is a store. Its destinations take the next tags in lane order, and its
+stores the next positions. The other lanes wait and leave in later cycles,
+and the tags and positions that a later part takes are counted from the
+head of each queue as it then stands. A group that the three cover leaves
+whole, as in release 1.0. ``reinsert_valid`` then changes as follows:
 
 - the valid lanes of a cycle are contiguous and in program order, and every
   lane of a cycle is younger than every lane of an earlier cycle of the same
@@ -797,12 +792,13 @@ destinations the queue covers leaves whole, as in the base.
   start at lane 0. Every other cycle starts at lane 0.
 
 A pass ends when its last lane is at the west pins, which is the last part
-of its last group. Each lane's pair is applied as in the base. A later
+of its last group. Each lane's pair is applied as for a whole group. A later
 part's sources that name an earlier lane of its group carry that lane's new
 tag, as the sources of a later group do, so the pairs of the earlier part do
 not rewrite them.
 
-The change relies on two duties of the core toward the block:
+The block relies on two duties of the core, without which a pass can still
+wait for ever on tags:
 
 - a load that missed on epoch ``e`` retires, and rename frees its previous
   tag, only after ``e``'s return is at the east pins. This holds also when
@@ -830,17 +826,20 @@ new uops while a pass runs, at most for the uops that wait with marks.
    * - The queue holds three tags and the group has four destinations
      - Lanes 0 to 2 leave together. Lane 3 leaves alone, on lane 3, in the
        second cycle after rename pushes a tag.
+   * - Three credits are free and the group has four uops
+     - Lanes 0 to 2 leave. Lane 3 leaves in the cycle after a credit
+       returns on ``reinsert_credit``.
    * - The group's first lane has no destination and the queue is empty
-     - That lane leaves, and the rest wait.
+     - That lane leaves with a credit, and the rest wait.
    * - The queue holds one tag, the group is a store, a writer, a store and
        a writer, and the position queue holds one position (drop)
-     - No lane leaves, since the position queue does not cover the group's
-       two stores. Once it holds two, lanes 0 to 2 leave, and lane 3 waits
-       for a tag.
+     - Lanes 0 and 1 leave, since lane 2 needs a second position. Once the
+       position queue holds another, lane 2 leaves, and lane 3 waits for a
+       tag.
    * - A lane leaves with tag T, and a held lane of its group later takes
        the lane's old tag
-     - The leaving lane's pair is sent as in the base. The held lane's
-       later take of the old tag does not change it.
+     - The leaving lane's pair is sent as for a whole group. The held
+       lane's later take of the old tag does not change it.
    * - A mispredict while part of a group is held
      - In the cycle after it, the held lanes younger than the branch are
-       dropped and the group holds for that cycle, as a whole group does.
+       dropped and nothing leaves, as for a whole group.

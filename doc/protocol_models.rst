@@ -13,9 +13,10 @@ B-6 as they stand at commit ``c68d30a`` (decisions 19 to 21 below), and returns
 each free-tag credit with its take, as the block's timing gives (decision 23).
 Its rename keeps a writer's previous tag until the writer retires, which meets
 the rule that the interface document adds at commit ``cef5816`` (decision 24).
-Its groups, which only some runs have, leave in parts when short of tags, as
-the design for the next revision plans (decision 26), and it keeps the two
-duties of the core that the design adds (decisions 28 and 29).
+Its groups, which only some runs have, leave in parts when short of tags or
+credits, as revisions ``slb_liveness`` and ``slb_sqr_liveness`` do (decisions
+26 and 30), and it keeps the two duties of the core that they add (decisions
+28 and 29).
 The message model (``model/protocol/slb_messages.m``) treats every transfer
 at the ports as one atomic step and checks the rules of the interface
 document. The pipeline model (``model/protocol/slb_pipeline.m``) steps the
@@ -85,10 +86,10 @@ completed. Six switches change the model for the replays and hand runs:
   when it holds a credit and a tag for each lane that is not killed;
 - with ``PUSH_PAST_STORE`` false, rename keeps a released tag out of the
   block's queue while a store entry names it, as the interface document does;
-- with ``LEADING_LANES`` false, a group leaves only as a whole, as in the
-  RTL of every revision so far. With it true, the first lane leaves with its
-  own tag and the group's credits, and the second lane follows when it finds
-  a tag (decision 26);
+- with ``LEADING_LANES`` false, a group leaves only as a whole, as in
+  release 1.0. With it true, the first lane leaves with its own tag and
+  credit, and the second lane follows when it finds a tag and a credit
+  (decisions 26 and 30);
 - with ``SHARED_EPOCH_DATA`` true, a missed load's data can come back while
   another miss keeps its epoch outstanding, which writes its tag but leaves
   the tag poisoned until the return. With ``RETIRE_AFTER_RETURN`` true, the
@@ -305,14 +306,13 @@ queue drains in program order, and the block asserts it in every case.
 Results
 -------
 
-The runs below model commit ``c6b2d05`` with decisions 19 to 21, 23, 24,
-26, 28 and 29 in the message model. They were made with ``make -C
-model/protocol THREADS=4`` on 4 threads (the replays on one) with Rumur
-v2025.02.02. The whole make took 18 min 45 s, of which the runs took 662 s
-and the compilation of the generated C the rest. The earlier states are
+The runs below model the message model with decisions 19 to 21, 23, 24, 26
+and 28 to 30. They were made with ``make model THREADS=4`` on 4 threads (the
+replays on one) with Rumur v2025.02.02. The whole make took 19 min 1 s. The earlier states are
 those of the runs with the free-tag credit in a step of its own, before
 decision 23. The switches of decisions 24 to 28 and the issue rule of
-decision 28 left every earlier run at its states.
+decision 28 left every earlier run at its states, and the credit of each
+lane of decision 30 changed only ``messages_leading_lanes``.
 
 =========================== ======== ========= ===== ======== ==============================
 Run                         Verdict  States    Time  Earlier  Constants changed
@@ -349,7 +349,7 @@ messages_short_pass         replayed 629,520   133 s          groups of two, the
                                                               R-2, 7 uops, 8 tags, 3
                                                               credits, no scalarset
                                                               schedules
-messages_leading_lanes      pass     1,703,284 234 s          groups short of tags leave in
+messages_leading_lanes      pass     1,705,096 226 s          groups short of tags leave in
                                                               parts, otherwise as
                                                               ``messages_short_pass``,
                                                               without covers
@@ -782,9 +782,8 @@ Pass short of tags (R-2, property deadlock freedom)
    ``messages_leading_lanes``).
 
    Bench test: ``short_start.waiting_uop``, the same state with a group of
-   four at a queue of three. On the next revision W's first three lanes must
-   leave at once and the fourth after a tag that a retirement frees, and the
-   pass must end.
+   four at a queue of three. W's first three lanes must leave at once and the
+   fourth after a tag that a retirement frees, and the pass must end.
 
 Decisions for the specification
 -------------------------------
@@ -917,13 +916,13 @@ The models take these decisions. The specification should state each of them.
     26 closes the case at the model's sizes.
 26. A group whose destinations outnumber the tags in the free-tag queue
     sends its leading lanes that the queue covers, and the rest follow as
-    tags arrive (the specification's design for the next revision, section
-    Tag liveness). The message model sends the first lane of a group with
-    its own tag and the group's credits (``LEADING_LANES``), and the second
-    lane follows with what it finds then. The block's send of several lanes
+    tags arrive (specification, section Tag liveness, Groups that leave in
+    parts). The message model sends the first lane of a group with its own
+    tag and credit (``LEADING_LANES``, decision 30), and the second lane
+    follows with what it finds then. The block's send of several lanes
     in one cycle is a run of steps of the model with nothing between them.
     Case R-2 at the replay's size, under the interface's store rule, passes
-    with the rule in 1,703,284 states (run ``messages_leading_lanes``) and
+    with the rule in 1,705,096 states (run ``messages_leading_lanes``) and
     deadlocks without it (replay ``messages_short_pass``). Leading lanes
     need no rule that keeps a tag for the oldest group: in the trace the
     tag that L1's retirement frees starts A2, and A2's retirement starts
@@ -950,8 +949,8 @@ The models take these decisions. The specification should state each of them.
     before the pass, besides the group's own consumers. Worked out by hand,
     it has eleven uops and twelve tags, far beyond the limit.
 28. A load that missed on epoch ``e`` retires, and rename frees its
-    previous tag, only after ``e``'s return (the interface's duty for the
-    next revision, design review L-1). That tag is the one that the oldest
+    previous tag, only after ``e``'s return (a duty of the core in the
+    fixed revisions, design review L-1). That tag is the one that the oldest
     held lane of a pass gets when the pass starts with an empty queue. The
     model completes a missed load at its epoch's return, so it has kept the
     duty from the start. With ``SHARED_EPOCH_DATA`` a load's data can come
@@ -974,12 +973,22 @@ The models take these decisions. The specification should state each of them.
     the model does not show that it is needed.
 29. While ``drain_ready`` is low, a uop that waits with poisoned marks looks
     its marked sources up again and drops the marks once they all read
-    clear (the interface's duty for the next revision, design review L-2).
+    clear (a duty of the core in the fixed revisions, design review L-2).
     The model reads the poison array at every step, so it has no stale mark
     and keeps the duty by construction. A stale mark would need a mark and
     an epoch for each source of each uop, and its late pass starts short
     only under the same conditions on lent tags as decision 28, so it was
     not modelled.
+30. A lane of a group needs its own reinsertion credit, as it needs its own
+    tag (design review C-1). With ``LEADING_LANES`` the first lane leaves
+    with one credit and one tag, and the second follows with what it finds
+    then. Before, the first lane waited for the credits of the whole group.
+    No case of the model reaches C-1, which needs more uops holding credits
+    than the model's two credits allow and uops that can no longer drain
+    once a younger one has, so the bench case ``lanes.credits_redrained``
+    is its test. With the change every run gives its recorded outcome, and
+    ``messages_leading_lanes`` passes in 1,705,096 states, 1,812 more than
+    with the credits of the whole group.
 
 Store-queue positions (revision slb_sqr)
 ----------------------------------------

@@ -194,7 +194,9 @@ tag.
 
 When the group in cycle 4 lacks tags or credits, it holds, and the rows behind
 it wait in a skid buffer beside the banks, so that no bank read is lost. Reads
-restart once the skid buffer has room.
+restart once the skid buffer has room. In revisions ``slb_liveness`` and
+``slb_sqr_liveness`` the group sends the lanes that the tags and credits
+cover and holds the rest (section Tag liveness, Groups that leave in parts).
 
 Recovery
 --------
@@ -475,10 +477,9 @@ A pass reinserts every entry, and drains wait while it runs. A reinserted uop
 that still waits on an outstanding epoch holds a reinsertion credit and a new
 destination tag until it drains again after the pass. When rename's free tags
 or the issue queue's reserved entries run out before the pass ends, the pass
-stalls until the other epoch returns, and no uop drains meanwhile. The
-reinsertion credits keep uops without a destination from being lost, but do not
-remove this stall. It is listed as an open case in the design review (S-2 and
-S-5).
+stalls until that epoch returns, and no uop drains meanwhile. The reinsertion
+credits keep uops without a destination from being lost, but do not remove
+this stall. It is listed as an open case in the design review (S-2 and S-5).
 
 A branch in the store cannot mispredict, because its condition waits on a
 poisoned source. Its row is dropped when the branch is reinserted, so a normal
@@ -487,22 +488,17 @@ only when the branch unit reports a branch that is still in the store. The
 requirements ask for the checkpoints and their restore, so both are built and
 tested, and the question is open in the design review (M-4).
 
-In release 1.0 a pass can wait for ever on tags (B-6). Revisions
-``slb_liveness`` and ``slb_sqr_liveness`` remove that wait for a pass whose
-epochs have all returned, as the section Tag liveness describes, and the
-directed bench case passes on them. A pass that starts with fewer tags than
-one of its groups needs, after an earlier pass ended with a uop that still
-waited on another epoch, can still wait for ever (R-2, P-1 and P-2). Its
-bench case ``short_start.waiting_uop`` stops on both revisions. The design
-for the next revision lets such a group leave in parts (section Tag
-liveness, Groups short of tags). It needs two duties of the core that the
-current revisions do not ask for: a load that missed retires only after its
-epoch has returned, and the issue queue drops a poisoned mark that reads
-clear while a pass runs. The message model keeps both duties but reaches no
-case that needs them (protocol models document, decisions 28 and 29), and
-the design, its RTL and its bench are open (design review, L-1 to L-7).
-Revisions ``slb`` and ``slb_sqr`` keep the fault and are kept only so that
-release 1.0 can be rebuilt.
+In release 1.0 a pass can wait for ever, also after every epoch has
+returned, on tags (design review, B-6 and R-2) and on reinsertion credits
+(C-1). Revisions ``slb_liveness`` and ``slb_sqr_liveness`` remove these waits
+for a pass whose epochs have all returned, with the record of taken tags,
+the previous-tag rule and groups that leave in parts (section Tag liveness).
+Groups that leave in parts need two duties of the core that release 1.0
+does not ask for: a load that missed retires only after its epoch has
+returned, and the issue queue drops a poisoned mark that reads clear while
+a pass runs (interface, Groups that leave in parts). Revisions ``slb`` and
+``slb_sqr`` keep the faults and are kept only so that release 1.0 can be
+rebuilt.
 
 Store-queue index rewrite (revision slb_sqr)
 --------------------------------------------
@@ -564,9 +560,11 @@ The rewrite is part of the group rename in cycle 4 of the pass pipeline.
   when that entry is valid, and otherwise keeps its predicted position.
 - The group waits until the position queue holds a position for each of its
   stores, besides a tag for each destination and a reinsertion credit for
-  each uop. It always leaves as a whole.
-- The entries of the group's stores are written at the end of the cycle in
-  which the group leaves, so the next group reads them.
+  each uop, and then leaves as a whole. In ``slb_sqr_liveness`` it sends the
+  lanes that the three cover (section Tag liveness, Groups that leave in
+  parts).
+- The entry of each store is written at the end of the cycle in which the
+  store leaves, so the lanes and groups after it read it.
 
 In the cycle after a mispredict nothing leaves the rename stage, as in the
 base, and the group in it loses its lanes younger than the branch. Its store
@@ -805,8 +803,10 @@ and the block sends that writer's pair with its new tag as the old one when
 it has taken the old tag in the same pass, so that the pair rewrites nothing.
 Rename also keeps each writer's previous tag, the tag that its register held
 before it, until the writer has completed, so that every reinserted writer
-gives a tag back when it completes. The interface document gives the rules
-(section Tag liveness).
+gives a tag back when it completes. A group short of tags or reinsertion
+credits sends the lanes that they cover, so that a pass that starts short of
+either still moves (Groups that leave in parts below). The interface
+document gives the rules (section Tag liveness).
 
 Choice of the fix
 ~~~~~~~~~~~~~~~~~
@@ -865,14 +865,12 @@ Record of taken tags
 
 The record holds one bit for each of the ``PHYS_REGS`` tags. Each tag that
 the group rename takes from the queue sets its bit at the end of the cycle
-in which the group leaves, through the same two one-hot groups of four bits
+in which it is taken, through the same two one-hot groups of four bits
 of tag that the poison array uses. A pass start and a core reset clear the
 record. In the rename stage each lane's old tag reads its bit through a
-multiplexer, and a compare with the new tags of the other lanes of the
-group covers a tag taken in the same cycle. The result selects the lane's new
-tag or its old tag for the ``reinsert_old_tag`` register. In the next
-revision the compare covers only the lanes that leave in the cycle (Groups
-short of tags below).
+multiplexer, and a compare with the new tags of the other lanes that leave
+in the same cycle covers a tag taken in that cycle. The result selects the
+lane's new tag or its old tag for the ``reinsert_old_tag`` register.
 
 A pair rewrites only the sources that wait at the start of its cycle
 (interface, Tag liveness), so a lane of a later group that reads a taken tag
@@ -940,67 +938,78 @@ queue and in flight to it therefore stays at the pass's starting level,
 whatever rename has lent. A rename that frees previous tags at retirement
 keeps them at least as long and meets the rule unchanged.
 
-The rule does not cover a pass that starts short of tags (design review,
-R-2 and P-1). A pass runs on while an epoch is outstanding, and a uop that
+The rule alone does not cover a pass that starts short of tags (design
+review, R-2 and P-1). A pass runs on while an epoch is outstanding, and a uop that
 still waits on it when the pass ends drains again. Every writer that the
 pass reinserted after that uop keeps the tag that it took: a rename that
 frees at retirement cannot free its previous tag until the waiting uop has
 completed, and a writer that drains again keeps its previous tag while the
 tag that it took is released and named by its consumers or the map, so
 rename may lend it but not push it. The next pass then starts with fewer
-tags than before, and as each group gives back only what it took, the pass
-waits for ever at the first group that has more destinations than the
-queue holds, because every uop that could free a tag is younger than that
-group. One waiting uop at the end of a pass is enough when the writers
-after it take the queue's tags. The bench case ``short_start.waiting_uop``
-(run ``test=short_start``, outside the sign-off's run list) stops so on both
-revisions, with the queue at three tags and a first group of four
-destinations. The next revision closes the case with groups that leave in
-parts (below).
+tags than before, and as each group gives back only what it took, a group
+that leaves only as a whole waits for ever at the first group that has more
+destinations than the queue holds, because every uop that could free a tag
+is younger than that group. One waiting uop at the end of a pass is enough
+when the writers after it take the queue's tags. The bench case
+``short_start.waiting_uop`` is such a program, with two tags in the queue
+after the first pass and a first group of four destinations. Groups that leave in parts close
+the case (below).
 
-The stall of S-2 and S-5, on a reinserted uop whose other epoch is still
-outstanding, is not changed by the fix.
+Groups that leave in parts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Groups short of tags (next revision)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A group in the rename stage sends its oldest lanes that the free-tag queue,
+the reinsertion credits and, in ``slb_sqr_liveness``, the position queue
+cover. A held lane leaves when the tags, the credits and the positions
+cover it together with every held lane before it, counting one credit for
+each lane, one tag for each destination and one position for each store.
+The lanes that leave are dropped from the group, and the rest wait in the
+stage and leave in later cycles, each on its own lane number. The group's
+store entries are released, and the next group enters the stage, when the
+last lane has left, so the lanes of a pass still leave in program order.
+The pass ends when its last lane is at the west pins. A group that the
+three cover leaves whole, as in release 1.0.
 
-This is the design for the revision after ``slb_liveness`` and
-``slb_sqr_liveness``. Their RTL and layouts do not have it.
+Once every epoch of a pass has returned, the rule lets the oldest held lane
+H leave in a bounded time, whatever it waits for. Every uop older than H is
+outside the store, and with the two duties of the core below none of them
+waits on the pass, so all of them complete and retire. Only the pass takes
+tags, credits and positions.
 
-A group in the rename stage whose destinations outnumber the tags in the
-free-tag queue sends its leading lanes. In each cycle, every lane whose
-destination and those of the lanes before it are covered by the queue
-leaves, provided the reinsertion credits cover every lane still held. A lane
-without a destination leaves with the lanes before it. The lanes that have
-left are dropped from the group, and the rest wait in the stage and leave
-in later cycles as tags arrive, each on its own lane. The group's store
-entries are released, and the next group enters the stage, when the last
-lane has left, so the lanes of a pass still leave in program order. The
-pass ends when its last lane is at the west pins. A group whose
-destinations the queue covers leaves whole, as before.
+- Tags. Every earlier lane of the pass that took a tag frees a previous tag
+  when it retires, and so does the load whose miss H's uop waited on at its
+  drain, which is older than H. By the first duty that load retires only
+  after its epoch's return is at the east pins, and so after the pass that
+  holds H has started, even when another miss kept the epoch outstanding
+  after the load's data came back. Rename pushes the freed tags ahead of
+  its own allocations, so the queue gets at least one tag more than the
+  earlier lanes took.
+- Credits. A credit is held by a reinserted uop until its issue-queue entry
+  is free. A reinserted uop younger than H can wait on H for ever, but only
+  through a source that a pass rewrote to the new tag of a uop reinserted
+  before it, since a source that was not poisoned at its drain carried its
+  value. That uop is in the store again, so it drained after the last pass
+  ended, when the store was empty, and its drain freed its credit. No credit
+  is taken between passes. So when the pass starts, a credit is free or the
+  uops that hold the credits complete, and H gets one if it is the first
+  lane. Otherwise every lane before H took a credit and gives it back when
+  it completes.
+- Positions. The pool of ``SQ_FREE_DEPTH`` positions returns one position
+  for each store at the west pins two cycles later, whatever the core does
+  (Position queue above), so positions never hold a pass for long. They are
+  counted by lane like the other two, so that a store waits only for its own
+  position.
 
-The rule closes R-2 with two duties of the core (interface, Groups short of
-tags). Let H be the oldest destination lane of a pass that has not left.
-Every earlier lane of the pass that took a tag frees a previous tag when it
-retires. So does the load whose miss H's uop waited on at its drain, which
-is older than H. By the first duty that load retires, and its previous tag
-is freed, only after its epoch's return is at the east pins, and so after
-the pass that holds H has started, even when another miss kept the epoch
-outstanding after the load's data came back. By the second, a uop that
-waits in the issue queue with a poisoned mark looks its sources up again
-while ``drain_ready`` is low and drops the mark once they read clear, so no
-uop older than H is held until the pass ends by an epoch that has returned.
-A uop whose epoch returns in the last cycles of a pass can still drain as a
-late drain, but the pass has then made its last take, so the load's tag
-reaches the next pass. Once every epoch has returned, every uop older than H
-is outside the store and can complete, so all of them retire. Rename pushes the freed tags ahead of its own allocations, and
-only the pass takes from the queue, so the queue gets at least one tag more
-than the earlier lanes took, and H leaves. A reinserted load that misses
-again only postpones this until its own return. The pass therefore moves at
-every group, not only the first, as P-2 asks, and a group of four needs one
-tag at a time rather than four at once. No rule that keeps a tag for the
-oldest group is needed beside it, because the load's retirement gives that
-tag. A pass that the queue covers leaves as before, so B-6 stays closed.
+By the second duty, a uop that waits in the issue queue with a poisoned
+mark looks its sources up again while ``drain_ready`` is low and drops the
+mark once they read clear, so no uop older than H is held until the pass
+ends by an epoch that has returned. A uop whose epoch returns in the last
+cycles of a pass can still drain as a late drain, but the pass has then
+made its last take. A reinserted load that misses again only postpones all
+this until its own return. The pass therefore moves at every group, not only
+the first, and a group needs one tag and one credit at a time rather than
+one for each of its lanes. The stall of S-2 and S-5 remains while an epoch
+of the pass is outstanding.
 
 .. list-table::
    :header-rows: 1
@@ -1034,52 +1043,54 @@ tag. A pass that the queue covers leaves as before, so B-6 stays closed.
        where the second group is short, and the block cannot tell which
        group holds the oldest uop.
      - rejected
-   * - Groups leave in parts when short of tags
-     - No tag withheld. Where a pass used to wait for ever, each lane past
-       the queue's tags waits for the retirement of a lane before it. About
-       80 cells in the rename stage, with ``fire`` and ``group_ready``
-       unchanged. The reinsertion bus carries a group's later lanes on
-       their own lane numbers, which the interface must allow. The core
-       must hold a missed load's retirement until its epoch returns and
-       look marked sources up again during a pass.
+   * - Groups leave in parts when short of tags, and wait for a credit for
+       every lane still held
+     - Fails on C-1. The consumers of a producer that drained again hold
+       13 of the 16 credits, and the group of the producer needs four.
+     - rejected
+   * - Groups leave in parts when short of tags, credits or positions
+     - No tag or credit withheld. Where a pass used to wait for ever, each
+       lane past the queue's tags waits for the retirement of a lane before
+       it, and each lane past the credits for the completion of one. The
+       reinsertion bus carries a group's later lanes on their own lane
+       numbers. The core must hold a missed load's retirement until its
+       epoch returns and look marked sources up again during a pass.
      - chosen
 
 In the rename stage the change is confined to the group's lane mask and its
 counts. A lane leaves when the queue count is at least its destination rank
-plus its own destination and the credits cover the group's remaining uops.
+plus its own destination, the credit count is above its lane rank and, in
+the drop, the position count is at least its store rank plus its own store.
 The lanes that leave replace ``fire`` at the pass map's write enables, the
-output registers, the queue's pop count, which becomes the smaller of the
-queue count and the group's destination count, and the old-tag compare of
-the record of taken tags. That compare is masked by the lanes that leave,
-so a lane's old tag matches only the new tag of another lane that leaves in
-the same cycle. A held lane reads the queue slot of its rank whether or not
-that slot holds a tag, and an unmasked compare with such a stale read would
-give a leaving lane a pair that rewrites nothing.
+output registers, the pop counts of the two queues, the credit count, the
+old-to-new table's write enables and the old-tag compare of the record of
+taken tags. That compare is masked by the lanes that leave, so a lane's old
+tag matches only the new tag of another lane that leaves in the same cycle.
+A held lane reads the queue slot of its rank whether or not that slot holds
+a tag, and an unmasked compare with such a stale read would give a leaving
+lane a pair that rewrites nothing (design review, L-3).
 
 When part of a group leaves, the lane mask and the counts of uops,
 destinations and, in the drop, stores are written with the lanes left. The
-destination and store ranks are counted over the lanes still held, so the
-oldest held lane with a destination reads the queue's head in the next
-cycle, and the oldest held store the head of the position queue. The
-earlier-lane bypass reads only the lanes still held, and the lanes that
-have left are already in the pass map and in the record of taken tags.
-``fire`` means that the last lane leaves, with the same compare as before,
-so the store's pass pointer and bank reads keep their timing. In the drop,
-the positions for the group's remaining stores are counted as a whole, as
-the credits are, and no lane leaves until they are there, because the
-load-store unit pushes a reinserted store's old position without waiting
-for a retirement, and the lanes that leave write the old-to-new table.
-Packing the later lanes down to lane 0 would instead put a multiplexer of
-up to four inputs in front of each of the 159 bits of every output lane,
-about 950 cells, so the lanes keep their numbers.
+ranks are counted over the lanes still held, so the oldest held lane with a
+destination reads the queue's head in the next cycle, and the oldest held
+store the head of the position queue. The earlier-lane bypass and the
+drop's load rewrite read only the lanes still held, and the lanes that have
+left are already in the pass map, the old-to-new table and the record of
+taken tags. ``fire`` means that the last lane leaves, with the same compare
+as in release 1.0, so the store's pass pointer and bank reads keep their
+timing. Packing the later lanes down to lane 0 would instead put a
+multiplexer of up to four inputs in front of each of the 159 bits of every
+output lane, about 950 cells, so the lanes keep their numbers. The change
+adds no flip-flop. It costs 85 mapped cells in ``slb_liveness`` (54,430 in
+the synthesis of run l04) and 90 in ``slb_sqr_liveness`` (62,124, run s05).
 
-The message model passes case R-2 with the rule and stops without it (runs
-``messages_leading_lanes`` and ``messages_short_pass``, protocol models
-document, decision 26). It has groups of two, and the bench case
-``short_start.waiting_uop`` is the test for groups of four. A review of the
-text, given only the requirements, this specification and the interface,
-found the faults that the design review lists as L-1 to L-7, which the text
-above answers. Of them, the model cannot reach the waits of L-1 and L-2 at
-a size that fits its limit (decisions 28 and 29), so the next revision's
-bench needs cases with two misses on one epoch and with an epoch that
-returns while a pass holds a lane for a tag.
+The message model passes case R-2 with groups that leave in parts and stops
+without them (runs ``messages_leading_lanes`` and ``messages_short_pass``,
+protocol models document, decision 26). It has groups of two and two
+credits, and it does not reach the waits of L-1 and L-2 at a size that fits
+its limit (decisions 28 and 29). The bench's directed cases are the tests
+for groups of four: ``short_start.waiting_uop`` (R-2),
+``lanes.tags_waiting_writer`` (R-2 with tags lent to younger writers),
+``lanes.credits_redrained`` (C-1), ``lanes.held_ranks`` (L-6) and
+``lanes.stale_slot`` (L-3), all in run ``test=liveness``.

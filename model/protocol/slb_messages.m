@@ -64,9 +64,10 @@ const
   -- does.
   PUSH_PAST_STORE: true;
 
-  -- A group whose queue holds fewer tags than it has writers sends its
-  -- leading lanes that have tags, and the rest follow as tags come, so that
-  -- a pass that starts short of tags still moves (design review, R-2). Set to
+  -- A group whose queue holds fewer tags than it has writers, or whose
+  -- credits are fewer than its lanes, sends its leading lanes that have a tag
+  -- and a credit, and the rest follow as they come, so that a pass that
+  -- starts short of either still moves (design review, R-2 and C-1). Set to
   -- false to send a group only as a whole.
   LEADING_LANES: true;
 
@@ -1399,9 +1400,9 @@ end;
 
 -- reinsertion pass
 
--- A group leaves only with a credit for each of its lanes that is not
--- killed, and a tag for each of them or, with LEADING_LANES, for its first
--- lane. Its second lane follows with what it finds then.
+-- A group leaves only with a credit and a tag for each of its lanes that is
+-- not killed or, with LEADING_LANES, for its first lane. Its second lane
+-- follows with what it finds then.
 function group_ready(): boolean;
 var lanes: 0..2;
   writers: 0..2;
@@ -1413,9 +1414,9 @@ begin
   for lane: 0..1 do
     if lane = 0 | GROUP_DRAINS & !store[position(head)].joined & p != finish
                   & store[position(p)].joined then
-      if !killed(store[position(p)].uop) then
+      if !killed(store[position(p)].uop) & (lane = 0 | !LEADING_LANES) then
         lanes := lanes + 1;
-        if store[position(p)].writes & (lane = 0 | !LEADING_LANES) then
+        if store[position(p)].writes then
           writers := writers + 1;
         end;
       end;

@@ -1094,7 +1094,10 @@ The runs were made with the drop's model at commit ``9f6be2a`` and
 Rumur v2025.02.02. The whole make took 25 min 4 s with compilation, of which
 the runs took 863 s. With the base model of decisions 28 and 29 and the
 patch rebased, every run gives the same outcome and states, and the make
-took 23 min 47 s, of which the runs took 838 s (the message run 84 s). The last three replays break a rule on purpose. The runs of the
+took 23 min 47 s, of which the runs took 838 s (the message run 84 s). With
+the credit of each lane (decision 30) every run gives the same outcome, and
+only ``messages_leading_lanes`` changes, as in the base (``make sqr-model``,
+25 min 4 s). The last three replays break a rule on purpose. The runs of the
 base's replays give the base's outcomes and states.
 
 =========================== ======== ======== ====== ==================================
@@ -1122,8 +1125,8 @@ rename rule also ranges over the positions: ``messages_latest_release`` takes
 has no stores, runs with two, both in the pool, and keeps its 629,520 states
 in 172 s. The run ``messages_leading_lanes`` took 260 s with two positions
 when run alone and gave no result within the limit in a whole make, so it
-runs with one position and a position queue of one, and keeps its 1,703,284
-states and the base's 6,861,144 rules fired in 230 s. The pipeline model is
+runs with one position and a position queue of one, and keeps the base's
+1,705,096 states and 6,866,073 rules fired in 241 s. The pipeline model is
 unchanged, and its run took 101 s.
 
 Pool pushed after a drain (case (f), property load position)

@@ -58,9 +58,12 @@ met. The earlier drop runs (q03 to q05) and the tree trials are in
 
 ## Revisions after release 1.0 (release 1.1 in progress)
 
-A functional ECO for design-review row B-6 (a pass can wait for ever on
-tags) is carried into both revisions, as patch sets in `eco/` on the base's
-frozen floorplan (specification and interface, sections Tag liveness):
+A functional ECO for the waits of a pass whose epochs have all returned
+(design-review rows B-6, R-2 and C-1, on tags and on reinsertion credits) is
+carried into both revisions, as patch sets in `eco/` on the base's frozen
+floorplan (specification and interface, sections Tag liveness). The same
+revisions time the scan enable in mode shift, which release 1.0 holds by case
+analysis in both modes (`scan_enable.patch`; integration notes, Scan):
 
 | Revision | Sources | Stepping | Build and sign-off |
 |---|---|---|---|
@@ -70,12 +73,17 @@ frozen floorplan (specification and interface, sections Tag liveness):
 The fix adds 160 flip-flops and 2,833 mapped cells (5.5%), which change every
 scan chain, so each revision is rebuilt on the base's floorplan database
 rather than patched on the routed base (specification, Record of taken
-tags). The fix also gives rename a duty, with no logic in the block: it
-keeps each writer's previous tag until the writer has completed (interface,
-Tag liveness), which a rename that frees at retirement already does. `slb`
-and `slb_sqr` stay as released, keep the fault, and are built only to
-rebuild release 1.0 and as the floorplan that the later revisions start
-from.
+tags). A group short of tags, credits or positions sends the lanes that they
+cover and holds the rest, which keep their lane numbers (`rtl_lanes.patch`,
+85 and 90 mapped cells, no flip-flop; specification, Groups that leave in
+parts). The fix gives the core three duties, with no logic in the block:
+rename keeps each writer's previous tag until the writer has completed,
+which a rename that frees at retirement already does, a load that missed
+retires only after its epoch's return, and while `drain_ready` is low the
+issue queue looks marked sources up again and drops the marks that read
+clear (interface, Tag liveness and Groups that leave in parts). `slb` and
+`slb_sqr` stay as released, keep the faults, and are built only to rebuild
+release 1.0 and as the floorplan that the later revisions start from.
 
 `slb_liveness` is signed off: run l03 (run l02's layout, signed off again
 with the bench whose rename keeps previous tags) ends `SIGNOFF PASS
@@ -123,13 +131,12 @@ budget (49.9 ps) and the rest pass. Runs s01 and s03 missed setup and slew
 
 ### Open points after release 1.0
 
-- R-2 (functional limitations below): a pass that starts short of tags can
-  still wait for ever in both fixed revisions. Its bench case stops, and the
-  message model reaches it with groups of two. The fix is designed for the
-  next revision (groups short of tags leave in parts, with two duties of
-  the core; specification and interface, Groups short of tags), modelled
-  with groups of two, and reviewed (design review, L-1 to L-7). Its RTL and
-  bench are not part of any revision yet, and neither layout is rebuilt.
+- The duties of the core that groups leaving in parts rely on are tested
+  only as the bench's core keeps them: no bench case has two misses on one
+  epoch (design review L-1), none tests the look-up of marks on its own
+  (L-2), and none has the short group second in a pass (P-2). The
+  reference model's check that a cycle's valid lanes have no gap was seen
+  to fail on an RTL copy that drops lane 1 (record l04 in `runs/runs.rst`).
 - `slb_sqr_liveness` closes setup at SS by a later capture of the
   `u_rename.masks` registers (run s04), which leaves +5.3 ps of setup at SS
   and 49.9 ps of port-register distance from the mean, against the plan's
@@ -220,19 +227,19 @@ Functional limitations of both revisions at release 1.0 (rows in
   case passes on both (the pass ends 32 cycles after the return), and stops
   again with a rename that frees previous tags at their last read
   (`+early_free`); random seeds 1 to 120 pass.
-- R-2 (serious, open in the fixed revisions): a pass that starts with
-  fewer tags than one of its groups needs waits for ever. It follows a pass
-  that ended while a uop still waited on another epoch, since the writers
-  reinserted after that uop keep the tags that they took (design review
-  R-2, P-1, P-2). The bench case `short_start.waiting_uop`
-  (`+test=short_start`, not in the sign-off's run lists) stops on both fixed
-  revisions with the queue at 3 tags and a group of 4 at the head. Closing
-  it needs an RTL change, for example groups that send their leading lanes,
-  and a rule that keeps a tag for the oldest group.
+- R-2 and C-1 (serious, fixed after 1.0): a pass whose epochs have all
+  returned can wait for ever on tags taken by writers that cannot retire
+  behind a uop that still waits, or on reinsertion credits held by
+  consumers of a producer that drained again. `slb` and `slb_sqr` keep both.
+  In `slb_liveness` and `slb_sqr_liveness` a group sends the lanes that its
+  tags, credits and positions cover. The bench cases
+  `lanes.tags_waiting_writer`, `short_start.waiting_uop` and
+  `lanes.credits_redrained` (run `test=liveness`) stop on their watchdogs
+  without that change and pass with it.
 - S-2 and S-5 (serious, open): a pass stalls, with no drain, while a
   reinserted uop whose other epoch is still outstanding holds tags and
   reinsertion credits until that epoch returns. `tests/slb_open_cases_tb.sv`
-  shows the stall.
+  shows the stall, on `slb_liveness` too (run by hand).
 - M-4 (moderate, open): a branch in the store cannot mispredict, so a
   normal core never reaches the restore path.
 - The drop waits for the load-store unit's owner to approve the forwarding

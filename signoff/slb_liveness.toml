@@ -64,7 +64,7 @@ reason = "the ring reads the core snapshot only after the synchronized acknowled
 scheme = "reset"
 from = ["ring_reset"]
 to = ["u_ring.ring_reset_sync.first"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "ring_reset is synchronized into core_clk, where it returns the core copies of the settings and the snapshot acknowledge to their idle values"
 
 [[inserted]]

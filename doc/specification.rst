@@ -1082,8 +1082,9 @@ as in release 1.0, so the store's pass pointer and bank reads keep their
 timing. Packing the later lanes down to lane 0 would instead put a
 multiplexer of up to four inputs in front of each of the 159 bits of every
 output lane, about 950 cells, so the lanes keep their numbers. The change
-adds no flip-flop. It costs 85 mapped cells in ``slb_liveness`` (54,430 in
-the synthesis of run l04) and 90 in ``slb_sqr_liveness`` (62,124, run s05).
+adds no flip-flop. It costs 70 mapped cells in ``slb_liveness`` (54,430 with
+the macros in the synthesis of run l04) and 75 in ``slb_sqr_liveness``
+(62,124, run s05).
 
 The message model passes case R-2 with groups that leave in parts and stops
 without them (runs ``messages_leading_lanes`` and ``messages_short_pass``,

@@ -18,20 +18,20 @@ slb,wire_length_um,728421
 slb_liveness,bench_empty_cycles,256
 slb_liveness,bench_fill_cycles,256
 slb_liveness,bench_return_latency_cycles,5
-slb_liveness,cell_area_um2,8569.07
+slb_liveness,cell_area_um2,8625.25
 slb_liveness,core_area_um2,35091.1
 slb_liveness,die_area_um2,35928
 slb_liveness,excepted_endpoints,132
-slb_liveness,exceptions,12
-slb_liveness,hold_slack_ns,0.006258
+slb_liveness,exceptions,11
+slb_liveness,hold_slack_ns,0.001772
 slb_liveness,max_delays_ns,7.5
 slb_liveness,period_ns,1.25
-slb_liveness,power_mw,73.7336
-slb_liveness,setup_slack_ns,0.005615
-slb_liveness,synth_cells,54345
-slb_liveness,synth_cells_over_base,1.05514
-slb_liveness,timed_endpoints,28792
-slb_liveness,wire_length_um,735297
+slb_liveness,power_mw,73.9214
+slb_liveness,setup_slack_ns,0.003473
+slb_liveness,synth_cells,54415
+slb_liveness,synth_cells_over_base,1.0565
+slb_liveness,timed_endpoints,34932
+slb_liveness,wire_length_um,730924
 slb_sqr,bench_empty_cycles,256
 slb_sqr,bench_empty_cycles_mixed,256
 slb_sqr,bench_fill_cycles,256

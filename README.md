@@ -75,7 +75,7 @@ scan chain, so each revision is rebuilt on the base's floorplan database
 rather than patched on the routed base (specification, Record of taken
 tags). A group short of tags, credits or positions sends the lanes that they
 cover and holds the rest, which keep their lane numbers (`rtl_lanes.patch`,
-85 and 90 mapped cells, no flip-flop; specification, Groups that leave in
+70 and 75 mapped cells, no flip-flop; specification, Groups that leave in
 parts). The fix gives the core three duties, with no logic in the block:
 rename keeps each writer's previous tag until the writer has completed,
 which a rename that frees at retirement already does, a load that missed
@@ -85,11 +85,12 @@ clear (interface, Tag liveness and Groups that leave in parts). `slb` and
 `slb_sqr` stay as released, keep the faults, and are built only to rebuild
 release 1.0 and as the floorplan that the later revisions start from.
 
-`slb_liveness` is signed off: run l03 (run l02's layout, signed off again
-with the bench whose rename keeps previous tags) ends `SIGNOFF PASS
-slb_liveness: 29 passed`, and of the own checks only `check_floorplan`
-fails, on a starting utilization of 51.82% against the base's 51% (own row
-in `signoff/pending`). `slb_sqr_liveness` is signed off: run s04 (run s03's layout to its swap
+`slb_liveness` is signed off: run l04 (every stage from the base's
+floorplan, with groups that leave in parts and the timed scan enable) ends
+`SIGNOFF PASS slb_liveness: 29 passed`, and of the own checks only
+`check_floorplan` fails, on a starting utilization of 51.82% against the
+base's 51% (own row in `signoff/pending`). Runs l01 to l03 built the
+revision before groups left in parts (records in `runs/runs.rst`). `slb_sqr_liveness` is signed off: run s04 (run s03's layout to its swap
 stage, then a new routed ECO stage that captures the failing `u_rename.masks`
 registers later by clock buffers ahead of their leaf drivers, mends the hold
 that this costs with delay cells on the hold paths' own branches, and resizes
@@ -99,20 +100,20 @@ checks, `clock_figures` misses the register spread at SS (112.6 ps against
 budget (49.9 ps) and the rest pass. Runs s01 and s03 missed setup and slew
 (records in `runs/runs.rst`).
 
-| | `slb_liveness`, run l03 (l02's layout) |
+| | `slb_liveness`, run l04 |
 |---|---|
-| sign-off | `SIGNOFF PASS slb_liveness: 29 passed`, commit 1abb5be |
-| layout | `runs/l02_route.png` |
-| cells | 65,362 final, 125 under release 1.0's base (62,187 LVT, 1,110 RVT, 2,065 SLVT, 3.16%); 54,345 synthesized, 2,833 over the base |
-| utilization, start and final | 51.82% (the base's 51% missed), 58.3% |
-| setup WNS, func SS / TT / FF | +5.6 / +88.7 / +128.1 ps (shift +958.7 / +1,047.8 / +1,098.2), TNS 0 |
-| hold WNS, func and shift SS / TT / FF | +8.1 / +8.8 / +6.3 ps, TNS 0 |
-| IR drop, power | 2.29% (16.1 mV), 73.7 mW |
-| DRC, LVS | no marker beyond the stock cells' 48,434, LVS passed |
-| [frozen] | 20,710 cells added, 44,652 moved, 13,060 removed, 67,243 nets routed; outline, pins, macros, grid and fence equal to the base's |
-| clock | insertion 368.1 ps, spread 74.8 ps at SS, port registers 36.4 / 32.7 / 30.4 ps from the mean at SS / TT / FF, clock pin slew 51.4 ps |
-| coverage, mutants | 99.5% of lines, 98.6% of branches; 96.7% of mutants (control 90.0%), survivors 4, 98 and 107 as in the base |
-| worst endpoints | `runs/l02_paths.txt` |
+| sign-off | `SIGNOFF PASS slb_liveness: 29 passed`, commit b1024a8 (layout stages at 7dae3c2) |
+| layout | `runs/l04_route.png` |
+| cells | 66,340 final (63,155 LVT, 1,260 RVT, 1,925 SLVT, 2.90%); 54,415 synthesized |
+| utilization, start and final | 51.82% (the base's 51% missed), 58.4% |
+| setup WNS, func SS / TT / FF | +3.5 / +94.7 / +139.0 ps (shift +961.5 / +1,050.0 / +1,099.8), TNS 0 |
+| hold WNS, func and shift SS / TT / FF | +11.2 / +12.9 / +1.8 ps, TNS 0 |
+| IR drop, power | 2.26% (15.8 mV), 73.9 mW |
+| DRC, LVS | no marker beyond the stock cells' 46,543, LVS passed, 0 router violations |
+| [frozen] | 21,651 cells added, 44,689 moved, 13,023 removed, 68,216 nets routed; outline, pins, macros, grid and fence equal to the base's |
+| clock | insertion 369.8 ps, spread 68.4 ps at SS, port registers 36.9 / 36.9 / 36.7 ps from the mean at SS / TT / FF, clock pin slew 51.4 ps |
+| coverage, mutants | 99.5% of lines, 98.6% of branches; 96.7% of mutants (control 90.0%) |
+| worst endpoints | `runs/l04_paths.txt` |
 
 | | `slb_sqr_liveness`, run s04 |
 |---|---|

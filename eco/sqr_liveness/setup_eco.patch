@@ -43,7 +43,7 @@
  $(BUILD)/7_final.def $(BUILD)/7_final.v $(BUILD)/7_final.spef $(VIEWS)/slb_func_model.sdc: $(BUILD)/7_final.odb ;
 --- a/flow/eco_setup.tcl
 +++ b/flow/eco_setup.tcl
-@@ -0,0 +1,244 @@
+@@ -0,0 +1,264 @@
 +source [file dirname [info script]]/settings.tcl
 +source [file dirname [info script]]/corners.tcl
 +source [file dirname [info script]]/balance.tcl
@@ -174,6 +174,7 @@
 +  }
 +}
 +set slew_resized 0
++set slew_buffers 0
 +dict for {name net_name} $slew_drivers {
 +  set master [[[$block findInst $name] getMaster] getName]
 +  if {![regexp {^([A-Z0-9]+)x([0-9p]+)f?_ASAP7_75t_(L|R|SL)$} $master -> function drive vt]} {
@@ -204,6 +205,24 @@
 +  }
 +  utl::info FLW 111 "$name: $master to $chosen for net $net_name, loads at [format %.1f $worst] ps"
 +  incr slew_resized
++
++  # A driver with no larger drive that still leaves a load over 272 ps gets
++  # a buffer beside it that takes every load of its net (run s05,
++  # u_drain.cell3887, an OAI21x1).
++  sta::delays_invalid
++  set worst 0.0
++  foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
++    set worst [expr {max($worst, [get_property $load slew_max])}]
++  }
++  if {$worst >= 272} {
++    lassign [[$block findInst $name] getLocation] x y
++    set units [$block getDbUnitsPerMicron]
++    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets $net_name] \
++      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
++      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
++    utl::info FLW 115 "$name: buffer eco_slew_$slew_buffers for net $net_name, loads at [format %.1f $worst] ps"
++    incr slew_buffers
++  }
 +}
 +set slew_figures [timing_figures]
 +
@@ -278,6 +297,7 @@
 +puts $summary "skewed_leaves $skewed_leaves"
 +puts $summary "skew_buffers $skew_buffers"
 +puts $summary "slew_drivers_resized $slew_resized"
++puts $summary "slew_buffers $slew_buffers"
 +puts $summary "hold_delay_cells $delay_cells"
 +puts $summary "last_hold_delay_cells $last_delay_cells"
 +dict for {key value} $route {

@@ -90,15 +90,14 @@ floorplan, with groups that leave in parts and the timed scan enable) ends
 `SIGNOFF PASS slb_liveness: 29 passed`, and of the own checks only
 `check_floorplan` fails, on a starting utilization of 51.82% against the
 base's 51% (own row in `signoff/pending`). Runs l01 to l03 built the
-revision before groups left in parts (records in `runs/runs.rst`). `slb_sqr_liveness` is signed off: run s04 (run s03's layout to its swap
-stage, then a new routed ECO stage that captures the failing `u_rename.masks`
-registers later by clock buffers ahead of their leaf drivers, mends the hold
-that this costs with delay cells on the hold paths' own branches, and resizes
-one slow driver) ends `SIGNOFF PASS slb_sqr_liveness: 28 passed`. Of the own
-checks, `clock_figures` misses the register spread at SS (112.6 ps against
-100, own row in `signoff/pending`); the port registers are within their
-budget (49.9 ps) and the rest pass. Runs s01 and s03 missed setup and slew
-(records in `runs/runs.rst`).
+revision before groups left in parts (records in `runs/runs.rst`). `slb_sqr_liveness` is not signed off at this commit. Run s05 builds it with
+groups that leave in parts and the timed scan enable. Its first whole
+sign-off met setup and hold at every corner in both modes (flow: +3.1 ps at
+SS, +10.1 ps at FF) but failed electrical on one slow driver that the setup
+ECO stage could not size up; the stage now buffers such a driver, and the
+stage and the sign-off are being run again (record s05 in `runs/runs.rst`).
+The table below is run s04's, of the revision before groups left in parts
+(`SIGNOFF PASS slb_sqr_liveness: 28 passed` at commit d5708ef).
 
 | | `slb_liveness`, run l04 |
 |---|---|

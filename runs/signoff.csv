@@ -54,17 +54,17 @@ slb_sqr_liveness,bench_empty_cycles,256
 slb_sqr_liveness,bench_empty_cycles_mixed,256
 slb_sqr_liveness,bench_fill_cycles,256
 slb_sqr_liveness,bench_return_latency_cycles,5
-slb_sqr_liveness,cell_area_um2,9759.25
+slb_sqr_liveness,cell_area_um2,9794.38
 slb_sqr_liveness,core_area_um2,35091.1
 slb_sqr_liveness,die_area_um2,35928
 slb_sqr_liveness,excepted_endpoints,132
-slb_sqr_liveness,exceptions,12
-slb_sqr_liveness,hold_slack_ns,0.005237
+slb_sqr_liveness,exceptions,11
+slb_sqr_liveness,hold_slack_ns,0.010085
 slb_sqr_liveness,max_delays_ns,7.5
 slb_sqr_liveness,period_ns,1.25
-slb_sqr_liveness,power_mw,76.1576
-slb_sqr_liveness,setup_slack_ns,0.005252
-slb_sqr_liveness,synth_cells,62034
-slb_sqr_liveness,synth_cells_over_base,1.20443
-slb_sqr_liveness,timed_endpoints,31980
-slb_sqr_liveness,wire_length_um,839762
+slb_sqr_liveness,power_mw,75.9859
+slb_sqr_liveness,setup_slack_ns,0.003124
+slb_sqr_liveness,synth_cells,62109
+slb_sqr_liveness,synth_cells_over_base,1.20588
+slb_sqr_liveness,timed_endpoints,38883
+slb_sqr_liveness,wire_length_um,844032

@@ -90,14 +90,14 @@ floorplan, with groups that leave in parts and the timed scan enable) ends
 `SIGNOFF PASS slb_liveness: 29 passed`, and of the own checks only
 `check_floorplan` fails, on a starting utilization of 51.82% against the
 base's 51% (own row in `signoff/pending`). Runs l01 to l03 built the
-revision before groups left in parts (records in `runs/runs.rst`). `slb_sqr_liveness` is not signed off at this commit. Run s05 builds it with
-groups that leave in parts and the timed scan enable. Its first whole
-sign-off met setup and hold at every corner in both modes (flow: +3.1 ps at
-SS, +10.1 ps at FF) but failed electrical on one slow driver that the setup
-ECO stage could not size up; the stage now buffers such a driver, and the
-stage and the sign-off are being run again (record s05 in `runs/runs.rst`).
-The table below is run s04's, of the revision before groups left in parts
-(`SIGNOFF PASS slb_sqr_liveness: 28 passed` at commit d5708ef).
+revision before groups left in parts (records in `runs/runs.rst`). `slb_sqr_liveness` is signed off: run s05 (every stage from the base's
+floorplan, with groups that leave in parts and the timed scan enable, and
+the setup ECO stage that buffers a slow driver with no larger drive) ends
+`SIGNOFF PASS slb_sqr_liveness: 29 passed`. Of the own checks,
+`clock_figures` misses the register spread at SS (128.7 ps against 100, own
+row in `signoff/pending`); the port registers are within their budget
+(44.5 ps) and the rest pass. Runs s01 to s04 built the revision before
+groups left in parts (records in `runs/runs.rst`).
 
 | | `slb_liveness`, run l04 |
 |---|---|
@@ -114,20 +114,20 @@ The table below is run s04's, of the revision before groups left in parts
 | coverage, mutants | 99.5% of lines, 98.6% of branches; 96.7% of mutants (control 90.0%) |
 | worst endpoints | `runs/l04_paths.txt` |
 
-| | `slb_sqr_liveness`, run s04 |
+| | `slb_sqr_liveness`, run s05 |
 |---|---|
-| sign-off | `SIGNOFF PASS slb_sqr_liveness: 28 passed`, commit d5708ef |
-| layout | `runs/s04_route.png` |
-| cells | 73,180 final, 2,073 over release 1.0's drop (71,107); 62,034 synthesized |
-| utilization, start and final | 54.46%, 61.7% |
-| setup WNS, func SS / TT / FF | +5.3 / +102.5 / +151.1 ps (shift +890.2 / +999.9 / +1,062.8), TNS 0 |
-| hold WNS, func and shift SS / TT / FF | +19.9 / +11.5 / +5.2 ps, TNS 0 |
-| IR drop, power | 2.28% (16.0 mV), 76.2 mW |
-| DRC, LVS | no marker beyond the stock cells' 48,230, LVS passed, 0 router violations |
-| [frozen] | 28,961 cells added, 44,219 moved, 13,493 removed, 75,164 nets routed; outline, pins, macros, grid and fence equal to the base's |
-| clock | port-register skew 55.0 ps (limit 62.5), clock pin slew 46.2 ps; `clock_figures`: insertion 395.3 ps, spread 112.6 ps at SS (budget 100 missed, own row in `signoff/pending`), port registers 49.9 / 38.8 / 32.5 ps from the mean at SS / TT / FF (budget 50 met, 3,121 registers) |
-| coverage, mutants | 99.6% of lines, 98.8% of branches; 96.7% of mutants (control 90.0%) |
-| worst endpoints | `runs/s04_paths.txt` |
+| sign-off | `SIGNOFF PASS slb_sqr_liveness: 29 passed`, commit 4bbbf4e (layout stages at 7dae3c2, setup ECO stage at f699561) |
+| layout | `runs/s05_route.png` |
+| cells | 73,482 final (68,092 LVT, 3,374 RVT, 2,016 SLVT, 2.74%), 2,375 over release 1.0's drop (71,107); 62,109 synthesized |
+| utilization, start and final | 54.49%, 61.8% |
+| setup WNS, func SS / TT / FF | +3.1 / +91.7 / +135.1 ps (shift +923.5 / +1,022.3 / +1,079.5), TNS 0 |
+| hold WNS, func and shift SS / TT / FF | +14.6 / +11.1 / +10.1 ps, TNS 0 |
+| IR drop, power | 2.26% (15.9 mV), 76.0 mW |
+| DRC, LVS | no marker beyond the stock cells' 48,695, LVS passed, 0 router violations |
+| [frozen] | 29,182 cells added, 44,300 moved, 13,412 removed, 75,465 nets routed; outline, pins, macros, grid and fence equal to the base's |
+| clock | port-register skew 44.5 ps (limit 62.5), clock pin slew 54.7 ps; `clock_figures`: insertion 404.2 ps, spread 128.7 ps at SS (budget 100 missed, own row in `signoff/pending`), port registers 44.5 / 38.2 / 34.9 ps from the mean at SS / TT / FF (budget 50 met, 3,121 registers) |
+| coverage, mutants | 99.6% of lines, 98.7% of branches; 96.7% of mutants (control 90.0%) |
+| worst endpoints | `runs/s05_paths.txt` |
 
 ### Open points after release 1.0
 
@@ -137,14 +137,19 @@ The table below is run s04's, of the revision before groups left in parts
   (L-2), and none has the short group second in a pass (P-2). The
   reference model's check that a cycle's valid lanes have no gap was seen
   to fail on an RTL copy that drops lane 1 (record l04 in `runs/runs.rst`).
-- `slb_sqr_liveness` closes setup at SS by a later capture of the
-  `u_rename.masks` registers (run s04), which leaves +5.3 ps of setup at SS
-  and 49.9 ps of port-register distance from the mean, against the plan's
-  50. The `core_reset` distribution into rename (two long wires from the
-  port, then short chains of buffers) is unchanged.
+- Margins are thin: setup +3.5 ps (l04) and +3.1 ps (s05) at SS, both on
+  the combinational lookup, and hold +1.8 ps at FF in l04, from
+  `mispredict_age` into the store's kill age. The drop's setup ECO stage
+  closes its last miss by a later capture of one clock leaf (run s05, as in
+  s04). The scan enable keeps +77 ps of hold at FF on l04's tree stage; its
+  routed margin is inside the sign-off's shift-mode hold figures but was
+  not read on its own.
+- Run s05's register spread at SS grew to 128.7 ps (s04: 112.6 ps) and was
+  not traced.
 - Each routed ECO round of the drop with the fix moves hold by 75 ps or more
-  against its estimate (runs s01 and s03; in s04 the setup stage's route
-  moved it by up to 12 ps, mended by a second small route). In s03 the worst endpoints hung
+  against its estimate (runs s01, s03 and s05, where it read -78.4 ps at FF
+  after the first round; in s04 the setup stage's route moved it by up to
+  12 ps, mended by a second small route). In s03 the worst endpoints hung
   on a clock net of rename's stage clock that read 92.8 ps of wire delay
   after the round. The second round mends it, but the cause is not fixed.
 - `slb_liveness` starts at 51.82% utilization in the base's frozen outline,
@@ -154,7 +159,7 @@ The table below is run s04's, of the revision before groups left in parts
 - The drop with the fix gave up `+test=sqr_random +seed=2` in its sign-off
   run list for the twelve-run limit; it passes when run by hand.
 - The ECO route's retry after a pin-access stop (DRT-1231) was not
-  exercised: no route of l02, s01, s03 or s04 stopped on a pin.
+  exercised: no route of l02, l04, s01, s03, s04 or s05 stopped on a pin.
 - `flow/cts.tcl`'s `repair_cells_added` is replaced by figures of what the
   stage does only in the drop with the fix (`eco/sqr_liveness/clock.patch`);
   the base with the fix reports it as before, since a change would rebuild

@@ -782,8 +782,9 @@ Pass short of tags (R-2, property deadlock freedom)
    ``messages_leading_lanes``).
 
    Bench test: ``short_start.waiting_uop``, the same state with a group of
-   four at a queue of three. W's first three lanes must leave at once and the
-   fourth after a tag that a retirement frees, and the pass must end.
+   four at a queue of two. W's first two lanes must leave at once and the
+   others after tags that retirements free, and the pass must end (it ends
+   42 cycles after the return).
 
 Decisions for the specification
 -------------------------------
